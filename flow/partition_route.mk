@@ -6,7 +6,8 @@ PARTITION_CLOSURE := $(PARTITION_FLOW)/closure.tcl
 PARTITION_KIT     := $(PDK_ROOT)/ihp-sg13g2
 KLAYOUT           := klayout -b
 
-.PHONY: clock-tree-partition route-guides-partition detail-route-partition final-partition gds-partition
+.PHONY: clock-tree-partition route-guides-partition detail-route-partition route-repair-partition \
+        final-partition gds-partition
 
 # ============================================================================
 # Clock tree and repair
@@ -33,15 +34,23 @@ $(STAMPS)/partition-detail_route.sha: $(PARTITION)/8_route_guides.odb $(PARTITIO
 $(PARTITION)/9_detail_route.odb: $(STAMPS)/partition-detail_route.sha
 	$(call openroad_stage,detail_route,$(OPENROAD))
 
+# Timing and electrical repair on extracted parasitics, with the changed
+# nets routed again
+$(STAMPS)/partition-route_repair.sha: $(PARTITION)/9_detail_route.odb $(PARTITION_FLOW)/route_repair.tcl \
+        $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
+$(PARTITION)/10_route_repair.odb: $(STAMPS)/partition-route_repair.sha
+	$(call openroad_stage,route_repair,$(OPENROAD))
+
 route-guides-partition: $(PARTITION)/8_route_guides.odb
 detail-route-partition: $(PARTITION)/9_detail_route.odb
+route-repair-partition: $(PARTITION)/10_route_repair.odb
 
 # ============================================================================
 # Final database and GDS
 # ============================================================================
 
 # The final stage writes the database, DEF, netlist and SDC together.
-$(STAMPS)/partition-final.sha: $(PARTITION)/9_detail_route.odb $(PARTITION_FLOW)/final.tcl \
+$(STAMPS)/partition-final.sha: $(PARTITION)/10_route_repair.odb $(PARTITION_FLOW)/final.tcl \
         $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
 $(PARTITION)/final.odb: $(STAMPS)/partition-final.sha
 	$(call openroad_stage,final,$(OPENROAD))

@@ -55,6 +55,10 @@ insert_buffer -buffer_cell sg13g2_buf_8 -net clk \
     -location [list [expr {double([$port_box xMin]) / $micron}] [expr {double([$port_box yMax]) / $micron + 5.0}]] \
     -buffer_name clock_input -net_name clock_root
 
+# The tree builder's wide spacing rule would follow the port's net to its
+# pin, which stands one track from its neighbours.
+[$block findNet clk] setNonDefaultRule NULL
+
 # ============================================================================
 # Clock buffers off the SRAMs
 # ============================================================================
@@ -64,7 +68,7 @@ insert_buffer -buffer_cell sg13g2_buf_8 -net clk \
 # their channel, most often to the far side of the SRAM, where their wires
 # must run round the stack through the gap. Each such buffer moves to the
 # middle of its loads instead, onto the side of the SRAM that holds most of
-# them, leaves first.
+# them.
 set halo       [expr {round($macro_halo * $micron)}]
 set core       [$block getCoreArea]
 set sram_keepouts {}
@@ -88,59 +92,72 @@ proc keepout_at {x y} {
     return {}
 }
 
-set tree_buffers {}
+proc is_stray {inst} {
+    global core
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    expr {$x < [$core xMin] || $x + [$master getWidth] > [$core xMax] ||
+          $y < [$core yMin] || $y + [$master getHeight] > [$core yMax] || [llength [keepout_at $x $y]]}
+}
+
+set strays {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
-        lappend tree_buffers $inst
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [is_stray $inst]} {
+        dict set strays $inst $output
     }
 }
-set moved_buffers 0
-set tree_depth    12
-for {set pass 0} {$pass < $tree_depth} {incr pass} {
-    foreach inst $tree_buffers {
-        set output [[$inst findITerm X] getNet]
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        lassign [$inst getLocation] x y
-        set stray [expr {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]}]
-        if {!$stray && ![llength [keepout_at $x $y]]} continue
 
+# A buffer moves once none of its loads is a stray buffer still to move.
+set moved_buffers 0
+while {[dict size $strays]} {
+    set settled {}
+    dict for {inst output} $strays {
         set loads {}
         foreach iterm [$output getITerms] {
             if {[$iterm isInputSignal]} {
-                lappend loads [[$iterm getInst] getLocation]
+                lappend loads [$iterm getInst]
             }
         }
+        if {[llength [lmap load $loads { if {![dict exists $strays $load]} continue; set load }]]} continue
+        lappend settled $inst
         if {![llength $loads]} continue
+
         set sum_x 0
         set sum_y 0
         foreach load $loads {
-            lassign $load load_x load_y
+            lassign [$load getLocation] load_x load_y
             incr sum_x $load_x
             incr sum_y $load_y
         }
         set x [expr {$sum_x / [llength $loads]}]
         set y [expr {$sum_y / [llength $loads]}]
+        set height [[$inst getMaster] getHeight]
         set box [keepout_at $x $y]
         if {[llength $box]} {
             lassign $box left bottom right top
             set above 0
             foreach load $loads {
-                if {[lindex $load 1] >= $top} {
+                if {[lindex [$load getLocation] 1] >= $top} {
                     incr above
                 }
             }
             set y [expr {2 * $above > [llength $loads] ? $top : $bottom - $height}]
         }
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
         set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
         $inst setLocation $x $y
         incr moved_buffers
     }
+    if {![llength $settled]} {
+        error "clock_tree: stray clock buffers drive each other"
+    }
+    foreach inst $settled {
+        dict unset strays $inst
+    }
 }
-puts "clock tree: $moved_buffers moves of buffers off the SRAMs and the core's edge"
+puts "clock tree: $moved_buffers buffers moved off the SRAMs and the core's edge"
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
@@ -222,7 +239,8 @@ proc mean_arrival {registers} {
 }
 
 # Drivers of the tree below a net, each with its net, latency and location.
-# Other SRAMs' branches are left out.
+# Other SRAMs' branches are left out, and so is the clock port, whose pin
+# stands between two others at the least spacing and takes one wire only.
 proc tree_nodes {net} {
     global sram_names
     set nodes {}
@@ -236,17 +254,12 @@ proc tree_nodes {net} {
             set pin [$inst getName]/[[$driver getMTerm] getName]
             lassign [$inst getLocation] x y
             lappend nodes [list $net $pin [clock_arrival [get_pins $pin]] $x $y]
-        } else {
-            foreach port [$net getBTerms] {
-                set box [$port getBBox]
-                lappend nodes [list $net [$port getName] 0.0 [$box xMin] [$box yMin]]
-            }
         }
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
             set inst [$load getInst]
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            if {[regexp {^(\w+)_clock_\d+$} [$inst getName] -> owner] && $owner in $sram_names} continue
+            if {[regexp {^(\w+)_clock_driver_\d+$} [$inst getName] -> owner] && $owner in $sram_names} continue
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} {
                 lappend pending $output
@@ -326,11 +339,13 @@ foreach name $sram_names {
     }
 
     # Chain of buffers from the node to the clock pin
+    # A buffer and its net never share a name, since a SPEF reader takes
+    # the net's nodes for the buffer's pins.
     lassign $best net driver arrival x y corner stages length
     set feed $net
     for {set stage 1} {$stage <= $stages} {incr stage} {
         lassign [along $x $y $corner $pin_x $pin_y [expr {double($stage - 1) / $stages}]] buffer_x buffer_y
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] ${name}_clock_$stage]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] ${name}_clock_driver_$stage]
         $buffer setLocation $buffer_x $buffer_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $feed
@@ -412,10 +427,13 @@ puts [exec cat $build_dir/sram_clock.rpt]
 estimate_parasitics -placement
 report_stage clock_tree_built
 
-# Hold is repaired at both corners with margin, since repair after global
-# and detailed routing is slow.
-set hold_margin 0.1
-repair_setup -placement
+# Setup and hold are repaired at both corners with margin, since repair
+# after global routing is slow. Sign-off's slow corner takes 12% more
+# capacitance than the extraction rules, and the first routed run missed
+# setup there by 0.29 ns on long level-2 nets.
+set setup_margin 0.3
+set hold_margin  0.1
+repair_setup -placement $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 join_channels

@@ -99,10 +99,10 @@ proc remove_threaded_buffers {} {
 }
 
 # Setup repair with the threaded runs taken out again
-proc repair_setup {parasitics} {
-    repair_timing -setup -skip_last_gasp
+proc repair_setup {parasitics margin} {
+    repair_timing -setup -setup_margin $margin -skip_last_gasp
     if {[remove_threaded_buffers]} {
         estimate_parasitics $parasitics
-        repair_timing -setup -skip_last_gasp -skip_buffering
+        repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
     }
 }

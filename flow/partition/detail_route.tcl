@@ -32,15 +32,17 @@ set route_arguments [list -output_drc $build_dir/detail_route_drc.rpt -verbose 1
 detailed_route {*}$route_arguments
 
 # Antennas left after routing get diodes, which need the fill's room, and
-# their nets are routed again.
+# their nets are routed again. On detailed routes the repair takes one
+# iteration a round.
 set diode_cell      sg13g2_antennanp
+set antenna_margin  20
 set antenna_rounds  3
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![check_antennas -report_file $build_dir/detail_route_antennas.rpt]} {
         break
     }
     remove_fillers
-    repair_antennas $diode_cell -iterations 5
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
     filler_placement $fill_cells
     check_placement -verbose
     global_connect

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_route_repair.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl

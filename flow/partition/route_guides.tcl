@@ -13,6 +13,22 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # ============================================================================
+# Channel groups off
+# ============================================================================
+
+# Every cell is placed by now. Repair puts repeaters on long wires, some of
+# them over an SRAM, and the antenna repair places its own diodes; neither
+# knows the channel groups, and legalization fails on their cells. The
+# groups and their regions are taken off.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -36,17 +52,21 @@ report_stage route_guides_routed
 # Every repair is legalized and its nets routed again at once.
 proc legalize_and_reroute {} {
     global_route -start_incremental
-    join_channels
     detailed_placement
     global_route -end_incremental -congestion_report_file $::build_dir/route_guides_congestion.rpt
 }
 
-repair_design
+# Sign-off's slow corner takes 12% more capacitance than the extraction
+# rules, so slew and capacitance keep a margin; the first routed run went
+# over both on nets that this repair had left just inside.
+set electrical_margin 30
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 legalize_and_reroute
 
 estimate_parasitics -global_routing
-set hold_margin 0.1
-repair_setup -global_routing
+set setup_margin 0.1
+set hold_margin  0.1
+repair_setup -global_routing $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize_and_reroute
 
@@ -54,20 +74,12 @@ legalize_and_reroute
 # Antennas
 # ============================================================================
 
-# Diodes go in on the guides, so that detailed routing sees them. The
-# repair places each diode beside its pin and routes its net again. Its own
-# legalization knows nothing of the channel groups and fails on a diode in a
-# channel, so the groups and their regions are taken off first; every cell is
-# placed by now.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-}
-set diode_cell sg13g2_antennanp
-repair_antennas $diode_cell -iterations 5
+# Diodes go in on the guides, each beside its pin, so that detailed routing
+# sees them. The ratio keeps a margin, since every net that detailed routing
+# leaves over the limit costs another routing pass.
+set diode_cell     sg13g2_antennanp
+set antenna_margin 20
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $build_dir/route_guides_antennas.rpt
 
 check_placement -verbose

@@ -7,7 +7,7 @@ set build_dir   build/partition
 set netlist     build/synth/idwt_plane/idwt_plane.v
 set sdc_file    constraints/idwt_plane.flow.sdc
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set threads     4
+set threads     8
 
 # ============================================================================
 # Floorplan
