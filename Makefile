@@ -128,7 +128,7 @@ PARTITION_VIEW_CORNERS := slow typ fast
 PARTITION_VIEWS        := $(PARTITION)/idwt_plane.lef \
                           $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION)/idwt_plane_$(corner).lib)
 
-$(STAMPS)/partition-views.sha: $(PARTITION)/5_detail_place.odb $(PARTITION_FLOW)/views.tcl
+$(STAMPS)/partition-views.sha: $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION_FLOW)/views.tcl
 $(PARTITION)/views.stamp: $(STAMPS)/partition-views.sha
 	@for corner in $(PARTITION_VIEW_CORNERS); do \
 	    echo "openroad views $$corner"; \
@@ -175,3 +175,4 @@ clean-partition:
 -include flow/top.mk
 
 -include flow/partition_route.mk
+-include flow/signoff.mk

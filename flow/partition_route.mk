@@ -55,7 +55,7 @@ $(STAMPS)/partition-final.sha: $(PARTITION)/10_route_repair.odb $(PARTITION_FLOW
 $(PARTITION)/final.odb: $(STAMPS)/partition-final.sha
 	$(call openroad_stage,final,$(OPENROAD))
 
-$(PARTITION)/final.def $(PARTITION)/final.v: $(PARTITION)/final.odb
+$(PARTITION)/final.def $(PARTITION)/final.v $(PARTITION)/final.spef: $(PARTITION)/final.odb
 
 # The GDS is streamed from the final DEF with the kit's layer map and
 # layouts.

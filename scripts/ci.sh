@@ -35,8 +35,11 @@ step unit_back bash tests/unit/run_back.sh
 step unit_top bash tests/unit/run_top.sh
 step fourstate bash scripts/fourstate.sh
 
-# Sign-off command on the sources: lock, design, bench and mutants
-step signoff_top signoff run signoff/largs_idwt.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 8
+# Sign-off command on the sources: lock, design, bench, coverage and mutants
+step signoff_top signoff run signoff/largs_idwt.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8
+
+# Partition coverage, counted on plane 0 alone
+step coverage_partition signoff run signoff/idwt_plane.toml --only coverage --out build/ci/coverage_partition -j 4
 
 # Partition flow through placement, with its flow and floorplan checks
 step flow_partition make ci-partition

@@ -35,5 +35,5 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
-reason = "scan flops replace plain flops at synthesis and the chains are stitched after placement"
+stage  = "layout"
+reason = "scan flops replace plain flops at synthesis, each holding its own value in shift, and the chains are stitched after placement"

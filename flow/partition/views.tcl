@@ -33,7 +33,7 @@ switch $corner {
 # Design and corner
 # ============================================================================
 
-read_db $build_dir/5_detail_place.odb
+read_db $build_dir/final.odb
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 
 # SRAM masters, found in the database
@@ -47,35 +47,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {![llength $sram_masters]} {
-    error "views: no SRAM in $build_dir/5_detail_place.odb"
+    error "views: no SRAM in $build_dir/final.odb"
 }
 foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
 
+# Extracted parasitics of the final stage
+read_spef $build_dir/final.spef
+
 # ============================================================================
 # Constraints
 # ============================================================================
 
-# The views take the core clock alone. write_timing_model sets port delays,
-# loads and derates aside, but it would count an input's driving cell into
-# every arc, so the implementation constraints are not read here.
+# The views take the core clock alone, propagated through the built tree, so
+# that the clock arcs carry the partition's insertion delay. write_timing_model
+# sets port delays, loads and derates aside, but it would count an input's
+# driving cell into every arc, so the implementation constraints are not read
+# here.
 create_clock -name clk -period 8.417 [get_ports clk]
-
-# Pre-tree clock
-# The clock is ideal, so the checks and clock-to-output arcs count no tree.
-# The clock gates still drive their whole fanout unbuffered, and their
-# delays (up to 7 ns at the slow corner) would go into the model's clock
-# tree arcs, which the top's tree builder and timer read as insertion delay.
-# Each gate's clock arc is set to zero to keep the model ideal throughout.
-foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp*"] {
-    set name [get_full_name $gate]
-    set_assigned_delay -cell -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0.0
-}
-
-# Placement parasitics
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 report_clock_latency
 
 # ============================================================================
