@@ -39,13 +39,16 @@ set_false_path -hold -from $reset_inputs
 # Clock domain crossings
 # The register port's request and held write data reach the core clock
 # through two-flop synchronizers. The bound keeps every crossing bit within
-# one core cycle of the others; hold between unrelated clocks is meaningless.
+# one core cycle of the others.
 set_max_delay 8.4 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge and held read data return to the register port clock the
 # same way, under the same bound.
 set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold between the clocks stays checked here, as if they were in phase. In
+# shift the tester drives both clocks in phase, and the chains that pass
+# from one clock to the other need hold repair like any other path. The
+# functional crossings pay at most a few hold buffers for it, inside their
+# bound.
 
 # Test controls
 # Scan enable and scan mode switch only in test, where the tester clocks
@@ -55,3 +58,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # where they reach the register port clock, ahead of the crossings' bound.
 set test_paths [get_ports {scan_en scan_mode}]
 set_max_delay 33.6 -from $test_paths
+
+# Scan data
+# The chains shift only in test, at 40 ns, where their pins keep the
+# functional budget. At the core clock's period that budget would leave the
+# wire from a south-edge pin to the first register under half a nanosecond,
+# so the chain ends get the same four core cycles as the test controls.
+# Their hold checks stay as they are.
+set_max_delay 33.6 -from [get_ports scan_in*]
+set_max_delay 33.6 -to   [get_ports scan_out*]

@@ -7,7 +7,7 @@ PARTITION_KIT     := $(PDK_ROOT)/ihp-sg13g2
 KLAYOUT           := klayout -b
 
 .PHONY: clock-tree-partition route-guides-partition detail-route-partition route-repair-partition \
-        final-partition gds-partition
+        final-partition gds-partition picture-partition
 
 # ============================================================================
 # Clock tree and repair
@@ -69,3 +69,11 @@ $(PARTITION)/final.gds: $(STAMPS)/partition-stream.sha
 
 final-partition: $(PARTITION)/final.odb
 gds-partition: $(PARTITION)/final.gds
+
+# Picture of the routed layout
+$(PARTITION)/partition_routed.png: $(PARTITION)/final.odb $(PARTITION_FLOW)/picture.tcl
+	@echo "openroad picture"
+	@$(OPENROAD_GUI) $(PARTITION_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1 \
+	    || { tail -n 20 $(PARTITION)/picture.log; exit 1; }
+
+picture-partition: $(PARTITION)/partition_routed.png

@@ -27,3 +27,65 @@ $(SCAN)/largs_idwt/scan_shift.pass: $(STAMPS)/scan-largs_idwt.sha
 
 scan-shift-partition: $(SCAN)/idwt_plane/scan_shift.pass
 scan-shift-top: $(SCAN)/largs_idwt/scan_shift.pass
+
+# ============================================================================
+# Flat timing and clock report across both levels
+# ============================================================================
+
+FLAT                   := $(BUILD)/flat
+FLAT_TOP_NETLIST       ?= $(TOP_PNR)/final.v
+FLAT_TOP_SPEF          ?= $(TOP_PNR)/final.spef
+FLAT_PARTITION_NETLIST ?= $(PARTITION)/final.v
+FLAT_PARTITION_SPEF    ?= $(PARTITION)/final.spef
+FLAT_INPUTS            := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
+                          scripts/flat_design.tcl constraints/largs_idwt.func.sdc constraints/largs_idwt.shift.sdc \
+                          constraints/largs_idwt.ports.sdc /opt/signoff/sdc.tcl
+FLAT_ENV               := FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+                          FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+                          FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_DIR=$(FLAT)
+FLAT_SESSIONS          := func_slow func_fast shift_slow shift_fast
+CLOCK_CORNERS          := slow typ fast
+FLAT_TIMING_PASSES     := $(foreach session,$(FLAT_SESSIONS),$(FLAT)/timing_$(session).pass)
+CLOCK_REPORT_PASSES    := $(foreach corner,$(CLOCK_CORNERS),$(FLAT)/clock_$(corner).pass)
+STA                    := sta -no_init -exit
+
+.PHONY: flat-timing clock-report
+
+# One OpenSTA session a mode and corner, about 3 minutes and 3 GB each;
+# make -j2 runs two side by side.
+$(FLAT_TIMING_PASSES): $(FLAT)/timing_%.pass: scripts/flat_timing.tcl $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@echo "sta flat timing $*"
+	@session=$*; env $(FLAT_ENV) FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} \
+	    $(TIME) -o $(FLAT)/timing_$*.time $(STA) scripts/flat_timing.tcl > $(FLAT)/timing_$*.log 2>&1 \
+	    || { grep -E "^(flat timing|FAIL|Error)" $(FLAT)/timing_$*.log; exit 1; }
+	@tail -n 2 $(FLAT)/timing_$*.log
+	@touch $@
+
+$(CLOCK_REPORT_PASSES): $(FLAT)/clock_%.pass: scripts/clock_report.tcl $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@echo "sta clock report $*"
+	@env $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$* \
+	    $(TIME) -o $(FLAT)/clock_$*.time $(STA) scripts/clock_report.tcl > $(FLAT)/clock_$*.log 2>&1 \
+	    || { grep -E "^(clock report|FAIL|Error)" $(FLAT)/clock_$*.log; exit 1; }
+	@tail -n 2 $(FLAT)/clock_$*.log
+	@touch $@
+
+flat-timing: $(FLAT_TIMING_PASSES)
+clock-report: $(CLOCK_REPORT_PASSES)
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# The top's levels check reads the partition's whole run, so the partition
+# goes first. make -k carries on past a level that fails.
+.PHONY: signoff signoff-partition signoff-top
+
+signoff-partition: $(PARTITION)/final.gds $(PARTITION_VIEWS)
+	signoff run signoff/idwt_plane.toml -j 8
+
+signoff-top: signoff-partition gds-top
+	signoff run signoff/largs_idwt.toml -j 8
+
+signoff: signoff-partition signoff-top scan-shift-partition scan-shift-top flat-timing clock-report

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk  Top-level physical flow through global route
+# top.mk  Top-level physical flow, floorplan to GDS
 # ----------------------------------------------------------------------------
 
 TOP_PNR            := $(BUILD)/top_pnr
@@ -21,6 +21,7 @@ TOP_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_PNR) TH
            PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
 
 .PHONY: floorplan-top macros-top pins-top power-top global-place-top place-top route-top \
+        clock-tree-top route-guides-top detail-route-top route-repair-top final-top gds-top \
         check-top-floorplan clean-top
 
 # One OpenROAD stage of the top: its log and run time go beside its database
@@ -84,14 +85,72 @@ place-top: $(TOP_PNR)/6_detail_place.odb
 route-top: $(TOP_PNR)/7_global_route.odb
 
 # ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# The tree and the later stages repair timing through the same procedures.
+TOP_CLOSURE := $(TOP_FLOW)/closure.tcl
+
+$(STAMPS)/top-clock_tree.sha: $(TOP_PNR)/6_detail_place.odb $(TOP_FLOW)/clock_tree.tcl $(TOP_CLOSURE) $(TOP_INPUTS)
+$(TOP_PNR)/8_clock_tree.odb: $(STAMPS)/top-clock_tree.sha
+	$(call top_stage,clock_tree,$(OPENROAD))
+
+$(STAMPS)/top-route_guides.sha: $(TOP_PNR)/8_clock_tree.odb $(TOP_FLOW)/route_guides.tcl $(TOP_CLOSURE) $(TOP_INPUTS)
+$(TOP_PNR)/9_route_guides.odb: $(STAMPS)/top-route_guides.sha
+	$(call top_stage,route_guides,$(OPENROAD))
+
+$(STAMPS)/top-detail_route.sha: $(TOP_PNR)/9_route_guides.odb $(TOP_FLOW)/detail_route.tcl $(TOP_INPUTS)
+$(TOP_PNR)/10_detail_route.odb: $(STAMPS)/top-detail_route.sha
+	$(call top_stage,detail_route,$(OPENROAD))
+
+# Timing and electrical repair on extracted parasitics, with the changed
+# nets routed again
+$(STAMPS)/top-route_repair.sha: $(TOP_PNR)/10_detail_route.odb $(TOP_FLOW)/route_repair.tcl $(TOP_CLOSURE) $(TOP_INPUTS)
+$(TOP_PNR)/11_route_repair.odb: $(STAMPS)/top-route_repair.sha
+	$(call top_stage,route_repair,$(OPENROAD))
+
+clock-tree-top: $(TOP_PNR)/8_clock_tree.odb
+route-guides-top: $(TOP_PNR)/9_route_guides.odb
+detail-route-top: $(TOP_PNR)/10_detail_route.odb
+route-repair-top: $(TOP_PNR)/11_route_repair.odb
+
+# ============================================================================
+# Final database, picture and GDS
+# ============================================================================
+
+# The final stage writes the database, DEF, netlist, SDC and parasitics
+# together, and draws the routed top in the layout viewer.
+$(STAMPS)/top-final.sha: $(TOP_PNR)/11_route_repair.odb $(TOP_FLOW)/final.tcl $(TOP_CLOSURE) $(TOP_INPUTS)
+$(TOP_PNR)/final.odb: $(STAMPS)/top-final.sha
+	$(call top_stage,final,$(OPENROAD_GUI))
+
+$(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.odb
+
+# The GDS merges the partition's own GDS into its instances.
+TOP_KIT           := $(PDK_ROOT)/ihp-sg13g2
+PARTITION_GDS     := $(PARTITION)/final.gds
+
+$(STAMPS)/top-stream.sha: $(TOP_PNR)/final.def $(TOP_FLOW)/stream.py $(PARTITION_GDS) $(PARTITION_LEF)
+$(TOP_PNR)/final.gds: $(STAMPS)/top-stream.sha
+	@echo "klayout top stream"
+	@$(TIME) -o $(TOP_PNR)/stream.time klayout -b -r $(TOP_FLOW)/stream.py \
+	    -rd design=largs_idwt -rd def_file=$(TOP_PNR)/final.def -rd gds_file=$@ \
+	    -rd partition_lef=$(PARTITION_LEF) -rd partition_gds=$(PARTITION_GDS) -rd kit=$(TOP_KIT) \
+	    > $(TOP_PNR)/stream.log 2>&1 || { tail -n 20 $(TOP_PNR)/stream.log; exit 1; }
+
+final-top: $(TOP_PNR)/final.odb
+gds-top: $(TOP_PNR)/final.gds
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 # The placed top against the floorplan and scan targets
-check-top-floorplan: $(TOP_PNR)/6_detail_place.odb scripts/check_floorplan.tcl $(TOP_SETTINGS)
+check-top-floorplan: $(TOP_PNR)/6_detail_place.odb scripts/check_floorplan.tcl scripts/check_floorplan_top.tcl $(TOP_SETTINGS)
 	@env $(TOP_ENV) CHECK_LEVEL=largs_idwt CHECK_DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(TOP_PNR)/check_floorplan.log 2>&1 || { grep -E "^FAIL|Error" $(TOP_PNR)/check_floorplan.log; exit 1; }
 	@tail -n 1 $(TOP_PNR)/check_floorplan.log
 
 clean-top:
-	rm -rf $(TOP_PNR)/*.odb $(TOP_PNR)/*.log $(TOP_PNR)/*.time $(TOP_PNR)/*.png $(TOP_PNR)/reports $(STAMPS)/top-*
+	rm -rf $(TOP_PNR)/*.odb $(TOP_PNR)/*.log $(TOP_PNR)/*.time $(TOP_PNR)/*.png $(TOP_PNR)/reports \
+	    $(TOP_PNR)/final.* $(STAMPS)/top-*

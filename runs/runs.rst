@@ -24,6 +24,8 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 6    idwt_plane, frame tag       global route    -0.097          -9.108          not read                          0         not run    728,117 cells  this table
 7    largs_idwt, views of run 6  global route    +0.810          0               -0.472 slow, -0.214 fast (ideal)  0         not run    437,430 cells  this table
 8    idwt_plane, clock tree      detailed route  -0.245 (GR)     -17.369 (GR)    +0.245 slow, +0.100 fast          0         4 markers  not read       First partition clock tree and routing
+9    idwt_plane, routed          GDS             -0.097          -3.041          +0.014 slow and fast              0         clean      835,805 cells  Partition routed to GDS
+10   largs_idwt, clock tree      global route    not read        not read        not read                          8,329     not run    not read       Partition routed to GDS
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -34,11 +36,15 @@ commit 178b3f0. Runs 6 and 7 were made on a clean checkout of commit db3b7f6
 report-partition``, with placed setup WNS +0.945 ns at the top before global
 route; they are the latest placed figures and give the pictures. Run 8 took an
 earlier placed partition through the clock tree and into detailed routing;
-its timing is at global route (GR). Pictures of the latest
+its timing is at global route (GR). Run 9 is the partition of commit
+df79e61 from synthesis to GDS (``make gds-partition views-partition``), with
+the figures of the whole sign-off run on it (extracted parasitics, slow
+corner for setup, both corners for hold); run 10 is the top on run 9's
+views, through its clock tree into global routing with guides. Pictures of the latest
 placed levels are ``idwt_plane_layout.png``, ``idwt_plane_congestion.png``
 (global route, finding R6), ``largs_idwt_layout.png`` and
 ``largs_idwt_congestion.png`` (finding R10).
 
 Bench and sign-off command runs are recorded in ``start_state.rst`` and
-``yosys_read.rst``; ``signoff.csv`` is written by ``signoff run --record`` once
-a whole run exists.
+``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
+holds the figures of the whole run on run 9.

@@ -247,20 +247,136 @@ foreach net [$block getNets] {
 }
 
 # Scan flops
-# Every flop of the top is a scan flop. The chains are stitched after
-# placement, so this check does not trace them.
-set scan_flops 0
+# Every flop of the top is a scan flop.
+set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
-        incr scan_flops
+        dict set scan_flops [$inst getName] 0
     } elseif {[string match sg13g2_df* $master]} {
         fail "[$inst getName] is a $master, not a scan flop"
     }
 }
-puts "scan flops  $scan_flops"
-if {$scan_flops == 0} {
+puts "scan flops  [dict size $scan_flops]"
+if {[dict size $scan_flops] == 0} {
     fail "no scan flops"
+}
+
+# Scan chains
+# Top chain k runs from scan_in[k] through top flops, then through partition
+# k / 2, chain k mod 2, to scan_out[k]. Buffers and delay cells on the way
+# are followed. A synchronizer's first stage is never the last flop of a
+# segment and feeds its second stage's scan input.
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                if {[string match scan_in* $pin]} {
+                    lappend found [list $inst $pin]
+                }
+            } elseif {[string match sg13g2_sdf* [$master getName]]} {
+                if {$pin eq "SCD"} {
+                    lappend found [list $inst $pin]
+                }
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list $bterm port]
+            }
+        }
+    }
+    return $found
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {$net eq "NULL"} {
+        fail "chain $chain: scan_in\[$chain\] has no net"
+        continue
+    }
+    set length 0
+    set previous {}
+    set entered 0
+    while 1 {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            fail "chain $chain: [expr {$previous eq {} ? "scan_in" : $previous}] reaches [llength $loads] scan inputs"
+            break
+        }
+        lassign [lindex $loads 0] object pin
+        if {$pin eq "port"} {
+            if {!$entered || [$object getName] ne "scan_out\[$chain\]"} {
+                fail "chain $chain ends on [$object getName]"
+            }
+            break
+        }
+        if {[string match scan_in* $pin]} {
+            set wanted [format "u_plane%d" [expr {$chain / $partition_chains}]]
+            set sub_chain [expr {$chain % $partition_chains}]
+            if {![string match *$wanted [$object getName]] || $pin ne "scan_in\[$sub_chain\]"} {
+                fail "chain $chain enters [$object getName] $pin, the plan wants $wanted scan_in\[$sub_chain\]"
+            }
+            if {[string match *stage1_reg $previous]} {
+                fail "chain $chain: its top segment ends on the synchronizer stage $previous"
+            }
+            set output [$object findITerm "scan_out\[$sub_chain\]"]
+            set net [$output getNet]
+            set entered 1
+            if {$net eq "NULL"} {
+                fail "chain $chain: [$object getName] scan_out\[$sub_chain\] has no net"
+                break
+            }
+            set previous [$object getName]
+            continue
+        }
+        if {$entered} {
+            fail "chain $chain passes [$object getName] after its partition"
+            break
+        }
+        set name [$object getName]
+        if {[dict get $scan_flops $name]} {
+            fail "chain $chain meets $name a second time"
+            break
+        }
+        if {[string match *stage1_reg $previous]} {
+            set second 0
+            foreach iterm [[[[$block findInst $previous] findITerm Q] getNet] getITerms] {
+                if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] eq $object} {
+                    set second 1
+                }
+            }
+            if {!$second} {
+                fail "chain $chain: synchronizer stage $previous is followed by $name, not by its second stage"
+            }
+        }
+        dict set scan_flops $name 1
+        incr length
+        set previous $name
+        set net [[$object findITerm Q] getNet]
+    }
+    puts [format "chain %d  %5d top flops" $chain $length]
+}
+set unchained [llength [lmap {name used} $scan_flops { if {$used} continue; set name }]]
+if {$unchained} {
+    fail "$unchained scan flops are on no chain"
 }
 
 # Utilization, for the record

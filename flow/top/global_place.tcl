@@ -116,6 +116,55 @@ foreach row [$block getRows] {
     }
 }
 
+# Scan pins
+# The partitions' scan inputs and the top's scan outputs are tied low until
+# the chains are stitched after placement. Their tie cells and buffers are
+# taken out here, before the placer and the timer first see the design.
+proc remove_tie {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_tielo"} {
+            odb::dbInst_destroy $inst
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set input_net [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            remove_tie $input_net
+        } else {
+            error "scan: [$net getName] is driven by $master, not by a tie cell"
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+set planes [find_partitions]
+foreach plane [dict keys $planes] {
+    for {set sub_chain 0} {$sub_chain < $partition_chains} {incr sub_chain} {
+        set scan_input [[dict get $planes $plane] findITerm "scan_in\[$sub_chain\]"]
+        set tied [$scan_input getNet]
+        if {$tied ne "NULL"} {
+            $scan_input disconnect
+            remove_tie $tied
+        }
+    }
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach driver [$output_net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set buffer [$driver getInst]
+        set tied [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        remove_tie $tied
+    }
+}
+
 # Placement
 global_placement -density $placement_density -timing_driven
 foreach saved $channel_rows {
@@ -174,6 +223,140 @@ foreach entry $port_pins x $places {
         -pin_size [list [to_microns [$box dx]] [to_microns [$box dy]]]
 }
 puts [format "register port pins  %d from x %.2f to %.2f" $count [lindex $places 0] [lindex $places end]]
+
+# Scan chains
+# Chains are stitched by location. The top's scan flops are split at the
+# median x into a west and an east half, each half at its median y into an
+# upper and a lower quarter, and each quarter at its median x into two
+# segments. A segment ends on the scan input of the partition beside its
+# quarter, so top chain k runs through partition k / 2, chain k mod 2, and
+# that chain's output drives the top's scan output k.
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock port behind a register's clock pin, through buffers and clock gates
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan: the clock of [$inst getName] has no source"
+        }
+        set source [$driver getInst]
+        set input [expr {[string match sg13g2_slgcp* [[$source getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$source findITerm $input] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# Scan units
+# A synchronizer's first stage and the register that it feeds form one unit,
+# so that a chain never ends on the first stage and the first stage drives
+# no register but its second.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+set second_stages {}
+foreach inst $flops {
+    if {![string match *stage1_reg [$inst getName]]} continue
+    set follower {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            lappend follower [$iterm getInst]
+        }
+    }
+    if {[llength $follower] != 1} {
+        error "scan: synchronizer stage [$inst getName] feeds [llength $follower] registers"
+    }
+    dict set second_stages $inst [lindex $follower 0]
+}
+set followers [dict values $second_stages]
+set units {}
+foreach inst $flops {
+    if {$inst in $followers} continue
+    set members [list $inst]
+    if {[dict exists $second_stages $inst]} {
+        lappend members [dict get $second_stages $inst]
+    }
+    lappend units [list {*}[center $inst] [clock_domain $inst] $members]
+}
+
+# Splits a list of units at the median of one coordinate
+proc halves {units index} {
+    set sorted [lsort -integer -index $index $units]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+
+# Units of one segment in strip order: strips of equal height from south to
+# north, alternating direction along each
+proc strip_order {units strip} {
+    set keyed {}
+    foreach unit $units {
+        lassign $unit x y
+        set row [expr {$y / $strip}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# Segments by partition: upper west 0, upper east 1, lower west 2, lower east 3
+lassign [halves $units 0] west east
+lassign [halves $west 1] lower_west upper_west
+lassign [halves $east 1] lower_east upper_east
+set quarters [list $upper_west $upper_east $lower_west $lower_east]
+
+set strip  [to_dbu $scan_strip_height]
+set report [open $report_dir/scan_chains.rpt w]
+puts $report [format "%-6s %6s %6s %6s  %-10s %s" chain flops clk reg_clk partition "partition chain"]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set plane     [expr {$chain / $partition_chains}]
+    set sub_chain [expr {$chain % $partition_chains}]
+    set segment   [lindex [halves [lindex $quarters $plane] 0] $sub_chain]
+
+    # The register port clock's flops come first, where the chain enters
+    # from its scan pin, so that each chain changes clock at most once.
+    set ordered {}
+    foreach domain {reg_clk clk} {
+        set members [lmap unit $segment { if {[lindex $unit 2] ne $domain} continue; set unit }]
+        lappend ordered {*}[strip_order $members $strip]
+    }
+    if {[llength $ordered] != [llength $segment]} {
+        error "scan: chain $chain holds registers of a clock other than clk and reg_clk"
+    }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set stitched(clk)     0
+    set stitched(reg_clk) 0
+    foreach unit $ordered {
+        foreach flop [lindex $unit 3] {
+            set scan_data [$flop findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $previous
+            set previous [[$flop findITerm Q] getNet]
+            incr stitched([lindex $unit 2])
+        }
+    }
+
+    # Through the partition to the top's scan output
+    set partition [dict get $planes $plane]
+    [$partition findITerm "scan_in\[$sub_chain\]"] connect $previous
+    set partition_out [$partition findITerm "scan_out\[$sub_chain\]"]
+    if {[$partition_out getNet] ne "NULL"} {
+        error "scan: [$partition getName] scan_out\[$sub_chain\] is already connected"
+    }
+    $partition_out connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
+
+    puts $report [format "%-6d %6d %6d %6d  %-10s %d" $chain [expr {$stitched(clk) + $stitched(reg_clk)}] \
+        $stitched(clk) $stitched(reg_clk) [$partition getName] $sub_chain]
+}
+close $report
+puts [exec cat $report_dir/scan_chains.rpt]
 
 # Electrical repair
 # Long nets across the strip get repeaters here, before legalisation.

@@ -45,15 +45,31 @@ set sram_orient     R0
 set placement_density 0.70
 set region_density    0.60
 
+# Scan: eight top chains, each through one of a partition's two chains
+set scan_chain_count   8
+set partition_chains   2
+set scan_strip_height  40.0
+
 # Instances found by query
 set sram_pattern(west)   {*u_sbuf0*}
 set sram_pattern(east)   {*u_sbuf1*}
 
 # Register units, by register name
-# The register port, its crossing and the register map keep to the south
-# band, so only the configuration bus, scan, the core reset and the clock
-# trunk climb the channel.
-set register_units {u_reg_port.* u_port_reset.* u_reg_block.*}
+# The register port and its reset keep to the south band, so only the
+# port's held request and its response (about 85 nets), scan, the resets
+# and the clock trunks climb the lower channel. With the register map in
+# the band too, its pipelines to the strip and the configuration buses put
+# about 280 nets on the channel's 170 vertical tracks, and global routing
+# overflowed by 8,300.
+set register_units {u_reg_port.* u_port_reset.*}
+
+# Cells that repair never adds
+set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Physical-only cells: plain fill, since the kit's decap cells break the
+# Metal1 spacing rule beside routed wires, and the antenna diode
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell      sg13g2_antennanp
 
 # Routing
 set signal_layers   Metal2-TopMetal1
@@ -81,10 +97,11 @@ proc read_timing_views {} {
 
 # Checkpoints
 proc load_stage {name} {
-    global build_dir constraints signal_layers clock_layers
+    global build_dir constraints signal_layers clock_layers dont_use_cells
     read_timing_views
     read_db $build_dir/$name.odb
     read_sdc $constraints
+    set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -142,6 +159,39 @@ proc floorplan_landmarks {} {
         band_north   [to_microns [$lower_west yMin]] \
         core_west    [to_microns [$core xMin]] \
         core_east    [to_microns [$core xMax]]
+}
+
+# Legalization
+# A cell that the tools left over a partition may lie far from the nearest
+# free row, so the search reaches half a partition each way.
+proc legalize {} {
+    global partition_master
+    set partition [[ord::get_db] findMaster $partition_master]
+    detailed_placement -max_displacement [list [expr {round([to_microns [$partition getWidth]] / 2.0)}] \
+        [expr {round([to_microns [$partition getHeight]] / 2.0)}]]
+}
+
+# Cells that the tools added inside the register region join its group, so
+# that legalization keeps them there
+proc join_register_region {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion register_units]
+    if {$region eq "NULL"} {
+        error "no register region in the database"
+    }
+    set group [lindex [$region getGroups] 0]
+    set fence [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+            && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "register region: $joined cells joined"
 }
 
 # Lengths in database units

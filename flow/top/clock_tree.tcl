@@ -1,0 +1,604 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Top clock trunk, trees, partition and SRAM taps
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] closure.tcl]
+
+load_stage 6_detail_place
+set_wire_parasitics
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set landmarks [floorplan_landmarks]
+dict with landmarks {}
+
+# ============================================================================
+# Partition insertion delay
+# ============================================================================
+
+# The partition's timing views carry the latency from its clock pin to its
+# registers as clock tree path arcs. The latest register's latency is how far
+# each partition's clock pin runs ahead of the top's registers, so that no
+# partition register is clocked after the top registers that feed it.
+proc view_insertion {file} {
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set pin   [string first {pin("clk")} $text]
+    set next  [string first {pin(} $text [expr {$pin + 1}]]
+    set arc   [string first max_clock_tree_path $text $pin]
+    set value [string first {values("} $text $arc]
+    if {$pin < 0 || $arc < 0 || $value < 0 || ($next >= 0 && $arc > $next)} {
+        error "clock tree: $file has no clock tree path arc on clk"
+    }
+    set start [expr {$value + [string length {values("}]}]
+    set end   [string first {"} $text $start]
+    return [string range $text $start [expr {$end - 1}]]
+}
+
+foreach corner {slow fast} {
+    set insertion($corner) [view_insertion $partition_lib($corner)]
+    puts [format "partition insertion delay  %-4s %.3f ns" $corner $insertion($corner)]
+}
+
+# ============================================================================
+# Sinks held off the tree
+# ============================================================================
+
+# The partitions and the substream buffers leave the clock net while the
+# register trees are built, and join it afterwards on taps of their own.
+set partitions [find_partitions]
+set sram_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend sram_insts $inst
+    }
+}
+if {[llength $sram_insts] != 2} {
+    error "clock tree: [llength $sram_insts] substream buffers found"
+}
+foreach inst [concat [dict values $partitions] $sram_insts] {
+    set pin [$inst findITerm [expr {[[$inst getMaster] getName] eq $sram_master ? "A_CLK" : "clk"}]]
+    if {[[$pin getNet] getName] ne "clk"} {
+        error "clock tree: [$inst getName] is clocked by [[$pin getNet] getName], not clk"
+    }
+    $pin disconnect
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# The trunk climbs the channel from the clock pin to a hub in the strip,
+# midway between the lower partitions and the substream buffers, where the
+# partitions' branches and the register tree part. Its first buffer stands
+# at the pin and takes the pin's wire from the port's driver.
+set trunk_buffer sg13g2_buf_8
+set trunk_stage  300.0
+
+proc pin_center {port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set sram_south inf
+foreach inst $sram_insts {
+    set sram_south [expr {min($sram_south, [to_microns [[$inst getBBox] yMin]])}]
+}
+lassign [pin_center clk] port_x port_y
+set hub_x $port_x
+set hub_y [expr {($strip_south + $sram_south) / 2.0}]
+set trunk_stages [expr {int(ceil(($hub_y - $port_y) / $trunk_stage))}]
+
+# A buffer between a net's driver and all of its loads. The loads keep
+# their net, now driven by the buffer, except behind a port, where the port
+# keeps its net and the loads move to the new one.
+proc add_buffer {master net x y name} {
+    set inst [insert_buffer -buffer_cell $master -net $net -location [list $x $y] \
+        -buffer_name ${name}_driver -net_name $name]
+    [ord::get_db_block] findInst [get_full_name $inst]
+}
+
+proc output_net {inst} {
+    [$inst findITerm X] getNet
+}
+
+set root_driver  sg13g2_buf_16
+set loads_net [output_net [add_buffer $trunk_buffer clk $hub_x [expr {$port_y + 5.0}] clock_trunk]]
+
+# The south band's registers get a tree of their own from the foot of the
+# trunk, so that no branch of the strip's tree climbs the channel.
+set band_pins {}
+set band_registers {}
+foreach iterm [$loads_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getBBox] yMax] <= [to_dbu $band_north]} {
+        lappend band_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend band_registers [$inst getName]
+    }
+}
+set band_root [insert_buffer -buffer_cell $root_driver -net [$loads_net getName] -load_pins $band_pins \
+    -location [list $hub_x [expr {$port_y + 10.0}]] -buffer_name clock_band_driver -net_name clock_band]
+set band_net [output_net [$block findInst [get_full_name $band_root]]]
+puts "band registers: [llength $band_registers] on [$band_net getName]"
+
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+    set y [expr {$port_y + ($hub_y - $port_y) * $stage / $trunk_stages}]
+    add_buffer $trunk_buffer [$loads_net getName] $hub_x $y clock_trunk
+}
+
+# The register tree hangs from its own root driver at the hub. The tree
+# builder leaves alone a net that one of its own buffers drives, so the
+# root drivers are of a larger size than it uses.
+set root         [add_buffer $root_driver [$loads_net getName] $hub_x $hub_y clock_hub]
+set hub_net      [[[$root findITerm A] getNet] getName]
+set register_net [output_net $root]
+
+# The register port clock gets its own root driver at its pin.
+lassign [pin_center reg_clk] reg_port_x reg_port_y
+set reg_register_net [output_net [add_buffer $root_driver reg_clk $reg_port_x [expr {$reg_port_y + 5.0}] reg_clock]]
+
+# ============================================================================
+# Register trees
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks. Each clock gate's output gets a tree of its own.
+set cluster_size      8
+set cluster_diameter  60
+set buffer_distance   300
+set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+set tree_nets [list [$register_net getName] [$band_net getName] [$reg_register_net getName]]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+clock_tree_synthesis \
+    -clk_nets $tree_nets \
+    -sink_clustering_enable \
+    -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers $buffer_distance \
+    -buf_list $clock_buffers \
+    -root_buf $trunk_buffer \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# The tree builder's wide spacing rule would follow the port's net to its
+# pin, which stands one track from its neighbours.
+foreach port {clk reg_clk} {
+    [$block findNet $port] setNonDefaultRule NULL
+}
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_sdc $constraints
+estimate_parasitics -placement
+
+# ============================================================================
+# Partition branches
+# ============================================================================
+
+# Each branch leaves the hub along the strip and turns to its partition's
+# clock pin, with a buffer every branch stage. A path that would cross a
+# macro takes its other corner.
+set branch_buffer sg13g2_buf_8
+set branch_stage  300.0
+
+# A macro's outline less its keep-out, so that a path may end on its pins
+set inset [to_dbu $macro_keepout]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+}
+
+# Corner of the way from one point to another, north-south leg first or
+# east-west leg first, whichever crosses no macro; empty when both do
+proc branch_corner {x0 y0 x1 y1} {
+    global macro_boxes
+    foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+        set clear 1
+        foreach box $macro_boxes {
+            lassign $box left bottom right top
+            foreach {xa ya xb yb} [list $x0 $y0 {*}$corner {*}$corner $x1 $y1] {
+                if {max($xa, $xb) > $left && min($xa, $xb) < $right && max($ya, $yb) > $bottom && min($ya, $yb) < $top} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            return $corner
+        }
+    }
+    return {}
+}
+
+# Point at a fraction of the way along two legs
+proc along {x0 y0 corner x1 y1 fraction} {
+    lassign $corner xc yc
+    set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+    set total [expr {$first + abs($x1 - $xc) + abs($y1 - $yc)}]
+    set distance [expr {$fraction * $total}]
+    if {$distance <= $first && $first > 0} {
+        set part [expr {$distance / $first}]
+        return [list [expr {round($x0 + $part * ($xc - $x0))}] [expr {round($y0 + $part * ($yc - $y0))}]]
+    }
+    set rest [expr {$total - $first}]
+    set part [expr {$rest > 0 ? ($distance - $first) / $rest : 1.0}]
+    list [expr {round($xc + $part * ($x1 - $xc))}] [expr {round($yc + $part * ($y1 - $yc))}]
+}
+
+# Chain of buffers from a tree node to a macro's clock pin, the first at the
+# node. A buffer and its net never share a name, since a SPEF reader takes
+# the net's nodes for the buffer's pins.
+proc branch_chain {owner feed x y corner pin stages master} {
+    set block [ord::get_db_block]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        lassign [along $x $y $corner $pin_x $pin_y [expr {double($stage - 1) / $stages}]] buffer_x buffer_y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${owner}_clock_driver_$stage]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${owner}_clock_$stage]
+        $feed setSigType CLOCK
+        [$buffer findITerm X] connect $feed
+    }
+    $pin connect $feed
+}
+
+# Branch owners: the partitions by instance, the SRAMs by wrapper
+proc owner_name {inst} {
+    if {![regexp {(u_plane\d|u_sbuf\d)} [$inst getName] -> owner]} {
+        error "clock tree: no owner name in [$inst getName]"
+    }
+    return $owner
+}
+
+set hub_dbu_x [to_dbu $hub_x]
+set hub_dbu_y [to_dbu $hub_y]
+dict for {plane inst} $partitions {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set corner [branch_corner $hub_dbu_x $hub_dbu_y $pin_x $pin_y]
+    if {![llength $corner]} {
+        error "clock tree: no branch from the hub reaches [$inst getName]"
+    }
+    set length [to_microns [expr {abs($pin_x - $hub_dbu_x) + abs($pin_y - $hub_dbu_y)}]]
+    set stages [expr {max(1, int(ceil($length / $branch_stage)))}]
+    branch_chain [owner_name $inst] [$block findNet $hub_net] $hub_dbu_x $hub_dbu_y $corner $pin $stages $branch_buffer
+}
+
+# ============================================================================
+# Latency balance
+# ============================================================================
+
+# The partitions' clock pins arrive together, the insertion delay ahead of
+# the mean of the strip's registers. A delay buffer at the head of the
+# register tree, or at the head of a branch, moves one side later; a few
+# rounds bring both within three quarters of a buffer's delay, since a
+# closer bound only trades one side against the other. The south band's
+# registers follow the strip's mean, and so do the register port clock's,
+# so that a scan chain that passes from one clock to the other in shift
+# (both clocks in phase) meets hold without padding.
+set delay_buffer  sg13g2_buf_4
+set buffer_delay  0.12
+set balance_rounds 8
+
+proc delay_buffers {net count name x y} {
+    global delay_buffer
+    if {$count > 40} {
+        error "clock tree: balance asks for $count delay buffers on $net"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        add_buffer $delay_buffer $net $x $y ${name}_delay
+    }
+}
+
+proc mean_arrival {registers} {
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [pin_latency $register/CLK slow]}]
+    }
+    expr {$total / [llength $registers]}
+}
+
+proc partition_arrivals {} {
+    global partitions
+    set arrivals {}
+    dict for {plane inst} $partitions {
+        dict set arrivals $plane [pin_latency [$inst getName]/clk slow]
+    }
+    return $arrivals
+}
+
+set tolerance [expr {0.75 * $buffer_delay}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [partition_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    lassign [register_latency clk slow] earliest all_mean latest_register count
+    set band_mean [mean_arrival $band_registers]
+    set band_count [llength $band_registers]
+    set mean [expr {($all_mean * $count - $band_mean * $band_count) / ($count - $band_count)}]
+    set error [expr {$mean - $latest - $insertion(slow)}]
+    set reg_mean [lindex [register_latency reg_clk slow] 1]
+    puts [format "balance round %d  strip %.3f  band %.3f  register port clock %.3f  partitions %s  error %.3f" \
+        $round $mean $band_mean $reg_mean [join [lmap value [dict values $arrivals] {format %.3f $value}]] $error]
+
+    set changed 0
+    if {$error < -$tolerance} {
+        delay_buffers [$register_net getName] [expr {max(1, round(-$error / $buffer_delay))}] clock_registers \
+            $hub_x $hub_y
+        set changed 1
+    }
+    dict for {plane arrival} $arrivals {
+        set lag [expr {$latest - $arrival + max(0.0, $error)}]
+        if {$lag > $tolerance} {
+            set inst [dict get $partitions $plane]
+            delay_buffers [owner_name $inst]_clock_1 [expr {max(1, round($lag / $buffer_delay))}] \
+                [owner_name $inst]_clock $hub_x $hub_y
+            set changed 1
+        }
+    }
+    if {$band_mean < $mean - $tolerance} {
+        delay_buffers [$band_net getName] [expr {max(1, round(($mean - $band_mean) / $buffer_delay))}] \
+            clock_band $hub_x [expr {$port_y + 10.0}]
+        set changed 1
+    }
+    if {$reg_mean < $mean - $tolerance} {
+        delay_buffers [$reg_register_net getName] [expr {max(1, round(($mean - $reg_mean) / $buffer_delay))}] \
+            reg_clock_registers $reg_port_x [expr {$reg_port_y + 5.0}]
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+# ============================================================================
+# SRAM branches
+# ============================================================================
+
+# Each substream buffer is clocked ahead of the registers around it, which
+# clears its input hold of about 1 ns at the slow corner and gives its read
+# path the same margin. Its clock comes from the tree node that, through a
+# chain of buffers evenly spaced on the way to the clock pin, arrives nearest
+# to the target. A node within reach drives the pin directly. A stage took
+# 0.11 to 0.15 ns at the slow corner, nearly all of it in the buffer, so
+# each stage also costs 0.02 ns, which favours a near node deep in the tree
+# over a long chain from the trunk.
+set sram_advance   0.7
+set sram_buffer    sg13g2_buf_8
+set stage_delay    0.13
+set stage_cost     0.02
+set stage_length   500.0
+set direct_reach   150.0
+
+proc is_register {inst} {
+    string match sg13g2_*df* [[$inst getMaster] getName]
+}
+
+# Registers that launch into the SRAM's inputs or capture its read data,
+# through any logic and repair buffers between
+proc sram_neighbours {macro} {
+    set registers {}
+    set pending {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lappend pending [list $net [expr {[$iterm isInputSignal] ? "back" : "ahead"}]]
+    }
+    set seen {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net direction
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {$direction eq "back"} {
+            set iterms [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+        } else {
+            set iterms [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        }
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_register $inst]} {
+                lappend registers [$inst getName]
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+                if {$direction eq "back" && [$other isInputSignal]} {
+                    lappend pending [list $other_net back]
+                } elseif {$direction eq "ahead" && [$other isOutputSignal]} {
+                    lappend pending [list $other_net ahead]
+                }
+            }
+        }
+    }
+    lsort -unique $registers
+}
+
+# Drivers of the core clock's tree, each with its net, latency and
+# location. The partitions' and SRAMs' own branches are left out, and so is
+# the clock port.
+proc tree_nodes {net owners} {
+    set nodes {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set pin [$inst getName]/[[$driver getMTerm] getName]
+            lassign [$inst getLocation] x y
+            lappend nodes [list $net $pin [pin_latency $pin slow] $x $y]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[regexp {^(.+)_clock_driver_\d+$} [$inst getName] -> owner] && $owner in $owners} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    return $nodes
+}
+
+estimate_parasitics -placement
+set owners [lmap inst [concat [dict values $partitions] $sram_insts] { owner_name $inst }]
+set report [open $report_dir/clock_taps.rpt w]
+puts $report [format "%-36s %9s %9s %9s %7s %8s  %s" SRAM registers mean target buffers length node]
+foreach macro $sram_insts {
+    set clock_pin [$macro findITerm A_CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set registers [sram_neighbours $macro]
+    set mean [mean_arrival $registers]
+    set target [expr {$mean - $sram_advance}]
+
+    # Node and buffer count with the least error, then the fewest buffers
+    set best {}
+    set best_cost inf
+    foreach node [tree_nodes [$block findNet clk] $owners] {
+        lassign $node net driver arrival x y
+        set length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+        set corner [branch_corner $x $y $pin_x $pin_y]
+        if {![llength $corner]} continue
+        set fewest [expr {$length <= $direct_reach ? 0 : int(ceil($length / $stage_length))}]
+        set stages [expr {max($fewest, round(($target - $arrival) / $stage_delay))}]
+        set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
+        set cost [expr {$error + $stage_cost * $stages}]
+        if {$cost < $best_cost} {
+            set best [list $net $driver $arrival $x $y $corner $stages $length]
+            set best_cost $cost
+        }
+    }
+    if {![llength $best]} {
+        error "clock tree: no tree node reaches [$macro getName]"
+    }
+    lassign $best net driver arrival x y corner stages length
+    if {$stages == 0} {
+        $clock_pin connect $net
+    } else {
+        branch_chain [owner_name $macro] $net $x $y $corner $clock_pin $stages $sram_buffer
+    }
+    puts $report [format "%-36s %9d %9.3f %9.3f %7d %8.0f  %s at %.3f" [$macro getName] \
+        [llength $registers] $mean $target $stages $length $driver $arrival]
+}
+
+# ============================================================================
+# Clock fanout
+# ============================================================================
+
+# The tree builder leaves some branch buffers with more loads than the kit's
+# fanout limit of 8. Each such buffer gets a twin beside it on the same
+# input, which takes the loads beyond the limit, those farthest to the
+# north-east, so both halves keep the branch's latency.
+set split_buffers 0
+set pending [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $cluster_size} continue
+
+    set keyed {}
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lappend keyed [list [expr {$x + $y}] $load]
+    }
+    set moved [lmap item [lrange [lsort -integer -index 0 $keyed] $cluster_size end] { lindex $item 1 }]
+
+    incr split_buffers
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set input [[$inst findITerm A] getNet]
+    [$twin findITerm A] connect $input
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach load $moved {
+        $load disconnect
+        $load connect $twin_net
+    }
+    lappend pending $input $twin_net
+}
+puts "clock fanout: $split_buffers buffers split"
+
+global_connect
+join_register_region
+legalize
+
+# ============================================================================
+# Taps achieved
+# ============================================================================
+
+estimate_parasitics -placement
+puts $report ""
+foreach corner {slow fast} {
+    set mean [lindex [register_latency clk $corner] 1]
+    set reg_mean [lindex [register_latency reg_clk $corner] 1]
+    puts $report [format "%-4s  core clock registers at %.3f ns, register port clock registers at %.3f ns" \
+        $corner $mean $reg_mean]
+    dict for {plane inst} $partitions {
+        set arrival [pin_latency [$inst getName]/clk $corner]
+        puts $report [format "%-4s  %-36s clock at %.3f ns, %.3f ns ahead of the registers (view %.3f ns)" \
+            $corner [$inst getName] $arrival [expr {$mean - $arrival}] $insertion($corner)]
+    }
+    foreach macro $sram_insts {
+        set arrival [pin_latency [$macro getName]/A_CLK $corner]
+        set neighbours 0.0
+        set registers [sram_neighbours $macro]
+        foreach register $registers {
+            set neighbours [expr {$neighbours + [pin_latency $register/CLK $corner]}]
+        }
+        puts $report [format "%-4s  %-36s clock at %.3f ns, %.3f ns ahead of its registers" \
+            $corner [$macro getName] $arrival [expr {$neighbours / [llength $registers] - $arrival}]]
+    }
+}
+close $report
+puts [exec cat $report_dir/clock_taps.rpt]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage clock_tree_built
+
+# Setup and hold are repaired at both corners with margin, since repair
+# after global routing is slow.
+set setup_margin 0.3
+set hold_margin  0.1
+repair_setup -placement $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+join_register_region
+legalize
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage clock_tree
+
+save_stage 8_clock_tree

@@ -11,6 +11,8 @@ quad merger and the register port.
 
 ![Top level after placement](runs/largs_idwt_layout.png)
 
+The routed partition (run 9) is in `runs/idwt_plane_routed.png`.
+
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
 registers), Largs-IDWT Design Review (findings, fixes and the tests that cover
@@ -20,21 +22,23 @@ Run table.
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure, with the run (numbered as in the Run table) and commit that made it. Timing before routing is from placement
-parasitics with ideal clocks and is an estimate.
+figure, with the run (numbered as in the Run table) and commit that made it.
+Timing before routing is from placement parasitics with ideal clocks and is an
+estimate; the partition's routed figures are the sign-off command's, on
+extracted parasitics.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner | WNS -0.097 ns, TNS -9.1 ns after placement (within the -0.42 ns trial bound) | `make report-partition`, run 6, db3b7f6 |
+| Core clock, partition | 8.417 ns at the slow corner | routed: setup WNS -0.097 ns (53 endpoints, TNS -3.04 ns), hold +0.014 ns, sign-off on extracted parasitics | `signoff run`, run 9, df79e61 |
 | Core clock, top | 8.417 ns at the slow corner | WNS +0.945 ns placed, +0.810 ns at global route; hold -0.484 ns at the SRAM inputs before the clock tree | `make route-top`, run 7, db3b7f6 |
 | Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, db3b7f6 |
 | Partition starting utilization | 56% | 55.99% (core 1669.0 x 1360.8 um) | `make floorplan-partition`, run 6, db3b7f6 |
 | Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | `make place-top`, run 7, db3b7f6 |
 | Partition routing layers | Metal1 to Metal5 | global route on Metal2 to Metal5, overflow 0 | `make route-partition`, run 6, db3b7f6 |
 | Top routing layers | up to TopMetal1 | global route on Metal2 to TopMetal1, overflow 0 | `make route-top`, run 7, db3b7f6 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | not measured yet | needs a routed layout |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition within its 2% (ir check passes); top not measured | `signoff run`, run 9, df79e61 |
 | Hold at the fast corner, flat timing | no violation | not measured yet | needs clock trees and routing |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off; lock, design, bench and mutants pass on the top; early sdc, constrained and exceptions pass on both levels | CI on a clean checkout, db3b7f6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation, crossings), open are setup slack, 4 antenna nets, 4 pins over 300 fF and mutants 23 of 30 (bar 26). Top: not routed | `signoff run`, run 9, df79e61 |
 
 Cell counts at the first synthesis with scan replacement: partition 34,019
 (N_DEC = 3, 6,663 scan flops, 2,750 tie cells), top 15,173 (4,325 scan
@@ -59,22 +63,33 @@ Closed:
   partition flow through global route and the top flow through global route on
   the partition's abstract; floorplan and flow checks.
 
+- The partition is routed to GDS (run 9, commit df79e61) and has had a
+  whole sign-off run; its timing views come from the final database, one
+  corner a session. The scan shift simulation passes through both of its
+  chains (6,669 registers). Coverage is in CI on both levels (100% of lines
+  and branches).
+
 Open:
 
-- The partition's clock tree and routing stages are written and were run once
-  into detailed routing (run 8: SRAM clocks 0.64 to 0.90 ns ahead of their
-  registers, hold met at both corners, setup -0.245 ns at global route, four
-  router markers left when last read); the final stage, GDS, the
-  routed views, the top's clock tree and routing, power and IR drop, DRC and
-  LVS, and the full sign-off run of both levels have not run.
-- Flat timing across both levels, the scan shift simulation and coverage.
+- Partition misses, each in `signoff/pending`: setup -0.097 ns at the slow
+  corner in the decoders' bit-window loop, 4 antenna nets, 4 repair-buffer
+  outputs over 300 fF, and the partition's own mutant draw (23 of 30, bar
+  26). No ECO stage has run on the final database yet.
+- The top's scan stitching (eight chains through the partitions), clock tree,
+  routing stages and GDS merge are written (`flow/top/`); on run 9's views the
+  top went through its clock tree, and global routing with guides then
+  overflowed (8,329), so the top has no routed database, GDS or sign-off run.
+- The flat timing and clock report scripts (`scripts/flat_timing.tcl`,
+  `scripts/clock_report.tcl`) are written and were tried on an older routed
+  partition only; they wait for the routed top and are not yet in make.
+- RTL freeze is not declared, since the top is not routed.
 - No whitespace is kept yet beside the dequantizers for the late change.
 - Hazard H1: a truncated frame whose missing data leave the other substream
   regions to fill can stall the stream, since the parser blocks on a full
   region before it reaches the next header. No fix and no test yet.
 - Three frames in a row with no word for one decoder are not recovered.
-- `signoff/pending` lists every open sign-off check, with its figure where one
-  exists, and the project's own open scripts (flat timing, scan shift).
+- `signoff/pending` lists every open sign-off check with its figure, and the
+  project's own open scripts (flat timing, the top's scan shift).
 
 ## Tools
 
@@ -90,14 +105,15 @@ The test command, which CI runs, is:
     bash scripts/ci.sh
 
 It runs the model's self-test, the unit benches, the four-state check,
-`signoff run` for lock, design, bench and mutants on the top, the partition
-flow through placement with its flow and floorplan checks, and
+`signoff run` for lock, design, bench, coverage and mutants on the top and
+for coverage on the partition, the partition flow through placement with its flow and floorplan checks, and
 `signoff run --early` on both levels.
 
 Main make targets: `synth-partition`, `place-partition`, `route-partition`,
 `views-partition`, `clock-tree-partition`, `detail-route-partition`,
-`final-partition`, `gds-partition`, `synth-top`, `place-top`, `route-top`,
-`check-partition`, `check-top-floorplan`. Every result is rebuilt from the
+`final-partition`, `gds-partition`, `picture-partition`, `scan-shift-partition`, `synth-top`, `place-top`, `route-top`,
+`check-partition`, `check-top-floorplan`. `runs/signoff.csv` is written by
+`signoff run signoff/idwt_plane.toml --record`. Every result is rebuilt from the
 committed files; a stage reruns when its inputs' content changes. `build/` may
 be a link to a cache folder.
 
