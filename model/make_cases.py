@@ -205,6 +205,30 @@ def errors_case():
     write_lines(os.path.join(CASE_ROOT, "errors", "stops.hex"), stops)
 
 
+def saturating_steps():
+    choices = (0xFFFF, 0xC350, 0x8000, 0x4E20, 0x2710)
+    return [[choices[(band + 3 * plane) % len(choices)] for band in range(10)] for plane in range(stream.PLANES)]
+
+
+def saturate_case():
+    # The frame is coded with steps of 1.0 and decoded with large committed
+    # steps, so the dequantizer saturates both ways in every band of every
+    # plane (LL3, which is never negative, only upwards).
+    steps = saturating_steps()
+    inputs = [frame_input("edges", 32, 32, 80)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS, commits={0: steps})
+    if result.errors:
+        raise SystemExit("saturate: unexpected errors %x" % result.errors)
+    for plane in range(stream.PLANES):
+        for band in range(10):
+            products = [(level * steps[plane][band] + 8) >> 4 for level in result.frames[0].levels[plane][band]]
+            if max(products) <= 32767 or (band > 0 and min(products) >= -32768):
+                raise SystemExit("saturate: plane %d band %d does not saturate both ways" % (plane, band))
+    write_case("saturate", words, result, encoded, steps=steps)
+
+
 # ----------------------------------------------------------------------------
 # Frame sizes against frame ends
 # ----------------------------------------------------------------------------
@@ -294,6 +318,7 @@ def main():
                           frame_input("checker", 64, 64, 14)],
                lambda encoded, headers: (headers[2], 0, 0))
     change_case()
+    saturate_case()
     plain_case("phases", [frame_input("mixed", 128, 32, 41), frame_input("smooth", 128, 32, 42)])
     plain_case("stalls", [frame_input("mixed", 64, 64, 51), frame_input("noise", 64, 64, 52)])
     errors_case()

@@ -37,3 +37,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops at synthesis, each holding its own value in shift, and the chains are stitched after placement"
+
+# The partition's own bench, at its ports
+[[extra_bench]]
+top       = "idwt_plane_tb"
+files     = ["tb/idwt_plane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=small +plane=0", "+case=frames +plane=3 +seed=1"]

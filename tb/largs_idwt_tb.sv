@@ -39,6 +39,7 @@ module largs_idwt_tb;
   localparam int          READY_ALWAYS     = 0;
   localparam int          READY_RANDOM     = 1;
   localparam int          READY_PHASES     = 2;
+  localparam int          READY_HELD       = 3;
 
   // ==========================================================================
   // Ports
@@ -433,6 +434,9 @@ module largs_idwt_tb;
           quad_ready <= 1'b1;
         end
       end
+      READY_HELD: begin
+        quad_ready <= 1'b0;
+      end
       default: begin
         quad_ready <= 1'b1;
       end
@@ -765,6 +769,123 @@ module largs_idwt_tb;
     // Write one to clear
     register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after clearing");
+
+    run_zero_frame(params[2]);
+  endtask
+
+  // ==========================================================================
+  // Frame of zero coefficients
+  // ==========================================================================
+
+  localparam int ZERO_WIDTH   = 32;
+  localparam int ZERO_HEIGHT  = 32;
+  localparam int ESCAPE_BITS  = 41;
+  localparam int K_LIMIT      = 14;
+  localparam int TAIL_SYMBOLS = 8;
+
+  // Coefficients of one decoder in the zero frame: one band a level, and LL3
+  // as well for decoder 0
+  function automatic int unsigned zero_frame_coefficients(input int decoder);
+    int unsigned coefficients;
+    coefficients = 0;
+    for (int level = 1; level <= 3; level++)
+      coefficients = coefficients + ((ZERO_WIDTH / 2) >> level) * ((ZERO_HEIGHT / 2) >> level);
+    if (decoder == 0)
+      coefficients = coefficients + ((ZERO_WIDTH / 2) >> 3) * ((ZERO_HEIGHT / 2) >> 3);
+    return coefficients;
+  endfunction
+
+  // Word of a decoder's substream in the zero frame. Its last symbols, the
+  // last row of its level-1 band, are a 1 and k zeros each, with k from 14
+  // down: a value of 0 that lowers k by one. A decoder whose k went past 14
+  // would read the next symbol's 1 into a value.
+  function automatic logic [63:0] zero_frame_word(input int decoder, input int unsigned word);
+    logic [63:0] value;
+    int unsigned position;
+    value    = 64'd0;
+    position = (zero_frame_coefficients(decoder) - TAIL_SYMBOLS) * ESCAPE_BITS;
+    for (int symbol = 0; symbol < TAIL_SYMBOLS; symbol++) begin
+      if (position / 64 == word)
+        value[63 - position % 64] = 1'b1;
+      position = position + 1 + K_LIMIT - symbol;
+    end
+    return value;
+  endfunction
+
+  function automatic int unsigned zero_frame_words(input int decoder);
+    int unsigned bits;
+    bits = (zero_frame_coefficients(decoder) - TAIL_SYMBOLS) * ESCAPE_BITS;
+    for (int symbol = 0; symbol < TAIL_SYMBOLS; symbol++)
+      bits = bits + 1 + K_LIMIT - symbol;
+    return (bits + 63) / 64;
+  endfunction
+
+  // Every other symbol of this frame is an escape of value 0, so each
+  // coefficient and sample is 0, and k climbs to its limit in the level-1
+  // bands. The small case follows and must decode exactly, because its
+  // contexts start again from k = 2.
+  task automatic run_zero_frame(input int unsigned frames_before);
+    int unsigned words [0:2];
+    int unsigned total;
+    int unsigned quads;
+    int unsigned index;
+    int unsigned left;
+    int unsigned length;
+    bit          parity;
+
+    // Next case on an idle stream
+    stream_limit = cs_count;
+    wait_cycles(4);
+    cs_count     = 0;
+    quad_count   = 0;
+    column       = 0;
+    stream_limit = 0;
+    load_case("small");
+    parity = !stream_memory[0][56];
+
+    // Frame header and packets, round robin over the substreams
+    total = 1;
+    for (int decoder = 0; decoder < 3; decoder++) begin
+      words[decoder] = zero_frame_words(decoder);
+      total = total + 4 * (words[decoder] + (words[decoder] + 7) / 8);
+    end
+    quads = (ZERO_WIDTH / 2) * (ZERO_HEIGHT / 2);
+    if (stream_words + total + 64 > STREAM_DEPTH || quad_total + quads + 1 > QUAD_DEPTH)
+      fail("zero frame: case larger than the bench memories");
+    for (int word = int'(stream_words); word >= 0; word--)
+      stream_memory[word + total] = stream_memory[word];
+    stream_memory[0] = {4'hA, 3'b000, parity, 24'd0, 16'(ZERO_WIDTH), 16'(ZERO_HEIGHT)};
+    index = 1;
+    for (int packet = 0; 8 * packet < words[0]; packet++) begin
+      for (int plane = 0; plane < 4; plane++) begin
+        for (int decoder = 0; decoder < 3; decoder++) begin
+          if (words[decoder] > 8 * packet) begin
+            left   = words[decoder] - 8 * packet;
+            length = (left > 8) ? 8 : left;
+            stream_memory[index] = {4'h5, 3'b000, parity, 1'b0, 3'(plane), 1'b0, 3'(decoder), 44'd0, 4'(length)};
+            index = index + 1;
+            for (int word = 0; word < int'(length); word++) begin
+              stream_memory[index] = zero_frame_word(decoder, 8 * packet + word);
+              index = index + 1;
+            end
+          end
+        end
+      end
+    end
+    if (index != total)
+      fail($sformatf("zero frame: %0d words written, %0d counted", index, total));
+    stream_words = stream_words + total;
+
+    // Zero quads ahead of the case's
+    for (int quad = int'(quad_total); quad >= 0; quad--)
+      quad_memory[quad + quads] = quad_memory[quad];
+    for (int quad = 0; quad < int'(quads); quad++)
+      quad_memory[quad] = {2'b00, quad == 0, quad % (ZERO_WIDTH / 2) == ZERO_WIDTH / 2 - 1, 64'd0};
+    quad_total = quad_total + quads;
+
+    stream_limit = stream_words;
+    wait_quads(quad_total, "zero frame");
+    final_checks(frames_before + 2, 32'd0);
   endtask
 
   // ==========================================================================
@@ -866,6 +987,8 @@ module largs_idwt_tb;
     int unsigned paced;
     int unsigned rounds;
     int unsigned spare;
+    int unsigned held;
+    int unsigned stopped_at;
     realtime     end_ns;
     string       missed;
 
@@ -925,8 +1048,6 @@ module largs_idwt_tb;
       if (frame < 2) begin
         lead[frame] = cycles_between(watch_quad_ns, end_ns);
         stream_limit = header_index[frame + 2];
-      end else if (frame + 1 == paced) begin
-        stream_limit = stream_words;
       end
       if (frame >= 2 && frame + 1 < paced) begin
         wait_words(header_index[frame + 1] + 1, "sizes: next header");
@@ -951,9 +1072,108 @@ module largs_idwt_tb;
     $display("sizes: each frame header %0d to %0d cycles from the last quad ahead, every offset from %0d to %0d at least %0d times",
              earliest, latest, first, last, rounds);
 
-    // Burst of other sizes back to back, beyond four frames in flight
+    // Burst of other sizes back to back, with the quads held from its start,
+    // so four frames go in flight and the fifth header waits
+    held = paced + 4;
+    if (held >= header_count)
+      fail("sizes: the burst is too short to hold a fifth frame header");
+    ready_mode   = READY_HELD;
+    stream_limit = stream_words;
+    wait_words(header_index[held] + 1, "sizes: burst with the quads held");
+    wait_cycles(100);
+    stopped_at = cs_count;
+    wait_cycles(400);
+    register_expect(ADDR_STATUS, 32'd4, 32'hFFFF_FFFF, "STATUS with four frames in flight");
+    register_expect(ADDR_FRAMES, frames_before + paced, 32'hFFFF_FFFF, "FRAMES with four frames in flight");
+    if (cs_count != stopped_at || cs_count >= header_index[held + 1])
+      fail($sformatf("sizes: the stream went on to word %0d with four frames in flight; the fifth header is word %0d",
+                     cs_count, header_index[held]));
+    ready_mode = READY_ALWAYS;
+
     wait_quads(quad_total, "sizes: burst");
     final_checks(frames_before + params[2], 32'd0);
+    run_surplus(frames_before + params[2]);
+  endtask
+
+  // ==========================================================================
+  // Surplus words and frames cut short
+  // ==========================================================================
+
+  localparam int SURPLUS_WORDS = 68;
+  localparam int CUT_FRAMES    = 3;
+  localparam int CUT_SIZE      = 16;
+
+  // Surplus words of the last frame fill the FIFO and the region of plane 0,
+  // decoder 0. Three frames follow with one zero word in each substream, so
+  // every decoder starves after its first coefficient and each of them
+  // decodes to zeros. Their words queue behind the surplus, which the decoder
+  // drops as they arrive. The first paced frame comes last and must decode
+  // exactly.
+  task automatic run_surplus(input int unsigned frames_before);
+    int unsigned index;
+    int unsigned quads;
+    int unsigned word;
+    int unsigned length;
+    bit          parity;
+
+    // Surplus for plane 0, decoder 0
+    index  = stream_words;
+    parity = stream_memory[header_index[header_count - 1]][56];
+    for (int left = SURPLUS_WORDS; left > 0; left = left - 8) begin
+      length = (left > 8) ? 8 : left;
+      stream_memory[index] = {4'h5, 3'b000, parity, 1'b0, 3'd0, 1'b0, 3'd0, 44'd0, 4'(length)};
+      index = index + 1;
+      repeat (length) begin
+        stream_memory[index] = {32'hA5A5_5A5A, 32'(index)};
+        index = index + 1;
+      end
+    end
+    stream_limit = index;
+    wait_words(index, "surplus words");
+    wait_cycles(200);
+
+    // Frames cut to one zero word a substream
+    quads = quad_total;
+    for (int frame = 0; frame < CUT_FRAMES; frame++) begin
+      parity = !parity;
+      stream_memory[index] = {4'hA, 3'b000, parity, 24'd0, 16'(CUT_SIZE), 16'(CUT_SIZE)};
+      index = index + 1;
+      for (int plane = 0; plane < 4; plane++) begin
+        for (int decoder = 0; decoder < 3; decoder++) begin
+          stream_memory[index]     = {4'h5, 3'b000, parity, 1'b0, 3'(plane), 1'b0, 3'(decoder), 44'd0, 4'd1};
+          stream_memory[index + 1] = 64'd0;
+          index = index + 2;
+        end
+      end
+      for (int quad = 0; quad < (CUT_SIZE / 2) * (CUT_SIZE / 2); quad++) begin
+        quad_memory[quads] = {2'b00, quad == 0, quad % (CUT_SIZE / 2) == CUT_SIZE / 2 - 1, 64'd0};
+        quads = quads + 1;
+      end
+    end
+
+    // First paced frame, with the parity in turn
+    parity = !parity;
+    word   = index;
+    for (int unsigned source = header_index[0]; source < header_index[1]; source++) begin
+      stream_memory[index] = stream_memory[source];
+      index = index + 1;
+    end
+    while (word < index) begin
+      stream_memory[word][56] = parity;
+      word = word + ((stream_memory[word][63:60] == 4'h5) ? 1 + stream_memory[word][3:0] : 1);
+    end
+    for (int unsigned quad = frame_start[0]; quad < frame_start[1]; quad++) begin
+      quad_memory[quads] = quad_memory[quad];
+      quads = quads + 1;
+    end
+
+    if (index + 64 > STREAM_DEPTH || quads + 1 > QUAD_DEPTH)
+      fail("surplus: case larger than the bench memories");
+    stream_words = index;
+    quad_total   = quads;
+    stream_limit = stream_words;
+    wait_quads(quad_total, "surplus");
+    final_checks(frames_before + CUT_FRAMES + 1, 32'h0000_00F0);
   endtask
 
   // ==========================================================================
@@ -985,6 +1205,47 @@ module largs_idwt_tb;
         register_expect(step_address(plane, band), step_values[10 * plane + band], 32'hFFFF_FFFF,
                         $sformatf("STEP plane %0d band %0d", plane, band));
     end
+    run_saturate(params[2]);
+  endtask
+
+  // ==========================================================================
+  // Saturating steps
+  // ==========================================================================
+
+  // The frame was coded with steps of 1.0 and is decoded with large steps
+  // committed before its header, so every band of every plane dequantizes
+  // past both ends of the 16-bit range.
+  task automatic run_saturate(input int unsigned frames_before);
+    int unsigned word;
+    bit          parity;
+
+    // Next case on an idle stream
+    stream_limit = cs_count;
+    wait_cycles(4);
+    cs_count     = 0;
+    quad_count   = 0;
+    column       = 0;
+    stream_limit = 0;
+    load_case("saturate");
+    load_steps("saturate");
+
+    // Parity in turn after the frames before
+    parity = frames_before % 2;
+    word   = 0;
+    while (word < stream_words) begin
+      stream_memory[word][56] = parity;
+      word = word + ((stream_memory[word][63:60] == 4'h5) ? 1 + stream_memory[word][3:0] : 1);
+    end
+
+    for (int plane = 0; plane < 4; plane++) begin
+      for (int band = 0; band < 10; band++)
+        register_write(step_address(plane, band), step_values[10 * plane + band]);
+    end
+    register_write(ADDR_CONTROL, 32'd3);
+
+    stream_limit = stream_words;
+    wait_quads(quad_total, "saturate");
+    final_checks(frames_before + params[2], 32'd0);
   endtask
 
   // ==========================================================================
@@ -1352,6 +1613,18 @@ module largs_idwt_tb;
       fail($sformatf("ID read %h in the first cycle after %s", data, what));
   endtask
 
+  // Cycles from the end of a core reset of the minimum length to cs_ready
+  task automatic release_edges(output int edges);
+    pulse_resets(RESET_CORE, 4, 0);
+    edges = 0;
+    while (!cs_ready) begin
+      @(negedge clk);
+      edges = edges + 1;
+      if (edges > 16)
+        fail("resets: cs_ready still low 16 cycles after a core reset");
+    end
+  endtask
+
   task automatic finish_decode(input string what);
     wait_quads(quad_total, what);
     wait_cycles(300);
@@ -1368,6 +1641,8 @@ module largs_idwt_tb;
     int  core_cycles;
     int  port_cycles;
     int  step;
+    int  functional_edges;
+    int  capture_edges;
 
     load_case("small");
     step_model_reset();
@@ -1440,6 +1715,19 @@ module largs_idwt_tb;
       step = step + 1;
     end
     finish_decode("the port reset sweep");
+
+    // Capture mode, where each reset comes straight from its pin. The release
+    // then skips the synchronizer's two or more edges.
+    release_edges(functional_edges);
+    scan_mode = 1'b1;
+    release_edges(capture_edges);
+    $display("resets: cs_ready %0d cycles after a core reset, %0d in capture mode", functional_edges, capture_edges);
+    if (capture_edges + 2 > functional_edges)
+      fail("resets: the core reset is not taken from its pin in capture mode");
+    reset_trial(RESET_PORT, 0.5 * transfer_ns, 0, 4, ACCESS_WRITE);
+    reset_trial(RESET_BOTH, 0.3 * transfer_ns, 4, 4, ACCESS_READ);
+    finish_decode("capture mode");
+    scan_mode = 1'b0;
 
     register_expect(ADDR_ERRORS,  32'd0,    32'hFFFF_FFFF, "ERRORS after the resets");
     register_expect(ADDR_CONTROL, 32'd1,    32'hFFFF_FFFF, "CONTROL after the resets");
