@@ -38,7 +38,7 @@ extracted parasitics.
 | Top routing layers | up to TopMetal1 | global route on Metal2 to TopMetal1, overflow 0 | `make route-top`, run 7, db3b7f6 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition within its 2% (ir check passes); top not measured | `signoff run`, run 9, df79e61 |
 | Hold at the fast corner, flat timing | no violation | not measured yet | needs clock trees and routing |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation, crossings), open are setup slack, 4 antenna nets, 4 pins over 300 fF and mutants 23 of 30 (bar 26). Top: not routed | `signoff run`, run 9, df79e61 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation, crossings), open are setup slack, 4 antenna nets, 4 pins over 300 fF and mutants 23 of 30 at that run (bar 26; 24 of 30 with the later bench of 0f8ce5f, 25 with the partition bench). Top: not routed | `signoff run`, run 9, df79e61 |
 
 Cell counts at the first synthesis with scan replacement: partition 34,019
 (N_DEC = 3, 6,663 scan flops, 2,750 tie cells), top 15,173 (4,325 scan
@@ -73,8 +73,9 @@ Open:
 
 - Partition misses, each in `signoff/pending`: setup -0.097 ns at the slow
   corner in the decoders' bit-window loop, 4 antenna nets, 4 repair-buffer
-  outputs over 300 fF, and the partition's own mutant draw (23 of 30, bar
-  26). No ECO stage has run on the final database yet.
+  outputs over 300 fF, and the partition's own mutant draw (24 of 30 by the
+  top bench, 25 with the partition bench, bar 26; three survivors change no
+  output and two change timing only). No ECO stage has run on the final database yet.
 - The top's scan stitching (eight chains through the partitions), clock tree,
   routing stages and GDS merge are written (`flow/top/`); on run 9's views the
   top went through its clock tree, and global routing with guides then
