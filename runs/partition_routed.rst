@@ -59,3 +59,18 @@ four or more 16x buffers to the 64-bit window's multiplexers. The mutants
 check of the partition (a draw over the partition's modules, not run in CI
 before) caught 23 of 30 against a bar of 26. No ECO stage has run on the
 final database yet.
+
+Top on these views
+==================
+
+Run 10 took the top through its clock tree on run 9's views, with the
+partition pins clocked ahead by the views' insertion delay. Global routing
+with guides then stopped with overflow on the routing layers:
+
+::
+
+    Total           916569        240596           26.25%             4 /  8 / 8329
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion map of that run was not read, and the top has no routed
+database yet.

@@ -84,6 +84,10 @@ Open:
   `scripts/clock_report.tcl`) are written and were tried on an older routed
   partition only; they wait for the routed top and are not yet in make.
 - RTL freeze is not declared, since the top is not routed.
+- The top's closure, clock tree, route repair, detailed route and stream
+  scripts repeat parts of the partition's (buffer-run removal, the SRAM
+  clock branch, the repair and antenna rounds, the GDS merge); they are not
+  yet factored into shared scripts.
 - No whitespace is kept yet beside the dequantizers for the late change.
 - Hazard H1: a truncated frame whose missing data leave the other substream
   regions to fill can stall the stream, since the parser blocks on a full
