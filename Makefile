@@ -15,6 +15,7 @@ PARTITION_FLOW := flow/partition
 YOSYS          := yosys -q
 OPENROAD       := openroad -no_init -exit
 OPENROAD_GUI   := env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
+PYTHON_EXE     ?= python3
 TIME           := /usr/bin/time -f "%e s"
 
 .PHONY: all partition synth-partition synth-top floorplan-partition place-partition \

@@ -6,7 +6,7 @@ PARTITION_CLOSURE := $(PARTITION_FLOW)/closure.tcl
 PARTITION_KIT     := $(PDK_ROOT)/ihp-sg13g2
 KLAYOUT           := klayout -b
 
-.PHONY: clock-tree-partition route-guides-partition detail-route-partition route-repair-partition \
+.PHONY: clock-tree-partition route-guides-partition detail-route-partition route-repair-partition route-fix-partition \
         final-partition gds-partition picture-partition
 
 # ============================================================================
@@ -41,16 +41,24 @@ $(STAMPS)/partition-route_repair.sha: $(PARTITION)/9_detail_route.odb $(PARTITIO
 $(PARTITION)/10_route_repair.odb: $(STAMPS)/partition-route_repair.sha
 	$(call openroad_stage,route_repair,$(OPENROAD))
 
+# Fixes on the routed database for what route repair left: sizing, delay
+# buffers taken out, capacitance and antennas, with every net routed again
+$(STAMPS)/partition-route_fix.sha: $(PARTITION)/10_route_repair.odb $(PARTITION_FLOW)/route_fix.tcl \
+        $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
+$(PARTITION)/11_route_fix.odb: $(STAMPS)/partition-route_fix.sha
+	$(call openroad_stage,route_fix,$(OPENROAD))
+
 route-guides-partition: $(PARTITION)/8_route_guides.odb
 detail-route-partition: $(PARTITION)/9_detail_route.odb
 route-repair-partition: $(PARTITION)/10_route_repair.odb
+route-fix-partition: $(PARTITION)/11_route_fix.odb
 
 # ============================================================================
 # Final database and GDS
 # ============================================================================
 
 # The final stage writes the database, DEF, netlist and SDC together.
-$(STAMPS)/partition-final.sha: $(PARTITION)/10_route_repair.odb $(PARTITION_FLOW)/final.tcl \
+$(STAMPS)/partition-final.sha: $(PARTITION)/11_route_fix.odb $(PARTITION_FLOW)/final.tcl \
         $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
 $(PARTITION)/final.odb: $(STAMPS)/partition-final.sha
 	$(call openroad_stage,final,$(OPENROAD))
@@ -70,10 +78,9 @@ $(PARTITION)/final.gds: $(STAMPS)/partition-stream.sha
 final-partition: $(PARTITION)/final.odb
 gds-partition: $(PARTITION)/final.gds
 
-# Picture of the routed layout
-$(PARTITION)/partition_routed.png: $(PARTITION)/final.odb $(PARTITION_FLOW)/picture.tcl
-	@echo "openroad picture"
-	@$(OPENROAD_GUI) $(PARTITION_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1 \
-	    || { tail -n 20 $(PARTITION)/picture.log; exit 1; }
+# Picture of the routed layout, drawn from the GDS
+$(PARTITION)/idwt_plane_routed.png: $(PARTITION)/final.gds scripts/layout_picture.py
+	@echo "klayout picture idwt_plane"
+	@$(PYTHON_EXE) scripts/layout_picture.py $< $@ 800
 
-picture-partition: $(PARTITION)/partition_routed.png
+picture-partition: $(PARTITION)/idwt_plane_routed.png

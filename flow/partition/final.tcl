@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/10_route_repair.odb
+read_db $build_dir/11_route_fix.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
@@ -20,15 +20,17 @@ global_connect
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
-set physical_only {}
+# Fill cells leave the netlist. The antenna diodes stay, since the extracted
+# parasitics reach some loads through their pins.
+set fill_only {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[string match sg13g2_fill_* [$master getName]] || [$master getName] eq "sg13g2_antennanp"} {
-            lappend physical_only [$master getName]
+        if {[string match sg13g2_fill_* [$master getName]]} {
+            lappend fill_only [$master getName]
         }
     }
 }
-write_verilog -remove_cells $physical_only $build_dir/final.v
+write_verilog -remove_cells $fill_only $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
 # ============================================================================

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set design      idwt_plane
-set build_dir   build/partition
+set build_dir   [expr {[info exists ::env(PARTITION_BUILD)] ? $::env(PARTITION_BUILD) : "build/partition"}]
 set netlist     build/synth/idwt_plane/idwt_plane.v
 set sdc_file    constraints/idwt_plane.flow.sdc
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -69,6 +69,13 @@ create_clock -name clk -period 8.417 [get_ports clk]
 set_propagated_clock [all_clocks]
 report_clock_latency
 
+# The views time the functional mode. With scan mode free, rst_n took a
+# setup time of 5.26 ns at the slow corner from its test path, where it
+# drives every register's reset through the scan mode multiplexers; that
+# path has the 40 ns shift cycle and is timed by the partition's own
+# shift-mode sign-off.
+set_case_analysis 0 [get_ports scan_mode]
+
 # ============================================================================
 # Views
 # ============================================================================
