@@ -43,4 +43,4 @@ reason = "scan flops replace plain flops at synthesis, each holding its own valu
 top       = "idwt_plane_tb"
 files     = ["tb/idwt_plane_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+case=small +plane=0", "+case=frames +plane=3 +seed=1"]
+plusargs  = ["+case=small +plane=0", "+case=frames +plane=3 +seed=1", "+case=frames +plane=1 +seed=2 +resets=3"]

@@ -16,6 +16,7 @@ module idwt_plane_tb;
   localparam int          QUAD_DEPTH     = 1 << 16;
   localparam int          QUEUE_FRAMES   = 4;
   localparam int          STOP_SAMPLES   = 16;
+  localparam int          RESET_CYCLES   = 4;
   localparam int          CYCLE_LIMIT    = 200000;
   localparam int          IDLE_LIMIT     = 20000;
 
@@ -221,8 +222,11 @@ module idwt_plane_tb;
     logic [65:0] entry;
     bit          sent;
 
+    // The top's credit counters are set to 4 by reset.
     for (int decoder = 0; decoder < DECODERS; decoder++) begin
-      if (lnk_credit[decoder]) begin
+      if (!rst_n) begin
+        credit[decoder] = FIFO_WORDS;
+      end else if (lnk_credit[decoder]) begin
         credit[decoder] = credit[decoder] + 1;
         if (credit[decoder] > FIFO_WORDS)
           fail($sformatf("more lnk_credit pulses than words sent to decoder %0d", decoder));
@@ -323,8 +327,8 @@ module idwt_plane_tb;
   // Configuration bus
   // ==========================================================================
 
-  task automatic cfg_access(input bit write, input logic [4:0] address, input logic [15:0] data);
-    @(negedge clk);
+  // One access in the cycle that starts at this falling edge
+  task automatic cfg_cycle(input bit write, input logic [4:0] address, input logic [15:0] data);
     cfg_valid = 1'b1;
     cfg_write = write;
     cfg_addr  = address;
@@ -332,6 +336,11 @@ module idwt_plane_tb;
     @(negedge clk);
     cfg_valid = 1'b0;
     cfg_write = 1'b0;
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [4:0] address, input logic [15:0] data);
+    @(negedge clk);
+    cfg_cycle(write, address, data);
   endtask
 
   // Value shown 3 cycles after the read cycle
@@ -344,14 +353,72 @@ module idwt_plane_tb;
   endtask
 
   // ==========================================================================
+  // Decode
+  // ==========================================================================
+
+  // Frame queue, as the parser fills it, from the first cycle in which
+  // lnk_ready shows the partition out of reset
+  task automatic push_frames();
+    int unsigned edges;
+    edges = 0;
+    while (!lnk_ready) begin
+      @(negedge clk);
+      edges = edges + 1;
+      if (edges > RESET_CYCLES)
+        fail($sformatf("lnk_ready still low %0d cycles after the reset", edges));
+    end
+    for (int frame = 0; frame < int'(frame_count); frame++) begin
+      if (frame == 0)
+        cfg_cycle(1'b1, CFG_FRAME_W, 16'(frame_width[frame] / 16));
+      else
+        cfg_access(1'b1, CFG_FRAME_W, 16'(frame_width[frame] / 16));
+      cfg_access(1'b1, CFG_FRAME_PUSH, 16'(frame_height[frame] / 16));
+    end
+    cfg_expect(CFG_STATUS, 16'(frame_count), 16'h000F, "STATUS with the frames queued");
+  endtask
+
+  // Every sample up to a target, while samples keep moving
+  task automatic wait_samples(input int unsigned target);
+    int unsigned idle;
+    int unsigned last_count;
+    idle       = 0;
+    last_count = sample_count;
+    while (sample_count < target) begin
+      @(negedge clk);
+      if (sample_count != last_count) begin
+        idle       = 0;
+        last_count = sample_count;
+      end else begin
+        idle = idle + 1;
+        if (idle > IDLE_LIMIT)
+          fail($sformatf("stopped at sample %0d of %0d", sample_count, quad_total));
+      end
+    end
+  endtask
+
+  // Core reset of the minimum length in traffic. The frames in flight are
+  // lost, so the top sends every substream again from its first word.
+  task automatic reset_in_traffic();
+    $display("reset in traffic at sample %0d", sample_count);
+    @(negedge clk);
+    rst_n       = 1'b0;
+    link_enable = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    for (int decoder = 0; decoder < DECODERS; decoder++)
+      link_head[decoder] = 0;
+    sample_count = 0;
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin : main
     string       case_name;
     int unsigned seed;
-    int unsigned idle;
-    int unsigned last_count;
+    int unsigned resets;
+    int unsigned target;
     $timeformat(-9, 3, " ns", 14);
     if (!$value$plusargs("case=%s", case_name))
       case_name = "small";
@@ -363,6 +430,8 @@ module idwt_plane_tb;
     end
     if (random_state == 32'd0)
       random_state = 32'h2468_ACE1;
+    if (!$value$plusargs("resets=%d", resets))
+      resets = 0;
     if (plane_number < 0 || plane_number > 3)
       fail($sformatf("no plane %0d", plane_number));
     $display("run case %s, plane %0d", case_name, plane_number);
@@ -377,26 +446,17 @@ module idwt_plane_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // Frame queue, as the parser fills it
-    for (int frame = 0; frame < int'(frame_count); frame++) begin
-      cfg_access(1'b1, CFG_FRAME_W, 16'(frame_width[frame] / 16));
-      cfg_access(1'b1, CFG_FRAME_PUSH, 16'(frame_height[frame] / 16));
-    end
-    cfg_expect(CFG_STATUS, 16'(frame_count), 16'h000F, "STATUS with the frames queued");
-    link_enable = 1'b1;
-
-    // Every sample, while samples or words keep moving
-    idle       = 0;
-    last_count = 0;
-    while (sample_count < quad_total) begin
-      @(negedge clk);
-      if (sample_count != last_count) begin
-        idle       = 0;
-        last_count = sample_count;
+    // Decode, with each reset at a random sample and the decode then
+    // started again
+    for (int attempt = 0; attempt <= int'(resets); attempt++) begin
+      push_frames();
+      link_enable = 1'b1;
+      if (attempt < int'(resets)) begin
+        target = random_below(quad_total);
+        wait_samples(target);
+        reset_in_traffic();
       end else begin
-        idle = idle + 1;
-        if (idle > IDLE_LIMIT)
-          fail($sformatf("stopped at sample %0d of %0d", sample_count, quad_total));
+        wait_samples(quad_total);
       end
     end
     random_ready = 1'b0;
