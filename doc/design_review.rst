@@ -24,11 +24,14 @@ reference model, and it has no fix yet.
 The next table lists every finding with its failing case, its severity, the fix
 and the test or run that covers it. Bench runs are those of the top's testbench,
 named by their ``+test`` argument, and all ten pass under the ``signoff``
-command at this revision. Runs of the flow are named by their make target and
-their run record. A check marked not built yet has no script or run in the
-repository yet. Clock trees, detailed routing, flat timing, the scan shift
-simulation and static IR analysis are not built yet, so no finding that depends
-on them is covered yet.
+command at this revision. The partition bench drives one plane partition at its
+own ports, and its two runs (``+case=small +plane=0`` and
+``+case=frames +plane=3 +seed=1``) pass under the partition's configuration.
+Runs of the flow are named by their make target, their number in the run table
+and their run record. The partition is routed to GDS and has had a whole
+sign-off run (run 9). The top has no routed database yet, so its routed timing
+and flat timing are not yet run, and no finding that depends on them is covered
+at the top.
 
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | No.  | Severity | Failing case                               | Fix                                      | Covered by                         |
@@ -40,8 +43,10 @@ on them is covered yet.
 |      |          | two frames. The last frame of a clip, or   | flush slot, or alone after reset or a    | sweep of frame headers offered     |
 |      |          | the frame before a pause, never output its | gap. A frame takes PH + 1 slots back to  | from 32 cycles before to 4 cycles  |
 |      |          | last 7 plane rows, the first frame after   | back and PH + 3 alone.                   | after the last quad of the frame   |
-|      |          | reset had no lead-in, and playback could   |                                          | ahead.                             |
-|      |          | not start mid-clip.                        |                                          |                                    |
+|      |          | reset had no lead-in, and playback could   |                                          | ahead. The partition bench run     |
+|      |          | not start mid-clip.                        |                                          | +case=frames decodes the four      |
+|      |          |                                            |                                          | frames back to back at the ports   |
+|      |          |                                            |                                          | of plane 3.                        |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R2   | major    | Steps and frame size had one active copy,  | Values written go to a shadow. Decoders  | Bench run +test=change passes.     |
 |      |          | loaded at level 1's frame start. A step    | take their steps at their first          |                                    |
@@ -50,49 +55,75 @@ on them is covered yet.
 |      |          | from 4096 to 3840 skewed levels 3 and 2.   | S2 and S3 complete this fix.             |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R3   | major    | pix_ready fell on the second sample of a   | pix_ready is a stop request with at most | Bench runs +test=phases and        |
-|      |          | B-slot word. About 13 samples were already | 16 more samples. The merger keeps 32     | +test=stalls pass.                 |
-|      |          | on their way and the merger had no room    | places per plane and stops a plane while |                                    |
-|      |          | for them, so samples were lost and the     | fewer than 16 plus its round trip are    |                                    |
-|      |          | planes fell out of step.                   | free.                                    |                                    |
+|      |          | B-slot word. About 13 samples were already | 16 more samples. The merger keeps 32     | +test=stalls pass. The partition   |
+|      |          | on their way and the merger had no room    | places per plane and stops a plane while | bench run +case=frames +seed=1     |
+|      |          | for them, so samples were lost and the     | fewer than 16 plus its round trip are    | lowers pix_ready at random and     |
+|      |          | planes fell out of step.                   | free.                                    | checks at its ports that at most   |
+|      |          |                                            |                                          | 16 samples follow each stop        |
+|      |          |                                            |                                          | request.                           |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| R4   | major    | Every partition port was registered,       | Scan ports are not registered. At both   | Scan shift simulation through      |
-|      |          | rst_n, scan_en and scan_mode included. In  | levels a scan_mode multiplexer after the | every chain with an alternating    |
-|      |          | shift the scanned reset register reset the | last reset register drives every reset   | pattern and a capture pulse. Not   |
-|      |          | partition from chain data, and the         | from the rst_n pin in test.              | built yet. The partition's chains  |
-|      |          | registered scan_en put the partition       |                                          | are stitched, the top's segments   |
-|      |          | segments one pulse out of step.            |                                          | not yet.                           |
+| R4   | major    | Every partition port was registered,       | Scan ports are not registered. At both   | The scan shift simulation          |
+|      |          | rst_n, scan_en and scan_mode included. In  | levels a scan_mode multiplexer after the | (scripts/scan_shift.py, make       |
+|      |          | shift the scanned reset register reset the | last reset register drives every reset   | scan-shift-partition) passes on    |
+|      |          | partition from chain data, and the         | from the rst_n pin in test.              | the routed partition's netlist of  |
+|      |          | registered scan_en put the partition       |                                          | run 9. It shifts alternating,      |
+|      |          | segments one pulse out of step.            |                                          | walking and random patterns        |
+|      |          |                                            |                                          | through both chains (6,669         |
+|      |          |                                            |                                          | registers) with a capture pulse.   |
+|      |          |                                            |                                          | Bench run +test=resets checks that |
+|      |          |                                            |                                          | capture mode takes the core reset  |
+|      |          |                                            |                                          | from its pin. The top's eight      |
+|      |          |                                            |                                          | chains are not yet shifted,        |
+|      |          |                                            |                                          | because the top has no final       |
+|      |          |                                            |                                          | netlist.                           |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| R5   | major    | A cell area of 300,000 um2 could not hold  | The core is about 1690 x 1000 um, from a | The floorplan report at the first  |
-|      |          | the registers that the plan sized, about   | register count, with the south band      | synthesis gives 726,811 um2 of     |
-|      |          | 2,850 scan registers at 63.5 um2 before    | grown. The outline is set from the first | cells in a core of 1668.96 x       |
-|      |          | band FIFOs, pipelines and contexts. At a   | synthesis with scan replacement and      | 1360.8 um, a starting utilization  |
-|      |          | realistic 400,000 um2 the 1690 x 900 um    | fixed at RTL freeze.                     | of 55.93%. The floorplan check     |
-|      |          | core started at 62%, not 56%.              |                                          | holds it to 56% (make check-       |
-|      |          |                                            |                                          | partition, in CI). Run record      |
-|      |          |                                            |                                          | "First partition synthesis and     |
+| R5   | major    | A cell area of 300,000 um2 could not hold  | The core is about 1690 x 1000 um, from a | The floorplan report gave 55.93%   |
+|      |          | the registers that the plan sized, about   | register count, with the south band      | at the first synthesis (run 2) and |
+|      |          | 2,850 scan registers at 63.5 um2 before    | grown. The outline is set from the first | gives 55.99% with the frozen RTL   |
+|      |          | band FIFOs, pipelines and contexts. At a   | synthesis with scan replacement and      | (runs 6 and 9), in a core of       |
+|      |          | realistic 400,000 um2 the 1690 x 900 um    | fixed at RTL freeze.                     | 1668.96 x 1360.8 um. The floorplan |
+|      |          | core started at 62%, not 56%.              |                                          | check holds it to 56% (make        |
+|      |          |                                            |                                          | check-partition, in CI). The       |
+|      |          |                                            |                                          | outline is frozen with the RTL, as |
+|      |          |                                            |                                          | Largs-IDWT Specification, section  |
+|      |          |                                            |                                          | 7.7 states. Run record "First      |
+|      |          |                                            |                                          | partition synthesis and            |
 |      |          |                                            |                                          | placement".                        |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| R6   | major    | All ten subband streams, the samples and   | Each level's band FIFOs sit in its own   | The global-route congestion map of |
-|      |          | control climbed the 100 um gap between the | channel, so only the dequantizer         | the partition is kept in the runs. |
-|      |          | SRAM stacks, about 240 nets against about  | outputs, the samples and control cross   | Overflow is 0, and the gap is used |
-|      |          | 250 usable tracks on Metal2 and Metal4.    | the gap, about 150 nets. C1 completes    | to 40% on average and 93% at its   |
-|      |          |                                            | this fix.                                | peak. Run record "First partition  |
-|      |          |                                            |                                          | synthesis and placement".          |
+| R6   | major    | All ten subband streams, the samples and   | Each level's band FIFOs sit in its own   | Global route overflows nowhere in  |
+|      |          | control climbed the 100 um gap between the | channel, so only the dequantizer         | run 6, whose congestion map is     |
+|      |          | SRAM stacks, about 240 nets against about  | outputs, the samples and control cross   | kept in the runs. In run 2 the gap |
+|      |          | 250 usable tracks on Metal2 and Metal4.    | the gap, about 150 nets. C1 completes    | was used to 40% on average and 93% |
+|      |          |                                            | this fix.                                | at its peak. The routed partition  |
+|      |          |                                            |                                          | of run 9 is clean in DRC. Run      |
+|      |          |                                            |                                          | record "First partition synthesis  |
+|      |          |                                            |                                          | and placement".                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| R7   | major    | The top's clock tree ended at the          | The top's tree clocks each partition pin | Flat timing script at the slow and |
-|      |          | partition clock pins, behind which the     | ahead by the insertion delay in the      | fast corners in both modes. Not    |
-|      |          | partition adds 0.6 to 0.8 ns at the fast   | partition's timing views. Partition      | built yet, nor are the clock trees |
-|      |          | corner. Every link, configuration and      | inputs carry a minimum input delay, and  | and routing that it needs.         |
-|      |          | reset input of each partition missed hold  | the flat timing script checks hold at    |                                    |
-|      |          | by 0.4 to 0.6 ns in flat timing.           | the fast corner.                         |                                    |
+| R7   | major    | The top's clock tree ended at the          | The top's tree clocks each partition pin | Flat timing at the slow and fast   |
+|      |          | partition clock pins, behind which the     | ahead by the insertion delay in the      | corners in both modes              |
+|      |          | partition adds 0.6 to 0.8 ns at the fast   | partition's timing views. Partition      | (scripts/flat_timing.tcl, make     |
+|      |          | corner. Every link, configuration and      | inputs carry a minimum input delay, and  | flat-timing) is not yet run,       |
+|      |          | reset input of each partition missed hold  | the flat timing script checks hold at    | because the top is not routed. Run |
+|      |          | by 0.4 to 0.6 ns in flat timing.           | the fast corner.                         | 10 built the top's clock tree on   |
+|      |          |                                            |                                          | the routed partition's views, with |
+|      |          |                                            |                                          | each partition pin clocked ahead   |
+|      |          |                                            |                                          | by their insertion delay, and      |
+|      |          |                                            |                                          | global routing then overflowed by  |
+|      |          |                                            |                                          | 8,329.                             |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| R8   | minor    | The SRAM data inputs need about 1.05 ns of | Each SRAM clock pin is clocked about 0.7 | Slow and fast hold at the SRAM     |
-|      |          | hold at the slow corner, the address 0.85  | ns ahead of its registers by a designed  | pins in the routed timing reports. |
-|      |          | ns. A register at the pins gives about     | skew, which also adds margin to the read | Not built yet. The placed top with |
-|      |          | 0.35 ns, so about 1,300 pins miss by 0.6   | path. Delay cells are the fallback, with | ideal clocks misses hold only at   |
-|      |          | to 0.8 ns.                                 | their area budgeted beside each SRAM.    | the substream SRAM inputs, -0.534  |
-|      |          |                                            |                                          | ns slow and -0.223 ns fast, as     |
-|      |          |                                            |                                          | this finding expects.              |
+| R8   | minor    | The SRAM data inputs need about 1.05 ns of | Each SRAM clock pin is clocked about 0.7 | The routed partition's sign-off    |
+|      |          | hold at the slow corner, the address 0.85  | ns ahead of its registers by a designed  | run (run 9) meets hold at the slow |
+|      |          | ns. A register at the pins gives about     | skew, which also adds margin to the read | and fast corners, worst +0.014 ns  |
+|      |          | 0.35 ns, so about 1,300 pins miss by 0.6   | path. Delay cells are the fallback, with | on extracted parasitics, with each |
+|      |          | to 0.8 ns.                                 | their area budgeted beside each SRAM.    | SRAM clocked ahead of its          |
+|      |          |                                            |                                          | registers (0.64 to 0.90 ns in the  |
+|      |          |                                            |                                          | tree of run 8). The top's routed   |
+|      |          |                                            |                                          | timing is not yet run. At global   |
+|      |          |                                            |                                          | route with ideal clocks the top    |
+|      |          |                                            |                                          | misses hold only at the substream  |
+|      |          |                                            |                                          | SRAM inputs, -0.472 ns slow and    |
+|      |          |                                            |                                          | -0.214 ns fast (run 7), as this    |
+|      |          |                                            |                                          | finding expects.                   |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R9   | minor    | A truncated frame, or a packet with a      | Packet headers carry the frame parity,   | Bench run +test=errors passes. It  |
 |      |          | decoder index of N or more, left a decoder | and packets with an index out of range   | starves every decoder of every     |
@@ -102,11 +133,14 @@ on them is covered yet.
 |      |          |                                            |                                          | followed by frames that must       |
 |      |          |                                            |                                          | decode exactly.                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| R10  | minor    | The 40 um channel between the lower        | A 60 um south band under the lower       | The global-route congestion map of |
-|      |          | partitions carried 105 south-edge nets     | partitions holds the register port, its  | the top is kept in the runs.       |
-|      |          | against about 100 usable tracks a layer,   | crossing and the core side of the        | Overflow is 0, with 87 nets in the |
-|      |          | beside the clock trunk.                    | register block, so about 70 nets climb   | lower channel. Run record "Top     |
-|      |          |                                            | the channel. C2 completes this fix.      | strip height at global route".     |
+| R10  | minor    | The 40 um channel between the lower        | A 60 um south band under the lower       | Global route of the top overflows  |
+|      |          | partitions carried 105 south-edge nets     | partitions holds the register port, its  | nowhere, with 87 nets in the lower |
+|      |          | against about 100 usable tracks a layer,   | crossing and the core side of the        | channel (run 4), and again in run  |
+|      |          | beside the clock trunk.                    | register block, so about 70 nets climb   | 7, whose congestion map is kept in |
+|      |          |                                            | the channel. C2 completes this fix.      | the runs. Run record "Top strip    |
+|      |          |                                            |                                          | height at global route". The top's |
+|      |          |                                            |                                          | routing after its clock tree is    |
+|      |          |                                            |                                          | open (C2).                         |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R11  | minor    | A throughput figure over one short frame,  | The workload decodes three back-to-back  | Bench run +test=workload passes    |
 |      |          | lead-in and flush included, gave 434.5     | full-width frames of 64 lines and        | with FIGURE msps 457.61 (three     |
@@ -133,9 +167,12 @@ on them is covered yet.
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | S3   | major    | Steps written during playback reached the  | Steps are written to shadows, and        | Bench runs +test=change (a commit  |
 |      |          | planes and bands at different times, so    | CONTROL.COMMIT attaches the whole set of | between frames 1 and 2) and        |
-|      |          | one frame was decoded with a mix of old    | all four planes to the next frame        | +test=regs pass.                   |
-|      |          | and new steps across its planes and bands. | header. Decoders load it at their first  |                                    |
-|      |          |                                            | coefficient of that frame.               |                                    |
+|      |          | one frame was decoded with a mix of old    | all four planes to the next frame        | +test=regs pass. The change run    |
+|      |          | and new steps across its planes and bands. | header. Decoders load it at their first  | then decodes a frame with large    |
+|      |          |                                            | coefficient of that frame.               | steps committed before its header, |
+|      |          |                                            |                                          | which saturates every band of      |
+|      |          |                                            |                                          | every plane above 32767 and every  |
+|      |          |                                            |                                          | band but LL3 below -32768.         |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | S4   | major    | When the next frame was only partly        | Level 1 finishes its last B slot and its | Bench run +test=pause passes       |
 |      |          | received, its lead-in stalled for data,    | flush slot independently of the next     | (every quad of the first frame     |
@@ -145,17 +182,25 @@ on them is covered yet.
 |      |          | out during the stream pause.               |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | C1   | major    | With the measured cell area and the plan's | Each channel is sized from its own       | make route-partition gives a       |
-|      |          | channels (140 um at the west, about 212 um | levels' cell area at 65% density, and    | global-route overflow of 0, with   |
-|      |          | at the east), the level logic spilled into | its cells are fenced in it. The west     | the gap between the stacks used to |
-|      |          | the south band, about 1,100 nets crossed   | channel is 384.7 um high, the east 457.2 | 40% on average and 93% at its      |
-|      |          | the SRAM row, and global route overflowed  | um and the south band 593.5 um, in a     | peak. Run record "First partition  |
-|      |          | by 2,626.                                  | core of 1668.96 x 1360.8 um at 55.93%.   | synthesis and placement".          |
+|      |          | channels (140 um at the west, about 212 um | levels' cell area at 65% density, and    | global-route overflow of 0 (runs 2 |
+|      |          | at the east), the level logic spilled into | its cells are fenced in it. The west     | and 6), with the gap between the   |
+|      |          | the south band, about 1,100 nets crossed   | channel is 384.7 um high, the east 457.2 | stacks used to 40% on average and  |
+|      |          | the SRAM row, and global route overflowed  | um and the south band 593.5 um, in a     | 93% at its peak in run 2. The      |
+|      |          | by 2,626.                                  | core of 1668.96 x 1360.8 um at 55.99%    | routed partition of run 9 is clean |
+|      |          |                                            | with the frozen RTL.                     | in DRC. Run record "First          |
+|      |          |                                            |                                          | partition synthesis and            |
+|      |          |                                            |                                          | placement".                        |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| C2   | major    | With the top's netlist the plan's 270 um   | The strip is 340 um high. The die is     | make route-top gives a global-     |
-|      |          | strip spread its cells into the channels.  | 3397.92 x 3143.44 um, the channels stay  | route overflow of 0, with 87 nets  |
-|      |          | The lower channel carried 290 nets against | at 39.84 um (40 um on the site grid),    | in the lower channel. Run record   |
-|      |          | the 70 of R10, and global route overflowed | and the south band at 60 um.             | "Top strip height at global        |
-|      |          | by 6,912.                                  |                                          | route".                            |
+| C2   | major    | With the top's netlist the plan's 270 um   | The strip is 340 um high. The die is     | make route-top gives a             |
+|      |          | strip spread its cells into the channels.  | 3397.92 x 3143.44 um, the channels stay  | global-route overflow of 0, with   |
+|      |          | The lower channel carried 290 nets against | at 39.84 um (40 um on the site grid),    | 87 nets in the lower channel (run  |
+|      |          | the 70 of R10, and global route overflowed | and the south band at 60 um.             | 4), and 0 again in run 7. Global   |
+|      |          | by 6,912.                                  |                                          | routing with guides after the      |
+|      |          |                                            |                                          | top's clock tree overflowed by     |
+|      |          |                                            |                                          | 8,329 (run 10), so the top's       |
+|      |          |                                            |                                          | detailed routing is not yet run.   |
+|      |          |                                            |                                          | Run record "Top strip height at    |
+|      |          |                                            |                                          | global route".                     |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | C3   | minor    | The first synthesis set N_DEC to 3 by the  | None in the design. The band FIFOs'      | Bench run +test=workload measures  |
 |      |          | rule of the nearest cell count (38,169     | read-ahead covers the peak, and the rate | 457.61 Msamples/s at N_DEC 3       |
@@ -173,10 +218,10 @@ on them is covered yet.
 |      |          |                                            | any other tag.                           | Largs-IDWT Interface, section 15   |
 |      |          |                                            |                                          | states.                            |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| H1   | major    | A frame cut short, whose missing words     | None yet. The case is written down in    | No test.                           |
-|      |          | leave the other substream regions to fill, | Largs-IDWT Interface, section 15.        |                                    |
-|      |          | can stall the stream. The parser blocks on |                                          |                                    |
-|      |          | a full region before it reaches the next   |                                          |                                    |
+| H1   | major    | A frame cut short, whose missing words     | None yet. The case is written down in    | No test or run covers it.          |
+|      |          | leave the other substream regions to fill, | Largs-IDWT Interface, section 15, and    |                                    |
+|      |          | can stall the stream. The parser blocks on | stands as a known limitation in          |                                    |
+|      |          | a full region before it reaches the next   | Largs-IDWT Specification, section 12.    |                                    |
 |      |          | header, while the decoder that lacks words |                                          |                                    |
 |      |          | waits for a word of the next frame. Found  |                                          |                                    |
 |      |          | with the reference model.                  |                                          |                                    |

@@ -15,10 +15,13 @@ routes its signals up to TopMetal1 and takes its supply on TopMetal2. Its ports,
 formats and registers are specified in Largs-IDWT Interface, and its structure
 and budgets in Largs-IDWT Specification.
 
-The block is not signed off at this revision. Both levels are placed and
-globally routed with ideal clocks. Clock trees, detailed routing, extraction,
-GDS and the sign-off run are not built yet, and the figures that need them are
-marked as not measured.
+The block is not signed off at this revision. The RTL is frozen (Largs-IDWT
+Specification, section 7.7). The partition is routed to GDS and has had a whole
+sign-off run (run 9 of the run table), which is open on setup slack, antennas,
+capacitance and mutants. The top went through its clock tree on the routed
+partition's views (run 10), and global routing then overflowed, so the top has
+no routed database, GDS or sign-off run. The figures that need them are marked
+as not measured.
 
 2. Clocks
 =========
@@ -39,8 +42,7 @@ timing relation between ``clk`` and ``reg_clk`` in functional mode, because ever
 crossing inside the block goes through synchronizers. In scan shift the tester
 drives both pins in phase at 25 MHz. Both pins enter at the foot of the channel
 between the lower partitions, on the south edge. The insertion delay of each
-tree at each corner is not measured yet, because the clock trees are not built
-yet.
+tree at each corner is not measured yet, because the top is not routed.
 
 3. Resets
 =========
@@ -65,8 +67,8 @@ at 1 during shift and capture unless it tests a reset.
 =================
 
 The ports are grouped by edge as the next table shows. Exact pin positions and
-layers are placed by the top's pin step (``make pins-top``) and will be in the
-block's LEF, which is not built yet.
+layers are placed by the top's pin step (``make pins-top``) and fixed at RTL
+freeze. They will be in the block's LEF, which is not built yet.
 
 =======  ==========================================================  =====
 Edge     Ports                                                       Pins
@@ -88,9 +90,10 @@ Every functional port is registered at its pin. The stream source sits to the
 west and the debayer unit to the east, so the 64-bit buses need no routing across
 the block. ``scan_en`` and ``scan_mode`` are 0 in functional mode. The eight scan
 chains each run through a segment of top registers and one chain of a partition.
-A partition chain holds 3,332 or 3,331 registers, and a top segment about 540 of
-the top's 4,325. The top's segments are not stitched yet, so the chain lengths
-seen at the block's pins are not final.
+A partition chain of the routed partition holds 3,335 or 3,334 registers (run 9),
+and a top segment about 540 of the top's 4,325. The top's flow stitches its
+segments (run 10), but the top is not routed, so the chain lengths seen at the
+block's pins are not final.
 
 5. Outline
 ==========
@@ -98,13 +101,15 @@ seen at the block's pins are not final.
 5.1 Block
 ---------
 
-The block's outline at this revision is given in the next table. It is fixed at
-RTL freeze, which has not been reached.
+The block's outline is given in the next table. It was fixed at RTL freeze,
+with the RTL of commit d5efe12, as Largs-IDWT Specification, section 7.7 states,
+and it does not change from then on.
 
 =====================================  ==================================================
 Figure                                 Value
 =====================================  ==================================================
 Die                                    3397.92 x 3143.44 um
+Core                                   3391.20 x 3133.62 um
 Upper partitions                       ``u_plane0`` (west) and ``u_plane1`` (east), R0
 Lower partitions                       ``u_plane2`` (west) and ``u_plane3`` (east), MX
 Channel between the two partitions     39.84 um (40 um on the site grid)
@@ -121,19 +126,20 @@ grew from the plan's 270 um, which did not route with the top's netlist.
 5.2 Partition
 -------------
 
-The plane partition ``idwt_plane`` is a hard macro of 1675.68 x 1368.36 um,
-placed four times. Its 136 signal pins lie on its strip edge (the south edge in
-its own frame), over the 100 um gap between its two SRAM stacks, on Metal2 and
-Metal4. Their order and counts are given in Largs-IDWT Specification, section
-7.4. Its supply pins are TopMetal1 straps running north to south, 4.0 um wide,
-which the top's TopMetal2 straps meet. Its abstract blocks Metal1 to TopMetal1
-over its area apart from the pins, so the top crosses a partition only on
-TopMetal2.
+The plane partition ``idwt_plane`` is a hard macro of 1675.68 x 1368.36 um, with
+a core of 1668.96 x 1360.80 um, placed four times. Its outline and pins are
+fixed at RTL freeze. Its 136 signal pins lie on its strip edge (the south edge
+in its own frame), over the 100 um gap between its two SRAM stacks, on Metal2
+and Metal4. Their order and counts are given in Largs-IDWT Specification,
+section 7.4. Its supply pins are TopMetal1 straps running north to south, 4.0 um
+wide, which the top's TopMetal2 straps meet. Its abstract blocks Metal1 to
+TopMetal1 over its area apart from the pins, so the top crosses a partition only
+on TopMetal2.
 
-The top figures of this revision were measured on views of the placed partition
-written before the link's frame tag grew to two bits, with ``lnk_par`` in place
-of ``lnk_frame[1:0]`` and one signal pin fewer. Views written from the current
-RTL carry ``lnk_frame[1:0]``, and no recorded top run uses them yet.
+The partition's views carry ``lnk_frame[1:0]``. The top of run 7 was placed and
+globally routed on views of run 6's placed partition, without a clock tree. The
+top of run 10 used the views of run 9's routed partition, written from its
+final database with the clock propagated through its tree.
 
 6. Power
 ========
@@ -148,8 +154,9 @@ below TopMetal2.
 The block's static IR drop budget is 3% per rail, measured from its TopMetal2
 pins, 2% inside each partition and 1% in the top. The chip's own drop up to those
 pins is outside this budget. The block's TopMetal2 straps are 5.0 um wide, in
-VDD and VSS pairs at an 80 um pitch. No static IR analysis and no power analysis
-on the workload have run yet.
+VDD and VSS pairs at an 80 um pitch. The routed partition is within its 2% of
+static IR drop in its sign-off run (run 9). The top has had no static IR
+analysis and no power analysis yet.
 
 7. Port budgets
 ===============
@@ -180,9 +187,10 @@ Partition ports        Clock        Max delay    Min delay
 ``scan_*`` (shift)     ``clk``      5.0 ns       0 ns
 =====================  ===========  ===========  ===========
 
-The slack at each port is not measured yet, because it needs the clock trees and
-routed parasitics. The placed top meets setup at the slow corner by 1.006 ns with
-ideal clocks.
+The partition's ports are timed against these budgets in its sign-off run
+(run 9). The slack at the top's ports is not measured yet, because the top is
+not routed. At global route with ideal clocks the top meets setup at the slow
+corner by 0.810 ns (run 7).
 
 8. Build targets
 ================
@@ -202,16 +210,25 @@ Target                       Result
 ``views-partition``          ``build/partition/idwt_plane.lef`` and
                              ``build/partition/idwt_plane_{slow,typ,fast}.lib``
 ``check-partition``          flow checks in both modes and the floorplan check
+``gds-partition``            clock tree, detailed routing, route repair, final database,
+                             netlist, SPEF and GDS of the partition
+``scan-shift-partition``     scan shift simulation through both partition chains
 ``synth-top``                ``build/synth/largs_idwt/largs_idwt.v``, with scan registers
 ``pins-top``                 top floorplan, SRAMs and pins
 ``place-top``                placed top on the partition's views
 ``route-top``                global route of the top, with the congestion map
 ``check-top-floorplan``      floorplan check of the placed top
+``gds-top``                  clock tree, routing, final database and GDS of the top
+``flat-timing``              flat timing across both levels
+``signoff``                  both levels to GDS, the ``signoff`` command and the project's
+                             own scripts
 ===========================  ===================================================================
 
-The partition's views are written from its placed database, one OpenROAD session
-a corner, and carry neither a clock tree nor extracted parasitics. Their timing
-is an estimate.
+The partition's views are written from its final database and extracted
+parasitics, one OpenROAD session a corner, with the clock propagated through its
+tree. The top's targets beyond ``route-top`` stop at global routing after the
+clock tree (run 10), so ``gds-top``, ``flat-timing`` and ``signoff`` have not
+run to the end.
 
 9. Hand-off views
 =================
@@ -224,22 +241,24 @@ gives what exists at this revision.
 =================  ==============================  ====================  ======================================
 View               Contents                        Corners or modes      At this revision
 =================  ==============================  ====================  ======================================
-GDS                layout of the level             one                   not built
-LEF                abstract with pins and          one                   partition from placement, top not
-                   blockages                                             built
-Liberty            timing model of the level       slow, typical and     partition from placement without a
-                                                   fast                  clock tree, top not built
-Netlist            routed Verilog netlist          one                   synthesized netlists only
-SPEF               extracted parasitics            slow (max RC), fast   not built
-                                                   (min RC), typical
+GDS                layout of the level             one                   partition (run 9), top not built
+LEF                abstract with pins and          one                   partition from its final database,
+                   blockages                                             top not built
+Liberty            timing model of the level       slow, typical and     partition from its final database
+                                                   fast                  with its clock tree, top not built
+Netlist            routed Verilog netlist          one                   partition (run 9), top synthesized
+                                                                         only
+SPEF               extracted parasitics            slow (max RC), fast   partition from one nominal
+                                                   (min RC), typical     extraction, top not built
 SDC                constraints                     ``func`` and          committed in ``constraints/``
                                                    ``shift``
-Port budgets       section 7 with the measured     slow and fast         budgets committed, slack not measured
-                   slack
-Flat timing        report across both levels       slow and fast, both   not built
+Port budgets       section 7 with the measured     slow and fast         budgets committed, partition timed in
+                   slack                                                 its sign-off run, top not measured
+Flat timing        report across both levels       slow and fast, both   script written, not run
                                                    modes
 =================  ==============================  ====================  ======================================
 
-The block cannot be handed over until the clock trees, detailed routing,
-extraction, GDS, flat timing and the sign-off run of both levels exist, and the
-late-change ECO has not been started.
+The block cannot be handed over until the top's routing, extraction and GDS,
+flat timing and the sign-off run of the top exist, and the partition's open
+sign-off checks are closed. No late-change ECO has been run on the frozen
+partition database yet.

@@ -396,6 +396,12 @@ a cycle with ``cfg_valid`` at 1 and ``cfg_write`` at 0, and ``cfg_rdata`` shows
 the value 3 cycles later and holds it until the next read. The bus carries one
 access a cycle at most.
 
+A partition takes accesses from the second cycle after ``rst_n`` rises at its
+pin, because its reset register holds the logic behind the bus in reset for one
+more cycle. An access in the first cycle is not performed. The top's first
+access after a core reset comes later than that, since the request passes two
+synchronizer stages and the bus's two pipeline registers after the release.
+
 9.2 Partition registers
 -----------------------
 

@@ -43,9 +43,10 @@ Block      both            five                          79,000       151,249   
 -----------
 
 The targets below are those of the requirements. The measured figures are
-given where they are derived, the output rate in section 6.2, area and
-utilization in section 7.1, the outlines in sections 7.2 and 7.5, and timing in
-section 9.8. The run table keeps every physical run.
+given where they are derived, the output rate in section 6.2, area in section
+7.1, the outlines in sections 7.2 and 7.5, the frozen outlines and the starting
+utilization in section 7.7, and timing in section 9.8. The run table keeps every
+physical run.
 
 ================================  =====================================================
 Target                            Value
@@ -236,10 +237,11 @@ top registers and then through chain k mod 2 of partition k / 2. In RTL
 ``scan_out`` is tied to 0, and the chains are stitched after global placement,
 in order of location, so that each starts and ends near the pins.
 
-The partition's 6,663 scan registers form chains of 3,332 and 3,331. At 40 ns a
-shift of 3,332 bits takes 133 us, and a top chain adds its segment of the top's
-4,325 scan registers, about 540 each. The top's segments are not stitched yet,
-and no shift has been simulated yet (section 10.3).
+The routed partition of run 9 has 6,669 scan registers in chains of 3,335 and
+3,334. At 40 ns a shift of 3,335 bits takes 133 us, and a top chain adds its
+segment of the top's 4,325 scan registers, about 540 each. The scan shift
+simulation passes through both partition chains. The top's flow stitches its
+eight chains (run 10), but no top netlist has been shifted yet (section 10.3).
 
 5. Schedule
 ===========
@@ -596,8 +598,8 @@ region holds 1,024 coefficients, 1,024 cycles of decoder 0 at its peak load of
 N = 5 or 6 would hold 512 coefficients, about 680 cycles at 0.75.
 
 The argument holds for streams in the order of section 4.4 of Largs-IDWT
-Interface. A frame that ends early breaks it and can stop the stream for good
-(section 12).
+Interface. It does not hold for a frame that ends early, a known limitation of
+section 12.
 
 7. Floorplan
 ============
@@ -608,7 +610,7 @@ Interface. A frame that ends early breaks it and can stop the stream for good
 The outline is derived from the area in the next table. The plan estimated the
 cell area from a register count. The first synthesis with scan replacement, at
 N = 3, gave the measured column, and the arithmetic of section 7.2 uses it. The
-outline is fixed at RTL freeze.
+outline is fixed at RTL freeze (section 7.7).
 
 ======================================  ===============================  =================================
 Figure                                  Plan estimate                    First synthesis, N = 3
@@ -628,10 +630,12 @@ Partition starting utilization          56.0%                            55.93%
 
 The scan register area is that of ``sg13g2_sdfrbpq_1`` (63.504 um2).
 Utilization is cell and macro area over core area, as the floorplan step reports
-it after synthesis and scan replacement. After placement, with the buffers added
-by repair, the partition's utilization is 57.97%. The top had 15,173 cells at
-synthesis and 17,273 after placement, with 2,106 buffers added by repair and
-3,079 tie cells.
+it after synthesis and scan replacement. After placement at the first
+synthesis, with the buffers added by repair, the partition's utilization was
+57.97% (run 2). The frozen RTL of section 7.7, with the two-bit frame tag,
+synthesizes to 34,186 partition cells, 6,669 scan registers and 728,117 um2 of
+cells (run 9). The top had 15,173 cells at synthesis and 17,273 after
+placement, with 2,106 buffers added by repair and 3,079 tie cells.
 
 The partition's cells exceed the plan's mainly through its FIFOs and its tie
 cells. Every scan register of the kit has a reset pin, so each register without
@@ -665,7 +669,8 @@ The core area at 56% is (543,487 + 726,811) / 0.56 = 2,268,390 um2.
   core's west and east edges, and their halos lie inside the channels.
 * The height is then 2,268,390 / 1,668.96 = 1,359.2 um, rounded up to 360 rows
   of 3.78 um, which gives 1,360.8 um and a starting utilization of
-  1,270,298 / (1,668.96 x 1,360.8) = 55.93%.
+  1,270,298 / (1,668.96 x 1,360.8) = 55.93% at the first synthesis. The frozen
+  RTL starts at 55.99% in the same 360 rows (section 7.7).
 * A margin of one site and one row (3.36 and 3.78 um) at each side makes the die
   1,675.68 x 1,368.36 um.
 
@@ -714,8 +719,9 @@ These channels depart from the plan's, which were 140 um at the west and about
 212 um at the east. With the plan's channels the level logic spilled into the
 south band, about 1,100 nets crossed the SRAM row, and global route overflowed
 by 2,626 (run record "First partition synthesis and placement"). With the
-fenced channels global route overflows nowhere. The gap between the stacks
-averages 40% usage at a peak of 93%, with none of its 1,498 gcells over 100%.
+fenced channels global route overflows nowhere (runs 2 and 6). In run 2 the gap
+between the stacks averaged 40% usage at a peak of 93%, with none of its 1,498
+gcells over 100%.
 
 The south band holds 363,445 um2 of synthesized cells in 990,460 um2, which
 leaves room for the late change (section 11), but no whitespace is reserved
@@ -723,8 +729,9 @@ beside the dequantizers yet.
 
 Metal5 crosses the SRAMs and carries both the SRAM buses leaving the stacks and
 the decoders' long wires, and it was the partition's main routing risk. At
-global route Metal5 is used to 3% over the partition, Metal2 to 37% and Metal3
-to 34%. The global-route congestion map is kept with the runs.
+global route in run 2 Metal5 was used to 3% over the partition, Metal2 to 37%
+and Metal3 to 34%. The global-route congestion map of run 6 is kept with the
+runs, and the routed partition of run 9 is clean in DRC.
 
 7.4 Partition pins
 ------------------
@@ -782,7 +789,9 @@ none of them outside the band. Only the ``cfg_*`` bus, the scan nets, the core
 reset and the clock trunk climb the lower channel, which has 83 tracks on each of
 Metal2 and Metal4. The clock enters at the foot of the channel, and its
 trunk is to run up the channel to the middle of the strip, from where it branches
-to the four partition clock pins. The top's clock tree is not built yet.
+to the four partition clock pins. The top's clock tree was built on the routed
+partition's views in run 10, and global routing with guides then overflowed by
+8,329, so the top has no routed database yet.
 
 7.6 Top pins
 ------------
@@ -802,6 +811,33 @@ South    ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,             18
          ``scan_out[7:0]``
 Total                                                             239
 =======  =======================================================  =====
+
+7.7 RTL freeze
+--------------
+
+The RTL is frozen at commit d5efe12, the last commit that changed ``rtl/``, with
+N_DEC = 3. The routed partition of run 9 and the top of run 10 are built from
+it. The outlines that the 56% starting utilization gave (sections 7.2 and 7.5)
+are frozen with it. They were read from the partition's final database and from
+the top's database after its power grid, and are given in the next table.
+
+=========  ======  ======================  ===============
+Level      Box     Size                    Area
+=========  ======  ======================  ===============
+Partition  die     1675.68 x 1368.36 um    2,292,933 um2
+Partition  core    1668.96 x 1360.80 um    2,271,121 um2
+Top        die     3397.92 x 3143.44 um    10,681,158 um2
+Top        core    3391.20 x 3133.62 um    10,626,732 um2
+=========  ======  ======================  ===============
+
+The frozen RTL's 728,117 um2 of cells and the partition's 543,487 um2 of SRAMs
+fill (543,487 + 728,117) / 2,271,121 = 55.99% of the partition core, as the
+floorplan step of run 9 reports.
+
+From the freeze on, the outlines and the pins of both levels (sections 7.4 and
+7.6) are fixed. A later change of the RTL needs a reason from a report, a
+review or a failing test. The late change of section 11 is an ECO on the frozen
+partition database and leaves the frozen RTL as it is.
 
 8. Power
 ========
@@ -831,8 +867,9 @@ Top        TopMetal2   pairs             5.0    80.0   supply pins of the block
 
 Widths and pitches are in um. The partition's Metal5 pitch lets a strap of each
 net cross the 38.8 um band of periphery supply pins along every SRAM's pin edge.
-No static IR analysis has run yet, so the pitches are not yet checked against
-the budget below.
+The partition's grid passes the sign-off IR drop check within its 2% (run 9).
+No static IR analysis of the top has run yet, so its pitches are not yet
+checked against the budget below.
 
 8.2 IR drop budget
 ------------------
@@ -935,10 +972,15 @@ at the slow corner) on each of the 76 timed input pins of an SRAM, 1,241 um2 per
 SRAM and 4,964 um2 per partition, 0.7% of its measured cell area. This area is
 budgeted beside each SRAM.
 
-The placed top, with ideal clocks and without the skew, misses hold only at the
-inputs of the substream SRAMs, by 0.534 ns at the slow corner and 0.223 ns at the
-fast corner. These misses wait for the designed skew, and no delay cell has been
-added for them. The partition's hold was not read after placement.
+In the partition's first clock tree the SRAM clock pins ran 0.64 to 0.90 ns
+ahead of their registers (run 8). The routed partition meets hold at both
+corners, with a worst slack of +0.014 ns on extracted parasitics (run 9).
+
+The top at global route, with ideal clocks and without the skew, misses hold
+only at the inputs of the substream SRAMs, by 0.472 ns at the slow corner and
+0.214 ns at the fast corner (run 7). These misses wait for the top's designed
+skew, and no delay cell has been added for them. The top's routed timing is not
+yet run.
 
 9.4 One-cycle loops
 -------------------
@@ -950,10 +992,11 @@ shaped for it with parallel length candidates, a two-level shifter and carry-sav
 sums. A cycle leaves 8.417 - 0.25 - 0.44 - 0.32 = 7.4 ns of logic, about 20 gate
 levels at the slow corner. The dequantizer and the odd-row step are pipelined.
 
-After placement the partition misses setup at the slow corner by 0.217 ns, with a
-total of -4.9 ns and ideal clocks. The worst paths are the decoder's bit-window
-loop (its byte offset and the two words of its bit buffer) and the read pointers
-of ``link_rx``. They are not closed yet.
+The routed partition misses setup at the slow corner by 0.097 ns on 53
+endpoints, with a total of -3.041 ns on extracted parasitics (run 9). The worst
+paths are the decoders' bit-window loop, which ends in buffer trees of four or
+more 16x buffers driving the 64-bit window's multiplexers. They are not closed
+yet.
 
 9.5 Port budgets
 ----------------
@@ -986,9 +1029,12 @@ link, configuration and reset input by that delay.
 
 Flat timing across both levels is a project script. It links the top and the four
 partition instances with their extracted parasitics and checks, in both modes,
-setup at the slow corner and hold at the slow and fast corners. Neither clock
-tree nor the flat timing script is built yet, and the partition views that the
-top reads at this revision carry no clock tree.
+setup at the slow corner and hold at the slow and fast corners. The routed
+partition's timing views are written from its final database, one corner a
+session, with the clock propagated through its tree (run 9). The top's clock
+tree was built on them in run 10. The flat timing script (``make flat-timing``)
+was tried on an older routed partition only, and it has not run on the block,
+because the top is not routed.
 
 9.7 Exceptions
 --------------
@@ -1002,22 +1048,24 @@ that gives its reason.
 9.8 Measured timing
 -------------------
 
-Both levels have been placed and globally routed, and their timing at this
-revision is given in the next table. It is read with placement parasitics and
-ideal clocks at the slow corner with 5% derates, so every figure is an estimate.
-The top was placed on the views of the placed partition, which have no clock
-tree.
+The timing of the latest recorded runs is given in the next table, numbered as
+in the run table, with setup at the slow corner and 5% derates. Figures at
+global route are read with ideal clocks and are estimates. The routed
+partition's figures are those of the sign-off run on extracted parasitics. The
+top of run 7 was placed on the views of run 6's placed partition, which have no
+clock tree.
 
-=========  ===============  ==============  ==============  ==============  ==============
-Level      Stage            Setup WNS       Setup TNS       Hold WNS, slow  Hold WNS, fast
-=========  ===============  ==============  ==============  ==============  ==============
-Partition  placed           -0.217 ns       -4.903 ns       not read        not read
-Top        placed           +1.006 ns       0 ns            -0.534 ns       -0.223 ns
-=========  ===============  ==============  ==============  ==============  ==============
+=========  ===  ============  ==============  ==============  ==============  ==============
+Level      Run  Stage         Setup WNS       Setup TNS       Hold WNS, slow  Hold WNS, fast
+=========  ===  ============  ==============  ==============  ==============  ==============
+Partition  6    global route  -0.097 ns       -9.108 ns       not read        not read
+Partition  9    routed        -0.097 ns       -3.041 ns       +0.014 ns       +0.014 ns
+Top        7    global route  +0.810 ns       0 ns            -0.472 ns       -0.214 ns
+=========  ===  ============  ==============  ==============  ==============  ==============
 
-The top's hold misses lie at the substream SRAM inputs (section 9.3). Clock
-trees, detailed routing, extracted parasitics and flat timing are not built yet,
-so no figure of the sign-off timing exists.
+The top's hold misses lie at the substream SRAM inputs (section 9.3). The top
+has no routed database, so its routed timing is not yet run, and flat timing
+across both levels (section 9.6) is not yet run either.
 
 10. Sign-off
 ============
@@ -1073,26 +1121,39 @@ this revision.
 Check                                          Result at this revision
 =============================================  ===============================================
 Bench, ten runs on the RTL, under ``signoff``  every run passes, workload 457.61 Msamples/s
+Partition bench, two runs at its ports         both pass under ``signoff``
 Bench from 20 random start states and from     every run passes (run record "Bench from
 all ones                                       random start states")
 Bench on the RTL as Yosys reads it             every run passes (run record "Bench on the
                                                RTL as Yosys reads it")
 Mutants, all modules                           26 of 30 caught (86.7%)
 Mutants, control logic                         18 of 20 caught (90%)
+Mutants, partition's own draw                  24 of 30 by the top bench, 25 with the
+                                               partition bench, against a bar of 26
 Four-state simulation after reset              passes
 Floorplan check                                passes on the placed partition and top
 Flow check (constraints, macros, supplies)     passes on the partition in both modes
 Early checks of ``signoff``                    sdc, constrained and exceptions pass on both
                                                levels
-Coverage                                       not run yet
-Gate simulation on the netlists                not run yet
-Scan shift simulation                          not built yet
-Clock trees, detailed routing, extraction      not built yet
-GDS, DRC, LVS, antennas                        not built yet
-Static IR drop                                 not run yet
-Flat timing                                    not built yet
-``make signoff``                               not built yet
+Coverage                                       100% of lines and branches on both levels
+Gate simulation on the netlists                passes on the routed partition (run 9), top
+                                               not run
+Scan shift simulation                          passes through both partition chains (run 9),
+                                               top not run
+Clock trees, detailed routing, extraction      partition built (run 9), top through its clock
+                                               tree with global route overflow 8,329 (run 10)
+GDS, DRC, LVS, antennas                        partition DRC and LVS clean with 4 antenna
+                                               nets (run 9), top not built
+Static IR drop                                 partition within its 2% (run 9), top not run
+Sign-off run                                   partition SIGNOFF OPEN (run 9), top not run
+Flat timing                                    written, not run on the block
+``make signoff``                               written, not run to the end, since the top
+                                               is not routed
 =============================================  ===============================================
+
+The partition's open sign-off checks, each in ``signoff/pending`` with its
+figure, are its setup slack (section 9.4), four antenna nets, four pins over the
+300 fF capacitance limit and its mutant draw.
 
 11. Late change
 ===============
@@ -1113,8 +1174,8 @@ Largs-IDWT Interface, section 6 gives it.
   table that keeps outline and pins, and its own targets.
 * Flat timing is closed again across all four instances.
 
-12. Known hazards
-=================
+12. Known hazards and limitations
+=================================
 
 The hazards below follow from the plan. Each is handled in the section named.
 
@@ -1132,8 +1193,14 @@ The hazards below follow from the plan. Each is handled in the section named.
   quads converge on the strip (sections 7.3 and 7.5).
 * The partition's clock latency must be matched at the top (section 9.6).
 * The SRAMs' input hold at the slow corner is about 1 ns (section 9.3).
-* A frame that ends early can stop the stream for good when its missing words
-  leave the other substream regions to fill. The parser then waits on a full
-  region before it reaches the next frame header, while the partitions wait on
-  the decoder whose words are missing, which starves only when a word of the next
-  frame reaches it. No fix is chosen yet (Largs-IDWT Interface, section 15).
+
+The design has two known limitations, which have no fix and no test. Largs-IDWT
+Interface, section 15 describes how each arises.
+
+* A truncated frame whose missing data let the other substream regions fill can
+  stall the stream (hazard H1 of Largs-IDWT Design Review). The parser then
+  waits on a full region before it reaches the next frame header, while the
+  partitions wait on the decoder whose words are missing, and a core reset is
+  needed to clear the stall.
+* Three frames in a row with no word for one decoder are not recovered, and the
+  stream stops.
