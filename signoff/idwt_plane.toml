@@ -4,6 +4,10 @@
 include = "signoff/idwt_plane.limits.toml"
 design  = "designs/idwt_plane.json"
 
+# The equivalence proof of one mutant took 15 s of its 19 s limit on an idle
+# machine and ran out beside the top's flow, so time-outs are doubled.
+patience = 2
+
 [files]
 synth = "build/synth/idwt_plane/idwt_plane.v"
 odb   = "build/partition/final.odb"
