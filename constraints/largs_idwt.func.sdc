@@ -30,6 +30,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] largs_idwt.ports.sdc]
 
+# Scan ports
+# Scan enable at 0 reaches every scan flop's enable, so no flop takes its
+# scan input: nothing from scan_in is captured and scan_out carries no
+# function. The timer still checks the scan data pins, so paths from
+# scan_in and to scan_out are false here; shift mode times them against the
+# 40 ns shift clock.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # Asynchronous resets
 # Both reset pins assert asynchronously and are released through a reset
 # synchronizer, so they carry no outside delay. The bound keeps the pin's

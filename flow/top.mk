@@ -14,14 +14,14 @@ TOP_SDC_FILES      := $(TOP_SDC) constraints/largs_idwt.ports.sdc /opt/signoff/s
 PARTITION_LEF      := $(PARTITION)/idwt_plane.lef
 PARTITION_LIB_SLOW := $(PARTITION)/idwt_plane_slow.lib
 PARTITION_LIB_FAST := $(PARTITION)/idwt_plane_fast.lib
-TOP_THREADS        ?= 4
+TOP_THREADS        ?= 8
 
 TOP_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_PNR) THREADS=$(TOP_THREADS) \
            PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) \
            PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
 
 .PHONY: floorplan-top macros-top pins-top power-top global-place-top place-top route-top \
-        clock-tree-top route-guides-top detail-route-top route-repair-top final-top gds-top \
+        clock-tree-top route-guides-top detail-route-top route-repair-top final-top gds-top picture-top \
         check-top-floorplan clean-top
 
 # One OpenROAD stage of the top: its log and run time go beside its database
@@ -115,14 +115,14 @@ detail-route-top: $(TOP_PNR)/10_detail_route.odb
 route-repair-top: $(TOP_PNR)/11_route_repair.odb
 
 # ============================================================================
-# Final database, picture and GDS
+# Final database, GDS and picture
 # ============================================================================
 
 # The final stage writes the database, DEF, netlist, SDC and parasitics
-# together, and draws the routed top in the layout viewer.
+# together.
 $(STAMPS)/top-final.sha: $(TOP_PNR)/11_route_repair.odb $(TOP_FLOW)/final.tcl $(TOP_CLOSURE) $(TOP_INPUTS)
 $(TOP_PNR)/final.odb: $(STAMPS)/top-final.sha
-	$(call top_stage,final,$(OPENROAD_GUI))
+	$(call top_stage,final,$(OPENROAD))
 
 $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.odb
 
@@ -140,6 +140,13 @@ $(TOP_PNR)/final.gds: $(STAMPS)/top-stream.sha
 
 final-top: $(TOP_PNR)/final.odb
 gds-top: $(TOP_PNR)/final.gds
+
+# Picture of the routed top, partitions included, drawn from the GDS
+$(TOP_PNR)/largs_idwt_routed.png: $(TOP_PNR)/final.gds scripts/layout_picture.py
+	@echo "klayout picture largs_idwt"
+	@$(PYTHON_EXE) scripts/layout_picture.py $< $@ 800
+
+picture-top: $(TOP_PNR)/largs_idwt_routed.png
 
 # ============================================================================
 # Checks

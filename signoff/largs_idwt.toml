@@ -4,6 +4,10 @@
 include = "signoff/largs_idwt.limits.toml"
 design  = "design.json"
 
+# The GDS holds four routed partitions, so layout checks take several
+# times the partition's run.
+patience = 4
+
 [files]
 synth = "build/synth/largs_idwt/largs_idwt.v"
 odb   = "build/top_pnr/final.odb"
@@ -37,6 +41,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# The scan ports carry the tester's budget in both modes; functional mode
+# holds their paths false.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 # In shift mode the reset pins drive every register's reset directly
 # through the scan_mode multiplexers, so they are timed inputs there.
 [[timing.port]]
@@ -58,12 +69,45 @@ lib  = { slow = "build/partition/idwt_plane_slow.lib", typical = "build/partitio
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
-reason = "scan flops replace plain flops at synthesis and the chains are stitched after placement"
+ports  = ["scan_in*", "scan_out*", "u_plane*/scan_in*"]
+stage  = "layout"
+reason = "scan flops replace plain flops at synthesis, each holding its own value in shift, and the chains are stitched after placement"
+
+# Ports of fixed value by the interface
+[[allow]]
+what   = "constant_output"
+names  = ["quad_data[12]", "quad_data[13]", "quad_data[14]", "quad_data[15]", "quad_data[28]", "quad_data[29]", "quad_data[30]", "quad_data[31]", "quad_data[44]", "quad_data[45]", "quad_data[46]", "quad_data[47]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]"]
+reason = "each quad sample is 12 bits in a 16-bit lane whose top four bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map holds a written bit above bit 15, and bits not listed ignore writes"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "outside core reset, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset.stage1_reg", "u_port_reset.stage2_reg"]
+reason = "outside register port reset, released through the port reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "outside reset pins, released through the reset synchronizers"
+from   = ["u_reg_port.request_reg", "u_reg_block.core_ack_reg"]
+reason = "the register port's request level into the core clock and the core's acknowledge back, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_write_reg", "u_reg_port.request_address[*]_reg", "u_reg_port.request_data[*]_reg"]
+reason = "request fields held stable while the request is high, taken by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.core_read_data[*]_reg"]
+reason = "read data held stable from before the acknowledge, taken by the port after the synchronized acknowledge"

@@ -174,6 +174,24 @@ foreach port {clk reg_clk} {
     [$block findNet $port] setNonDefaultRule NULL
 }
 
+# Band feed
+# The band's root stands at the foot of the channel, and its feed leaves the
+# register tree in the strip. Unbuffered, that one net ran down the channel
+# at 0.64 pF and took 0.65 ns at the fast corner on extracted parasitics, so
+# it gets a repeater every trunk stage.
+set band_load    [[$block findInst [get_full_name $band_root]] findITerm A]
+set band_top     [expr {$hub_y - $trunk_stage}]
+set band_repeats 0
+for {set y [expr {$port_y + 10.0 + $trunk_stage}]} {$y <= $band_top} {set y [expr {$y + $trunk_stage}]} {
+    set feed [[$band_load getNet] getName]
+    set repeater [insert_buffer -buffer_cell $trunk_buffer -net $feed \
+        -load_pins [get_pins [[$band_load getInst] getName]/A] -location [list $hub_x $y] \
+        -buffer_name clock_band_feed_driver -net_name clock_band_feed]
+    set band_load [[$block findInst [get_full_name $repeater]] findITerm A]
+    incr band_repeats
+}
+puts "band feed: $band_repeats repeaters"
+
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_sdc $constraints

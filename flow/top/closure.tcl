@@ -71,7 +71,6 @@ proc report_stage {stage} {
     }
     puts $report [format "%-24s %d" "max slew misses" [sta::max_slew_violation_count]]
     puts $report [format "%-24s %d" "max capacitance misses" [sta::max_capacitance_violation_count]]
-    puts $report [format "%-24s %d" "max fanout misses" [sta::max_fanout_violation_count]]
     close $report
 
     foreach corner {slow fast} {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final.tcl  Top final database, DEF, netlist, figures, picture
+# final.tcl  Top final database, DEF, netlist and figures
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -19,8 +19,9 @@ global_connect
 save_stage final
 write_def $build_dir/final.def
 
-set physical_only [concat $fill_cells $diode_cell]
-write_verilog -remove_cells $physical_only $build_dir/final.v
+# Fill cells leave the netlist. The antenna diodes stay, since the extracted
+# parasitics reach some loads through their pins.
+write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
 # ============================================================================
@@ -43,21 +44,3 @@ set report [open $report_dir/final.rpt a]
 puts $report [format "%-24s %d" "antenna nets" $antennas]
 close $report
 report_design_area
-
-# ============================================================================
-# Picture
-# ============================================================================
-
-# The routed top at about 4 um a pixel, cells and wires, for the README
-if {![gui::enabled]} {
-    error "final: run under openroad -gui for the picture"
-}
-set die  [$block getDieArea]
-set area [list 0 0 [to_microns [$die xMax]] [to_microns [$die yMax]]]
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 800 $build_dir/top_routed.png

@@ -57,6 +57,80 @@ dict for {plane partition} [find_partitions] {
 }
 puts "partition diodes: $diodes"
 
+# ============================================================================
+# Channel repeaters
+# ============================================================================
+
+# A net between the south band and the strip must climb the lower channel,
+# up to 800 um from the straight line between its pins, and the global
+# router took the line over the partition instead. Each such net gets a
+# repeater at either end of the channel, so that no net spans both sides.
+set landmarks [floorplan_landmarks]
+dict with landmarks {}
+set repeater_cell sg13g2_buf_4
+set channel_x     [expr {($channel_west + $channel_east) / 2.0}]
+set foot_y        [expr {$band_north + $macro_keepout}]
+set mouth_y       [expr {$strip_south - $macro_keepout}]
+
+proc side {y} {
+    global band_north strip_south
+    expr {$y < [to_dbu $band_north] ? "band" : ($y >= [to_dbu $strip_south] ? "strip" : "channel")}
+}
+
+set repeated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set driver_side [side [lindex [$driver getAvgXY] 2]]
+    } elseif {[llength [$net getBTerms]]} {
+        set driver_side [side [[[lindex [$net getBTerms] 0] getBBox] yMin]]
+    } else {
+        continue
+    }
+    if {$driver_side eq "channel"} continue
+    set far_pins {}
+    set near_loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load_side [side [lindex [$iterm getAvgXY] 2]]
+        if {$load_side ne "channel" && $load_side ne $driver_side} {
+            lappend far_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        } else {
+            incr near_loads
+        }
+    }
+    set far_ports 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [side [[$bterm getBBox] yMin]] ne $driver_side} {
+            incr far_ports
+        }
+    }
+    if {![llength $far_pins] && !$far_ports} continue
+    set near_y [expr {$driver_side eq "band" ? $foot_y : $mouth_y}]
+    set far_y  [expr {$driver_side eq "band" ? $mouth_y : $foot_y}]
+
+    # A net to a far port (a partition's scan output) has no near loads and
+    # takes both repeaters whole; each new repeater goes next to the loads.
+    if {$far_ports} {
+        if {$near_loads} {
+            error "channel repeaters: [$net getName] has loads on both sides of the channel and a port"
+        }
+        foreach y [list $near_y $far_y] {
+            insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+                -location [list $channel_x $y] -buffer_name channel_repeater -net_name channel_link
+        }
+    } else {
+        set near [insert_buffer -buffer_cell $repeater_cell -net [$net getName] -load_pins $far_pins \
+            -location [list $channel_x $near_y] -buffer_name channel_repeater -net_name channel_link]
+        set link [[[$block findInst [get_full_name $near]] findITerm X] getNet]
+        insert_buffer -buffer_cell $repeater_cell -net [$link getName] \
+            -location [list $channel_x $far_y] -buffer_name channel_repeater -net_name channel_link
+    }
+    incr repeated
+}
+puts "channel repeaters: $repeated nets"
+
 global_connect
 join_register_region
 legalize
@@ -70,14 +144,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# The lower channel holds few cells and carries every net between the south
-# band and the strip, so its vertical layers keep little in reserve.
-set landmarks [floorplan_landmarks]
-dict with landmarks {}
-set lower_channel [list $channel_west $band_north $channel_east $strip_south]
-set_global_routing_region_adjustment $lower_channel -layer Metal2 -adjustment 0.30
-set_global_routing_region_adjustment $lower_channel -layer Metal4 -adjustment 0.05
-
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_guides_congestion.rpt -verbose
 
@@ -88,9 +154,11 @@ report_stage route_guides_routed
 # Repair on global-route parasitics
 # ============================================================================
 
-# Every repair is legalized and its nets routed again at once.
-proc legalize_and_reroute {} {
+# Every repair runs inside an incremental global route, so that the nets it
+# adds or changes are routed again after legalization.
+proc repair_and_reroute {script} {
     global_route -start_incremental
+    uplevel 1 $script
     join_register_region
     legalize
     global_route -end_incremental -congestion_report_file $::report_dir/route_guides_congestion.rpt
@@ -99,15 +167,24 @@ proc legalize_and_reroute {} {
 # Sign-off's slow corner takes more capacitance than the extraction rules,
 # so slew and capacitance keep a margin.
 set electrical_margin 30
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-legalize_and_reroute
+repair_and_reroute {
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
 
 estimate_parasitics -global_routing
 set setup_margin 0.1
-set hold_margin  0.1
-repair_setup -global_routing $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-legalize_and_reroute
+repair_and_reroute {
+    repair_setup -global_routing $setup_margin
+}
+
+# Hold repair on global-route parasitics ran for over five minutes here
+# without finishing its first pass over 154 endpoints, so it works on
+# placement estimates, as route repair does.
+set hold_margin 0.1
+estimate_parasitics -placement
+repair_and_reroute {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # ============================================================================
 # Antennas

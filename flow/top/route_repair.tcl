@@ -28,7 +28,8 @@ report_stage route_repair_routed
 # Repair
 # ============================================================================
 
-# Pins of every net before the repair, to find the nets it changes
+# Pins of every net before the repair, to find the nets it changes. The pin
+# name counts too, since the repair swaps the inputs of symmetric gates.
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -36,7 +37,8 @@ proc net_pins {} {
         set terms {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
         }
         dict set pins [$net getName] [lsort $terms]
     }
@@ -44,41 +46,121 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# Sign-off's slow corner takes more capacitance than these rules, so setup,
-# slew and capacitance keep margins.
-set electrical_margin 20
+# The repair works on the extracted parasitics. On placement estimates it
+# saw 7 hold misses where extraction showed 207 at the fast corner, since
+# the top's long channel and clock wires come out slower than estimated. A
+# net that a change touches loses its annotation (EST-0027) and is timed
+# without its wire until the next extraction, so setup, slew and
+# capacitance keep margins, which also cover sign-off's slow corner taking
+# more capacitance than the extraction rules.
+set electrical_margin 30
 set setup_margin      0.3
-set hold_margin       0.1
 remove_fillers
+set_wire_parasitics
 global_route -start_incremental
+
+# Far SRAM inputs
+# Write data drive the same pin of both substream SRAMs, 825 um apart in the
+# strip, and some bits come from registers far from their SRAM. Repair
+# failed to buffer those nets (RSZ-0075), which left 150 SRAM pins at up to
+# 3.1 ns of slew against the SRAM's 0.595 ns at the slow corner (run 12).
+# Every SRAM input whose driver stands more than the reach away gets a
+# buffer below the SRAM's pins.
+set sram_reach [to_dbu 150.0]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict lappend sram_pins [$net getName] $iterm
+    }
+}
+set sram_buffers 0
+dict for {net_name iterms} $sram_pins {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach macro [lsort -unique [lmap iterm $iterms { [$iterm getInst] getName }]] {
+        set pins {}
+        set far 0
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[$inst getName] ne $macro} continue
+            lappend pins [sta::find_pin $macro/[[$iterm getMTerm] getName]]
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $sram_reach} {
+                set far 1
+            }
+            set y [expr {[to_microns [[$inst getBBox] yMin]] - $macro_keepout - 2.0}]
+        }
+        if {!$far} continue
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins \
+            -location [list [to_microns $x] $y] -buffer_name sram_input_driver -net_name sram_input
+        incr sram_buffers
+    }
+}
+puts "far SRAM inputs: $sram_buffers buffers"
+
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Hold keeps a small margin. With 0.1 ns, 179 endpoints on the extracted
+# wires took 178 buffers, and the global router then stopped on congestion
+# (GRT-0232); 9 endpoints were below zero.
+set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
 join_register_region
 legalize
 
-# Wires of the changed nets are taken off and routed again.
 set changed 0
 dict for {name terms} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-    set wire [[$block findNet $name] getWire]
+    incr changed
+}
+puts "route repair: $changed nets changed"
+
+# Every wire is taken off, and the nets are routed afresh on their guides,
+# since the router stops on its own wires read back (DRT-1010 at off-grid
+# macro pins, DRT-0206 at tie cells).
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr changed
 }
-puts "route repair: $changed nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+
+# Diodes go in on the guides, as in the first route.
+set antenna_margin 30
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1
+set route_arguments [list -output_drc $report_dir/route_repair_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antennas left after routing get diodes, and their nets are routed again
+# in this session, as in the detailed route stage.
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $report_dir/route_repair_antennas.rpt]} {
+        break
+    }
+    remove_fillers
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_arguments
+}
 set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
 
 set report [open $report_dir/route_repair_route.rpt w]
-puts $report [format "%-24s %d" "nets routed again" $changed]
+puts $report [format "%-24s %d" "nets changed" $changed]
 puts $report [format "%-24s %d" "router markers" [detailed_route_num_drvs]]
 puts $report [format "%-24s %d" "antenna nets" $antennas]
 close $report
