@@ -68,8 +68,8 @@ gds  = "build/partition/final.gds"
 lib  = { slow = "build/partition/idwt_plane_slow.lib", typical = "build/partition/idwt_plane_typ.lib", fast = "build/partition/idwt_plane_fast.lib" }
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_plane*/scan_in*"]
+hold   = { scan_en = 0, scan_mode = 0, "u_plane*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops at synthesis, each holding its own value in shift, and the chains are stitched after placement"
 
