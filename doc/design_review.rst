@@ -29,9 +29,8 @@ own ports, and its two runs (``+case=small +plane=0`` and
 ``+case=frames +plane=3 +seed=1``) pass under the partition's configuration.
 Runs of the flow are named by their make target, their number in the run table
 and their run record. The partition is routed to GDS and has had a whole
-sign-off run (run 9). The top has no routed database yet, so its routed timing
-and flat timing are not yet run, and no finding that depends on them is covered
-at the top.
+sign-off run (run 12), and so has the top with the four partitions (run 13).
+Flat timing across both levels has run on the top of run 13.
 
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | No.  | Severity | Failing case                               | Fix                                      | Covered by                         |
@@ -72,10 +71,11 @@ at the top.
 |      |          |                                            |                                          | registers) with a capture pulse.   |
 |      |          |                                            |                                          | Bench run +test=resets checks that |
 |      |          |                                            |                                          | capture mode takes the core reset  |
-|      |          |                                            |                                          | from its pin. The top's eight      |
-|      |          |                                            |                                          | chains are not yet shifted,        |
-|      |          |                                            |                                          | because the top has no final       |
-|      |          |                                            |                                          | netlist.                           |
+|      |          |                                            |                                          | from its pin. make scan-shift-top  |
+|      |          |                                            |                                          | passes through the top's eight     |
+|      |          |                                            |                                          | chains (31,134 registers, 3,891 to |
+|      |          |                                            |                                          | 3,894 each) on the final netlists  |
+|      |          |                                            |                                          | of the routed top (run 13).        |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R5   | major    | A cell area of 300,000 um2 could not hold  | The core is about 1690 x 1000 um, from a | The floorplan report gave 55.93%   |
 |      |          | the registers that the plan sized, about   | register count, with the south band      | at the first synthesis (run 2) and |
@@ -102,28 +102,33 @@ at the top.
 | R7   | major    | The top's clock tree ended at the          | The top's tree clocks each partition pin | Flat timing at the slow and fast   |
 |      |          | partition clock pins, behind which the     | ahead by the insertion delay in the      | corners in both modes              |
 |      |          | partition adds 0.6 to 0.8 ns at the fast   | partition's timing views. Partition      | (scripts/flat_timing.tcl, make     |
-|      |          | corner. Every link, configuration and      | inputs carry a minimum input delay, and  | flat-timing) is not yet run,       |
-|      |          | reset input of each partition missed hold  | the flat timing script checks hold at    | because the top is not routed. Run |
-|      |          | by 0.4 to 0.6 ns in flat timing.           | the fast corner.                         | 10 built the top's clock tree on   |
-|      |          |                                            |                                          | the routed partition's views, with |
-|      |          |                                            |                                          | each partition pin clocked ahead   |
-|      |          |                                            |                                          | by their insertion delay, and      |
-|      |          |                                            |                                          | global routing then overflowed by  |
-|      |          |                                            |                                          | 8,329.                             |
+|      |          | corner. Every link, configuration and      | inputs carry a minimum input delay, and  | flat-timing) on the routed top of  |
+|      |          | reset input of each partition missed hold  | the flat timing script checks hold at    | run 13, built on the views of run  |
+|      |          | by 0.4 to 0.6 ns in flat timing.           | the fast corner.                         | 12. Every partition pin meets      |
+|      |          |                                            |                                          | hold, at worst by +0.022 ns, and   |
+|      |          |                                            |                                          | setup by more than 2.2 ns. The     |
+|      |          |                                            |                                          | clock report of run 13 gives the   |
+|      |          |                                            |                                          | u_plane0 pin at 2.157 ns at the    |
+|      |          |                                            |                                          | slow corner, ahead of its          |
+|      |          |                                            |                                          | registers by their insertion delay |
+|      |          |                                            |                                          | of 1.617 ns. Flat timing still     |
+|      |          |                                            |                                          | fails away from the partition pins |
+|      |          |                                            |                                          | (Largs-IDWT Specification, section |
+|      |          |                                            |                                          | 9.6).                              |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R8   | minor    | The SRAM data inputs need about 1.05 ns of | Each SRAM clock pin is clocked about 0.7 | The routed partition's sign-off    |
-|      |          | hold at the slow corner, the address 0.85  | ns ahead of its registers by a designed  | run (run 9) meets hold at the slow |
-|      |          | ns. A register at the pins gives about     | skew, which also adds margin to the read | and fast corners, worst +0.014 ns  |
-|      |          | 0.35 ns, so about 1,300 pins miss by 0.6   | path. Delay cells are the fallback, with | on extracted parasitics, with each |
+|      |          | hold at the slow corner, the address 0.85  | ns ahead of its registers by a designed  | run (run 12) meets hold at the     |
+|      |          | ns. A register at the pins gives about     | skew, which also adds margin to the read | fast corner, worst +0.014 ns on    |
+|      |          | 0.35 ns, so about 1,300 pins miss by 0.6   | path. Delay cells are the fallback, with | extracted parasitics, with each    |
 |      |          | to 0.8 ns.                                 | their area budgeted beside each SRAM.    | SRAM clocked ahead of its          |
 |      |          |                                            |                                          | registers (0.64 to 0.90 ns in the  |
-|      |          |                                            |                                          | tree of run 8). The top's routed   |
-|      |          |                                            |                                          | timing is not yet run. At global   |
-|      |          |                                            |                                          | route with ideal clocks the top    |
-|      |          |                                            |                                          | misses hold only at the substream  |
-|      |          |                                            |                                          | SRAM inputs, -0.472 ns slow and    |
-|      |          |                                            |                                          | -0.214 ns fast (run 7), as this    |
-|      |          |                                            |                                          | finding expects.                   |
+|      |          |                                            |                                          | tree of run 8). In the routed top  |
+|      |          |                                            |                                          | of run 13 the substream SRAM clock |
+|      |          |                                            |                                          | pins arrive at 3.19 ns at the slow |
+|      |          |                                            |                                          | corner, ahead of the top's         |
+|      |          |                                            |                                          | registers at 3.525 to 4.268 ns,    |
+|      |          |                                            |                                          | and the top meets hold at the fast |
+|      |          |                                            |                                          | corner by +0.057 ns.               |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R9   | minor    | A truncated frame, or a packet with a      | Packet headers carry the frame parity,   | Bench run +test=errors passes. It  |
 |      |          | decoder index of N or more, left a decoder | and packets with an index out of range   | starves every decoder of every     |
@@ -138,9 +143,13 @@ at the top.
 |      |          | against about 100 usable tracks a layer,   | crossing and the core side of the        | channel (run 4), and again in run  |
 |      |          | beside the clock trunk.                    | register block, so about 70 nets climb   | 7, whose congestion map is kept in |
 |      |          |                                            | the channel. C2 completes this fix.      | the runs. Run record "Top strip    |
-|      |          |                                            |                                          | height at global route". The top's |
-|      |          |                                            |                                          | routing after its clock tree is    |
-|      |          |                                            |                                          | open (C2).                         |
+|      |          |                                            |                                          | height at global route". The       |
+|      |          |                                            |                                          | routed top of run 13 has no        |
+|      |          |                                            |                                          | global-route overflow and no       |
+|      |          |                                            |                                          | router marker, with a repeater at  |
+|      |          |                                            |                                          | either end of the channel on each  |
+|      |          |                                            |                                          | of the 65 nets between the south   |
+|      |          |                                            |                                          | band and the strip.                |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R11  | minor    | A throughput figure over one short frame,  | The workload decodes three back-to-back  | Bench run +test=workload passes    |
 |      |          | lead-in and flush included, gave 434.5     | full-width frames of 64 lines and        | with FIGURE msps 457.61 (three     |
@@ -197,10 +206,13 @@ at the top.
 |      |          | the 70 of R10, and global route overflowed | and the south band at 60 um.             | 4), and 0 again in run 7. Global   |
 |      |          | by 6,912.                                  |                                          | routing with guides after the      |
 |      |          |                                            |                                          | top's clock tree overflowed by     |
-|      |          |                                            |                                          | 8,329 (run 10), so the top's       |
-|      |          |                                            |                                          | detailed routing is not yet run.   |
-|      |          |                                            |                                          | Run record "Top strip height at    |
-|      |          |                                            |                                          | global route".                     |
+|      |          |                                            |                                          | 8,329 (run 10). With channel       |
+|      |          |                                            |                                          | repeaters on 65 nets, make gds-top |
+|      |          |                                            |                                          | routes the top with no overflow    |
+|      |          |                                            |                                          | and no router marker (run 13). Run |
+|      |          |                                            |                                          | records "Top strip height at       |
+|      |          |                                            |                                          | global route" and "Top routed to   |
+|      |          |                                            |                                          | GDS".                              |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | C3   | minor    | The first synthesis set N_DEC to 3 by the  | None in the design. The band FIFOs'      | Bench run +test=workload measures  |
 |      |          | rule of the nearest cell count (38,169     | read-ahead covers the peak, and the rate | 457.61 Msamples/s at N_DEC 3       |

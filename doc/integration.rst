@@ -17,11 +17,11 @@ and budgets in Largs-IDWT Specification.
 
 The block is not signed off at this revision. The RTL is frozen (Largs-IDWT
 Specification, section 7.7). The partition is routed to GDS and has had a whole
-sign-off run (run 9 of the run table), which is open on setup slack, antennas,
-capacitance and mutants. The top went through its clock tree on the routed
-partition's views (run 10), and global routing then overflowed, so the top has
-no routed database, GDS or sign-off run. The figures that need them are marked
-as not measured.
+sign-off run (run 12 of the run table), which is open only on setup slack at the
+slow corner. The top is routed to GDS on the partition's views of run 12 and has
+had a whole sign-off run (run 13), which is open on setup and removal slack,
+slew and capacitance, clock pin slew, one unbounded scan path and the register
+check of the stream parser (Largs-IDWT Specification, section 10.3).
 
 2. Clocks
 =========
@@ -41,8 +41,10 @@ clocks, and the chip's clock jitter must stay within that. The chip needs no
 timing relation between ``clk`` and ``reg_clk`` in functional mode, because every
 crossing inside the block goes through synchronizers. In scan shift the tester
 drives both pins in phase at 25 MHz. Both pins enter at the foot of the channel
-between the lower partitions, on the south edge. The insertion delay of each
-tree at each corner is not measured yet, because the top is not routed.
+between the lower partitions, on the south edge. At the slow corner the
+``clk`` tree reaches the top's registers at 3.525 to 4.268 ns, with a skew of
+0.742 ns and at most 0.487 ns of slew on its clock paths (``make clock-report``,
+run 13).
 
 3. Resets
 =========
@@ -90,10 +92,10 @@ Every functional port is registered at its pin. The stream source sits to the
 west and the debayer unit to the east, so the 64-bit buses need no routing across
 the block. ``scan_en`` and ``scan_mode`` are 0 in functional mode. The eight scan
 chains each run through a segment of top registers and one chain of a partition.
-A partition chain of the routed partition holds 3,335 or 3,334 registers (run 9),
-and a top segment about 540 of the top's 4,325. The top's flow stitches its
-segments (run 10), but the top is not routed, so the chain lengths seen at the
-block's pins are not final.
+A partition chain of the routed partition holds 3,335 or 3,334 registers (run 9).
+Each chain of the routed top holds 3,891 to 3,894 registers, 31,134 in all, and
+the scan shift simulation passes through all eight on its final netlists (``make
+scan-shift-top``, run 13).
 
 5. Outline
 ==========
@@ -138,8 +140,10 @@ on TopMetal2.
 
 The partition's views carry ``lnk_frame[1:0]``. The top of run 7 was placed and
 globally routed on views of run 6's placed partition, without a clock tree. The
-top of run 10 used the views of run 9's routed partition, written from its
-final database with the clock propagated through its tree.
+routed top of run 13 used the views of run 12's routed partition, written from
+its final database with the clock propagated through its tree and ``scan_mode``
+at 0. In these functional views ``rst_n`` needs 0.21 ns of setup, where the
+shift test path gave 5.26 ns, and the partition's own sign-off times that path.
 
 6. Power
 ========
@@ -155,8 +159,8 @@ The block's static IR drop budget is 3% per rail, measured from its TopMetal2
 pins, 2% inside each partition and 1% in the top. The chip's own drop up to those
 pins is outside this budget. The block's TopMetal2 straps are 5.0 um wide, in
 VDD and VSS pairs at an 80 um pitch. The routed partition is within its 2% of
-static IR drop in its sign-off run (run 9). The top has had no static IR
-analysis and no power analysis yet.
+static IR drop in its sign-off run (run 12), and the top within its 1% in its
+own (run 13), whose power check passes.
 
 7. Port budgets
 ===============
@@ -188,9 +192,10 @@ Partition ports        Clock        Max delay    Min delay
 =====================  ===========  ===========  ===========
 
 The partition's ports are timed against these budgets in its sign-off run
-(run 9). The slack at the top's ports is not measured yet, because the top is
-not routed. At global route with ideal clocks the top meets setup at the slow
-corner by 0.810 ns (run 7).
+(run 12). In flat timing of run 13 every partition pin meets setup by more than
+2.2 ns and hold by +0.022 ns at worst. The top's sign-off run (run 13) misses
+setup at the slow corner by 0.131 ns on one internal endpoint and meets hold at
+the fast corner by +0.057 ns.
 
 8. Build targets
 ================
@@ -210,25 +215,31 @@ Target                       Result
 ``views-partition``          ``build/partition/idwt_plane.lef`` and
                              ``build/partition/idwt_plane_{slow,typ,fast}.lib``
 ``check-partition``          flow checks in both modes and the floorplan check
-``gds-partition``            clock tree, detailed routing, route repair, final database,
-                             netlist, SPEF and GDS of the partition
+``gds-partition``            clock tree, detailed routing, route repair, route fix, final
+                             database, netlist, SPEF and GDS of the partition
+``route-fix-partition``      ECO on the routed partition, delay buffers removed, drivers
+                             sized and every net routed again
 ``scan-shift-partition``     scan shift simulation through both partition chains
 ``synth-top``                ``build/synth/largs_idwt/largs_idwt.v``, with scan registers
 ``pins-top``                 top floorplan, SRAMs and pins
 ``place-top``                placed top on the partition's views
 ``route-top``                global route of the top, with the congestion map
 ``check-top-floorplan``      floorplan check of the placed top
-``gds-top``                  clock tree, routing, final database and GDS of the top
+``gds-top``                  clock tree, routing, route repair, final database and GDS of
+                             the top
+``scan-shift-top``           scan shift simulation through the eight top chains
 ``flat-timing``              flat timing across both levels
+``clock-report``             clock latency, skew and slew across both levels
 ``signoff``                  both levels to GDS, the ``signoff`` command and the project's
                              own scripts
 ===========================  ===================================================================
 
 The partition's views are written from its final database and extracted
 parasitics, one OpenROAD session a corner, with the clock propagated through its
-tree. The top's targets beyond ``route-top`` stop at global routing after the
-clock tree (run 10), so ``gds-top``, ``flat-timing`` and ``signoff`` have not
-run to the end.
+tree. ``gds-top`` routes the top to GDS with no global-route overflow and no
+router marker (runs 11 and 13), and with no antenna net in run 13. The targets
+``scan-shift-top``, ``flat-timing`` and ``clock-report`` ran on the top of run
+13.
 
 9. Hand-off views
 =================
@@ -241,24 +252,26 @@ gives what exists at this revision.
 =================  ==============================  ====================  ======================================
 View               Contents                        Corners or modes      At this revision
 =================  ==============================  ====================  ======================================
-GDS                layout of the level             one                   partition (run 9), top not built
-LEF                abstract with pins and          one                   partition from its final database,
-                   blockages                                             top not built
+GDS                layout of the level             one                   partition (run 12), top (run 13)
+DEF                placed and routed design        one                   partition (run 12), top (run 13)
+LEF                abstract with pins and          one                   partition from its final database
+                   blockages                                             (run 12), top not built
 Liberty            timing model of the level       slow, typical and     partition from its final database
-                                                   fast                  with its clock tree, top not built
-Netlist            routed Verilog netlist          one                   partition (run 9), top synthesized
-                                                                         only
-SPEF               extracted parasitics            slow (max RC), fast   partition from one nominal
-                                                   (min RC), typical     extraction, top not built
-SDC                constraints                     ``func`` and          committed in ``constraints/``
-                                                   ``shift``
+                                                   fast                  with its clock tree (run 12), top not
+                                                                         built
+Netlist            routed Verilog netlist          one                   partition (run 12), top (run 13)
+SPEF               extracted parasitics            slow (max RC), fast   one nominal extraction of each level
+                                                   (min RC), typical     (runs 12 and 13), which sign-off
+                                                                         scales by 1.12 slow and 0.88 fast
+SDC                constraints                     ``func`` and          committed in ``constraints/``, and
+                                                   ``shift``             written with each final database
 Port budgets       section 7 with the measured     slow and fast         budgets committed, partition timed in
-                   slack                                                 its sign-off run, top not measured
-Flat timing        report across both levels       slow and fast, both   script written, not run
-                                                   modes
+                   slack                                                 its sign-off run (run 12), partition
+                                                                         pins met in flat timing (run 13)
+Flat timing        report across both levels       slow and fast, both   run 13, fails (Largs-IDWT
+                                                   modes                 Specification, section 9.6)
 =================  ==============================  ====================  ======================================
 
-The block cannot be handed over until the top's routing, extraction and GDS,
-flat timing and the sign-off run of the top exist, and the partition's open
-sign-off checks are closed. No late-change ECO has been run on the frozen
-partition database yet.
+The block cannot be handed over until both levels pass sign-off and flat
+timing passes. Each miss stands in ``signoff/pending`` with its figure. No
+late-change ECO has been run on the frozen partition database yet.

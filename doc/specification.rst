@@ -238,10 +238,11 @@ top registers and then through chain k mod 2 of partition k / 2. In RTL
 in order of location, so that each starts and ends near the pins.
 
 The routed partition of run 9 has 6,669 scan registers in chains of 3,335 and
-3,334. At 40 ns a shift of 3,335 bits takes 133 us, and a top chain adds its
-segment of the top's 4,325 scan registers, about 540 each. The scan shift
-simulation passes through both partition chains. The top's flow stitches its
-eight chains (run 10), but no top netlist has been shifted yet (section 10.3).
+3,334. At 40 ns a shift of 3,335 bits takes 133 us. The scan shift simulation
+passes through both partition chains. On the final netlists of the routed top
+(run 13) it passes through all eight top chains, which hold 31,134 registers,
+3,891 to 3,894 each, so a top segment adds about 557 registers to a partition
+chain.
 
 5. Schedule
 ===========
@@ -789,9 +790,10 @@ none of them outside the band. Only the ``cfg_*`` bus, the scan nets, the core
 reset and the clock trunk climb the lower channel, which has 83 tracks on each of
 Metal2 and Metal4. The clock enters at the foot of the channel, and its
 trunk is to run up the channel to the middle of the strip, from where it branches
-to the four partition clock pins. The top's clock tree was built on the routed
-partition's views in run 10, and global routing with guides then overflowed by
-8,329, so the top has no routed database yet.
+to the four partition clock pins. The routed top of run 13 has no global-route
+overflow and no router marker. Each of the 65 nets between the south band and the
+strip has a repeater at either end of the lower channel, so that no net spans
+both sides (run record "Top routed to GDS").
 
 7.6 Top pins
 ------------
@@ -816,10 +818,10 @@ Total                                                             239
 --------------
 
 The RTL is frozen at commit d5efe12, the last commit that changed ``rtl/``, with
-N_DEC = 3. The routed partition of run 9 and the top of run 10 are built from
-it. The outlines that the 56% starting utilization gave (sections 7.2 and 7.5)
-are frozen with it. They were read from the partition's final database and from
-the top's database after its power grid, and are given in the next table.
+N_DEC = 3. The routed partition of run 12 and the routed top of run 13 are built
+from it. The outlines that the 56% starting utilization gave (sections 7.2 and
+7.5) are frozen with it. They were read from the partition's final database and
+from the top's database after its power grid, and are given in the next table.
 
 =========  ======  ======================  ===============
 Level      Box     Size                    Area
@@ -867,9 +869,8 @@ Top        TopMetal2   pairs             5.0    80.0   supply pins of the block
 
 Widths and pitches are in um. The partition's Metal5 pitch lets a strap of each
 net cross the 38.8 um band of periphery supply pins along every SRAM's pin edge.
-The partition's grid passes the sign-off IR drop check within its 2% (run 9).
-No static IR analysis of the top has run yet, so its pitches are not yet
-checked against the budget below.
+The partition's grid passes the sign-off IR drop check within its 2% (run 12),
+and the top's grid within its 1% (run 13).
 
 8.2 IR drop budget
 ------------------
@@ -974,13 +975,16 @@ budgeted beside each SRAM.
 
 In the partition's first clock tree the SRAM clock pins ran 0.64 to 0.90 ns
 ahead of their registers (run 8). The routed partition meets hold at both
-corners, with a worst slack of +0.014 ns on extracted parasitics (run 9).
+corners, with a worst slack of +0.014 ns at the fast corner on extracted
+parasitics (run 12).
 
 The top at global route, with ideal clocks and without the skew, misses hold
 only at the inputs of the substream SRAMs, by 0.472 ns at the slow corner and
-0.214 ns at the fast corner (run 7). These misses wait for the top's designed
-skew, and no delay cell has been added for them. The top's routed timing is not
-yet run.
+0.214 ns at the fast corner (run 7). In the routed top of run 13 the substream
+SRAM clock pins arrive at 3.19 ns at the slow corner, ahead of the top's
+registers at 3.525 to 4.268 ns, and the top meets hold at the fast corner by
++0.057 ns. At the slow corner 44 substream SRAM data pins remain over their
+slew limit, the worst at 1.96 ns against the SRAM's 0.595 ns.
 
 9.4 One-cycle loops
 -------------------
@@ -992,11 +996,14 @@ shaped for it with parallel length candidates, a two-level shifter and carry-sav
 sums. A cycle leaves 8.417 - 0.25 - 0.44 - 0.32 = 7.4 ns of logic, about 20 gate
 levels at the slow corner. The dequantizer and the odd-row step are pipelined.
 
-The routed partition misses setup at the slow corner by 0.097 ns on 53
-endpoints, with a total of -3.041 ns on extracted parasitics (run 9). The worst
-paths are the decoders' bit-window loop, which ends in buffer trees of four or
-more 16x buffers driving the 64-bit window's multiplexers. They are not closed
-yet.
+The routed partition missed setup at the slow corner by 0.097 ns on 53
+endpoints (run 9). Run 12 took that database through a route fix stage, an ECO
+that removed 27 delay-only buffers, sized up 9 drivers for capacitance and
+routed every net again with diodes on the guides. The partition then misses by
+0.127 ns on 35 of 13,643 endpoints, with a total of -2.42 ns on extracted
+parasitics (run 12). The worst paths are the decoders' bit-window loop, in which
+an offset register's fanout tree reaches all 64 window multiplexers. They are not
+closed (run record "Partition fixes on the routed database").
 
 9.5 Port budgets
 ----------------
@@ -1031,10 +1038,45 @@ Flat timing across both levels is a project script. It links the top and the fou
 partition instances with their extracted parasitics and checks, in both modes,
 setup at the slow corner and hold at the slow and fast corners. The routed
 partition's timing views are written from its final database, one corner a
-session, with the clock propagated through its tree (run 9). The top's clock
-tree was built on them in run 10. The flat timing script (``make flat-timing``)
-was tried on an older routed partition only, and it has not run on the block,
-because the top is not routed.
+session, with the clock propagated through its tree and ``scan_mode`` at 0
+(run 12). In functional mode ``rst_n`` then needs 0.21 ns of setup, where the
+shift test path through the scan mode multiplexers gave 5.26 ns, and the
+partition's own sign-off times that test path. The top of run 13 was built on
+these views.
+
+The clock report (``make clock-report``) of run 13 gives the next figures at the
+slow corner.
+
+====================================================  ====================
+Figure                                                Run 13, slow corner
+====================================================  ====================
+``clk`` latency at the top's registers                3.525 to 4.268 ns
+Skew over the top's registers                         0.742 ns
+Skew over each partition's registers                  0.623 ns
+Clock pin of ``u_plane0``                             2.157 ns
+Insertion delay of ``u_plane0``                       1.617 ns
+Clock pins of the top's SRAMs                         3.19 ns
+Worst slew on the clock paths                         0.487 ns
+====================================================  ====================
+
+Each partition clock pin is reached ahead of the partition's registers by their
+insertion delay, and the top's SRAM clock pins ahead of the top's registers, as
+section 9.3 plans.
+
+Flat timing (``make flat-timing``, run 13) meets setup and hold at every
+partition pin, with more than 2.2 ns of setup slack and +0.022 ns of hold slack
+at worst. It fails elsewhere, as the next table gives.
+
+========  ===========  ==========  =====================================================
+Mode      Check        Corner      Worst slack
+========  ===========  ==========  =====================================================
+func      setup        slow        -0.295 ns on 547 endpoints, the bit-window loop in
+                                   all four partitions
+func      hold         fast        -0.012 ns on 1 top endpoint
+                                   (``u_stream_parser.take_reg``)
+shift     removal      slow        -0.381 ns at the reset synchronizers
+shift     removal      fast        -0.236 ns at the reset synchronizers
+========  ===========  ==========  =====================================================
 
 9.7 Exceptions
 --------------
@@ -1050,8 +1092,8 @@ that gives its reason.
 
 The timing of the latest recorded runs is given in the next table, numbered as
 in the run table, with setup at the slow corner and 5% derates. Figures at
-global route are read with ideal clocks and are estimates. The routed
-partition's figures are those of the sign-off run on extracted parasitics. The
+global route are read with ideal clocks and are estimates. The routed figures
+of both levels are those of the sign-off runs on extracted parasitics. The
 top of run 7 was placed on the views of run 6's placed partition, which have no
 clock tree.
 
@@ -1060,12 +1102,17 @@ Level      Run  Stage         Setup WNS       Setup TNS       Hold WNS, slow  Ho
 =========  ===  ============  ==============  ==============  ==============  ==============
 Partition  6    global route  -0.097 ns       -9.108 ns       not read        not read
 Partition  9    routed        -0.097 ns       -3.041 ns       +0.014 ns       +0.014 ns
+Partition  12   routed        -0.127 ns       -2.42 ns        not read        +0.014 ns
 Top        7    global route  +0.810 ns       0 ns            -0.472 ns       -0.214 ns
+Top        13   routed        -0.131 ns       -0.131 ns       not read        +0.057 ns
 =========  ===  ============  ==============  ==============  ==============  ==============
 
-The top's hold misses lie at the substream SRAM inputs (section 9.3). The top
-has no routed database, so its routed timing is not yet run, and flat timing
-across both levels (section 9.6) is not yet run either.
+The top's hold misses at global route lie at the substream SRAM inputs (section
+9.3), and the routed top meets hold in functional mode. Its one setup miss runs
+from the write pointer pipeline to a substream SRAM address register. In shift
+mode the top misses removal at the reset synchronizers by 0.103 ns at the slow
+corner on 4 endpoints (run 13). Flat timing across both levels is given in
+section 9.6.
 
 10. Sign-off
 ============
@@ -1128,32 +1175,54 @@ Bench on the RTL as Yosys reads it             every run passes (run record "Ben
                                                RTL as Yosys reads it")
 Mutants, all modules                           26 of 30 caught (86.7%)
 Mutants, control logic                         18 of 20 caught (90%)
-Mutants, partition's own draw                  24 of 30 by the top bench, 25 with the
-                                               partition bench, against a bar of 26
+Mutants, partition's own draw                  26 of 30 and 17 of 20 caught (run 12)
 Four-state simulation after reset              passes
 Floorplan check                                passes on the placed partition and top
 Flow check (constraints, macros, supplies)     passes on the partition in both modes
 Early checks of ``signoff``                    sdc, constrained and exceptions pass on both
                                                levels
 Coverage                                       100% of lines and branches on both levels
-Gate simulation on the netlists                passes on the routed partition (run 9), top
-                                               not run
-Scan shift simulation                          passes through both partition chains (run 9),
-                                               top not run
-Clock trees, detailed routing, extraction      partition built (run 9), top through its clock
-                                               tree with global route overflow 8,329 (run 10)
-GDS, DRC, LVS, antennas                        partition DRC and LVS clean with 4 antenna
-                                               nets (run 9), top not built
-Static IR drop                                 partition within its 2% (run 9), top not run
-Sign-off run                                   partition SIGNOFF OPEN (run 9), top not run
-Flat timing                                    written, not run on the block
-``make signoff``                               written, not run to the end, since the top
-                                               is not routed
+Gate simulation on the netlists                passes on the routed partition (run 12) and
+                                               the routed top (run 13)
+Scan shift simulation                          passes through both partition chains (run 9)
+                                               and all eight top chains (run 13)
+Clock trees, detailed routing, extraction      partition built (run 12), top built with no
+                                               global-route overflow and no router marker
+                                               (run 13)
+GDS, DRC, LVS, antennas                        partition DRC and LVS clean with no antenna
+                                               net (run 12), top DRC and LVS clean with no
+                                               antenna net (run 13)
+Static IR drop                                 partition within its 2% (run 12), top within
+                                               its 1% (run 13)
+Sign-off run                                   partition SIGNOFF OPEN with 27 checks passing
+                                               (run 12), top open (run 13)
+Flat timing                                    fails, partition pins met (run 13, section
+                                               9.6)
+Clock report                                   run at the slow corner (run 13, section 9.6)
+``make signoff``                               written, not run to the end in one run
 =============================================  ===============================================
 
-The partition's open sign-off checks, each in ``signoff/pending`` with its
-figure, are its setup slack (section 9.4), four antenna nets, four pins over the
-300 fF capacitance limit and its mutant draw.
+The partition's one open sign-off check is its setup slack at the slow corner
+(section 9.4). The top's sign-off run of run 13 passes the LVS, IR, routing, grid,
+power, mutants and gate simulation checks, and its open checks are given in the
+next table. Each miss stands in ``signoff/pending`` with its figure.
+
+==============  ===================================================================
+Check           Miss in run 13
+==============  ===================================================================
+levels          the partition's run is open, so the top is open
+slack           setup -0.131 ns at the slow corner on 1 endpoint, removal in shift
+                -0.103 ns at the reset synchronizers on 4 endpoints
+electrical      44 pins over their slew limit at the slow corner (worst 1.96 ns at
+                substream SRAM data inputs, against 0.595 ns), 6 pins over 300 fF
+clocks          clock pin slew of 194 ps at the typical corner at 3 pins
+constrained     ``scan_in[5]`` reaches a ``reg_clk`` flop of the register port, where
+                top chain 5 begins, and the functional mode's false path from the
+                scan inputs leaves that ``clk`` to ``reg_clk`` path unbounded
+rtl             133 stream parser registers differ in next state from the RTL,
+                because Yosys re-encoded the parser's state machine, and the final
+                netlist equals the synthesized one (equiv passes)
+==============  ===================================================================
 
 11. Late change
 ===============

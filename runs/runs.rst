@@ -26,6 +26,9 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 8    idwt_plane, clock tree      detailed route  -0.245 (GR)     -17.369 (GR)    +0.245 slow, +0.100 fast          0         4 markers  not read       First partition clock tree and routing
 9    idwt_plane, routed          GDS             -0.097          -3.041          +0.014 slow and fast              0         clean      835,805 cells  Partition routed to GDS
 10   largs_idwt, clock tree      global route    not read        not read        not read                          8,329     not run    not read       Partition routed to GDS
+11   largs_idwt, views of run 9  GDS             -0.201 (flow)   -2.069 (flow)   -0.509 fast (flow)                0         0 markers  not read       Top routed to GDS
+12   idwt_plane, route fix       GDS             -0.127          -2.42           +0.014 fast                       0         clean      835,493 cells  Partition fixes on the routed database
+13   largs_idwt, run 12 views    GDS             -0.131          -0.131          +0.057 fast                       0         clean      471,520 cells  Top routed to GDS
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -47,4 +50,12 @@ placed levels are ``idwt_plane_layout.png``, ``idwt_plane_congestion.png``
 
 Bench and sign-off command runs are recorded in ``start_state.rst`` and
 ``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
-holds the figures of the whole run on run 9.
+holds the figures of the whole runs on runs 12 and 13.
+
+Runs 11 and 13 took the top from floorplan to GDS with ``make gds-top`` on
+eight threads, run 11 on run 9's views with the scripts as they stood before
+commit 23b6878, run 13 on run 12's views with the scripts of that commit;
+run 11's figures are the flow's own (extraction unscaled, implementation
+constraints), marked (flow). Run 12 is run 9's partition through the route
+fix stage of commit 5c7e091 and its final, stream and views stages, with the
+figures of the whole sign-off run.
