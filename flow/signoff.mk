@@ -88,4 +88,11 @@ signoff-partition: $(PARTITION)/final.gds $(PARTITION_VIEWS)
 signoff-top: signoff-partition gds-top
 	signoff run signoff/largs_idwt.toml -j 8
 
-signoff: signoff-partition signoff-top scan-shift-partition scan-shift-top flat-timing clock-report
+# The four-state simulation and the floorplan checks (starting utilization,
+# channel width, pins, chains) stand beside the command's checks.
+.PHONY: fourstate
+fourstate:
+	bash scripts/fourstate.sh
+
+signoff: signoff-partition signoff-top scan-shift-partition scan-shift-top flat-timing clock-report \
+         fourstate check-partition check-top-floorplan
