@@ -1203,8 +1203,8 @@ Clock report                                   run at the slow corner (run 13, s
 =============================================  ===============================================
 
 The partition's one open sign-off check is its setup slack at the slow corner
-(section 9.4). The top's sign-off run of run 13 passes the LVS, IR, routing, grid,
-power, mutants and gate simulation checks, and its open checks are given in the
+(section 9.4). The top's sign-off run of run 13 passes the DRC, LVS, IR, routing, grid,
+power, equivalence, rtl, mutants and gate simulation checks, and its open checks are given in the
 next table. Each miss stands in ``signoff/pending`` with its figure.
 
 ==============  ===================================================================
@@ -1219,9 +1219,8 @@ clocks          clock pin slew of 194 ps at the typical corner at 3 pins
 constrained     ``scan_in[5]`` reaches a ``reg_clk`` flop of the register port, where
                 top chain 5 begins, and the functional mode's false path from the
                 scan inputs leaves that ``clk`` to ``reg_clk`` path unbounded
-rtl             133 stream parser registers differ in next state from the RTL,
-                because Yosys re-encoded the parser's state machine, and the final
-                netlist equals the synthesized one (equiv passes)
+electrical      also 40 ports with no buffer between pin and logic (``quad_ready``
+                and the south edge's outputs)
 ==============  ===================================================================
 
 11. Late change

@@ -116,14 +116,19 @@ The sign-off run's misses, each in the pending list with its figure:
   constraints now, but the repair did not reach these four endpoints.
 * Clock pin slew of 194 ps at the typical corner at 3 register clock pins
   (limit 150 ps).
-* The rtl check finds 133 of 4,480 registers of the stream parser whose
-  next state differs from the RTL, with two state bits of the final netlist
-  that have no partner. The final netlist equals the synthesized one
-  (equiv passes), so the difference lies in synthesis, where Yosys
-  re-encoded the parser's state machine; it is not yet resolved.
+* 40 ports with no buffer between pin and logic: ``quad_ready`` and the
+  south edge's outputs, whose buffers put global routing over capacity at
+  the foot of the channel.
 * Functional mode holds the scan ports false, and scan_in[5] reaches a
   register port clock flop, since top chain 5 begins in the register port,
   which the constrained check reads as an unbounded crossing.
+
+The first whole run also failed the equivalence and rtl checks on the
+partitions' scan inputs, which the stitching rewires, and on 133 stream
+parser registers whose next state the rtl check could not match. With the
+partitions' scan inputs held at 0 under ``[[inserted]]`` as the top's own are,
+both checks pass. That run also needed the crossings and the interface's
+constant and unread port bits listed in the configuration.
 
 Flat timing across both levels (``make flat-timing``) fails in the
 functional mode on the partitions' bit-window loop (-0.295 ns at the slow

@@ -9,9 +9,10 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Top level after placement](runs/largs_idwt_layout.png)
+![Routed top, run 13](runs/largs_idwt_routed.png)
 
-The routed partition (run 9) is in `runs/idwt_plane_routed.png`.
+The routed top of run 13 with its four partitions, drawn from its GDS. The
+routed partition (run 12) is in `runs/idwt_plane_routed.png`.
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -22,79 +23,87 @@ Run table.
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure, with the run (numbered as in the Run table) and commit that made it.
-Timing before routing is from placement parasitics with ideal clocks and is an
-estimate; the partition's routed figures are the sign-off command's, on
-extracted parasitics.
+figure, with the run (numbered as in the Run table) and the commit whose
+files made it. Routed figures are the sign-off command's, on extracted
+parasitics with its corner scaling, unless the row says otherwise. The design
+is not signed off.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner | routed: setup WNS -0.097 ns (53 endpoints, TNS -3.04 ns), hold +0.014 ns, sign-off on extracted parasitics | `signoff run`, run 9, df79e61 |
-| Core clock, top | 8.417 ns at the slow corner | WNS +0.945 ns placed, +0.810 ns at global route; hold -0.484 ns at the SRAM inputs before the clock tree | `make route-top`, run 7, db3b7f6 |
-| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, db3b7f6 |
-| Partition starting utilization | 56% | 55.99% (core 1669.0 x 1360.8 um) | `make floorplan-partition`, run 6, db3b7f6 |
-| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | `make place-top`, run 7, db3b7f6 |
-| Partition routing layers | Metal1 to Metal5 | global route on Metal2 to Metal5, overflow 0 | `make route-partition`, run 6, db3b7f6 |
-| Top routing layers | up to TopMetal1 | global route on Metal2 to TopMetal1, overflow 0 | `make route-top`, run 7, db3b7f6 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition within its 2% (ir check passes); top not measured | `signoff run`, run 9, df79e61 |
-| Hold at the fast corner, flat timing | no violation | not measured yet | needs clock trees and routing |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation, crossings), open are setup slack, 4 antenna nets, 4 pins over 300 fF and mutants 23 of 30 at that run (bar 26; 24 of 30 with the later bench of 0f8ce5f, 25 with the partition bench). Top: not routed | `signoff run`, run 9, df79e61 |
+| Core clock, partition | 8.417 ns at the slow corner | setup WNS -0.127 ns (35 of 13,643 endpoints, TNS -2.42 ns) in the decoders' bit-window loop; hold +0.014 ns at the fast corner | `signoff run`, run 12, 5c7e091 |
+| Core clock, top | 8.417 ns at the slow corner | setup WNS -0.131 ns (1 endpoint, write pointer to the substream SRAM address register); removal in shift -0.103 ns (4 endpoints at the port reset synchronizer) | `signoff run`, run 13, 23b6878 |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | functional: setup -0.295 ns (547 endpoints, the bit-window loop in every copy), hold -0.012 ns (1 top endpoint); partition pins met (setup +2.2 ns, hold +0.02 ns at worst); shift: see Open | `make flat-timing`, run 13, 23b6878 |
+| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 12 sign-off |
+| Partition starting utilization | 56% | 55.99% (core 1668.96 x 1360.80 um) | `make floorplan-partition`, run 9, df79e61 |
+| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | `make place-top`, run 13, 23b6878 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 12, 5c7e091 |
+| Top routing layers | up to TopMetal1 | routed on Metal1 to TopMetal1, no overflow, no router marker | `make gds-top`, run 13, 23b6878 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition and top each within their share (ir check passes at both levels) | `signoff run`, runs 12 and 13 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through all 8 top chains (31,134 registers, 3,891 to 3,894 each) and both partition chains | `make scan-shift-top`, run 13, 23b6878 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 27 checks pass, setup slack open. Top: the first whole run gave SIGNOFF FAIL with 21 checks passing (DRC, LVS, IR, grid, routing, antenna, power, gate simulation, mutants, coverage among them); structure, crossings, equivalence and rtl then passed with the configuration of commit TOPCFG, and the remaining misses stand in `signoff/pending` | `signoff run`, runs 12 and 13 |
 
-Cell counts at the first synthesis with scan replacement: partition 34,019
-(N_DEC = 3, 6,663 scan flops, 2,750 tie cells), top 15,173 (4,325 scan
-flops), against the plan's trial estimates of 17,000 and 11,000; with the
-four partitions the block has 151,249 cells at synthesis.
+Cell counts: the frozen partition synthesizes to 34,186 cells (N_DEC = 3,
+6,669 scan flops), the top to 15,603; the plan's trial estimates were 17,000
+and 11,000.
+
+## RTL freeze
+
+The RTL is frozen at commit d5efe12 with N_DEC = 3. The outlines that the 56%
+starting utilization gave are fixed from then on, with the pins: partition
+die 1675.68 x 1368.36 um (2,292,933 um2), core 1668.96 x 1360.80 um
+(2,271,121 um2), measured starting utilization 55.99%; top die
+3397.92 x 3143.44 um (10,681,158 um2), core 3391.20 x 3133.62 um
+(10,626,732 um2). A later RTL change needs a reason from a report, a review
+or a failing test. The locked limits do not carry the outlines yet.
 
 ## Status
 
 Closed:
 
-- Specification, interface, review table and integration notes.
-- Bit-exact reference model (`model/`) and its generated bench cases
-  (`tests/cases/`, written by `model/make_cases.py`).
-- Full-size RTL of both levels, N_DEC = 3 (the value nearest the planned cell
-  count; run record First partition synthesis and placement).
-- The top-level bench, written from the specification: ten runs pass under the
-  sign-off command, from a zero start, 20 random starts and all ones, and its
-  mutants check passes (26 of 30 and 18 of 20).
-- The link carries a two-bit frame number, so a frame with no word for a
-  decoder costs only that frame.
-- Constraints by level and mode; synthesis with scan replacement; the
-  partition flow through global route and the top flow through global route on
-  the partition's abstract; floorplan and flow checks.
+- Specification, interface, review table and integration notes; bit-exact
+  reference model and its generated cases.
+- Full-size RTL of both levels, frozen; the top-level bench written from the
+  specification and the partition bench at its own ports (resets in traffic
+  included); coverage in CI (100% of lines and branches at both levels).
+- Both levels routed to GDS from the frozen RTL: the partition (run 12, with
+  the route fix ECO stage on its routed database) and the top with the four
+  partitions merged (run 13). Timing views of the partition come from its
+  final database, one corner a session, in functional mode.
+- Whole sign-off runs on both levels (`runs/signoff.csv`, written by
+  `--record`); the partition's mutants check passes (26 of 30, 17 of 20).
+- Scan shift simulation through every chain of both levels; flat timing and
+  the clock report across both levels (`make flat-timing clock-report`).
 
-- The partition is routed to GDS (run 9, commit df79e61) and has had a
-  whole sign-off run; its timing views come from the final database, one
-  corner a session. The scan shift simulation passes through both of its
-  chains (6,669 registers). Coverage is in CI on both levels (100% of lines
-  and branches).
+Open, each in `signoff/pending` with its figure:
 
-Open:
-
-- Partition misses, each in `signoff/pending`: setup -0.097 ns at the slow
-  corner in the decoders' bit-window loop, 4 antenna nets, 4 repair-buffer
-  outputs over 300 fF, and the partition's own mutant draw (24 of 30 by the
-  top bench, 25 with the partition bench, bar 26; three survivors change no
-  output and two change timing only). No ECO stage has run on the final database yet.
-- The top's scan stitching (eight chains through the partitions), clock tree,
-  routing stages and GDS merge are written (`flow/top/`); on run 9's views the
-  top went through its clock tree, and global routing with guides then
-  overflowed (8,329), so the top has no routed database, GDS or sign-off run.
-- The flat timing and clock report scripts (`scripts/flat_timing.tcl`,
-  `scripts/clock_report.tcl`) are written and were tried on an older routed
-  partition only; they wait for the routed top and are not yet in make.
-- RTL freeze is not declared, since the top is not routed.
-- The top's closure, clock tree, route repair, detailed route and stream
-  scripts repeat parts of the partition's (buffer-run removal, the SRAM
-  clock branch, the repair and antenna rounds, the GDS merge); they are not
-  yet factored into shared scripts.
-- No whitespace is kept yet beside the dequantizers for the late change.
-- Hazard H1: a truncated frame whose missing data leave the other substream
-  regions to fill can stall the stream, since the parser blocks on a full
-  region before it reaches the next header. No fix and no test yet.
-- Three frames in a row with no word for one decoder are not recovered.
-- `signoff/pending` lists every open sign-off check with its figure, and the
-  project's own open scripts (flat timing, the top's scan shift).
+- Partition setup at the slow corner, -0.127 ns in the decoders' bit-window
+  loop (run record Partition fixes on the routed database). Three attempts
+  have not closed it; the remaining fix is in the loop's structure.
+- Top (run 13): one setup path at the slow corner (-0.131 ns); removal of
+  the reset pins at their synchronizers in shift mode (-0.103 ns); 44 SRAM
+  data pins over the SRAM's slew limit at the slow corner (worst 1.96 ns
+  against 0.595 ns) and 6 outputs over 300 fF; clock pin slew of 194 ps at
+  the typical corner at 3 pins; 40 ports with no port buffer; the unbounded scan path from scan_in[5] into the register port clock in
+  functional mode; and the levels check, which waits for the partition's
+  PASS. The run record Top routed to GDS gives the causes.
+- Flat timing fails on the partition's bit-window loop (-0.295 ns in the flat
+  context, against -0.127 ns in the partition's own run) and on one top hold
+  path at the fast corner (-0.012 ns). In shift mode it fails on removal at the reset
+  synchronizers (-0.381 ns slow, -0.236 ns fast).
+- The top's shift-mode chains cross from `reg_clk` to `clk` flops without a
+  lockup latch; the shift simulation runs both clocks in phase and leaves
+  hold to the shift-mode timing.
+- The late change (an ECO of the reconstruction offset on the frozen
+  partition) has not started, and no whitespace is kept beside the
+  dequantizers for it.
+- Hazard H1 (a truncated frame can stall the stream) and three frames in a row
+  with no word for one decoder are known limitations with no fix and no test.
+- The top's flow scripts repeat parts of the partition's (the route repair
+  and antenna rounds, the net comparison, the GDS merge); they are not yet
+  factored into shared scripts. The partition's route fix and route repair
+  stages also share their net comparison.
+- Congestion maps committed are those of the placed levels (runs 6 and 7);
+  the routed runs' maps are in their build reports only.
 
 ## Tools
 
@@ -114,20 +123,26 @@ It runs the model's self-test, the unit benches, the four-state check,
 for coverage on the partition, the partition flow through placement with its flow and floorplan checks, and
 `signoff run --early` on both levels.
 
-Main make targets: `synth-partition`, `place-partition`, `route-partition`,
-`views-partition`, `clock-tree-partition`, `detail-route-partition`,
-`final-partition`, `gds-partition`, `picture-partition`, `scan-shift-partition`, `synth-top`, `place-top`, `route-top`,
-`check-partition`, `check-top-floorplan`. `runs/signoff.csv` is written by
-`signoff run signoff/idwt_plane.toml --record`. Every result is rebuilt from the
-committed files; a stage reruns when its inputs' content changes. `build/` may
-be a link to a cache folder.
+Main make targets, by level: `synth-partition`, `place-partition`,
+`clock-tree-partition`, `route-guides-partition`, `detail-route-partition`,
+`route-repair-partition`, `route-fix-partition`, `final-partition`,
+`gds-partition`, `views-partition`, `picture-partition`; `synth-top`,
+`place-top`, `clock-tree-top`, `route-guides-top`, `detail-route-top`,
+`route-repair-top`, `final-top`, `gds-top`, `picture-top`; and
+`scan-shift-partition`, `scan-shift-top`, `flat-timing`, `clock-report`,
+`check-partition`, `check-top-floorplan`. `make signoff` rebuilds both levels
+to GDS and runs the sign-off command on the partition and then the top,
+the scan shift simulations, flat timing and the clock report (hours; outside
+CI). `runs/signoff.csv` is written by `signoff run ... --record`. Every result
+is rebuilt from the committed files; a stage reruns when its inputs' content
+changes. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL: `common/` wrappers, `partition/`, `top/` |
-| `tb/` | top-level bench and the four-state bench |
+| `tb/` | top-level bench, partition bench, four-state bench, scan shift bench |
 | `tests/` | generated cases and unit benches |
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC by level and mode |
