@@ -74,7 +74,12 @@ Closed:
 - Scan shift simulation through every chain of both levels; flat timing and
   the clock report across both levels (`make flat-timing clock-report`).
 
-Open, each in `signoff/pending` with its figure:
+Open (every sign-off miss and the flat timing stand in `signoff/pending` with
+their figures):
+
+- `make signoff` has not run end to end from a clean checkout. The figures
+  come from the committed scripts run stage by stage (runs 12 and 13), and
+  run 13 was built on run 12's views.
 
 - Partition setup at the slow corner, -0.127 ns in the decoders' bit-window
   loop (run record Partition fixes on the routed database). Three attempts
@@ -83,13 +88,13 @@ Open, each in `signoff/pending` with its figure:
   the reset pins at their synchronizers in shift mode (-0.103 ns); 44 SRAM
   data pins over the SRAM's slew limit at the slow corner (worst 1.96 ns
   against 0.595 ns) and 6 outputs over 300 fF; clock pin slew of 194 ps at
-  the typical corner at 3 pins; 40 ports with no port buffer; the unbounded scan path from scan_in[5] into the register port clock in
-  functional mode; and the levels check, which waits for the partition's
+  the typical corner at 3 pins; 40 ports with no port buffer; the unbounded scan path from scan_in[5]
+  into the register port clock in functional mode; and the levels check, which waits for the partition's
   PASS. The run record Top routed to GDS gives the causes.
 - Flat timing fails on the partition's bit-window loop (-0.295 ns in the flat
   context, against -0.127 ns in the partition's own run) and on one top hold
-  path at the fast corner (-0.012 ns). In shift mode it fails on removal at the reset
-  synchronizers (-0.381 ns slow, -0.236 ns fast).
+  path at the fast corner (-0.012 ns). In shift mode it fails on removal at
+  the reset synchronizers (-0.381 ns slow, -0.236 ns fast).
 - The top's shift-mode chains cross from `reg_clk` to `clk` flops without a
   lockup latch; the shift simulation runs both clocks in phase and leaves
   hold to the shift-mode timing.
@@ -98,10 +103,11 @@ Open, each in `signoff/pending` with its figure:
   dequantizers for it.
 - Hazard H1 (a truncated frame can stall the stream) and three frames in a row
   with no word for one decoder are known limitations with no fix and no test.
-- The top's flow scripts repeat parts of the partition's (the route repair
-  and antenna rounds, the net comparison, the GDS merge); they are not yet
-  factored into shared scripts. The partition's route fix and route repair
-  stages also share their net comparison.
+- Repeated flow code, found by the duplicates tool and not yet factored
+  into shared procedures: the post-route antenna rounds (partition detailed
+  route and route fix, top detailed route and route repair), the net
+  comparison and the removal of every wire before routing again (partition
+  route repair and route fix, top route repair), and the stage headers.
 - Congestion maps committed are those of the placed levels (runs 6 and 7);
   the routed runs' maps are in their build reports only.
 
