@@ -128,7 +128,9 @@ partitions' scan inputs, which the stitching rewires, and on 133 stream
 parser registers whose next state the rtl check could not match. With the
 partitions' scan inputs held at 0 under ``[[inserted]]`` as the top's own are,
 both checks pass. That run also needed the crossings and the interface's
-constant and unread port bits listed in the configuration.
+constant and unread port bits listed in the configuration. The whole run
+that followed gave SIGNOFF OPEN with 25 checks passing, and its open checks
+are slack, clocks, electrical, constrained and levels.
 
 Flat timing across both levels (``make flat-timing``) fails in the
 functional mode on the partitions' bit-window loop (-0.295 ns at the slow

@@ -40,7 +40,7 @@ is not signed off.
 | Top routing layers | up to TopMetal1 | routed on Metal1 to TopMetal1, no overflow, no router marker | `make gds-top`, run 13, 23b6878 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition and top each within their share (ir check passes at both levels) | `signoff run`, runs 12 and 13 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through all 8 top chains (31,134 registers, 3,891 to 3,894 each) and both partition chains | `make scan-shift-top`, run 13, 23b6878 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 27 checks pass, setup slack open. Top: the first whole run gave SIGNOFF FAIL with 21 checks passing (DRC, LVS, IR, grid, routing, antenna, power, gate simulation, mutants, coverage among them); structure, crossings, equivalence and rtl then passed with the configuration of commit a5db287, and the remaining misses stand in `signoff/pending` | `signoff run`, runs 12 and 13 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 27 checks pass, setup slack open. Top: SIGNOFF OPEN, 25 checks pass (DRC, LVS, IR, grid, routing, antenna, power, equivalence, rtl, gate simulation, mutants, coverage among them); open are slack, clocks, electrical, constrained and levels | `signoff run`, runs 12 and 13 |
 
 Cell counts: the frozen partition synthesizes to 34,186 cells (N_DEC = 3,
 6,669 scan flops), the top to 15,603; the plan's trial estimates were 17,000
