@@ -46,7 +46,9 @@ corner for setup, both corners for hold); run 10 is the top on run 9's
 views, through its clock tree into global routing with guides. Pictures of the latest
 placed levels are ``idwt_plane_layout.png``, ``idwt_plane_congestion.png``
 (global route, finding R6), ``largs_idwt_layout.png`` and
-``largs_idwt_congestion.png`` (finding R10).
+``largs_idwt_congestion.png`` (finding R10). The routed levels are
+``idwt_plane_routed.png`` (run 12) and ``largs_idwt_routed.png`` (run 13),
+drawn from their GDS by ``make picture-partition picture-top``.
 
 Bench and sign-off command runs are recorded in ``start_state.rst`` and
 ``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
