@@ -24,3 +24,9 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: die 1675.68 x 1368.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 2292933
+max = 2292934

@@ -51,6 +51,12 @@ output_ns = [0.0, 8.0]
 figure = "bench_msps"
 min = 425
 
+# Outline fixed at RTL freeze: die 3397.92 x 3143.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 10681157
+max = 10681158
+
 [limits]
 ir_drop_pct = 1.0
 

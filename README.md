@@ -54,7 +54,7 @@ die 1675.68 x 1368.36 um (2,292,933 um2), core 1668.96 x 1360.80 um
 (2,271,121 um2), measured starting utilization 55.99%; top die
 3397.92 x 3143.44 um (10,681,158 um2), core 3391.20 x 3133.62 um
 (10,626,732 um2). A later RTL change needs a reason from a report, a review
-or a failing test. The locked limits do not carry the outlines yet.
+or a failing test. The sign-off limits hold both die areas as goals.
 
 ## Status
 
