@@ -38,6 +38,10 @@ read_verilog -defer {*}$sources
 hierarchy -check -top $design
 
 # Generic synthesis, units kept apart for their cell counts
+# A register whose output carries a keep attribute is a deliberate copy for
+# fanout, so its cell is kept too, or opt_merge folds the copies into one.
+yosys proc
+yosys setattr -set keep 1 a:keep w:* %i {%ci1:+$adff[Q]} {t:$adff} %i
 synth -top $design -noabc
 opt_clean -purge
 

@@ -38,8 +38,8 @@ set west_width [expr {max([macro_width $macro_north_west], [macro_width $macro_s
 set east_width [expr {max([macro_width $macro_north_east], [macro_width $macro_south_east])}]
 
 # Core outline
-# The width holds both stacks and the gap between them; the height gives the
-# target utilization.
+# The width holds both stacks and the gap between them; the height gave the
+# target utilization at the RTL freeze and is held there since.
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site]] ne "NULL"} {
         set site_master $found
@@ -50,8 +50,12 @@ set row_height  [expr {double([$site_master getHeight]) / $micron}]
 
 set core_width [expr {$west_width + $stack_gap + $east_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / ($target_utilization * $core_width)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+lassign $frozen_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.005} {
+    error [format "floorplan: the stacks need a core %.2f um wide, the frozen outline is %.2f um" \
+        $core_width $frozen_width]
+}
+set core_height $frozen_height
 
 # The margins are one site and one row, so the core stays on the cells' grid.
 set margin_x   [expr {$site_width * ceil($die_margin / $site_width)}]

@@ -214,8 +214,17 @@ module gr_decoder #(
     reg  [63:0] buffer_low;
     reg  [15:0] history;
     reg  [5:0]  offset;
-    reg  [7:0]  offset_byte;
-    reg  [7:0]  offset_bit;
+
+    // The offset is held three times in one-hot form, one copy for each
+    // group of window columns, so that no select bit drives more than 16
+    // multiplexer columns inside the one-cycle loop. Synthesis must keep
+    // the copies apart, and the placer puts each beside its columns.
+    (* keep *) reg [7:0] offset_byte_before;
+    (* keep *) reg [7:0] offset_byte_high;
+    (* keep *) reg [7:0] offset_byte_low;
+    (* keep *) reg [7:0] offset_bit_before;
+    (* keep *) reg [7:0] offset_bit_high;
+    (* keep *) reg [7:0] offset_bit_low;
     reg  [1:0]  word_count;
 
     // value stage
@@ -242,18 +251,33 @@ module gr_decoder #(
     // Window bits 39..24 are the 16 bits before the offset, 23..0 the next 24.
     // The offset is also held decoded, one byte select and one bit select, so
     // the shifter starts from registers instead of a wide select tree.
+    // Window bit b takes coarse columns b to b + 7, so the code bits use
+    // columns 30..0 and the bits before the offset columns 46..24.
     wire [102:0] window_source = {history, buffer_high, buffer_low[63:41]};
     reg  [46:0]  window_coarse;
     reg  [39:0]  window;
+    reg  [7:0]   byte_select;
+    reg  [7:0]   bit_select;
     integer      i;
+    integer      column;
 
     always @(*) begin
         window_coarse = 47'd0;
-        for (i = 0; i < 8; i = i + 1)
-            window_coarse = window_coarse | ({47{offset_byte[i]}} & window_source[102 - 8 * i -: 47]);
+        for (column = 0; column < 47; column = column + 1) begin
+            byte_select = (column > 30) ? offset_byte_before :
+                          (column > 15) ? offset_byte_high :
+                                         offset_byte_low;
+            for (i = 0; i < 8; i = i + 1)
+                window_coarse[column] = window_coarse[column] | (byte_select[i] & window_source[102 - 8 * i - 46 + column]);
+        end
         window = 40'd0;
-        for (i = 0; i < 8; i = i + 1)
-            window = window | ({40{offset_bit[i]}} & window_coarse[46 - i -: 40]);
+        for (column = 0; column < 40; column = column + 1) begin
+            bit_select = (column > 23) ? offset_bit_before :
+                         (column > 11) ? offset_bit_high :
+                                        offset_bit_low;
+            for (i = 0; i < 8; i = i + 1)
+                window[column] = window[column] | (bit_select[i] & window_coarse[column + 7 - i]);
+        end
     end
 
     wire [15:0]  window_before = window[39:24];
@@ -529,9 +553,18 @@ module gr_decoder #(
     // Bit buffer registers
     // ------------------------------------------------------------------------
 
-    wire high_from_low  = consume_high & (word_count == 2'd2);
-    wire high_from_word = load & (words_left == 2'd0);
-    wire low_from_word  = load & (words_left == 2'd1);
+    // Both outcomes of the current symbol are formed from registers, and
+    // consume_high, which comes last out of the bit-window loop, selects
+    // between them at the buffers through one fanout tree. A symbol never
+    // consumes the high word with none held, so words_left is word_count or
+    // word_count - 1.
+    wire load_base      = in_frame & ~frame_finish & head_own;
+    wire [63:0] high_kept     = (load_base & (word_count == 2'd0)) ? word_data : buffer_high;
+    wire [63:0] low_kept      = (load_base & (word_count == 2'd1)) ? word_data : buffer_low;
+    wire [63:0] high_consumed = (word_count == 2'd2) ? buffer_low :
+                                (load_base & (word_count == 2'd1)) ? word_data :
+                                                                     buffer_high;
+    wire [63:0] low_consumed  = (load_base & (word_count == 2'd2)) ? word_data : buffer_low;
 
     always @(posedge decoder_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -539,27 +572,35 @@ module gr_decoder #(
             buffer_low  <= 64'd0;
             history     <= 16'd0;
             offset      <= 6'd0;
-            offset_byte <= 8'd1;
-            offset_bit  <= 8'd1;
+            offset_byte_before <= 8'd1;
+            offset_byte_high   <= 8'd1;
+            offset_byte_low    <= 8'd1;
+            offset_bit_before  <= 8'd1;
+            offset_bit_high    <= 8'd1;
+            offset_bit_low     <= 8'd1;
             word_count  <= 2'd0;
         end else if (frame_finish) begin
             offset      <= 6'd0;
-            offset_byte <= 8'd1;
-            offset_bit  <= 8'd1;
+            offset_byte_before <= 8'd1;
+            offset_byte_high   <= 8'd1;
+            offset_byte_low    <= 8'd1;
+            offset_bit_before  <= 8'd1;
+            offset_bit_high    <= 8'd1;
+            offset_bit_low     <= 8'd1;
             word_count  <= 2'd0;
         end else begin
-            if (high_from_low)
-                buffer_high <= buffer_low;
-            else if (high_from_word)
-                buffer_high <= word_data;
-            if (low_from_word)
-                buffer_low <= word_data;
+            buffer_high <= consume_high ? high_consumed : high_kept;
+            buffer_low  <= consume_high ? low_consumed : low_kept;
             if (consume_high)
                 history <= buffer_high[15:0];
             if (decode) begin
                 offset      <= symbol_end[5:0];
-                offset_byte <= 8'd1 << symbol_end[5:3];
-                offset_bit  <= 8'd1 << symbol_end[2:0];
+                offset_byte_before <= 8'd1 << symbol_end[5:3];
+                offset_byte_high   <= 8'd1 << symbol_end[5:3];
+                offset_byte_low    <= 8'd1 << symbol_end[5:3];
+                offset_bit_before  <= 8'd1 << symbol_end[2:0];
+                offset_bit_high    <= 8'd1 << symbol_end[2:0];
+                offset_bit_low     <= 8'd1 << symbol_end[2:0];
             end
             word_count <= words_left + {1'b0, load};
         end

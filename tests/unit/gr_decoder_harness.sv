@@ -288,6 +288,23 @@ module gr_decoder_harness #(
       $display("ERROR decoder %0d/%0d: %0d starved frames, expected %0d", N_DEC, INDEX, starved_seen, starved_total);
   end
 
-  assign total_errors = errors + int'(starved_seen != starved_total) + int'(word_index > word_total);
+  // offset copies agree with the binary offset
+  int copy_errors;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_errors <= 0;
+    end else if (u_decoder.offset_byte_before != (8'd1 << u_decoder.offset[5:3]) ||
+                 u_decoder.offset_byte_high   != u_decoder.offset_byte_before ||
+                 u_decoder.offset_byte_low    != u_decoder.offset_byte_before ||
+                 u_decoder.offset_bit_before  != (8'd1 << u_decoder.offset[2:0]) ||
+                 u_decoder.offset_bit_high    != u_decoder.offset_bit_before ||
+                 u_decoder.offset_bit_low     != u_decoder.offset_bit_before) begin
+      if (copy_errors < 10)
+        $display("ERROR decoder %0d/%0d: offset copies differ from the offset", N_DEC, INDEX);
+      copy_errors <= copy_errors + 1;
+    end
+  end
+
+  assign total_errors = errors + copy_errors + int'(starved_seen != starved_total) + int'(word_index > word_total);
 
 endmodule
