@@ -252,23 +252,23 @@ module largs_idwt (
     // Stream parser and substream buffer
     // ------------------------------------------------------------------------
 
-    wire        write_valid;
-    wire [1:0]  write_plane;
-    wire [2:0]  write_decoder;
-    wire [1:0]  write_frame;
-    wire [63:0] write_data;
-    wire        write_valid_far;
-    wire [1:0]  write_plane_far;
-    wire [2:0]  write_decoder_far;
-    wire [1:0]  write_frame_far;
-    wire [63:0] write_data_far;
+    wire         write_valid;
+    wire [1:0]   write_plane;
+    wire [2:0]   write_decoder;
+    wire [1:0]   write_frame;
+    wire [63:0]  write_data;
+    wire [1:0]   write_valid_far;
+    wire [1:0]   write_plane_high_far;
+    wire [5:0]   write_decoder_far;
+    wire [3:0]   write_frame_far;
+    wire [127:0] write_data_far;
 
-    wire [1:0]  read_done;
-    wire [1:0]  read_done_plane_high;
-    wire [5:0]  read_done_decoder;
-    wire [1:0]  read_done_far;
-    wire [1:0]  read_done_plane_high_far;
-    wire [5:0]  read_done_decoder_far;
+    wire [1:0]   read_done;
+    wire [1:0]   read_done_plane_high;
+    wire [5:0]   read_done_decoder;
+    wire [1:0]   read_done_far;
+    wire [1:0]   read_done_plane_high_far;
+    wire [5:0]   read_done_decoder_far;
 
     stream_parser #(
         .N_DEC       (N_DEC),
@@ -299,14 +299,29 @@ module largs_idwt (
         .error_length         (error_length)
     );
 
+    // One write pipe for each substream SRAM, so that each SRAM's input
+    // registers have a source of their own. Synthesis keeps the two
+    // instances apart, since it maps the units before it flattens them.
     pipeline_register #(
-        .WIDTH  (72),
+        .WIDTH  (71),
         .STAGES (1)
-    ) u_write_pipe (
+    ) u_write_pipe0 (
         .clk    (clk),
         .rst_n  (core_rst_n),
-        .d      ({write_valid, write_plane, write_decoder, write_frame, write_data}),
-        .q      ({write_valid_far, write_plane_far, write_decoder_far, write_frame_far, write_data_far})
+        .d      ({write_valid & ~write_plane[0], write_plane[1], write_decoder, write_frame, write_data}),
+        .q      ({write_valid_far[0], write_plane_high_far[0], write_decoder_far[2:0], write_frame_far[1:0],
+                  write_data_far[63:0]})
+    );
+
+    pipeline_register #(
+        .WIDTH  (71),
+        .STAGES (1)
+    ) u_write_pipe1 (
+        .clk    (clk),
+        .rst_n  (core_rst_n),
+        .d      ({write_valid & write_plane[0], write_plane[1], write_decoder, write_frame, write_data}),
+        .q      ({write_valid_far[1], write_plane_high_far[1], write_decoder_far[5:3], write_frame_far[3:2],
+                  write_data_far[127:64]})
     );
 
     pipeline_register #(
@@ -336,7 +351,7 @@ module largs_idwt (
         .clk                  (clk),
         .rst_n                (core_rst_n),
         .write_valid          (write_valid_far),
-        .write_plane          (write_plane_far),
+        .write_plane_high     (write_plane_high_far),
         .write_decoder        (write_decoder_far),
         .write_frame          (write_frame_far),
         .write_data           (write_data_far),

@@ -8,12 +8,12 @@ module substream_buffer #(
     input  wire                 clk,
     input  wire                 rst_n,
 
-    // payload words from the parser
-    input  wire                 write_valid,
-    input  wire [1:0]           write_plane,
-    input  wire [2:0]           write_decoder,
-    input  wire [1:0]           write_frame,
-    input  wire [63:0]          write_data,
+    // payload words from the parser, one lane per SRAM
+    input  wire [1:0]           write_valid,
+    input  wire [1:0]           write_plane_high,
+    input  wire [5:0]           write_decoder,
+    input  wire [3:0]           write_frame,
+    input  wire [127:0]         write_data,
 
     // words read out, one lane per SRAM
     output wire [1:0]           read_done,
@@ -35,12 +35,9 @@ module substream_buffer #(
 );
 
     localparam REGIONS      = 4 * N_DEC;
-    localparam INDEX_BITS   = (REGIONS > 16) ? 5 : 4;
     localparam POINTER_BITS = REGION_BITS + 1;
     localparam LOCAL_BITS   = 9 - REGION_BITS;
     localparam MARK_BITS    = POINTER_BITS + 2;
-
-    localparam [INDEX_BITS-1:0] DECODERS = N_DEC;
 
     // ------------------------------------------------------------------------
     // Region pointers and frame marks
@@ -55,6 +52,9 @@ module substream_buffer #(
         for (region = 0; region < REGIONS; region = region + 1) begin : region_state
             localparam integer PLANE   = region / N_DEC;
             localparam integer DECODER = region % N_DEC;
+            localparam integer SRAM    = PLANE % 2;
+
+            wire [1:0] lane_frame = write_frame[2*SRAM +: 2];
 
             reg [POINTER_BITS-1:0] write_pointer;
             reg [POINTER_BITS-1:0] read_pointer;
@@ -66,16 +66,16 @@ module substream_buffer #(
             reg [MARK_BITS-1:0]    mark2;
             reg [MARK_BITS-1:0]    mark3;
 
-            wire write_hit = write_valid &&
-                             (write_plane == PLANE[1:0]) &&
-                             (write_decoder == DECODER[2:0]);
+            wire write_hit = write_valid[SRAM] &&
+                             (write_plane_high[SRAM] == PLANE[1]) &&
+                             (write_decoder[3*SRAM +: 3] == DECODER[2:0]);
             wire read_hit  = read_grant[PLANE] &&
                              (read_request_decoder[3*PLANE +: 3] == DECODER[2:0]);
 
             // A mark records where the frame tag of the region's words
             // changes, and the new tag, since a frame may have no words here.
             // Four cover the four frames that may be in flight.
-            wire mark_needed  = write_hit && (write_frame != write_side_frame);
+            wire mark_needed  = write_hit && (lane_frame != write_side_frame);
             wire mark_reached = (mark_count != 3'd0) && (mark0[POINTER_BITS-1:0] == read_pointer);
 
             always @(posedge clk or negedge rst_n) begin
@@ -94,13 +94,13 @@ module substream_buffer #(
                         write_pointer <= write_pointer + 1'b1;
 
                     if (mark_needed) begin
-                        write_side_frame  <= write_frame;
+                        write_side_frame  <= lane_frame;
                         mark_count        <= mark_count + 3'd1;
                         case (mark_count)
-                            3'd0:    mark0 <= {write_frame, write_pointer};
-                            3'd1:    mark1 <= {write_frame, write_pointer};
-                            3'd2:    mark2 <= {write_frame, write_pointer};
-                            default: mark3 <= {write_frame, write_pointer};
+                            3'd0:    mark0 <= {lane_frame, write_pointer};
+                            3'd1:    mark1 <= {lane_frame, write_pointer};
+                            3'd2:    mark2 <= {lane_frame, write_pointer};
+                            default: mark3 <= {lane_frame, write_pointer};
                         endcase
                     end
 
@@ -134,14 +134,8 @@ module substream_buffer #(
     wire [1:0]   sram_enable;
     wire [1:0]   sram_write;
     wire [17:0]  sram_address;
+    wire [127:0] sram_write_data;
     wire [127:0] sram_read_data;
-
-    // one write data register serves both SRAMs, which sit side by side
-    reg  [63:0]  write_data_pin;
-
-    always @(posedge clk) begin
-        write_data_pin <= write_data;
-    end
 
     genvar sram;
     generate
@@ -156,9 +150,11 @@ module substream_buffer #(
             // Writes come first, because the write route has no stall. A run
             // of writes to one SRAM ends at the latest when its regions are
             // full, so reads are never shut out.
-            wire write_here   = write_valid && (write_plane[0] == PLANE_LOW[0]);
-            wire request_low  = read_request[PLANE_LOW];
-            wire request_high = read_request[PLANE_HIGH];
+            wire       write_here         = write_valid[sram];
+            wire       write_high         = write_plane_high[sram];
+            wire [2:0] write_decoder_here = write_decoder[3*sram +: 3];
+            wire       request_low        = read_request[PLANE_LOW];
+            wire       request_high       = read_request[PLANE_HIGH];
 
             reg  prefer_high;
             wire choose_high = request_high && (!request_low || prefer_high);
@@ -171,31 +167,41 @@ module substream_buffer #(
             wire [2:0] decoder_low  = read_request_decoder[3*PLANE_LOW +: 3];
             wire [2:0] decoder_high = read_request_decoder[3*PLANE_HIGH +: 3];
 
-            wire [7:0] write_decoder_wide = {5'd0, write_decoder};
+            wire [7:0] write_decoder_wide = {5'd0, write_decoder_here};
             wire [7:0] low_decoder_wide   = {5'd0, decoder_low};
             wire [7:0] high_decoder_wide  = {5'd0, decoder_high};
 
-            wire [INDEX_BITS-1:0] write_region = write_plane * DECODERS + write_decoder_wide[INDEX_BITS-1:0];
-            wire [INDEX_BITS-1:0] low_region   = LOW_BASE[INDEX_BITS-1:0] + low_decoder_wide[INDEX_BITS-1:0];
-            wire [INDEX_BITS-1:0] high_region  = HIGH_BASE[INDEX_BITS-1:0] + high_decoder_wide[INDEX_BITS-1:0];
-
-            wire [LOCAL_BITS-1:0] write_local = write_plane[1] ? HIGH_LOCAL[LOCAL_BITS-1:0] + write_decoder_wide[LOCAL_BITS-1:0] :
-                                                                 write_decoder_wide[LOCAL_BITS-1:0];
+            wire [LOCAL_BITS-1:0] write_local = write_high ? HIGH_LOCAL[LOCAL_BITS-1:0] + write_decoder_wide[LOCAL_BITS-1:0] :
+                                                             write_decoder_wide[LOCAL_BITS-1:0];
             wire [LOCAL_BITS-1:0] low_local   = low_decoder_wide[LOCAL_BITS-1:0];
             wire [LOCAL_BITS-1:0] high_local  = HIGH_LOCAL[LOCAL_BITS-1:0] + high_decoder_wide[LOCAL_BITS-1:0];
 
-            wire [POINTER_BITS-1:0] write_pointer_now = write_pointer_all[write_region*POINTER_BITS +: POINTER_BITS];
-            wire [POINTER_BITS-1:0] low_pointer_now   = read_pointer_all[low_region*POINTER_BITS +: POINTER_BITS];
-            wire [POINTER_BITS-1:0] high_pointer_now  = read_pointer_all[high_region*POINTER_BITS +: POINTER_BITS];
+            // Region state of this SRAM's two planes only, so that no region
+            // register feeds the address logic of both SRAMs.
+            wire [N_DEC*POINTER_BITS-1:0] low_write_pointers  = write_pointer_all[LOW_BASE*POINTER_BITS +: N_DEC*POINTER_BITS];
+            wire [N_DEC*POINTER_BITS-1:0] high_write_pointers = write_pointer_all[HIGH_BASE*POINTER_BITS +: N_DEC*POINTER_BITS];
+            wire [N_DEC*POINTER_BITS-1:0] low_read_pointers   = read_pointer_all[LOW_BASE*POINTER_BITS +: N_DEC*POINTER_BITS];
+            wire [N_DEC*POINTER_BITS-1:0] high_read_pointers  = read_pointer_all[HIGH_BASE*POINTER_BITS +: N_DEC*POINTER_BITS];
+            wire [2*N_DEC-1:0]            low_read_frames     = read_frame_all[2*LOW_BASE +: 2*N_DEC];
+            wire [2*N_DEC-1:0]            high_read_frames    = read_frame_all[2*HIGH_BASE +: 2*N_DEC];
+
+            wire [POINTER_BITS-1:0] write_pointer_now = write_high ? high_write_pointers[write_decoder_here*POINTER_BITS +: POINTER_BITS] :
+                                                                     low_write_pointers[write_decoder_here*POINTER_BITS +: POINTER_BITS];
+            wire [POINTER_BITS-1:0] low_pointer_now   = low_read_pointers[decoder_low*POINTER_BITS +: POINTER_BITS];
+            wire [POINTER_BITS-1:0] high_pointer_now  = high_read_pointers[decoder_high*POINTER_BITS +: POINTER_BITS];
 
             wire [8:0] write_address = {write_local, write_pointer_now[REGION_BITS-1:0]};
             wire [8:0] low_address   = {low_local,   low_pointer_now[REGION_BITS-1:0]};
             wire [8:0] high_address  = {high_local,  high_pointer_now[REGION_BITS-1:0]};
 
             // SRAM input registers
+            // Each SRAM has its own set, fed from its own write lane. A register
+            // shared by both SRAMs, 825 um apart, leaves their pins far over
+            // the SRAM's input slew limit.
             reg        enable_pin;
             reg        write_pin;
             reg [8:0]  address_pin;
+            reg [63:0] write_data_pin;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -219,9 +225,14 @@ module substream_buffer #(
                 end
             end
 
+            always @(posedge clk) begin
+                write_data_pin <= write_data[64*sram +: 64];
+            end
+
             assign sram_enable[sram]                = enable_pin;
             assign sram_write[sram]                 = write_pin;
             assign sram_address[9*sram +: 9]        = address_pin;
+            assign sram_write_data[64*sram +: 64]   = write_data_pin;
 
             // Read tracking: grant, SRAM inputs, SRAM access, output register
             reg       read_valid1;
@@ -255,7 +266,7 @@ module substream_buffer #(
                     read_valid1   <= grant_low | grant_high;
                     read_high1    <= grant_high;
                     read_decoder1 <= grant_high ? decoder_high : decoder_low;
-                    read_frame1   <= grant_high ? read_frame_all[2*high_region +: 2] : read_frame_all[2*low_region +: 2];
+                    read_frame1   <= grant_high ? high_read_frames[2*decoder_high +: 2] : low_read_frames[2*decoder_low +: 2];
                     read_valid2   <= read_valid1;
                     read_high2    <= read_high1;
                     read_decoder2 <= read_decoder1;
@@ -298,7 +309,7 @@ module substream_buffer #(
         .enable     (sram_enable[0]),
         .write      (sram_write[0]),
         .address    (sram_address[8:0]),
-        .write_data (write_data_pin),
+        .write_data (sram_write_data[63:0]),
         .read_data  (sram_read_data[63:0])
     );
 
@@ -308,7 +319,7 @@ module substream_buffer #(
         .enable     (sram_enable[1]),
         .write      (sram_write[1]),
         .address    (sram_address[17:9]),
-        .write_data (write_data_pin),
+        .write_data (sram_write_data[127:64]),
         .read_data  (sram_read_data[127:64])
     );
 

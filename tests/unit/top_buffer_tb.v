@@ -24,6 +24,11 @@ module top_buffer_tb;
     reg  [2:0]   write_decoder = 3'd0;
     reg  [1:0]   write_frame = 2'd0;
     reg  [63:0]  write_data = 64'd0;
+    wire [1:0]   lane_valid;
+    wire [1:0]   lane_plane_high;
+    wire [5:0]   lane_decoder;
+    wire [3:0]   lane_frame;
+    wire [127:0] lane_data;
     wire [1:0]   read_done;
     wire [1:0]   read_done_plane_high;
     wire [5:0]   read_done_decoder;
@@ -44,17 +49,27 @@ module top_buffer_tb;
     wire [255:0] lnk_data;
     reg  [4*N_DEC-1:0] lnk_credit = {4*N_DEC{1'b0}};
 
+    // One write lane per SRAM, split by plane. The lane without a word
+    // carries the inverted fields, so a word taken from the wrong lane shows.
+    wire         odd_plane = write_plane[0];
+
+    assign lane_valid      = {write_valid & odd_plane, write_valid & ~odd_plane};
+    assign lane_plane_high = odd_plane ? {write_plane[1], ~write_plane[1]} : {~write_plane[1], write_plane[1]};
+    assign lane_decoder    = odd_plane ? {write_decoder, ~write_decoder} : {~write_decoder, write_decoder};
+    assign lane_frame      = odd_plane ? {write_frame, ~write_frame} : {~write_frame, write_frame};
+    assign lane_data       = odd_plane ? {write_data, ~write_data} : {~write_data, write_data};
+
     substream_buffer #(
         .N_DEC       (N_DEC),
         .REGION_BITS (REGION_BITS)
     ) dut (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .write_valid          (write_valid),
-        .write_plane          (write_plane),
-        .write_decoder        (write_decoder),
-        .write_frame          (write_frame),
-        .write_data           (write_data),
+        .write_valid          (lane_valid),
+        .write_plane_high     (lane_plane_high),
+        .write_decoder        (lane_decoder),
+        .write_frame          (lane_frame),
+        .write_data           (lane_data),
         .read_done            (read_done),
         .read_done_plane_high (read_done_plane_high),
         .read_done_decoder    (read_done_decoder),
