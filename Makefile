@@ -72,7 +72,7 @@ synth-top: $(SYNTH)/largs_idwt/netlist.stamp
 # Partition: floorplan, SRAM stacks and pins, power grid
 # ============================================================================
 
-PARTITION_SETTINGS := $(PARTITION_FLOW)/settings.tcl
+PARTITION_SETTINGS := $(PARTITION_FLOW)/settings.tcl flow/common/routing.tcl
 PARTITION_SDC      := constraints/idwt_plane.flow.sdc constraints/idwt_plane.ports.sdc /opt/signoff/sdc.tcl
 
 $(STAMPS)/partition-floorplan.sha: $(SYNTH)/idwt_plane/idwt_plane.v $(PARTITION_FLOW)/floorplan.tcl $(PARTITION_SETTINGS)
@@ -98,7 +98,7 @@ $(STAMPS)/partition-global_place.sha: $(PARTITION)/3_pdn.odb $(PARTITION_FLOW)/g
 $(PARTITION)/4_global_place.odb: $(STAMPS)/partition-global_place.sha
 	$(call openroad_stage,global_place,$(OPENROAD))
 
-$(STAMPS)/partition-detail_place.sha: $(PARTITION)/4_global_place.odb $(PARTITION_FLOW)/detail_place.tcl $(PARTITION_SETTINGS) $(PARTITION_SDC)
+$(STAMPS)/partition-detail_place.sha: $(PARTITION)/4_global_place.odb $(PARTITION_FLOW)/detail_place.tcl $(PARTITION_FLOW)/closure.tcl $(PARTITION_SETTINGS) $(PARTITION_SDC)
 $(PARTITION)/5_detail_place.odb: $(STAMPS)/partition-detail_place.sha
 	$(call openroad_stage,detail_place,$(OPENROAD))
 
@@ -177,3 +177,6 @@ clean-partition:
 
 -include flow/partition_route.mk
 -include flow/signoff.mk
+-include flow/eco.mk
+-include flow/eco_route.mk
+-include flow/handoff.mk

@@ -83,10 +83,10 @@ clock-report: $(CLOCK_REPORT_PASSES)
 .PHONY: signoff signoff-partition signoff-top
 
 signoff-partition: $(PARTITION)/final.gds $(PARTITION_VIEWS)
-	signoff run signoff/idwt_plane.toml -j 8
+	signoff run signoff/idwt_plane.toml -j 8 --record
 
 signoff-top: signoff-partition gds-top
-	signoff run signoff/largs_idwt.toml -j 8
+	signoff run signoff/largs_idwt.toml -j 8 --record
 
 # The four-state simulation and the floorplan checks (starting utilization,
 # channel width, pins, chains) stand beside the command's checks.

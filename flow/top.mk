@@ -4,7 +4,7 @@
 
 TOP_PNR            := $(BUILD)/top_pnr
 TOP_FLOW           := flow/top
-TOP_SETTINGS       := $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS       := $(TOP_FLOW)/settings.tcl flow/common/routing.tcl
 
 # Inputs
 # The partition's abstract and timing views come from its views stage.

@@ -349,6 +349,60 @@ if {$stitched != [llength $scan_flops]} {
 }
 
 # ============================================================================
+# Room for the late change
+# ============================================================================
+
+# Free sites beside each dequantizer's cells, each gap in a row counted once
+# and up to two sites. The late change adds about 4,100 um2 of cells to one
+# dequantizer (synthesized alone); the room holds that and a fifth more for
+# repair.
+set eco_room_minimum 5000.0
+set site_box [[lindex [$block getRows] 0] getSite]
+set site_w   [$site_box getWidth]
+set row_h    [$site_box getHeight]
+set in_rows  {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    set box [$inst getBBox]
+    dict lappend in_rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set room {}
+dict for {y cells} $in_rows {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $cells $index] x0 x1 name
+        if {![regexp {^g_decoder\[(\d+)\]\.u_dequant\.} [string map {\\ {}} $name] -> decoder]} continue
+        if {![dict exists $room $decoder]} {
+            dict set room $decoder 0
+        }
+        foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+            if {$neighbour < 0 || $neighbour >= $count} continue
+            lassign [lindex $cells $neighbour] n0 n1 other
+            set gap [expr {$neighbour < $index ? $x0 - $n1 : $n0 - $x1}]
+            set gap [expr {min(max($gap, 0), 2 * $site_w)}]
+            # a gap between two dequantizer cells is seen from both sides
+            if {[regexp {^g_decoder\[\d+\]\.u_dequant\.} [string map {\\ {}} $other]]} {
+                set gap [expr {$gap / 2.0}]
+            }
+            dict incr room $decoder [expr {round($gap)}]
+        }
+    }
+}
+if {[dict size $room] == 0} {
+    fail "no dequantizer cell found for the late change's room"
+}
+dict for {decoder width} $room {
+    set area [expr {double($width) * $row_h / ($micron * $micron)}]
+    puts [format "late change room  dequantizer %s  %.0f um2 of free sites beside it" $decoder $area]
+    if {$area < $eco_room_minimum} {
+        fail [format "dequantizer %s has %.0f um2 of free sites beside it, the late change needs %.0f" \
+            $decoder $area $eco_room_minimum]
+    }
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

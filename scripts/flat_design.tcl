@@ -65,7 +65,9 @@ switch -- $corner {
 # Netlists
 # ============================================================================
 
-read_liberty [require_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+# Cell timing from the flow platform's Liberty, which sign-off reads; the
+# kit's own copy is a later revision with slower cells.
+read_liberty [require_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib]
 
 # SRAM views for every macro that either netlist instantiates
 set sram_masters {}

@@ -5,11 +5,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/5_detail_place.odb
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+load_stage 5_detail_place.odb
+keep_eco_room
 
 # ============================================================================
 # Clock tree

@@ -60,9 +60,13 @@ proc report_stage {stage} {
 }
 
 # Setup repair can thread a path through dozens of buffers in a row, each
-# with one load, and then stop there. Every such run of four or more is
-# removed, and the paths are repaired again without new buffers.
+# with one load, and then stop there. Every such run of four or more, each
+# buffer within 20 um of the next, is removed, and the paths are repaired
+# again without new buffers. Runs that span a long wire are its repeaters
+# and stay: at global route in run 14 their removal took the worst path from
+# -0.110 to -0.989 ns.
 proc remove_threaded_buffers {} {
+    set reach [expr {20.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set next_buffer {}
     set fed {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -75,7 +79,10 @@ proc remove_threaded_buffers {} {
                 lappend loads [$iterm getInst]
             }
         }
-        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} continue
+        lassign [$inst getLocation] x y
+        lassign [[lindex $loads 0] getLocation] load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) <= $reach} {
             dict set next_buffer $inst [lindex $loads 0]
             dict set fed [lindex $loads 0] 1
         }

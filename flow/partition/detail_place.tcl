@@ -3,12 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/4_global_place.odb
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+load_stage 4_global_place.odb
+keep_eco_room
 
 # ============================================================================
 # Port buffers and electrical repair
@@ -29,45 +27,12 @@ join_channels
 detailed_placement
 optimize_mirroring
 
+# The margin is the loss between the tree's repair and sign-off in the
+# routed runs with the 0.10 ns aimed for at sign-off, as the specification
+# derives it.
+set setup_margin 0.3
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-
-# Setup repair can thread a path through dozens of buffers in a row, each
-# with one load, and then stop there. Every such run of four or more is
-# removed, and the paths are repaired again without new buffers.
-set block [ord::get_db_block]
-set next_buffer {}
-set fed {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-        dict set next_buffer $inst [lindex $loads 0]
-        dict set fed [lindex $loads 0] 1
-    }
-}
-set threaded {}
-dict for {head follower} $next_buffer {
-    if {[dict exists $fed $head]} continue
-    set run [list $head]
-    while {[dict exists $next_buffer [lindex $run end]]} {
-        lappend run [dict get $next_buffer [lindex $run end]]
-    }
-    if {[llength $run] >= 4} {
-        lappend threaded {*}[lmap inst $run { $inst getName }]
-    }
-}
-puts "setup repair: [llength $threaded] threaded buffers removed"
-if {[llength $threaded]} {
-    remove_buffers {*}$threaded
-    estimate_parasitics -placement
-    repair_timing -setup -skip_last_gasp -skip_buffering
-}
+repair_setup -placement $setup_margin
 
 join_channels
 detailed_placement

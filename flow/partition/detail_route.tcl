@@ -4,10 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/8_route_guides.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
+load_stage 8_route_guides.odb 1
 
 # ============================================================================
 # Fill
@@ -36,19 +33,8 @@ detailed_route {*}$route_arguments
 # iteration a round.
 set diode_cell      sg13g2_antennanp
 set antenna_margin  20
-set antenna_rounds  3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $build_dir/detail_route_antennas.rpt]} {
-        break
-    }
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_arguments
-}
-set antennas [check_antennas -report_file $build_dir/detail_route_antennas.rpt]
+set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/detail_route_antennas.rpt \
+    $route_arguments]
 
 set report [open $build_dir/detail_route.rpt w]
 puts $report [format "%-24s %d" "router markers" [detailed_route_num_drvs]]

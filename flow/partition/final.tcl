@@ -5,10 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/11_route_fix.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
+load_stage 11_route_fix.odb 1
 
 # ============================================================================
 # Hand-off files
@@ -39,13 +36,9 @@ write_sdc $build_dir/final.sdc
 
 set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
 
-# Extracted parasitics, one model for both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
-}
+# Extracted parasitics as sign-off scales them: final.spef holds the
+# extraction, final_slow.spef and final_fast.spef its corner copies.
+extract_as_signoff $build_dir/final
 report_stage final
 
 set report [open $build_dir/final.rpt a]

@@ -4,11 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/3_pdn.odb
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+load_stage 3_pdn.odb
 
 # ============================================================================
 # Placement

@@ -4,9 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/5_detail_place.odb
-read_sdc $sdc_file
-source $platform/setRC.tcl
+load_stage 5_detail_place.odb
 
 # ============================================================================
 # Global route

@@ -4,9 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/6_global_route.odb
-read_sdc $sdc_file
-source $platform/setRC.tcl
+load_stage 6_global_route.odb
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

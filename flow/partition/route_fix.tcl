@@ -5,12 +5,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/10_route_repair.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+load_stage 10_route_repair.odb 1
+keep_eco_room
 set block [ord::get_db_block]
 
 # The global router stops on the guides kept in the database (GRT-0703), so
@@ -25,33 +21,11 @@ proc fix_figures {} {
         [sta::worst_slack -min -corner fast] [sta::max_capacitance_violation_count] [check_antennas]
 }
 
-# Pins of every net, to find the nets that the changes reach. The pin
-# name counts too, since sizing may swap the inputs of symmetric gates.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route_fix_routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route_fix_routed.spef
-}
+extract_as_signoff $build_dir/route_fix_routed
 report_stage route_fix_routed
 set figures_before [fix_figures]
 
@@ -59,9 +33,9 @@ set figures_before [fix_figures]
 # Changes
 # ============================================================================
 
-# Sign-off's slow corner takes 12% more wire capacitance than the
-# extraction rules, which cost the worst path 0.16 ns here and put four
-# fanout buffers at up to 350 fF. The margins cover that.
+# The extraction carries sign-off's corner scaling. The margins keep the
+# 0.10 ns aimed for at sign-off and cover the placement estimates that the
+# sizing below works on.
 set setup_margin 0.25
 set cap_margin   20
 set pins_before  [net_pins]
@@ -142,17 +116,9 @@ foreach net [get_nets *] {
 puts "route fix: [dict size $resized] drivers sized up for capacitance"
 
 # Every signal wire goes, and all nets are routed afresh on new guides, as
-# in the route repair stage. Read back from the database, a wire that turns
-# into a point with an extension breaks the router (DRT-1010), and with the
-# other wires kept, the global router stopped here (GRT-0703), so the
-# changed nets can't be routed alone.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# in the route repair stage. With the other wires kept, the global router
+# stopped here (GRT-0703), so the changed nets can't be routed alone.
+destroy_signal_wires
 
 # Guides with the route guides stage's adjustments
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -180,11 +146,7 @@ repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 
-set changed_nets {}
-dict for {name terms} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-    lappend changed_nets $name
-}
+set changed_nets [changed_nets $pins_before]
 puts "route fix: [llength $changed_nets] nets changed"
 global_route -end_incremental -congestion_report_file $build_dir/route_fix_congestion.rpt
 
@@ -205,20 +167,7 @@ global_connect
 set route_arguments [list -output_drc $build_dir/route_fix_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
-# Antennas left get diodes, and their nets are routed again in this
-# session, where the router keeps its own wires.
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $build_dir/route_fix_antennas.rpt]} {
-        break
-    }
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_arguments
-}
+antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/route_fix_antennas.rpt $route_arguments
 set router_markers [detailed_route_num_drvs]
 write_db $build_dir/11_route_fix.odb
 
@@ -226,11 +175,7 @@ write_db $build_dir/11_route_fix.odb
 # Figures
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route_fix.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route_fix.spef
-}
+extract_as_signoff $build_dir/route_fix
 report_stage route_fix
 set figures_after [fix_figures]
 

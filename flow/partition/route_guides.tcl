@@ -5,12 +5,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/7_clock_tree.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+load_stage 7_clock_tree.odb 1
+keep_eco_room
 
 # ============================================================================
 # Channel groups off
@@ -49,16 +45,18 @@ report_stage route_guides_routed
 # Repair on global-route parasitics
 # ============================================================================
 
-# Every repair is legalized and its nets routed again at once.
+# Every repair is legalized and its nets routed again at once. The
+# incremental router has no overflow iterations of its own, and in run 14 it
+# stopped on congestion after the repairs (GRT-0116), so it may leave some
+# here, and the guides are made afresh once every repair is in.
 proc legalize_and_reroute {} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::build_dir/route_guides_congestion.rpt
+    global_route -end_incremental -allow_congestion
 }
 
-# Sign-off's slow corner takes 12% more capacitance than the extraction
-# rules, so slew and capacitance keep a margin; the first routed run went
-# over both on nets that this repair had left just inside.
+# Slew and capacitance keep a margin over the estimates; the first routed
+# run went over both on nets that this repair had left just inside.
 set electrical_margin 30
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 legalize_and_reroute
@@ -69,6 +67,11 @@ set hold_margin  0.1
 repair_setup -global_routing $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize_and_reroute
+
+foreach net [$block getNets] {
+    $net clearGuides
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_guides_congestion.rpt -verbose
 
 # ============================================================================
 # Antennas

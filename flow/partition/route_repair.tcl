@@ -5,56 +5,29 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 
-read_db $build_dir/9_detail_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+load_stage 9_detail_route.odb 1
+keep_eco_room
 
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
 
-# The kit's extraction rules, which sign-off reads too, one model for both
-# corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route_repair.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route_repair.spef
-}
+extract_as_signoff $build_dir/route_repair
 report_stage route_repair_routed
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# Pins of every net before the repair, to find the nets it changes. The pin
-# name counts too, since the repair swaps the inputs of symmetric gates.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
 set pins_before [net_pins]
 
-# The repair works on placement estimates, which came within 0.02 ns of
-# the extracted slack here. On the extracted parasitics every net that it
-# touches loses its annotation and is timed as a bare pin (EST-0027), so the
-# repair saw gains that routing took back. Sign-off's slow corner takes 12%
-# more capacitance than the extraction rules, which cost the first routed
-# run 0.42 ns on its worst path and left slew and capacitance just over
-# their limits; the margins cover that.
+# The repair works on placement estimates, scaled per corner as sign-off
+# scales extraction. On the extracted parasitics every net that it touches
+# loses its annotation and is timed as a bare pin (EST-0027), so the repair
+# saw gains that routing took back. Before the scaling, sign-off's 12% more
+# capacitance at the slow corner cost the first routed run 0.42 ns on its
+# worst path; the setup margin keeps the 0.10 ns aimed for at sign-off on
+# top of the estimates' spread against extraction.
 set electrical_margin 30
 set setup_margin      0.45
 set hold_margin       0.1
@@ -66,26 +39,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Nets that the repair changed get new guides.
-set block [ord::get_db_block]
-set changed 0
-dict for {name terms} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-    incr changed
-}
+# Nets that the repair changed get new guides, and every net is routed
+# afresh on its guides.
+set changed [llength [changed_nets $pins_before]]
 puts "route repair: $changed nets changed"
-
-# Every wire is taken off, and the nets are routed afresh on their guides.
-# Read back, the router's own wires come out broken at
-# off-grid SRAM and port pins (DRT-1010) and at tie cells (DRT-0206), and an
-# incremental route stops there.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_signal_wires
 global_route -end_incremental -congestion_report_file $build_dir/route_repair_congestion.rpt
 
 # Diodes go in on the guides, as in the first route, since a second

@@ -16,6 +16,10 @@ set threads     8
 # Starting utilization is cell and macro area over core area, from the
 # synthesized netlist with scan flops.
 set target_utilization  0.56
+
+# The core outline is frozen with the RTL (commit d5efe12), so a later RTL
+# change moves the utilization and never the outline.
+set frozen_core         {1668.96 1360.80}
 set die_margin          3.36
 set site                CoreSite
 
@@ -87,11 +91,20 @@ set signal_layers       {Metal2 Metal5}
 set layer_adjustments   {Metal2 0.25 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Room for the late change. Every dequantizer cell keeps a free site on
+# each side through every legalization, about 6,000 um2 beside each of the
+# three dequantizers, against about 4,000 um2 of cells that the change adds
+# to each (synthesized alone) and their repair.
+set eco_room_units      {g_decoder[*].u_dequant.*}
+set eco_room_sites      1
+
 # ============================================================================
 # Timing views
 # ============================================================================
 
 set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+source [file join [file dirname [info script]] .. common routing.tcl]
 
 set_thread_count $threads
 
@@ -157,6 +170,32 @@ proc join_channels {} {
             }
         }
     }
+}
+
+# A stage's database, constraints and wire estimates
+proc load_stage {database {clock_tree_built 0}} {
+    global build_dir sdc_file platform dont_use_cells signal_layers
+    read_db $build_dir/$database
+    set ::clock_tree_built $clock_tree_built
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    scale_estimates
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+}
+
+# Padding that keeps the late change's room beside the dequantizers. It
+# lives only in the session, so every stage that legalizes sets it again.
+proc keep_eco_room {} {
+    global eco_room_units eco_room_sites
+    set cells [unit_cells $eco_room_units]
+    if {![llength $cells]} {
+        error "eco room: no cell matches $eco_room_units"
+    }
+    foreach inst $cells {
+        dpl::set_padding_inst $inst $eco_room_sites $eco_room_sites
+    }
+    puts "eco room: [llength $cells] dequantizer cells padded by $eco_room_sites site on each side"
 }
 
 # Cells of the units whose instance paths match the patterns, where a

@@ -34,7 +34,9 @@ switch $corner {
 # ============================================================================
 
 read_db $build_dir/final.odb
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The cells' timing comes from the flow platform's Liberty, as in the flow
+# and in sign-off.
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 
 # SRAM masters, found in the database
 # The kit's own SRAM views give the read data's capacitance limit in
@@ -53,8 +55,10 @@ foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
 
-# Extracted parasitics of the final stage
-read_spef $build_dir/final.spef
+# Extracted parasitics of the final stage, scaled for the corner as
+# sign-off scales them (typical unscaled)
+set spef [dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
+read_spef $build_dir/$spef
 
 # ============================================================================
 # Constraints
