@@ -33,10 +33,8 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] largs_idwt.ports.sdc]
 
 # Resets held by the tester
-set core_reset [get_ports rst_n]
-set_input_delay {*}$core_outside -max $scan_budget_ns $core_reset
-set_input_delay {*}$core_outside -min $minimum_ns     $core_reset
-
-set register_reset [get_ports reg_rst_n]
-set_input_delay {*}$register_outside -max $scan_budget_ns $register_reset
-set_input_delay {*}$register_outside -min $minimum_ns     $register_reset
+# The tester holds both reset pins high from before the first shift edge to
+# after the last, as the interface's scan protocol states, since with scan
+# mode at 1 a low pin would clear every chain register. They are constants
+# here, so no recovery or removal check applies in shift.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]

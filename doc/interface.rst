@@ -583,6 +583,29 @@ After either reset ends, or both, a new request may start in the first
 A stream word can be offered in the first cycle after the core reset ends, and it
 is taken once ``cs_ready`` is 1.
 
+13.4 Resets in scan test
+------------------------
+
+With ``scan_mode`` at 1 both reset pins drive every register's reset directly,
+past the synchronizers, so a low reset pin clears every chain register. The
+tester therefore follows the protocol in the next table.
+
+================  =========================================================
+Pin               Value during scan shift
+================  =========================================================
+``clk``           tester clock, 40 ns, in phase with ``reg_clk``
+``reg_clk``       tester clock, 40 ns, in phase with ``clk``
+``scan_mode``     1
+``scan_en``       1 while shifting, 0 for a capture cycle
+``rst_n``         1 from before the first shift edge to after the last
+``reg_rst_n``     1 from before the first shift edge to after the last
+================  =========================================================
+
+Each top chain starts in the ``clk`` registers and ends in the ``reg_clk``
+registers before its partition. A lockup latch, open while the launching clock
+is low, stands where a chain changes clock, so the two clock trees may differ in
+insertion delay by up to half the shift cycle.
+
 14. Requests that meet
 ======================
 

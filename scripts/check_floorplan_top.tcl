@@ -185,6 +185,10 @@ foreach bterm [$block getBTerms] {
         if {$edge ne "south"} {
             fail "pin $name is on the $edge edge, the floorplan wants south"
         }
+        set clearance [expr {round($channel_foot_clearance * [$block getDbUnitsPerMicron])}]
+        if {[$box xMax] > $channel_west - $clearance && [$box xMin] < $channel_east + $clearance} {
+            fail "pin $name lies within $channel_foot_clearance um of the channel's foot"
+        }
     } else {
         fail "pin $name has no planned edge"
     }
@@ -199,6 +203,36 @@ foreach net {VDD VSS} {
             }
         }
     }
+}
+
+# Port buffers
+# Every output that switches is driven by a buffer, and quad_ready drives
+# its buffer alone.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lappend unbuffered [$bterm getName]
+            continue
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_tie* [$master getName]]} continue
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            lappend unbuffered [$bterm getName]
+        }
+    } elseif {[$bterm getName] eq "quad_ready"} {
+        set loads [$net getITerms]
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lappend unbuffered quad_ready
+        }
+    }
+}
+puts "port buffers  [llength $unbuffered] ports without one"
+if {[llength $unbuffered]} {
+    fail "[llength $unbuffered] ports have no port buffer (first: [lrange $unbuffered 0 4])"
 }
 
 # Register units in the south band
@@ -264,9 +298,11 @@ if {[dict size $scan_flops] == 0} {
 
 # Scan chains
 # Top chain k runs from scan_in[k] through top flops, then through partition
-# k / 2, chain k mod 2, to scan_out[k]. Buffers and delay cells on the way
-# are followed. A synchronizer's first stage is never the last flop of a
-# segment and feeds its second stage's scan input.
+# k / 2, chain k mod 2, to scan_out[k]. Buffers, delay cells and lockup
+# latches on the way are followed. A synchronizer's first stage is never the
+# last flop of a segment and feeds its second stage's scan input. The core
+# clock's flops come first and the register port clock's last, and a lockup
+# latch stands at each change of clock, the partition's included.
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
@@ -289,7 +325,11 @@ proc scan_loads {net} {
                 if {$pin eq "SCD"} {
                     lappend found [list $inst $pin]
                 }
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+                      || ([string match sg13g2_dllrq* [$master getName]] && $pin eq "D")} {
+                if {[string match sg13g2_dllrq* [$master getName]]} {
+                    incr ::lockups_passed
+                }
                 set output [[$inst getFirstOutput] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
@@ -315,7 +355,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set length 0
     set previous {}
     set entered 0
+    set domain clk
+    set lockups 0
     while 1 {
+        set ::lockups_passed 0
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
             fail "chain $chain: [expr {$previous eq {} ? "scan_in" : $previous}] reaches [llength $loads] scan inputs"
@@ -329,6 +372,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             break
         }
         if {[string match scan_in* $pin]} {
+            if {$domain ne "clk" && !$::lockups_passed} {
+                fail "chain $chain enters its partition from $domain with no lockup latch"
+            }
+            incr lockups $::lockups_passed
             set wanted [format "u_plane%d" [expr {$chain / $partition_chains}]]
             set sub_chain [expr {$chain % $partition_chains}]
             if {![string match *$wanted [$object getName]] || $pin ne "scan_in\[$sub_chain\]"} {
@@ -352,6 +399,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             break
         }
         set name [$object getName]
+        set flop_domain [clock_domain $object]
+        if {$flop_domain ne $domain} {
+            if {$domain eq "reg_clk"} {
+                fail "chain $chain returns from reg_clk to $flop_domain at $name"
+            }
+            if {!$::lockups_passed} {
+                fail "chain $chain passes from $domain to $flop_domain at $name with no lockup latch"
+            }
+            set domain $flop_domain
+        }
+        incr lockups $::lockups_passed
         if {[dict get $scan_flops $name]} {
             fail "chain $chain meets $name a second time"
             break
@@ -372,7 +430,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous $name
         set net [[$object findITerm Q] getNet]
     }
-    puts [format "chain %d  %5d top flops" $chain $length]
+    puts [format "chain %d  %5d top flops  %d lockup latches" $chain $length $lockups]
 }
 set unchained [llength [lmap {name used} $scan_flops { if {$used} continue; set name }]]
 if {$unchained} {

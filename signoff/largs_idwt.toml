@@ -75,6 +75,11 @@ reason = "scan flops replace plain flops at synthesis, each holding its own valu
 
 # Ports of fixed value by the interface
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock's registers to the other's or into a partition, on the scan path only"
+
+[[allow]]
 what   = "constant_output"
 names  = ["quad_data[12]", "quad_data[13]", "quad_data[14]", "quad_data[15]", "quad_data[28]", "quad_data[29]", "quad_data[30]", "quad_data[31]", "quad_data[44]", "quad_data[45]", "quad_data[46]", "quad_data[47]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]"]
 reason = "each quad sample is 12 bits in a 16-bit lane whose top four bits are 0"

@@ -107,13 +107,18 @@ set root_driver  sg13g2_buf_16
 set loads_net [output_net [add_buffer $trunk_buffer clk $hub_x [expr {$port_y + 5.0}] clock_trunk]]
 
 # The south band's registers get a tree of their own from the foot of the
-# trunk, so that no branch of the strip's tree climbs the channel.
+# trunk, so that no branch of the strip's tree climbs the channel. Registers
+# that placement put in the lower channel join the tree nearer to them: on
+# the strip's tree, three crossing registers 1.1 mm down the channel had a
+# clock pin slew of 194 ps at the typical corner (run 13), over its 150 ps.
+set band_reach [to_dbu [expr {($band_north + $strip_south) / 2.0}]]
 set band_pins {}
 set band_registers {}
 foreach iterm [$loads_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getBBox] yMax] <= [to_dbu $band_north]} {
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 <= $band_reach} {
         lappend band_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         lappend band_registers [$inst getName]
     }
@@ -562,6 +567,45 @@ while {[llength $pending]} {
     lappend pending $input $twin_net
 }
 puts "clock fanout: $split_buffers buffers split"
+
+# Tree buffers out of the lower channel
+# With every register of the strip's tree in the strip, the tree builder
+# still put 38 of its buffers in the lower channel, up to 1.2 mm below their
+# loads, and their nets filled the channel: global route then overflowed by
+# 1,195 around it. A tree buffer in the channel whose loads all lie on one
+# side moves to the middle of its loads, the deepest first, so that each
+# buffer follows the ones it drives.
+proc region_of {y} {
+    global band_north strip_south
+    expr {$y < [to_dbu $band_north] ? "band" : ($y >= [to_dbu $strip_south] ? "strip" : "channel")}
+}
+set lifted 0
+for {set pass 0} {$pass < 10} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {[region_of $y] ne "channel"} continue
+        set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm getInst
+        }]
+        set sides [lsort -unique [lmap load $loads { region_of [lindex [$load getLocation] 1] }]]
+        if {[llength $sides] != 1 || $sides eq "channel"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [$load getLocation] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+        $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+        incr moved
+    }
+    incr lifted $moved
+    if {!$moved} break
+}
+puts "clock tree: $lifted buffers moved out of the lower channel"
 
 global_connect
 join_register_region

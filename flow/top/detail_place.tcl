@@ -8,28 +8,20 @@ load_stage 5_global_place
 set_wire_parasitics
 
 # Port buffers
-# Every output on the west and east edges gets a buffer of its own beside
-# its pin, so that the outside load sees one known cell rather than a
-# register or its wire. The south edge's outputs (register port and scan)
-# keep none: with their 41 buffers, or with buffers on every input too, the
-# foot of the channel beside the clock pin went over its routing capacity
-# (overflow 132 and 910 at global route).
+# Every output gets a buffer of its own beside its pin, so that the outside
+# load sees one known cell rather than a register or its wire. With the
+# register port and scan pins packed at the channel's foot, the south
+# edge's 41 buffers put global routing over capacity there (overflow 132);
+# those pins now keep clear of it. Inputs drive their port register
+# directly, except quad_ready, which reaches the merger's logic and gets a
+# buffer beside its pin.
 set block [ord::get_db_block]
 buffer_ports -outputs -buffer_cell sg13g2_buf_2
-set die_south [[$block getDieArea] yMin]
-set south_buffers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [[$bterm getBBox] yMin] != $die_south} continue
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match output* [[$driver getInst] getName]]} {
-        lappend south_buffers [[$driver getInst] getName]
-    }
-}
-puts "port buffers: [llength $south_buffers] on the south edge taken out"
-if {![llength $south_buffers]} {
-    error "no port buffer found on the south edge"
-}
-remove_buffers {*}$south_buffers
+set ready_pin [$block findBTerm quad_ready]
+set ready_box [$ready_pin getBBox]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [[$ready_pin getNet] getName] \
+    -location [list [to_microns [expr {[$ready_box xMin] - 5000}]] [to_microns [$ready_box yMin]]] \
+    -buffer_name quad_ready_buffer -net_name quad_ready_buffered
 
 # Legalisation
 # A cell that global placement left over a partition may lie far from the

@@ -31,19 +31,8 @@ detailed_route {*}$route_arguments
 # their nets are routed again. On detailed routes the repair takes one
 # iteration a round.
 set antenna_margin  20
-set antenna_rounds  3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $report_dir/detail_route_antennas.rpt]} {
-        break
-    }
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_arguments
-}
-set antennas [check_antennas -report_file $report_dir/detail_route_antennas.rpt]
+set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $report_dir/detail_route_antennas.rpt \
+    $route_arguments]
 
 set report [open $report_dir/detail_route.rpt w]
 puts $report [format "%-24s %d" "router markers" [detailed_route_num_drvs]]

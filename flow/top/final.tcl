@@ -30,14 +30,9 @@ write_sdc $build_dir/final.sdc
 
 set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
 
-# Extracted parasitics, one model for both corners
-set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
-}
+# Extracted parasitics as sign-off scales them: final.spef holds the
+# extraction, final_slow.spef and final_fast.spef its corner copies.
+extract_as_signoff $build_dir/final
 report_stage final
 
 set report [open $report_dir/final.rpt a]

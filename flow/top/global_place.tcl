@@ -69,9 +69,9 @@ proc unit_members {block patterns} {
 
 # Register region
 # A fence in the south band's rows, sized at the region density, holds the
-# register port, its crossing and the register map. It ends at the foot of
-# the channel, above the register pins, and leaves the clock, reset and scan
-# pins east of it to their buffers.
+# register port and its reset synchronizer above the register pins. It ends
+# clear of the channel's foot, which it leaves to the clock and reset pins
+# and the nets that climb the channel.
 set members [unit_members $block $register_units]
 if {![llength $members]} {
     error "register region: no instance matches $register_units"
@@ -82,16 +82,16 @@ foreach inst $members {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set band_top       [expr {$band_north - $macro_keepout}]
+set x1             [expr {$channel_west - $channel_foot_clearance}]
 set rows           0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] < [to_dbu $channel_west] && [$box xMax] >= [to_dbu $channel_west] && [$box yMax] <= [to_dbu $band_top]} {
+    if {[$box xMin] < [to_dbu $x1] && [$box xMax] >= [to_dbu $x1] && [$box yMax] <= [to_dbu $band_top]} {
         incr rows [$box dy]
     }
 }
 set width          [to_microns [expr {round($area / $region_density / $rows)}]]
-set x0             [expr {$channel_west - $width}]
-set x1             $channel_west
+set x0             [expr {$x1 - $width}]
 set region [odb::dbRegion_create $block register_units]
 odb::dbBox_create $region [to_dbu $x0] [to_dbu $band_south] [to_dbu $x1] [to_dbu $band_top]
 set group [odb::dbGroup_create $region register_units]
@@ -178,8 +178,8 @@ puts "channel rows  [llength $channel_rows] restored"
 # of their span, while the registers spread over the register region, so
 # the pins' nets ran along the band and overflowed its horizontal layers.
 # Each pin now moves under its own register, in the registers' order from
-# west to east and two Metal2 tracks apart, up to the clock pins. A pin
-# that reaches no register (an unused write data bit) keeps its own x in
+# west to east and two Metal2 tracks apart, up to the region's east end. A
+# pin that reaches no register (an unused write data bit) keeps its own x in
 # that order.
 set track      [to_microns [[[[ord::get_db] getTech] findLayer Metal2] getPitch]]
 set pin_pitch  [expr {2 * $track}]
@@ -202,7 +202,7 @@ foreach bterm [$block getBTerms] {
 }
 set port_pins [lsort -real -index 0 $port_pins]
 
-set east_limit [expr {$channel_west - $pin_pitch}]
+set east_limit [expr {$x1 - $pin_pitch}]
 set count      [llength $port_pins]
 set places     {}
 set previous   -1e9
@@ -234,21 +234,6 @@ puts [format "register port pins  %d from x %.2f to %.2f" $count [lindex $places
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Clock port behind a register's clock pin, through buffers and clock gates
-proc clock_domain {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {![llength [$net getBTerms]]} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "scan: the clock of [$inst getName] has no source"
-        }
-        set source [$driver getInst]
-        set input [expr {[string match sg13g2_slgcp* [[$source getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$source findITerm $input] getNet]
-    }
-    [lindex [$net getBTerms] 0] getName
 }
 
 # Scan units
@@ -305,6 +290,33 @@ proc strip_order {units strip} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# Lockup latches
+# Where a chain passes from one clock's registers to the other's, or from
+# the register port's into a partition, a latch that is open while the
+# launching clock is low holds the bit for half a shift cycle, so the two
+# trees may differ in insertion delay by up to that much. Its reset is tied
+# inactive.
+set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master    [[ord::get_db] findMaster sg13g2_tiehi]
+proc lockup_latch {name data_net launch_flop} {
+    global block lockup_master tie_master
+    set latch     [odb::dbInst_create $block $lockup_master $name]
+    set tie       [odb::dbInst_create $block $tie_master ${name}_tie]
+    set reset_net [odb::dbNet_create $block ${name}_reset]
+    set output    [odb::dbNet_create $block ${name}_out]
+    [$tie findITerm L_HI] connect $reset_net
+    [$latch findITerm RESET_B] connect $reset_net
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm GATE_N] connect [[$launch_flop findITerm CLK] getNet]
+    [$latch findITerm Q] connect $output
+    lassign [$launch_flop getLocation] x y
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return $output
+}
+
 # Segments by partition: upper west 0, upper east 1, lower west 2, lower east 3
 lassign [halves $units 0] west east
 lassign [halves $west 1] lower_west upper_west
@@ -313,16 +325,17 @@ set quarters [list $upper_west $upper_east $lower_west $lower_east]
 
 set strip  [to_dbu $scan_strip_height]
 set report [open $report_dir/scan_chains.rpt w]
-puts $report [format "%-6s %6s %6s %6s  %-10s %s" chain flops clk reg_clk partition "partition chain"]
+puts $report [format "%-6s %6s %6s %6s %7s  %-10s %s" chain flops clk reg_clk lockups partition "partition chain"]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set plane     [expr {$chain / $partition_chains}]
     set sub_chain [expr {$chain % $partition_chains}]
     set segment   [lindex [halves [lindex $quarters $plane] 0] $sub_chain]
 
-    # The register port clock's flops come first, where the chain enters
-    # from its scan pin, so that each chain changes clock at most once.
+    # The core clock's flops come first, where the chain enters from its
+    # scan pin, which is timed against clk, and the register port clock's
+    # come last, ahead of the partition.
     set ordered {}
-    foreach domain {reg_clk clk} {
+    foreach domain {clk reg_clk} {
         set members [lmap unit $segment { if {[lindex $unit 2] ne $domain} continue; set unit }]
         lappend ordered {*}[strip_order $members $strip]
     }
@@ -331,20 +344,37 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_domain clk
+    set previous_flop   {}
     set stitched(clk)     0
     set stitched(reg_clk) 0
+    set latches 0
     foreach unit $ordered {
+        set domain [lindex $unit 2]
+        if {$domain ne $previous_domain} {
+            if {$previous_flop eq ""} {
+                error "scan: chain $chain would enter the $domain domain from its scan pin"
+            }
+            set previous [lockup_latch scan_lockup${chain}_$latches $previous $previous_flop]
+            incr latches
+        }
         foreach flop [lindex $unit 3] {
             set scan_data [$flop findITerm SCD]
             $scan_data disconnect
             $scan_data connect $previous
             set previous [[$flop findITerm Q] getNet]
-            incr stitched([lindex $unit 2])
+            incr stitched($domain)
+            set previous_flop $flop
         }
+        set previous_domain $domain
     }
 
     # Through the partition to the top's scan output
     set partition [dict get $planes $plane]
+    if {$previous_domain ne "clk"} {
+        set previous [lockup_latch scan_lockup${chain}_$latches $previous $previous_flop]
+        incr latches
+    }
     [$partition findITerm "scan_in\[$sub_chain\]"] connect $previous
     set partition_out [$partition findITerm "scan_out\[$sub_chain\]"]
     if {[$partition_out getNet] ne "NULL"} {
@@ -352,11 +382,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     $partition_out connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
 
-    puts $report [format "%-6d %6d %6d %6d  %-10s %d" $chain [expr {$stitched(clk) + $stitched(reg_clk)}] \
-        $stitched(clk) $stitched(reg_clk) [$partition getName] $sub_chain]
+    puts $report [format "%-6d %6d %6d %6d %7d  %-10s %d" $chain [expr {$stitched(clk) + $stitched(reg_clk)}] \
+        $stitched(clk) $stitched(reg_clk) $latches [$partition getName] $sub_chain]
 }
 close $report
 puts [exec cat $report_dir/scan_chains.rpt]
+global_connect
 
 # Electrical repair
 # Long nets across the strip get repeaters here, before legalisation.

@@ -77,12 +77,24 @@ proc side {y} {
     expr {$y < [to_dbu $band_north] ? "band" : ($y >= [to_dbu $strip_south] ? "strip" : "channel")}
 }
 
+# Side of a pin. Every partition pin faces the strip. A lower partition's
+# pins stand just inside its outline, which the strip starts above, so by
+# height they read as the channel, and a net from a south pin east of the
+# channel then ran straight up over the partition to them (193 overflowed
+# gcells on scan_mode).
+proc pin_side {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return strip
+    }
+    side [lindex [$iterm getAvgXY] 2]
+}
+
 set repeated 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-        set driver_side [side [lindex [$driver getAvgXY] 2]]
+        set driver_side [pin_side $driver]
     } elseif {[llength [$net getBTerms]]} {
         set driver_side [side [[[lindex [$net getBTerms] 0] getBBox] yMin]]
     } else {
@@ -93,7 +105,7 @@ foreach net [$block getNets] {
     set near_loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set load_side [side [lindex [$iterm getAvgXY] 2]]
+        set load_side [pin_side $iterm]
         if {$load_side ne "channel" && $load_side ne $driver_side} {
             lappend far_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         } else {

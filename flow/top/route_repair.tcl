@@ -13,37 +13,13 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ============================================================================
 
-# The kit's extraction rules, which sign-off reads too, one model for both
-# corners
-set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route_repair.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route_repair.spef
-}
+extract_as_signoff $build_dir/route_repair
 report_stage route_repair_routed
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# Pins of every net before the repair, to find the nets it changes. The pin
-# name counts too, since the repair swaps the inputs of symmetric gates.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
 set pins_before [net_pins]
 
 # The repair works on the extracted parasitics. On placement estimates it
@@ -51,8 +27,8 @@ set pins_before [net_pins]
 # the top's long channel and clock wires come out slower than estimated. A
 # net that a change touches loses its annotation (EST-0027) and is timed
 # without its wire until the next extraction, so setup, slew and
-# capacitance keep margins, which also cover sign-off's slow corner taking
-# more capacitance than the extraction rules.
+# capacitance keep margins. The extraction carries sign-off's corner
+# scaling.
 set electrical_margin 30
 set setup_margin      0.3
 remove_fillers
@@ -60,12 +36,11 @@ set_wire_parasitics
 global_route -start_incremental
 
 # Far SRAM inputs
-# Write data drive the same pin of both substream SRAMs, 825 um apart in the
-# strip, and some bits come from registers far from their SRAM. Repair
-# failed to buffer those nets (RSZ-0075), which left 150 SRAM pins at up to
-# 3.1 ns of slew against the SRAM's 0.595 ns at the slow corner (run 12).
-# Every SRAM input whose driver stands more than the reach away gets a
-# buffer below the SRAM's pins.
+# Each substream SRAM has registers of its own at its pins. Before, one
+# register drove the same pin of both SRAMs, 825 um apart, which repair
+# failed to buffer (RSZ-0075, 150 pins at up to 3.1 ns of slew against the
+# SRAM's 0.595 ns, run 12). An SRAM input whose driver still stands more than
+# the reach away gets a buffer below the SRAM's pins.
 set sram_reach [to_dbu 150.0]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -113,23 +88,11 @@ repair_timing -hold -hold_margin $hold_margin
 join_register_region
 legalize
 
-set changed 0
-dict for {name terms} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-    incr changed
-}
+set changed [llength [changed_nets $pins_before]]
 puts "route repair: $changed nets changed"
 
-# Every wire is taken off, and the nets are routed afresh on their guides,
-# since the router stops on its own wires read back (DRT-1010 at off-grid
-# macro pins, DRT-0206 at tie cells).
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# Every wire is taken off, and the nets are routed afresh on their guides.
+destroy_signal_wires
 global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
 
 # Diodes go in on the guides, as in the first route.
@@ -145,19 +108,8 @@ detailed_route {*}$route_arguments
 
 # Antennas left after routing get diodes, and their nets are routed again
 # in this session, as in the detailed route stage.
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $report_dir/route_repair_antennas.rpt]} {
-        break
-    }
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_arguments
-}
-set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
+set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $report_dir/route_repair_antennas.rpt \
+    $route_arguments]
 
 set report [open $report_dir/route_repair_route.rpt w]
 puts $report [format "%-24s %d" "nets changed" $changed]

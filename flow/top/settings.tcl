@@ -20,9 +20,15 @@ set sram_lef        $kit/sg13g2_sram/lef/$sram_master.lef
 set partition_master idwt_plane
 
 # Corners: slow for setup, fast for hold
+# The cells' timing comes from the flow platform's Liberty, which sign-off
+# reads. The kit's own copy is a later revision whose cells read about 2%
+# slower at the slow corner, which put flat timing 0.2 ns below the
+# partition's own run on the same path (run record "Flow and sign-off
+# correlation").
+set platform_lib    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corners         {slow fast}
-set cell_lib(slow)  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast)  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(slow)  $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast)  $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_lib(slow)  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 set sram_lib(fast)  $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
 set partition_lib(slow) $::env(PARTITION_LIB_SLOW)
@@ -35,6 +41,10 @@ set channel_width   40.0
 # top's 16,300 cells (the estimate was 11,000); 340 um routes clean.
 set strip_height    340.0
 set band_height     60.0
+# The register port and scan pins, the register region and their port
+# buffers keep this far from either side of the channel's foot, which the
+# clock and reset pins and every net that climbs the channel need.
+set channel_foot_clearance 150.0
 set die_margin      3.36
 set macro_keepout   5.0
 set macro_orient(upper) R0
@@ -75,6 +85,8 @@ set diode_cell      sg13g2_antennanp
 set signal_layers   Metal2-TopMetal1
 set clock_layers    Metal2-TopMetal1
 set supply_layer    TopMetal2
+
+source [file join [file dirname [info script]] .. common routing.tcl]
 
 # Views
 proc read_physical_views {} {
@@ -192,6 +204,21 @@ proc join_register_region {} {
         }
     }
     puts "register region: $joined cells joined"
+}
+
+# Clock port behind a register's clock pin, through buffers and clock gates
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "the clock of [$inst getName] has no source"
+        }
+        set source [$driver getInst]
+        set input [expr {[string match sg13g2_slgcp* [[$source getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$source findITerm $input] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
 }
 
 # Lengths in database units
