@@ -205,6 +205,46 @@ def errors_case():
     write_lines(os.path.join(CASE_ROOT, "errors", "stops.hex"), stops)
 
 
+# ----------------------------------------------------------------------------
+# Frame cut short with full regions behind it
+# ----------------------------------------------------------------------------
+
+TRUNCATED_FRAME = 1
+REGION_WORDS = 64
+DECODER_FIFO_WORDS = 4
+
+
+def truncation_case():
+    # Plane 0, decoder 0 keeps only the first packet of frame 2, while every
+    # other substream of that frame still holds more words than its region
+    # and decoder FIFO together. Frames 3 and 4 must decode exactly.
+    inputs = [frame_input("mixed", 128, 64, 101),
+              frame_input("noise", 128, 64, 102),
+              frame_input("edges", 128, 64, 103),
+              frame_input("mixed", 128, 64, 104)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    frame = encoded[TRUNCATED_FRAME]
+    victims = [packet for packet in frame.packets if packet.plane == 0 and packet.decoder == 0]
+    cut = frame.packets.index(victims[1])
+    frame.packets = [packet for packet in frame.packets if packet not in victims[1:]]
+
+    # Words of each other substream that follow the cut in the stream
+    behind = {}
+    for packet in frame.packets[cut:]:
+        key = (packet.plane, packet.decoder)
+        behind[key] = behind.get(key, 0) + len(packet.words)
+    if min(behind.values()) <= REGION_WORDS + DECODER_FIFO_WORDS or len(behind) != stream.PLANES * DECODERS - 1:
+        raise SystemExit("truncation: a substream after the cut fits its region, %s" % sorted(behind.items()))
+
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS)
+    check_exact("truncation", result, inputs, [0, 2, 3])
+    if result.starved_frames != [(TRUNCATED_FRAME, 0, 0)]:
+        raise SystemExit("truncation: starved decoders %s" % result.starved_frames)
+    write_case("truncation", words, result, encoded,
+               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], min(behind.values())))
+
+
 def saturating_steps():
     choices = (0xFFFF, 0xC350, 0x8000, 0x4E20, 0x2710)
     return [[choices[(band + 3 * plane) % len(choices)] for band in range(10)] for plane in range(stream.PLANES)]
@@ -322,6 +362,7 @@ def main():
     plain_case("phases", [frame_input("mixed", 128, 32, 41), frame_input("smooth", 128, 32, 42)])
     plain_case("stalls", [frame_input("mixed", 64, 64, 51), frame_input("noise", 64, 64, 52)])
     errors_case()
+    truncation_case()
     pause_case()
     sizes_case()
     workload_case()

@@ -1177,6 +1177,99 @@ module largs_idwt_tb;
   endtask
 
   // ==========================================================================
+  // Frame cut short with full regions behind it
+  // ==========================================================================
+
+  localparam int TRUNCATED_FRAME = 1;
+
+  // Plane 0, decoder 0 gets only the first packet of the second frame, and
+  // every other substream of that frame has more words behind the cut than
+  // its region and FIFO hold. The frames after it must come out exactly,
+  // and all quads from the cut frame's header on within twice the time that
+  // those frames take alone, (PH + 3) slots of PW cycles each.
+  task automatic run_truncation();
+    int unsigned frames_after;
+    int unsigned bound;
+    int unsigned start_cycle;
+    int unsigned last_cycle;
+    int unsigned last_quads;
+    int unsigned last_words;
+    int unsigned stalled;
+    int unsigned held_word;
+    int unsigned held_quads;
+    int unsigned next_quad;
+    string       figure;
+
+    load_case("truncation");
+    frames_after = params[2] - TRUNCATED_FRAME;
+    bound        = 2 * frames_after * (params[4] / 2 + 3) * (params[3] / 2);
+    next_quad    = first_quad_of_frame(TRUNCATED_FRAME + 1);
+    stream_enable = 1'b1;
+    stream_limit  = stream_words;
+    power_on();
+    wait_quads(first_quad_of_frame(TRUNCATED_FRAME), "truncation: first frame");
+    wait_words(params[5] + 1, "truncation: header of the cut frame");
+
+    // Progress against the bound
+    start_cycle = cycle_count;
+    last_cycle  = cycle_count;
+    last_quads  = quad_count;
+    last_words  = cs_count;
+    while (quad_count < quad_total && cycle_count - start_cycle < bound) begin
+      @(negedge clk);
+      if (quad_count != last_quads || cs_count != last_words) begin
+        last_cycle = cycle_count;
+        last_quads = quad_count;
+        last_words = cs_count;
+      end
+    end
+    if (quad_count == quad_total) begin
+      $display("truncation: every quad out %0d cycles after the cut frame's header, bound %0d",
+               last_cycle - start_cycle, bound);
+      final_checks(params[2], 32'h0000_0010);
+      return;
+    end
+
+    // Late or never: watched for ten times the bound more
+    held_word  = cs_count;
+    held_quads = quad_count;
+    repeat (10 * bound) begin
+      @(negedge clk);
+      if (quad_count != held_quads || cs_count != held_word)
+        break;
+    end
+    stalled = cycle_count - last_cycle;
+    if (quad_count != held_quads || cs_count != held_word) begin
+      figure = $sformatf("truncation: the stream resumed after %0d cycles without a stream word or quad, bound %0d",
+                         stalled, bound);
+      wait_quads(quad_total, "truncation: frames after a late resume");
+      final_checks(params[2], 32'h0000_0010);
+      fail(figure);
+    end
+    figure = $sformatf("truncation: no stream word or quad for %0d cycles (bound %0d), stream held at word %0d of %0d with the next frame's header at word %0d and cs_ready %b, quad %0d of %0d",
+                       stalled, bound, cs_count, stream_words, params[6], cs_ready, quad_count, quad_total);
+    $display("%s", figure);
+
+    // A core reset clears the stop, and the frames after the cut one decode
+    // exactly from their header
+    clear_of_edges();
+    rst_n = 1'b0;
+    wait_cycles(4);
+    cs_count   = params[6];
+    quad_count = next_quad;
+    column     = 0;
+    clear_of_edges();
+    rst_n = 1'b1;
+    wait_quads(quad_total, "truncation: frames after a core reset");
+    wait_cycles(300);
+    register_expect(ADDR_FRAMES, 32'(params[2] - TRUNCATED_FRAME - 1), 32'hFFFF_FFFF, "FRAMES after the core reset");
+    register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after the core reset");
+    $display("truncation: a core reset cleared the stop, and frames %0d to %0d then decoded exactly",
+             TRUNCATED_FRAME + 2, params[2]);
+    fail(figure);
+  endtask
+
+  // ==========================================================================
   // Step commit between frames
   // ==========================================================================
 
@@ -1459,6 +1552,26 @@ module largs_idwt_tb;
   realtime     transfer_ns = 0.0;
   int unsigned trial_number = 0;
 
+  // A partition drops a configuration access in its first cycle out of
+  // reset. The bench cannot see that bus, so it counts the accesses that
+  // come first after a core reset and checks their effect: a step access
+  // raised inside the reset, and the frame push of a header that waits at
+  // the release. Each must take effect.
+  int unsigned core_releases      = 0;
+  int unsigned header_releases    = 0;
+  int unsigned early_step_reads   = 0;
+  int unsigned early_step_writes  = 0;
+  bit          previous_core_up   = 1'b0;
+
+  always @(posedge clk) begin : release_monitor
+    if (rst_n && !previous_core_up) begin
+      core_releases = core_releases + 1;
+      if (cs_valid && cs_data[63:60] == 4'hA)
+        header_releases = header_releases + 1;
+    end
+    previous_core_up = rst_n;
+  end
+
   task automatic step_model_reset();
     for (int index = 0; index < 40; index++)
       step_model[index] = 16'd16;
@@ -1562,6 +1675,10 @@ module largs_idwt_tb;
     raised_in_reset  = kind == RESET_CORE && request_ns > reset_start_ns && !raised_after;
     if (core_hit)
       step_model_reset();
+    if (raised_in_reset && access == ACCESS_READ)
+      early_step_reads = early_step_reads + 1;
+    if (raised_in_reset && access == ACCESS_WRITE)
+      early_step_writes = early_step_writes + 1;
 
     // The transfer under reset
     if (!cut && access == ACCESS_ID && access_data != ID_VALUE)
@@ -1733,6 +1850,10 @@ module largs_idwt_tb;
     register_expect(ADDR_CONTROL, 32'd1,    32'hFFFF_FFFF, "CONTROL after the resets");
     register_expect(ADDR_ID,      ID_VALUE, 32'hFFFF_FFFF, "ID after the resets");
     $display("resets: %0d trials", trial_number);
+    $display("resets: %0d core releases, %0d with a frame header waiting, %0d step reads and %0d step writes raised inside a core reset",
+             core_releases, header_releases, early_step_reads, early_step_writes);
+    if (header_releases == 0 || early_step_reads == 0 || early_step_writes == 0)
+      fail("resets: no configuration access came first after a core reset");
   endtask
 
   // ==========================================================================
@@ -1779,6 +1900,9 @@ module largs_idwt_tb;
       end
       "errors": begin
         run_errors();
+      end
+      "truncation": begin
+        run_truncation();
       end
       "pause": begin
         run_pause();
