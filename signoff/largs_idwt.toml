@@ -48,13 +48,6 @@ name      = ["scan_in*", "scan_out*"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
-# In shift mode the reset pins drive every register's reset directly
-# through the scan_mode multiplexers, so they are timed inputs there.
-[[timing.port]]
-name     = ["rst_n", "reg_rst_n"]
-modes    = ["shift"]
-input_ns = [0.0, 8.0]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# eco_fix.tcl  Frozen drivers sized where the late change loaded them
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. partition settings.tcl]
+source [file join [file dirname [info script]] .. partition closure.tcl]
+
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $threads}]
+load_stage 11_route_fix.odb 1
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+extract_as_signoff $build_dir/eco_fix_routed
+set figures_before [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# ============================================================================
+# Drivers
+# ============================================================================
+
+# The change reads the sign of each decoded coefficient, so the frozen
+# out_q registers gained loads that their own repair buffers never saw. On
+# run 14's database out_q[15] of decoder 2 then drove 294 fF at 1.85 ns of
+# slew, and the dequantizer's product missed setup by 0.063 ns. The ECO's
+# repair holds every frozen cell, so here a driver on a failing setup path
+# whose output slew is over 1 ns takes the next stronger cell of its kind.
+set masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] { $master getName }]
+set drivers {}
+foreach path_end [sta::find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        if {[[sta::sta_to_db_net [$pin net]] getSigType] eq "CLOCK"} continue
+        if {[get_property $pin slew_max] > 1.0} {
+            dict set drivers [get_full_name [$pin instance]] 1
+        }
+    }
+}
+set pins_before [net_pins]
+remove_fillers
+global_route -start_incremental
+set resized {}
+foreach cell [dict keys $drivers] {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+    set stronger {}
+    foreach candidate $masters {
+        if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> candidate_size] && $candidate_size > $size
+                && $candidate ni $dont_use_cells && ($stronger eq "" || $candidate_size < [lindex $stronger 1])} {
+            set stronger [list $candidate $candidate_size]
+        }
+    }
+    if {$stronger eq ""} continue
+    puts "eco fix: $cell $master -> [lindex $stronger 0]"
+    replace_cell $cell [lindex $stronger 0]
+    lappend resized [sta::sta_to_db_inst [get_cells $cell]]
+}
+
+# Only the sized cells and their neighbours within 20 um may move, and each
+# cell that moves is listed for the frozen placement check.
+set reach [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set places {}
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set places [$inst getName] [$inst getLocation]
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach cell $resized {
+        lassign [$cell getLocation] cell_x cell_y
+        if {abs($x - $cell_x) + abs($y - $cell_y) <= $reach} {
+            set near 1
+        }
+    }
+    if {!$near} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set moved {}
+dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+        lappend moved $name
+    }
+}
+check_placement -verbose
+filler_placement $fill_cells
+global_connect
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+
+set changed [changed_nets $pins_before]
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $build_dir/eco_fix_congestion.rpt
+set route_arguments [list -output_drc $build_dir/eco_fix_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+set diode_cell     sg13g2_antennanp
+set antenna_margin 30
+set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/eco_fix_antennas.rpt $route_arguments]
+set markers [detailed_route_num_drvs]
+write_db $build_dir/11_route_fix.odb
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+extract_as_signoff $build_dir/eco_fix
+report_stage eco_fix
+set report [open $build_dir/eco_fix_figures.rpt w]
+puts $report [format "%-28s %10s %10s" figure before after]
+puts $report [format "%-28s %10.3f %10.3f" "setup WNS slow (ns)" [lindex $figures_before 0] [sta::worst_slack -max -corner slow]]
+puts $report [format "%-28s %10.3f %10.3f" "hold WNS fast (ns)" [lindex $figures_before 1] [sta::worst_slack -min -corner fast]]
+puts $report [format "%-28s %10d" "drivers sized" [llength $resized]]
+puts $report [format "%-28s %10d" "nets routed" [llength $changed]]
+puts $report [format "%-28s %10d" "router markers" $markers]
+puts $report [format "%-28s %10d" "antenna nets" $antennas]
+foreach cell $resized {
+    puts $report "sized: [$cell getName]"
+}
+foreach name $moved {
+    puts $report "moved: $name"
+}
+close $report
+puts [exec cat $build_dir/eco_fix_figures.rpt]

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# idwt_plane_eco.toml  Sign-off configuration of the partition ECO
+# ----------------------------------------------------------------------------
+include = "signoff/idwt_plane.limits.toml"
+
+# make eco-source writes the design file from designs/idwt_plane.json, with
+# the RTL, model and benches taken from the patched copy.
+design  = "build/eco/idwt_plane.json"
+
+# The equivalence proof of one mutant took 15 s of its 19 s limit on an idle
+# machine and ran out beside the top's flow, so time-outs are doubled.
+patience = 2
+
+[files]
+synth = "build/eco/synth/idwt_plane/idwt_plane.v"
+odb   = "build/eco/partition/final.odb"
+gds   = "build/eco/partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/idwt_plane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/idwt_plane.shift.sdc"]
+
+# Port budgets of the partition: every functional port is registered next to
+# its pin, and the top's wiring gets 5.0 ns of the cycle on each side.
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops at synthesis, each holding its own value in shift, and the chains are stitched after placement"
+
+# The partition's own bench, at its ports, on the regenerated cases
+[[extra_bench]]
+top       = "idwt_plane_tb"
+files     = ["build/eco/source/tb/idwt_plane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=small +plane=0 +cases=build/eco/source/tests/cases",
+             "+case=frames +plane=3 +seed=1 +cases=build/eco/source/tests/cases",
+             "+case=frames +plane=1 +seed=2 +resets=3 +cases=build/eco/source/tests/cases"]
+
+# ============================================================================
+# Frozen partition
+# ============================================================================
+
+# The ECO replaces the stage 2 cone of each dequantizer and adds the offset
+# registers and their cone. Only the dequantizers' gates and the repair
+# buffers that feed nothing but the old stage 2 cones may move or go. The
+# buffers are named as the frozen database of this revision holds them, and
+# each name must match a change, so the list follows the database.
+[frozen]
+start  = "build/partition/final.odb"
+keep   = ["outline", "pins", "pin_order", "ports", "placement"]
+except = ["g_decoder*u_dequant.cell_*",
+          "fanout22825", "fanout22826", "fanout22827", "fanout22828", "fanout22829", "fanout22830",
+          "fanout22831", "fanout22832", "fanout22833", "fanout22834", "fanout22835", "fanout22836",
+          "fanout26480", "fanout26481", "fanout26576", "fanout26577", "fanout26671", "fanout26672",
+          "hold33561", "hold33562", "hold33632", "rebuffer31880", "rebuffer32551", "rebuffer32553",
+          "rebuffer32554", "rebuffer32557", "rebuffer32558", "rebuffer32629", "rebuffer32655", "rebuffer32656",
+          "rebuffer32657", "rebuffer32658", "rebuffer32659", "rebuffer32660", "rebuffer32662", "rebuffer32663",
+          "rebuffer32664", "rebuffer32665", "rebuffer32760", "rebuffer32761"]
+reason = "the late change replaces each dequantizer's stage 2 sum, whose old gates and buffers are swept, and every other cell keeps its place"
+
+# ============================================================================
+# ECO targets
+# ============================================================================
+
+# At most 5% of the frozen partition's cells added or resized. The frozen
+# count is the ECO's placed cells less those added plus those removed.
+[[goal]]
+figure = "eco_changed_cells_pct"
+value  = "100.0 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max    = 5.0

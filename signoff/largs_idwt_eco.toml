@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# largs_idwt_eco.toml  Sign-off configuration of the top after the ECO
+# ----------------------------------------------------------------------------
+include = "signoff/largs_idwt.limits.toml"
+
+# make eco-source writes the design file from design.json, with the RTL,
+# model and bench taken from the patched copy.
+design  = "build/eco/largs_idwt.json"
+
+# The GDS holds four routed partitions, so layout checks take several
+# times the partition's run.
+patience = 4
+
+[files]
+synth = "build/eco/synth/largs_idwt/largs_idwt.v"
+odb   = "build/eco/top_pnr/final.odb"
+gds   = "build/eco/top_pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/largs_idwt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/largs_idwt.shift.sdc"]
+
+# Shift mode keeps the functional port budgets, so a tester that
+# drives the functional pins during shift sees the same timing.
+[[timing.port]]
+name      = "cs_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = "quad_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# The scan ports carry the tester's budget in both modes; functional mode
+# holds their paths false.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "idwt_plane"
+lef  = "build/eco/partition/idwt_plane.lef"
+gds  = "build/eco/partition/final.gds"
+lib  = { slow = "build/eco/partition/idwt_plane_slow.lib", typical = "build/eco/partition/idwt_plane_typ.lib", fast = "build/eco/partition/idwt_plane_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0, "u_plane*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops at synthesis, each holding its own value in shift, and the chains are stitched after placement"
+
+# Ports of fixed value by the interface
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock's registers to the other's or into a partition, on the scan path only"
+
+[[allow]]
+what   = "constant_output"
+names  = ["quad_data[12]", "quad_data[13]", "quad_data[14]", "quad_data[15]", "quad_data[28]", "quad_data[29]", "quad_data[30]", "quad_data[31]", "quad_data[44]", "quad_data[45]", "quad_data[46]", "quad_data[47]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]"]
+reason = "each quad sample is 12 bits in a 16-bit lane whose top four bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map holds a written bit above bit 15, and bits not listed ignore writes"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "outside core reset, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset.stage1_reg", "u_port_reset.stage2_reg"]
+reason = "outside register port reset, released through the port reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_reg", "u_reg_block.core_ack_reg"]
+reason = "the register port's request level into the core clock and the core's acknowledge back, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_write_reg", "u_reg_port.request_address[*]_reg", "u_reg_port.request_data[*]_reg"]
+reason = "request fields held stable while the request is high, taken by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.core_read_data[*]_reg"]
+reason = "read data held stable from before the acknowledge, taken by the port after the synchronized acknowledge"
+
+# ============================================================================
+# Frozen top
+# ============================================================================
+
+# The change lies inside the partition, whose outline and pins stay, so
+# every top cell keeps its place. Flat timing may add or resize top cells.
+[frozen]
+start  = "build/top_pnr/final.odb"
+keep   = ["outline", "pins", "pin_order", "ports", "placement"]
+reason = "the late change is inside the partition, and the top keeps its outline, pins and placement"
+
+# ============================================================================
+# ECO targets
+# ============================================================================
+
+# The top's own cells added or resized to close flat timing again, held to
+# the partition's bound of 5%. The frozen count is the ECO's placed cells
+# less those added plus those removed.
+[[goal]]
+figure = "eco_changed_cells_pct"
+value  = "100.0 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max    = 5.0
