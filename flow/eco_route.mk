@@ -24,7 +24,8 @@ eco-synth-partition: $(ECO)/synth/idwt_plane/netlist.stamp
 # own final stage writes the hand-off files from it.
 $(STAMPS)/eco-partition.sha: $(PARTITION)/final.odb $(PARTITION)/final_slow.spef $(PARTITION)/final_fast.spef \
         $(SYNTH)/idwt_plane/idwt_plane.v $(ECO)/synth/idwt_plane/netlist.stamp $(ECO_PARTITION_FLOW)/eco.tcl \
-        $(ECO_PARTITION_FLOW)/cones.tcl $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
+        $(ECO_PARTITION_FLOW)/cones.tcl $(ECO_PARTITION_FLOW)/eco_fix.tcl $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) \
+        $(PARTITION_SDC)
 $(PARTITION)/final_slow.spef $(PARTITION)/final_fast.spef: $(PARTITION)/final.odb
 
 $(ECO_PARTITION)/11_route_fix.odb: $(STAMPS)/eco-partition.sha
@@ -32,6 +33,9 @@ $(ECO_PARTITION)/11_route_fix.odb: $(STAMPS)/eco-partition.sha
 	@echo "openroad eco"
 	@$(ECO_ENVIRONMENT) $(TIME) -o $(@D)/eco.time $(OPENROAD) $(ECO_PARTITION_FLOW)/eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -n 20 $(@D)/eco.log; exit 1; }
+	@echo "openroad eco fix"
+	@$(ECO_ENVIRONMENT) $(TIME) -o $(@D)/eco_fix.time $(OPENROAD) $(ECO_PARTITION_FLOW)/eco_fix.tcl > $(@D)/eco_fix.log 2>&1 \
+	    || { tail -n 20 $(@D)/eco_fix.log; exit 1; }
 
 $(STAMPS)/eco-final.sha: $(ECO_PARTITION)/11_route_fix.odb $(PARTITION_FLOW)/final.tcl $(PARTITION_CLOSURE) \
         $(PARTITION_SETTINGS) $(PARTITION_SDC)

@@ -106,6 +106,12 @@ from   = ["u_reg_port.request_write_reg", "u_reg_port.request_address[*]_reg", "
 reason = "request fields held stable while the request is high, taken by the core after the synchronized request"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_lockup5_1"]
+to     = ["u_plane2.scan_in"]
+reason = "scan path only: the lockup latch after chain 5's reg_clk registers feeds the partition's chain, which takes it only in shift, where the tester drives both clocks in phase; in functional mode scan_en is 0"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_block.core_read_data[*]_reg"]
 reason = "read data held stable from before the acknowledge, taken by the port after the synchronized acknowledge"

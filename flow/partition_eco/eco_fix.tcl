@@ -87,21 +87,30 @@ dict for {name place} $places {
     }
 }
 check_placement -verbose
-filler_placement $fill_cells
-global_connect
 
 # ============================================================================
-# Routing of the changed nets
+# Routing
 # ============================================================================
 
+# Read back from the database the router's own wires come out broken
+# (DRT-1010 on this database), so every wire goes and all nets are routed
+# afresh on new guides, as the partition's route repair does.
 set changed [changed_nets $pins_before]
-foreach name $changed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+global_route -end_incremental -allow_congestion
+destroy_signal_wires
+foreach net [$block getNets] {
+    $net clearGuides
 }
-global_route -end_incremental -congestion_report_file $build_dir/eco_fix_congestion.rpt
+remove_fillers
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/eco_fix_congestion.rpt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 set route_arguments [list -output_drc $build_dir/eco_fix_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 set diode_cell     sg13g2_antennanp
