@@ -16,20 +16,24 @@ fixed as the table gives. A second review of the fixed plan
 found the cases S1 to S4, whose fixes refine the first review's. No requirement
 was eased.
 
-Later work changed the architecture four times, at the first synthesis and
-placement of both levels and in the link's frame tag. The changes are entered as
-C1 to C4 with the case that forced each. H1 is a hazard found later with the
-reference model, and it has no fix yet.
+Later work changed the architecture six times, at the first synthesis and
+placement of both levels, in the link's frame tag, and after the RTL freeze in
+the decoder's bit-window loop and the top's substream SRAM inputs. The changes
+are entered as C1 to C6 with the case that forced each, and the two after the
+freeze had an independent review of their own that worked concrete cases
+through them. H1 is a hazard found later with the reference model, and it has no
+fix yet.
 
 The next table lists every finding with its failing case, its severity, the fix
 and the test or run that covers it. Bench runs are those of the top's testbench,
-named by their ``+test`` argument, and all ten pass under the ``signoff``
-command at this revision. The partition bench drives one plane partition at its
-own ports, and its two runs (``+case=small +plane=0`` and
-``+case=frames +plane=3 +seed=1``) pass under the partition's configuration.
-Runs of the flow are named by their make target, their number in the run table
-and their run record. The partition is routed to GDS and has had a whole
-sign-off run (run 12), and so has the top with the four partitions (run 13).
+named by their ``+test`` argument. The ten runs that the ``signoff`` command
+runs pass at this revision, and the eleventh, ``+test=truncation`` (H1), fails
+and stands as a listed miss. The partition bench drives one plane partition at its
+own ports, and its three runs (``+case=small +plane=0``,
+``+case=frames +plane=3 +seed=1`` and ``+case=frames +plane=1 +seed=2
++resets=3``) pass under the partition's configuration. Runs of the flow are
+named by their make target, their number in the run table and their run
+record.
 Flat timing across both levels has run on the top of run 13.
 
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
@@ -230,12 +234,143 @@ Flat timing across both levels has run on the top of run 13.
 |      |          |                                            | any other tag.                           | Largs-IDWT Interface, section 15   |
 |      |          |                                            |                                          | states.                            |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| H1   | major    | A frame cut short, whose missing words     | None yet. The case is written down in    | No test or run covers it.          |
-|      |          | leave the other substream regions to fill, | Largs-IDWT Interface, section 15, and    |                                    |
-|      |          | can stall the stream. The parser blocks on | stands as a known limitation in          |                                    |
-|      |          | a full region before it reaches the next   | Largs-IDWT Specification, section 12.    |                                    |
-|      |          | header, while the decoder that lacks words |                                          |                                    |
-|      |          | waits for a word of the next frame. Found  |                                          |                                    |
-|      |          | with the reference model.                  |                                          |                                    |
+| C5   | major    | The decoder's bit-window loop missed setup | Three copies of each one-hot offset      | Two independent reviews of the     |
+|      |          | by 0.127 ns at the slow corner (run 12):   | register, each driving one group of      | change: old and new window equal   |
+|      |          | one one-hot offset register drove all 47   | columns (16 at most), kept apart in      | for all 64 offsets (256,000 random |
+|      |          | coarse and 40 fine window multiplexer      | synthesis; the bit buffers' next state   | cases, a SAT miter and a Yosys     |
+|      |          | columns through a fanout tree, and the     | is formed for both outcomes of the       | induction proof of the whole       |
+|      |          | same paths then passed three fanout trees  | symbol from registers, and the symbol    | module, 994 and 1,039 points);     |
+|      |          | in a row to the bit buffers' load selects. | end selects between them. The loop stays | copies equal to the offset by an   |
+|      |          |                                            | one cycle. RTL change after the freeze   | SBY proof. Unit benches at N_DEC 3 |
+|      |          |                                            | (Largs-IDWT Specification, section 7.7). | to 6 with an assertion that the    |
+|      |          |                                            |                                          | copies equal the offset, seen to   |
+|      |          |                                            |                                          | fail on a wrong reset value.       |
+|      |          |                                            |                                          | Partition run 14. The reviews      |
+|      |          |                                            |                                          | noted that synthesis merges part   |
+|      |          |                                            |                                          | of the select back (two fanout     |
+|      |          |                                            |                                          | trees in a row remain) and that no |
+|      |          |                                            |                                          | bench reaches a symbol ending      |
+|      |          |                                            |                                          | exactly at bit 64 while a word     |
+|      |          |                                            |                                          | waits.                             |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| C6   | major    | In the routed top (run 13) one register or | Each substream SRAM has its own write    | Independent review: a Yosys        |
+|      |          | gate served the same bit of both substream | pipe, write data, address and enable     | induction proof of the old and new |
+|      |          | SRAMs, 825 um apart: 44 SRAM data pins     | registers, and address logic that reads  | buffer with its pipes at N_DEC 3,  |
+|      |          | were over the slew limit (worst 1.96 ns    | only its own planes' region pointers.    | 4 and 6, and 1.2 million cycles of |
+|      |          | against 0.595 ns) and one setup path       | Latency and access order at every port   | side-by-side simulation with       |
+|      |          | missed by 0.131 ns.                        | are unchanged. RTL change after the      | asynchronous resets. Top unit and  |
+|      |          |                                            | freeze (Largs-IDWT Specification,        | top benches, coverage. Top run 15. |
+|      |          |                                            | section 7.7).                            |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H1   | major    | A frame cut short, whose missing words     | None yet. The case is written down in    | Bench run +test=truncation fails,  |
+|      |          | leave the other substream regions to fill, | Largs-IDWT Interface, section 15, and    | as a listed miss in                |
+|      |          | can stall the stream. The parser blocks on | stands as a known limitation in          | signoff/pending. Of four 128 x 64  |
+|      |          | a full region before it reaches the next   | Largs-IDWT Specification, section 12.    | frames, plane 0, decoder 0 keeps   |
+|      |          | header, while the decoder that lacks words |                                          | one packet of frame 2, and each    |
+|      |          | waits for a word of the next frame. Found  |                                          | other substream has at least 129   |
+|      |          | with the reference model.                  |                                          | words behind the cut. No stream    |
+|      |          |                                            |                                          | word or quad moves for 147,434     |
+|      |          |                                            |                                          | cycles, against a bound of 13,440  |
+|      |          |                                            |                                          | for the last three frames.         |
+|      |          |                                            |                                          | cs_ready stays low at word 3,356   |
+|      |          |                                            |                                          | of 7,990, ahead of frame 3's       |
+|      |          |                                            |                                          | header at word 4,181. A core reset |
+|      |          |                                            |                                          | clears the stop, and frames 3 and  |
+|      |          |                                            |                                          | 4 then decode exactly. The run is  |
+|      |          |                                            |                                          | not among the ``signoff`` runs,    |
+|      |          |                                            |                                          | because a failing run stops the    |
+|      |          |                                            |                                          | coverage and mutant checks.        |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 
+2. Surviving mutants
+====================
+
+The mutant check of the ``signoff`` command draws 30 mutants over all modules
+and 20 more in control logic at each level, and the benches run against them. At
+this revision it catches 26 of 30 and 18 of 20 at the top, and 26 of 30 and 17
+of 20 at the partition (``signoff run`` with ``--only mutants`` on both
+configurations). Each survivor was also run through the ten bench runs, in a
+copy of the bench that hashes every top output in every cycle. Ten of the
+thirteen leave every output unchanged in every cycle of every run. Three change
+only the cycles in which samples come, never their values or order, and no test
+at the ports catches them without a latency to the cycle, which the
+specification does not give. The next table gives each survivor, numbered as the
+check numbers it.
+
++---------------+------------------------------------+------------------------------------------------------------+
+| Mutant        | Change                             | Why no output can differ, or what it changes               |
++===============+====================================+============================================================+
+| Top 0         | ``queue[1].commit`` of             | Written before it is read. A queue entry is read only at a |
+|               | ``u_plane2.u_plane_cfg`` is never  | frame start, which needs the write pointer past that       |
+|               | reset.                             | entry, so a FRAME_PUSH has written it since reset cleared  |
+|               |                                    | the pointers.                                              |
++---------------+------------------------------------+------------------------------------------------------------+
+| Top 5         | ``act_pops`` of                    | Written before it is read. It is loaded on every edge and  |
+|               | ``u_plane1.u_level3_vertical`` is  | is read only together with ``act``, which is reset and is  |
+|               | never reset.                       | loaded on the same edges.                                  |
++---------------+------------------------------------+------------------------------------------------------------+
+| Top 22        | ``scan_mode`` inverted as the      | Not caught. The partitions leave reset a cycle before the  |
+|               | select of the partitions' reset    | top's core in functional mode, and a cycle after it in     |
+|               | multiplexer, so the partitions     | capture mode. Values and order of every output stay the    |
+|               | take ``rst_n`` from the pin in     | same, but the quads of a run come a few cycles earlier     |
+|               | functional mode and from the       | (+test=small ends 7 cycles earlier). The unsynchronized    |
+|               | distribution register in capture   | release is a structural fault that no simulation shows.    |
+|               | mode.                              |                                                            |
++---------------+------------------------------------+------------------------------------------------------------+
+| Top 24        | ``buffer_work`` inverted in the    | The gate then closes in a credit stall while a word waits  |
+|               | clock gate enable of ``u_plane2``  | to be loaded, and stays open in one without. No decode or  |
+|               | decoder 2.                         | emit can take place in a credit stall in either design,    |
+|               |                                    | and the load follows once the credit returns. No output    |
+|               |                                    | changed in any cycle of the ten runs.                      |
++---------------+------------------------------------+------------------------------------------------------------+
+| Top 92        | ``ahead_count != 0`` stuck at 0 in | A clock gate enable that only opens more often. The gate   |
+|               | ``credit_stall`` of ``u_plane2``   | stays open in a credit stall, in which the decoder has no  |
+|               | decoder 2.                         | credit, no word to load and no walk step. No output        |
+|               |                                    | changed in any cycle of the ten runs.                      |
++---------------+------------------------------------+------------------------------------------------------------+
+| Top 102       | ``~frame_loaded`` stuck at 0 in    | The term never decides. Within a frame ``word_count``      |
+|               | ``buffer_work`` of ``u_plane3``    | reaches 2 only through a load, which sets                  |
+|               | decoder 1.                         | ``frame_loaded``, and the frame end clears ``word_count``  |
+|               |                                    | before the next frame start clears ``frame_loaded``. Out   |
+|               |                                    | of a frame the enable term is unused.                      |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 3   | ``step`` stuck at 1 as the load    | ``low_even_last`` then copies ``low_even_sample`` one      |
+|               | condition of ``low_even_last`` in  | cycle after each step instead of at the next one. The      |
+|               | ``u_level3_horizontal``.           | vertical step reads it only in the cycle after a step,     |
+|               |                                    | when both designs hold the same value, and                 |
+|               |                                    | ``low_even_sample`` changes only in a step. No output      |
+|               |                                    | changed in any cycle of the ten runs.                      |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 8   | Test enable inverted at the        | Not caught. The gates only open more often, and values and |
+|               | ``sg13g2_slgcp_1`` cells of        | order of every output stay the same. Samples then come     |
+|               | ``clock_gate``, so every clock     | earlier (+test=stalls ends after 10,314 cycles, against    |
+|               | gate of the partition is open in   | 13,203). The power it costs is not seen at the ports.      |
+|               | functional mode.                   |                                                            |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 18  | ``ahead_count == 3`` inverted in   | The gate then closes in a credit stall while the walk      |
+|               | ``walk_idle`` of decoder 0.        | could still fill its look-ahead, and stays open while it   |
+|               |                                    | could not. No coefficient is emitted until the credit      |
+|               |                                    | returns in either design. No output changed in any cycle   |
+|               |                                    | of the ten runs.                                           |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 23  | ``act`` of ``u_level2_vertical``   | Written before it is read. It is loaded on every edge from |
+|               | is never reset.                    | ``step_go``, which is 0 while the level is in reset, and   |
+|               |                                    | the level's gate is open in reset. It is therefore 0       |
+|               |                                    | before the release, since a core reset lasts at least 4    |
+|               |                                    | cycles with the clock running.                             |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 93  | ``gate_enable`` of decoder 0 stuck | Not caught. The decoder's gate only opens more often, and  |
+|               | at 1.                              | values and order stay the same. Some samples of            |
+|               |                                    | +test=frames come in other cycles, and the other nine runs |
+|               |                                    | are unchanged in every cycle.                              |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 99  | ``level3_start`` of                | Written before it is read. It is loaded on every edge from |
+|               | ``u_plane_sched`` is never reset.  | ``issue_level3``, which is 0 while the scheduler is in     |
+|               |                                    | reset, so it is 0 before the release.                      |
++---------------+------------------------------------+------------------------------------------------------------+
+| Partition 102 | ``lead_two_begin`` inverted as the | ``level3_width`` then keeps the width loaded in the        |
+|               | condition of the ``level3_width``  | frame's first lead-in slot. Every later load in the frame  |
+|               | load in ``u_plane_sched``.         | writes that same width, since level 3 passes of a frame    |
+|               |                                    | run only while level 1 is in the same frame. No output     |
+|               |                                    | changed in any cycle of the ten runs.                      |
++---------------+------------------------------------+------------------------------------------------------------+

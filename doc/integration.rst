@@ -36,15 +36,15 @@ Pin          Functional  Scan shift   Relation
 ``reg_clk``  50 MHz      25 MHz       register port, asynchronous to ``clk``
 ===========  ==========  ===========  ==========================================
 
-The block's timing includes 250 ps of setup and 50 ps of hold uncertainty on both
-clocks, and the chip's clock jitter must stay within that. The chip needs no
-timing relation between ``clk`` and ``reg_clk`` in functional mode, because every
-crossing inside the block goes through synchronizers. In scan shift the tester
-drives both pins in phase at 25 MHz. Both pins enter at the foot of the channel
-between the lower partitions, on the south edge. At the slow corner the
-``clk`` tree reaches the top's registers at 3.525 to 4.268 ns, with a skew of
-0.742 ns and at most 0.487 ns of slew on its clock paths (``make clock-report``,
-run 13).
+The block's timing includes 250 ps of setup and 50 ps of hold uncertainty on
+both clocks, and the chip's clock jitter must stay within that. The chip needs
+no timing relation between ``clk`` and ``reg_clk`` in functional mode, because
+every crossing inside the block goes through synchronizers. In scan shift both
+pins are driven by the tester, as section 4 gives. Both pins enter at the foot
+of the channel between the lower partitions, on the south edge. At the slow
+corner the ``clk`` tree reaches the top's registers at 3.525 to 4.268 ns, with a
+skew of 0.742 ns and at most 0.487 ns of slew on its clock paths
+(``make clock-report``, run 13).
 
 3. Resets
 =========
@@ -61,46 +61,72 @@ Pin            Minimum low time       Effect
 ``reg_rst_n``  4 ``reg_clk`` cycles   resets the register port handshake only
 =============  =====================  =============================================
 
-Each clock must run while its reset is low. In test (``scan_mode`` at 1) each
-reset pin drives its domain's resets directly, so the tester holds both reset pins
-at 1 during shift and capture unless it tests a reset.
+Each clock must run while its reset is low. With ``scan_mode`` at 1 each reset
+pin drives its domain's registers directly, past the synchronizers, so a low pin
+clears every chain register. The tester's values are given in section 4.
 
-4. Pins and edges
+4. Scan test
+============
+
+The block is fully scanned with eight chains, each from ``scan_in[k]`` to
+``scan_out[k]``. Top chain k runs through a segment of top registers and then
+through chain k mod 2 of partition k / 2. A chain of the routed partition holds
+3,335 or 3,334 registers (run 9). Each chain of the routed top holds 3,891 to
+3,894 registers, 31,134 in all, so a full load takes 3,894 shift cycles, 156 us
+at 40 ns. The scan shift simulation passes through all eight chains on the final
+netlists (``make scan-shift-top``, run 13).
+
+The tester drives the pins as the next table gives. Both clocks run at 40 ns
+(25 MHz) in phase, in shift and in capture.
+
+===============  =====================================  =====================================
+Pin              Shift                                  Capture
+===============  =====================================  =====================================
+``clk``          40 ns, in phase with ``reg_clk``       40 ns, in phase with ``reg_clk``
+``reg_clk``      40 ns, in phase with ``clk``           40 ns, in phase with ``clk``
+``scan_mode``    1                                      1
+``scan_en``      1                                      0
+``rst_n``        1 from before the first shift edge     1, unless a reset is tested
+                 to after the last
+``reg_rst_n``    1 from before the first shift edge     1, unless a reset is tested
+                 to after the last
+===============  =====================================  =====================================
+
+The scan ports are timed against 8 ns of the 40 ns cycle on each side (section
+8). The reason for the protocol is given in Largs-IDWT Interface, section 13.4.
+
+5. Pins and edges
 =================
 
-The ports are grouped by edge as the next table shows. Exact pin positions and
-layers are placed by the top's pin step (``make pins-top``) and fixed at RTL
-freeze. They will be in the block's LEF, which is not built yet.
+The ports are grouped by edge as the next table shows, with the layers of run
+13's final database. Exact pin positions are placed by the top's pin step
+(``make pins-top``), fixed at RTL freeze and given in the block's abstract
+(section 10).
 
-=======  ==========================================================  =====
-Edge     Ports                                                       Pins
-=======  ==========================================================  =====
-West     compressed stream ``cs_valid``, ``cs_ready``,               66
+=======  ==========================================================  =====  ======
+Edge     Ports                                                       Pins   Layer
+=======  ==========================================================  =====  ======
+West     compressed stream ``cs_valid``, ``cs_ready``,               66     Metal3
          ``cs_data[63:0]``
-East     quads ``quad_valid``, ``quad_ready``, ``quad_data[63:0]``,  68
+East     quads ``quad_valid``, ``quad_ready``, ``quad_data[63:0]``,  68     Metal3
          ``quad_sof``, ``quad_eol``
-South    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, at the      4
+South    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, at the      4      Metal2
          foot of the channel between the lower partitions
-South    register port ``reg_req``, ``reg_ack``, ``reg_write``,      83
+South    register port ``reg_req``, ``reg_ack``, ``reg_write``,      83     Metal2
          ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
          ``reg_rdata[31:0]``
-South    scan ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,          18
+South    scan ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,          18     Metal2
          ``scan_out[7:0]``
-=======  ==========================================================  =====
+=======  ==========================================================  =====  ======
 
 Every functional port is registered at its pin. The stream source sits to the
 west and the debayer unit to the east, so the 64-bit buses need no routing across
-the block. ``scan_en`` and ``scan_mode`` are 0 in functional mode. The eight scan
-chains each run through a segment of top registers and one chain of a partition.
-A partition chain of the routed partition holds 3,335 or 3,334 registers (run 9).
-Each chain of the routed top holds 3,891 to 3,894 registers, 31,134 in all, and
-the scan shift simulation passes through all eight on its final netlists (``make
-scan-shift-top``, run 13).
+the block. ``scan_en`` and ``scan_mode`` are 0 in functional mode.
 
-5. Outline
+6. Outline
 ==========
 
-5.1 Block
+6.1 Block
 ---------
 
 The block's outline is given in the next table. It was fixed at RTL freeze,
@@ -125,14 +151,14 @@ Rows filled by the top's cells         40.5% after placement
 Width and height are derived in Largs-IDWT Specification, section 7.5. The strip
 grew from the plan's 270 um, which did not route with the top's netlist.
 
-5.2 Partition
+6.2 Partition
 -------------
 
 The plane partition ``idwt_plane`` is a hard macro of 1675.68 x 1368.36 um, with
 a core of 1668.96 x 1360.80 um, placed four times. Its outline and pins are
 fixed at RTL freeze. Its 136 signal pins lie on its strip edge (the south edge
-in its own frame), over the 100 um gap between its two SRAM stacks, on Metal2
-and Metal4. Their order and counts are given in Largs-IDWT Specification,
+in its own frame), over the 100 um gap between its two SRAM stacks, all on
+Metal2 in run 12. Their order and counts are given in Largs-IDWT Specification,
 section 7.4. Its supply pins are TopMetal1 straps running north to south, 4.0 um
 wide, which the top's TopMetal2 straps meet. Its abstract blocks Metal1 to
 TopMetal1 over its area apart from the pins, so the top crosses a partition only
@@ -142,28 +168,45 @@ The partition's views carry ``lnk_frame[1:0]``. The top of run 7 was placed and
 globally routed on views of run 6's placed partition, without a clock tree. The
 routed top of run 13 used the views of run 12's routed partition, written from
 its final database with the clock propagated through its tree and ``scan_mode``
-at 0. In these functional views ``rst_n`` needs 0.21 ns of setup, where the
-shift test path gave 5.26 ns, and the partition's own sign-off times that path.
+at 0, whose figures are given in section 8.2. With ``scan_mode`` free, ``rst_n``
+took 5.26 ns of setup from its test path through the scan mode multiplexers, and
+the partition's own shift-mode sign-off times that path.
 
-6. Power
+7. Power
 ========
 
 The block has one supply, VDD at 1.20 V nominal (1.08 V at the slow corner and
 1.32 V at the fast corner) and VSS. The SRAMs' array supply is joined to VDD
 inside the block. The block's supply pins are its TopMetal2 straps, which the
-chip's TopMetal2 grid meets by overlap. The block uses every layer up to
-TopMetal1 for its signals and grid, so the chip routes nothing over the block
-below TopMetal2.
+chip's TopMetal2 grid meets by overlap. They are given in the next table as the
+abstract written from run 13's final database carries them.
 
-The block's static IR drop budget is 3% per rail, measured from its TopMetal2
-pins, 2% inside each partition and 1% in the top. The chip's own drop up to those
-pins is outside this budget. The block's TopMetal2 straps are 5.0 um wide, in
-VDD and VSS pairs at an 80 um pitch. The routed partition is within its 2% of
-static IR drop in its sign-off run (run 12), and the top within its 1% in its
-own (run 13), whose power check passes.
+=====  =========  ======  =============  ========  =======  ============================
+Net    Layer      Straps  Direction      Width     Pitch    Length
+=====  =========  ======  =============  ========  =======  ============================
+VDD    TopMetal2  39      east to west   5.0 um    80 um    3391.2 um, the core's width
+VSS    TopMetal2  39      east to west   5.0 um    80 um    3391.2 um, the core's width
+=====  =========  ======  =============  ========  =======  ============================
 
-7. Port budgets
+Each VSS strap lies 10 um south of a VDD strap, centre to centre. The block uses
+every layer up to TopMetal1 for its signals and grid, so the chip routes nothing
+over the block below TopMetal2. Inside the block each partition takes its supply
+on TopMetal1 straps (22 of each net, 4.0 um wide, north to south), which the
+top's TopMetal2 straps meet.
+
+The static IR drop limit is 3% per rail, measured from the block's TopMetal2
+pins. Because the drop in the top's grid and the drop inside a partition add,
+the limit is shared out as Largs-IDWT Specification, section 8.2 gives: 2%
+inside each partition and 1% in the top. The chip's own drop up to the block's
+pins is outside this budget. The routed partition is within its 2% in its
+sign-off run (run 12), and the top within its 1% in its own (run 13), whose
+power check passes.
+
+8. Port budgets
 ===============
+
+8.1 Budgets
+-----------
 
 The top's ports are timed against the outside delays in the next table, counted
 from the mean clock arrival at the port registers.
@@ -197,7 +240,57 @@ The partition's ports are timed against these budgets in its sign-off run
 setup at the slow corner by 0.131 ns on one internal endpoint and meets hold at
 the fast corner by +0.057 ns.
 
-8. Build targets
+8.2 Partition timing views
+--------------------------
+
+The top is placed and timed on the partition's Liberty views. The figures of
+run 12's slow and fast views are given in the next two tables, each the worst
+over the group's pins. Setup and hold are counted from the clock edge at the
+partition's ``clk`` pin, so they include the partition's clock insertion delay.
+Run 12's views were written from the unscaled extraction at every corner.
+
+=========================================  ==========  ==========  ==========
+Input pins                                 Setup,      Hold,       Hold,
+                                           slow        slow        fast
+=========================================  ==========  ==========  ==========
+``lnk_valid``, ``lnk_dec*``,               -0.201 ns   0.657 ns    0.294 ns
+``lnk_frame*``, ``lnk_data*``
+``cfg_valid``, ``cfg_write``,              -0.085 ns   0.562 ns    0.252 ns
+``cfg_addr*``, ``cfg_wdata*``
+``pix_ready``                              0.054 ns    0.109 ns    0.123 ns
+``rst_n``                                  -0.271 ns   0.342 ns    0.188 ns
+``scan_en``                                3.824 ns    -0.105 ns   0.019 ns
+``scan_in*``                               -0.331 ns   0.887 ns    0.424 ns
+=========================================  ==========  ==========  ==========
+
+``scan_mode`` has no arc, because the views hold it at 0. Clock to output is
+given in the next table at the budget's load of 20 fF, the latest at the slow
+corner and the earliest at the fast corner.
+
+=========================================  ==============  ==============
+Output pins                                Latest, slow    Earliest, fast
+=========================================  ==============  ==============
+``lnk_ready``, ``lnk_credit*``             2.261 ns        0.904 ns
+``cfg_rdata*``                             2.228 ns        0.872 ns
+``pix_valid``, ``pix_data*``, ``pix_sof``  2.328 ns        0.868 ns
+``scan_out*``                              2.225 ns        0.918 ns
+=========================================  ==============  ==============
+
+The clock insertion delay of the partition, from its ``clk`` pin to its
+earliest and latest sinks, is given in the next table as the same views give
+it for a rising clock.
+
+=======  ==============  ==============
+Corner   Earliest sink   Latest sink
+=======  ==============  ==============
+slow     0.696 ns        1.850 ns
+fast     0.323 ns        0.855 ns
+=======  ==============  ==============
+
+The earliest sinks are the SRAM clock pins, which the partition's tree clocks
+ahead of their registers (Largs-IDWT Specification, section 9.3).
+
+9. Build targets
 ================
 
 The Makefile builds each level from the committed files, and a stage runs again
@@ -232,6 +325,9 @@ Target                       Result
 ``clock-report``             clock latency, skew and slew across both levels
 ``signoff``                  both levels to GDS, the ``signoff`` command and the project's
                              own scripts
+``handoff-frozen``           hand-off views of the frozen design in ``build/handoff/frozen/``
+``handoff-eco``              hand-off views of the ECO in ``build/handoff/eco/``
+``handoff``                  both of the above
 ===========================  ===================================================================
 
 The partition's views are written from its final database and extracted
@@ -241,37 +337,157 @@ router marker (runs 11 and 13), and with no antenna net in run 13. The targets
 ``scan-shift-top``, ``flat-timing`` and ``clock-report`` ran on the top of run
 13.
 
-9. Hand-off views
-=================
+10. Hand-off
+============
 
-The views in the next table are to be handed over for the partition and the top,
-for the frozen design and again for the late-change ECO. The Makefile is to build
-them from a clean checkout, and none is kept in the repository. The last column
-gives what exists at this revision.
+10.1 Views
+----------
 
-=================  ==============================  ====================  ======================================
-View               Contents                        Corners or modes      At this revision
-=================  ==============================  ====================  ======================================
-GDS                layout of the level             one                   partition (run 12), top (run 13)
-DEF                placed and routed design        one                   partition (run 12), top (run 13)
-LEF                abstract with pins and          one                   partition from its final database
-                   blockages                                             (run 12), top not built
-Liberty            timing model of the level       slow, typical and     partition from its final database
-                                                   fast                  with its clock tree (run 12), top not
-                                                                         built
-Netlist            routed Verilog netlist          one                   partition (run 12), top (run 13)
-SPEF               extracted parasitics            slow (max RC), fast   one nominal extraction of each level
-                                                   (min RC), typical     (runs 12 and 13), which sign-off
-                                                                         scales by 1.12 slow and 0.88 fast
-SDC                constraints                     ``func`` and          committed in ``constraints/``, and
-                                                   ``shift``             written with each final database
-Port budgets       section 7 with the measured     slow and fast         budgets committed, partition timed in
-                   slack                                                 its sign-off run (run 12), partition
-                                                                         pins met in flat timing (run 13)
-Flat timing        report across both levels       slow and fast, both   run 13, fails (Largs-IDWT
-                                                   modes                 Specification, section 9.6)
-=================  ==============================  ====================  ======================================
+The hand-off views of each level are written to ``build/handoff/frozen/LEVEL/``
+for the frozen design and to ``build/handoff/eco/LEVEL/`` for the late-change
+ECO, where LEVEL is ``partition`` or ``top``, and the reports across both levels
+to ``flat/`` beside them. Each file of a level takes the level's design name,
+``idwt_plane`` or ``largs_idwt`` (NAME below). The views are given in the next
+table. None is kept in the repository.
 
-The block cannot be handed over until both levels pass sign-off and flat
-timing passes. Each miss stands in ``signoff/pending`` with its figure. No
-late-change ECO has been run on the frozen partition database yet.
+===========  ===============================  =====================================  ==================
+View         Files                            Source                                 Corners or modes
+===========  ===============================  =====================================  ==================
+Database     ``NAME.odb``                     final OpenROAD database                one
+DEF          ``NAME.def``                     final placed and routed design         one
+GDS          ``NAME.gds``                     streamed layout, the top's with the    one
+                                              partition's layout in each instance
+Netlist      ``NAME.v``                       final netlist, fill cells left out     one
+                                              and antenna diodes kept
+LEF          ``NAME.lef``                     abstract with pins and obstructions    one
+Liberty      ``NAME_slow.lib``,               timing model, one OpenROAD session     slow, typical,
+             ``NAME_typ.lib``,                a corner                               fast
+             ``NAME_fast.lib``
+SPEF         ``NAME_slow.spef``,              final extraction, the slow and fast    slow, typical,
+             ``NAME_typ.spef``,               copies scaled as sign-off scales       fast
+             ``NAME_fast.spef``               them
+SDC          ``NAME_func.sdc``,               the mode's constraints with the port   ``func``,
+             ``NAME_shift.sdc``               budgets, as OpenROAD writes them       ``shift``
+Flat timing  ``flat/timing_MODE_CORNER.rpt``  ``make flat-timing``, across both      ``func`` and
+                                              levels                                 ``shift``, slow
+                                                                                     and fast
+Clock        ``flat/clock_CORNER.rpt``        ``make clock-report``, across both     slow, typical,
+report                                        levels                                 fast
+Manifest     ``manifest.txt``                 one line a file                        one
+===========  ===============================  =====================================  ==================
+
+The database, DEF, GDS, netlist and SPEF are copies of the final stage's files.
+The typical SPEF is the extraction itself. The slow and fast copies carry the
+sign-off scaling of the capacitance in their ``*C_UNIT`` line (1.12 PF and
+0.88 PF), with the resistance unscaled.
+
+The partition's abstract and Liberty come from its views stage (``make
+views-partition``), written from its final database with its clock propagated
+through its tree and ``scan_mode`` at 0. The top's are written by
+``flow/top/views.tcl`` from its final database and the SPEF of the corner, with
+the partition's Liberty of the same corner. Both clocks (``clk`` at 8.417 ns,
+``reg_clk`` at 20 ns) are propagated through the built trees and ``scan_mode``
+is held at 0, so the top's views time the functional mode and their arcs carry
+the top's insertion delay. No port has a driving cell there, because
+``write_timing_model`` counts a clock port's driving cell into every arc. Each
+corner is written in its own session, because with several corners loaded every
+view takes the slow corner's clock to output. The abstract is written with the
+slow view. It obstructs Metal1 to TopMetal2 over the outline apart from the
+pins and a 2.94 um strip along the north edge, which the abstract writer leaves
+free in run 13's database.
+
+The SDC of each mode is written by OpenROAD (``write_sdc``) after it has read
+the committed constraints of that mode (``constraints/NAME.MODE.sdc``) on the
+final database with the slow and fast SPEF. The port budgets count from the
+clock pin of the register nearest the mean clock arrival at both corners, and
+the written file names that pin with ``-reference_pin``, so it reads without the
+sign-off procedures that chose it. The written files carry no comments. The
+reason for each timing exception is given in the committed constraints.
+
+10.2 Making the hand-off
+------------------------
+
+``make handoff`` runs ``handoff-frozen`` and then ``handoff-eco``. The
+prerequisites are the final databases' own targets and the partition's views,
+so a clean checkout builds both levels first. A half is written again when the
+content of one of its inputs changes. The input folders are make variables, as
+the next table gives.
+
+===============================  =======================  ===========================================
+Variable                         Default                  Contents
+===============================  =======================  ===========================================
+``HANDOFF``                      ``build/handoff``        output folder
+``HANDOFF_PARTITION_DIR``        ``build/partition``      partition's final stage and views
+``HANDOFF_TOP_DIR``              ``build/top_pnr``        top's final stage
+``HANDOFF_FLAT_DIR``             ``build/flat``           flat timing and clock reports
+``HANDOFF_ECO_PARTITION_DIR``    ``build/eco/partition``  partition's final stage and views, ECO
+``HANDOFF_ECO_TOP_DIR``          ``build/eco/top_pnr``    top's final stage, ECO
+``HANDOFF_ECO_FLAT_DIR``         ``build/eco/flat``       flat timing and clock reports, ECO
+``HANDOFF_RUN``                  ``unnumbered``           run number written into the manifest
+===============================  =======================  ===========================================
+
+The hand-off does not run flat timing. ``make -k flat-timing clock-report`` runs
+first, and its reports are taken whether flat timing passes or not. A report is
+refused, and the hand-off stops, when its header names other netlists or SPEF
+than the half's own or when it is older than them. The ECO's flat timing is
+expected in ``build/eco/flat``, timed on the ECO's netlists. The ECO half never
+takes a frozen file in place of a missing ECO input. It stops with make's own
+message (``No rule to make target``) for the first missing file.
+
+The manifest of each half (``build/handoff/frozen/manifest.txt`` and
+``build/handoff/eco/manifest.txt``) is written by the target. It gives one line
+a file, with the file's path in the half, its size in bytes, its SHA-256, and
+the run (``HANDOFF_RUN``) and commit of the make that wrote the file's folder. A
+checkout with uncommitted changes is marked ``+modified``.
+
+The hand-off is to come from the release run, and its run and commit are the
+release run's, which the manifest will give. No release run has been made at
+this revision, so no hand-off view of the block has been delivered. The target
+was run on copies of the final databases of run 12 (partition) and run 13 (top),
+and the views it wrote are checked as section 10.3 gives. No ECO database
+exists at this revision, so ``make handoff-eco`` stops at its first input. Its
+recipe was run once on the same copies in place of the ECO's and gave files
+identical to the frozen half's.
+
+10.3 Checks and limits
+----------------------
+
+The views written from the copies of runs 12 and 13 were checked as the next
+table gives. Only the check of the flat reports is part of the target.
+
+=================  ==============================================================================
+View               Check
+=================  ==============================================================================
+Liberty            each of the six reads back in OpenSTA (``read_liberty``), one cell each, and
+                   the top's slow, typical and fast views differ, the latest ``quad_data``
+                   output at 5.504, 3.376 and 2.195 ns
+LEF                every one of the top's 239 ports is a pin with a layer and its netlist
+                   direction, VDD and VSS are on TopMetal2, and the partition's 136 signal
+                   pins are on Metal2 with VDD and VSS on TopMetal1
+SPEF               ``*C_UNIT`` is 1.12 PF at slow, 1 PF at typical and 0.88 PF at fast, for
+                   both levels
+SDC                each of the four reads back in OpenSTA on the level's handed netlist and
+                   slow SPEF, without the sign-off procedures, with no error or warning
+Flat reports       the target's own check of header and age, which also refused a report of
+                   other netlists and a report older than its netlist when given one
+GDS, netlist, DEF  copied, with the SHA-256 of the manifest equal to the final stage's file
+=================  ==============================================================================
+
+The following were not checked:
+
+* the block's Liberty against its layout and against flat timing, which
+  ``signoff`` does not judge either (its levels check takes the Liberty as
+  given),
+* the abstract in a chip-level router, and the chip's TopMetal2 grid over the
+  obstructed TopMetal2 of the abstract,
+* the scaled SPEF in any reader other than OpenSTA,
+* a Liberty view of the shift mode, which is not written, so the chip times
+  shift from the shift SDC and the netlists,
+* DRC and LVS of the copied GDS, which ``signoff`` checks on the final stage's
+  GDS of each level.
+
+The block is not signed off (section 1), so a hand-off at this revision is of
+the best routed databases, and its flat timing reports show the misses of
+Largs-IDWT Specification, section 9.6. Each miss stands in ``signoff/pending``
+with its figure. No late-change ECO has been run on the frozen partition
+database yet.

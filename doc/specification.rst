@@ -724,9 +724,18 @@ fenced channels global route overflows nowhere (runs 2 and 6). In run 2 the gap
 between the stacks averaged 40% usage at a peak of 93%, with none of its 1,498
 gcells over 100%.
 
-The south band holds 363,445 um2 of synthesized cells in 990,460 um2, which
-leaves room for the late change (section 11), but no whitespace is reserved
-beside the dequantizers yet.
+The south band holds 363,445 um2 of synthesized cells in 990,460 um2. Room for
+the late change (section 11) is kept beside the three dequantizers: every
+dequantizer cell keeps one free site on each side through every legalization
+of the flow, which is about 6,000 um2 of free rows beside each dequantizer
+(1,674 cells at 2 x 0.48 x 3.78 um). The change adds about 4,000 um2 of cells
+to each dequantizer when it is synthesized alone (295 cells, 22 of them
+registers), so the room takes the added cells and their repair with about a
+third to spare. The floorplan check counts the free sites beside each
+dequantizer in the placed partition and asks for 5,000 um2, the added cells and
+a fifth more for repair. The placed partition of run 14 has 6,222 to 6,336 um2
+beside each, and a placement of the same cells without the padding has 3,905 to
+3,992 um2 and fails the check.
 
 Metal5 crosses the SRAMs and carries both the SRAM buses leaving the stacks and
 the decoders' long wires, and it was the partition's main routing risk. At
@@ -808,11 +817,23 @@ East     ``quad_valid``, ``quad_ready``, ``quad_data[63:0]``,     68
          ``quad_sof``, ``quad_eol``
 South    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` at the     4
          foot of the lower channel
-South    register port, ``reg_*``                                 83
+South    register port, ``reg_*``, west of the channel             83
 South    ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,             18
-         ``scan_out[7:0]``
+         ``scan_out[7:0]``, east of the channel
 Total                                                             239
 =======  =======================================================  =====
+
+The register port and scan pins keep 150 um clear of either side of the lower
+channel's foot, which the clock and reset pins and the nets that climb the
+channel need. The register port's region in the south band, with its reset
+synchronizer, ends at the same distance west of the channel, and each register
+port pin sits under its register. Every output has a buffer of its own beside
+its pin, and ``quad_ready``, the one input that reaches logic rather than a
+single port register, drives a buffer beside its pin. With the pins packed at
+the channel's foot the south edge's 41 output buffers had put global routing
+over capacity there (overflow 132, run 13); with the clearance the top routes
+with none. The floorplan check holds the pin sides, the clearance and the buffer
+at every port.
 
 7.7 RTL freeze
 --------------
@@ -840,6 +861,25 @@ From the freeze on, the outlines and the pins of both levels (sections 7.4 and
 7.6) are fixed. A later change of the RTL needs a reason from a report, a
 review or a failing test. The late change of section 11 is an ECO on the frozen
 partition database and leaves the frozen RTL as it is.
+
+The RTL was changed after the freeze as the next table gives. Each change keeps
+every port, every cycle at the ports and the outlines. The partition's floorplan
+holds the frozen core height, so the added cells raise its starting utilization
+from 55.99% to 56.29% and leave the outline as it is.
+
+===========================  ===============================================  ==========================================
+Change                       Reason                                           Review and tests
+===========================  ===============================================  ==========================================
+Decoder: three copies of     Setup missed by 0.127 ns in the bit-window       Design review C5; unit benches of the
+the one-hot offset           loop, where one offset register drove all 47     decoder at N_DEC 3 to 6 with an
+registers, one for each      and 40 window multiplexer columns through a      assertion that the copies equal the
+group of window columns      fanout tree (run record "Partition fixes on      offset; top and partition benches,
+                             the routed database")                            coverage and mutants
+Decoder: bit buffer next     The same loop ended in three fanout trees in     Design review C5; the same tests
+state formed for both        a row to the buffers' load selects; the symbol
+outcomes of the symbol       end now selects between two values formed from
+                             registers, through one tree
+===========================  ===============================================  ==========================================
 
 8. Power
 ========
@@ -996,14 +1036,17 @@ shaped for it with parallel length candidates, a two-level shifter and carry-sav
 sums. A cycle leaves 8.417 - 0.25 - 0.44 - 0.32 = 7.4 ns of logic, about 20 gate
 levels at the slow corner. The dequantizer and the odd-row step are pipelined.
 
-The routed partition missed setup at the slow corner by 0.097 ns on 53
-endpoints (run 9). Run 12 took that database through a route fix stage, an ECO
-that removed 27 delay-only buffers, sized up 9 drivers for capacitance and
-routed every net again with diodes on the guides. The partition then misses by
-0.127 ns on 35 of 13,643 endpoints, with a total of -2.42 ns on extracted
-parasitics (run 12). The worst paths are the decoders' bit-window loop, in which
-an offset register's fanout tree reaches all 64 window multiplexers. They are not
-closed (run record "Partition fixes on the routed database").
+The routed partition missed setup at the slow corner by 0.097 ns (run 9) and
+0.127 ns (run 12) in the decoders' bit-window loop, in which an offset
+register's fanout tree reached all 64 window multiplexer columns and the same
+paths then passed three fanout trees to the bit buffers' load selects. Three
+flow attempts did not close it (run record "Partition fixes on the routed
+database"). The decoder now holds three copies of the one-hot offset, one for
+each group of columns, and forms the buffers' next state for both outcomes of
+the symbol (section 7.7, design review C5). The partition of run 14 meets setup
+at the slow corner by +0.080 ns and hold at the fast corner by +0.025 ns in its
+sign-off run, 0.02 ns short of the 0.10 ns margin aimed for (run record
+"Partition bit-window loop closed").
 
 9.5 Port budgets
 ----------------
@@ -1044,39 +1087,37 @@ shift test path through the scan mode multiplexers gave 5.26 ns, and the
 partition's own sign-off times that test path. The top of run 13 was built on
 these views.
 
-The clock report (``make clock-report``) of run 13 gives the next figures at the
+The clock report (``make clock-report``) of run 15 gives the next figures at the
 slow corner.
 
 ====================================================  ====================
-Figure                                                Run 13, slow corner
+Figure                                                Run 15, slow corner
 ====================================================  ====================
-``clk`` latency at the top's registers                3.525 to 4.268 ns
-Skew over the top's registers                         0.742 ns
-Skew over each partition's registers                  0.623 ns
-Clock pin of ``u_plane0``                             2.157 ns
-Insertion delay of ``u_plane0``                       1.617 ns
-Clock pins of the top's SRAMs                         3.19 ns
-Worst slew on the clock paths                         0.487 ns
+``clk`` latency at the top's registers                3.720 to 4.456 ns
+Skew over the top's registers                         0.737 ns
+Skew over each partition's registers                  0.625 ns
+Clock pin of ``u_plane0``                             2.113 ns
+Insertion delay of ``u_plane0``                       1.645 ns
+Clock pins of the top's SRAMs                         3.23 to 3.25 ns
+Worst slew on the clock paths                         0.570 ns
 ====================================================  ====================
 
 Each partition clock pin is reached ahead of the partition's registers by their
 insertion delay, and the top's SRAM clock pins ahead of the top's registers, as
-section 9.3 plans.
+section 9.3 plans. The top's skew costs no slack: setup and hold are met at the
+top in both modes.
 
-Flat timing (``make flat-timing``, run 13) meets setup and hold at every
-partition pin, with more than 2.2 ns of setup slack and +0.022 ns of hold slack
-at worst. It fails elsewhere, as the next table gives.
-
-========  ===========  ==========  =====================================================
-Mode      Check        Corner      Worst slack
-========  ===========  ==========  =====================================================
-func      setup        slow        -0.295 ns on 547 endpoints, the bit-window loop in
-                                   all four partitions
-func      hold         fast        -0.012 ns on 1 top endpoint
-                                   (``u_stream_parser.take_reg``)
-shift     removal      slow        -0.381 ns at the reset synchronizers
-shift     removal      fast        -0.236 ns at the reset synchronizers
-========  ===========  ==========  =====================================================
+Flat timing (``make flat-timing``, run 15, with the four partitions of run 14)
+meets setup in both modes at the slow corner, with the partitions' loop at
++0.080 ns as in the partition's own run, and meets setup and hold at every
+partition pin. Hold at the fast corner misses by 0.002 ns on 8 ``cs_data``
+inputs into the parser's word register in both modes. The flat script takes
+the ports' clock reference from the register nearest the mean arrival of all
+``clk`` registers, which is a partition register 0.2 ns ahead of the top's
+registers, while the top's own sign-off, which these ports pass, takes it from
+the top's registers. Run 13's flat misses came from the kit's later cell
+Liberty (section 9.9) and from removal in shift, which is no longer a check
+since the tester holds the resets.
 
 9.7 Exceptions
 --------------
@@ -1113,6 +1154,35 @@ from the write pointer pipeline to a substream SRAM address register. In shift
 mode the top misses removal at the reset synchronizers by 0.103 ns at the slow
 corner on 4 endpoints (run 13). Flat timing across both levels is given in
 section 9.6.
+
+9.9 Flow and sign-off correlation
+---------------------------------
+
+Every post-route stage of both levels times what sign-off times. It extracts
+the layout with the kit's rules and sign-off's cut resistances, and reads the
+extraction at the slow corner with its capacitance scaled by 1.12 and at the
+fast corner by 0.88. Placement and global-route estimates carry the same
+scaling per corner. Every level reads the cell Liberty of the flow platform, as
+sign-off does. The kit's own copy is a later revision whose cells are 2 to 4%
+slower at the slow corner, and with it flat timing read the partition's loop
+0.17 ns below the partition's own run (run record "Flow and sign-off
+correlation").
+
+Placement and the clock tree repair setup with a margin of 0.3 ns, derived from
+the loss measured between the clock tree stage and sign-off, as the next table
+gives, and the 0.10 ns aimed for at sign-off.
+
+=====  ======================================  ============  ============  =========
+Run    Database                                Flow          Sign-off      Loss
+=====  ======================================  ============  ============  =========
+9      partition, clock tree to final          +0.032 ns     -0.097 ns     0.129 ns
+12     partition, final (flow unscaled)        +0.055 ns     -0.127 ns     0.182 ns
+=====  ======================================  ============  ============  =========
+
+The larger loss and the 0.10 ns aimed for give 0.28 ns, rounded up to 0.3 ns.
+Route repair works on placement estimates with a 0.45 ns margin, since its
+estimates lose up to that much against extraction on the partition's long
+nets.
 
 10. Sign-off
 ============
@@ -1161,66 +1231,44 @@ included, and run the command and these scripts. A miss stands in
 10.3 Status
 -----------
 
-The block is not signed off. The next table gives each check and what has run at
-this revision.
+The partition is signed off, and the top and the late change are not. The
+next table gives each check and what has run at this revision.
 
 =============================================  ===============================================
 Check                                          Result at this revision
 =============================================  ===============================================
 Bench, ten runs on the RTL, under ``signoff``  every run passes, workload 457.61 Msamples/s
-Partition bench, two runs at its ports         both pass under ``signoff``
-Bench from 20 random start states and from     every run passes (run record "Bench from
-all ones                                       random start states")
-Bench on the RTL as Yosys reads it             every run passes (run record "Bench on the
-                                               RTL as Yosys reads it")
-Mutants, all modules                           26 of 30 caught (86.7%)
-Mutants, control logic                         18 of 20 caught (90%)
-Mutants, partition's own draw                  26 of 30 and 17 of 20 caught (run 12)
+Bench run ``+test=truncation`` (H1)            fails: the stream stops after a frame cut
+                                               short (a listed miss)
+Partition bench, three runs at its ports       all pass under ``signoff``
+Mutants, top                                   25 of 30 caught, against 85% (open)
+Mutants, partition's own draw                  26 of 30 and 17 of 20 caught (run 14)
 Four-state simulation after reset              passes
-Floorplan check                                passes on the placed partition and top
-Flow check (constraints, macros, supplies)     passes on the partition in both modes
-Early checks of ``signoff``                    sdc, constrained and exceptions pass on both
-                                               levels
+Floorplan check                                passes on the placed partition (room for the
+                                               late change included) and top
 Coverage                                       100% of lines and branches on both levels
-Gate simulation on the netlists                passes on the routed partition (run 12) and
-                                               the routed top (run 13)
-Scan shift simulation                          passes through both partition chains (run 9)
-                                               and all eight top chains (run 13)
-Clock trees, detailed routing, extraction      partition built (run 12), top built with no
-                                               global-route overflow and no router marker
-                                               (run 13)
-GDS, DRC, LVS, antennas                        partition DRC and LVS clean with no antenna
-                                               net (run 12), top DRC and LVS clean with no
-                                               antenna net (run 13)
-Static IR drop                                 partition within its 2% (run 12), top within
-                                               its 1% (run 13)
-Sign-off run                                   partition SIGNOFF OPEN with 27 checks passing
-                                               (run 12), top open (run 13)
-Flat timing                                    fails, partition pins met (run 13, section
-                                               9.6)
-Clock report                                   run at the slow corner (run 13, section 9.6)
-``make signoff``                               written, not run to the end in one run
+Scan shift simulation                          passes through both partition chains (run 14)
+                                               and all eight top chains (run 15)
+Sign-off run, partition                        SIGNOFF PASS, 29 checks (run 14)
+Sign-off run, top                              open on electrical and mutants (run 15)
+Flat timing                                    setup met; hold -0.002 ns at the fast corner
+                                               on 8 stream inputs (run 15, section 9.6)
+Clock report                                   passes at every corner (run 15)
+Late change                                    ECO at 2.71% of the cells (run 16, section 11)
+``make signoff``                               not run to the end in one run
 =============================================  ===============================================
 
-The partition's one open sign-off check is its setup slack at the slow corner
-(section 9.4). The top's sign-off run of run 13 passes the DRC, LVS, IR, routing, grid,
-power, equivalence, rtl, mutants and gate simulation checks, and its open checks are given in the
-next table. Each miss stands in ``signoff/pending`` with its figure.
+The top's open checks are given in the next table. Each miss stands in
+``signoff/pending`` with its figure.
 
 ==============  ===================================================================
-Check           Miss in run 13
+Check           Miss in run 15
 ==============  ===================================================================
-levels          the partition's run is open, so the top is open
-slack           setup -0.131 ns at the slow corner on 1 endpoint, removal in shift
-                -0.103 ns at the reset synchronizers on 4 endpoints
-electrical      44 pins over their slew limit at the slow corner (worst 1.96 ns at
-                substream SRAM data inputs, against 0.595 ns), 6 pins over 300 fF
-clocks          clock pin slew of 194 ps at the typical corner at 3 pins
-constrained     ``scan_in[5]`` reaches a ``reg_clk`` flop of the register port, where
-                top chain 5 begins, and the functional mode's false path from the
-                scan inputs leaves that ``clk`` to ``reg_clk`` path unbounded
-electrical      also 40 ports with no buffer between pin and logic (``quad_ready``
-                and the south edge's outputs)
+electrical      4 pins over their slew limit at the slow corner (two address gates of
+                ``u_sbuf0`` and the registers they drive, worst 2.762 ns against
+                2.507 ns), one register output at 304.5 fF
+mutants         25 of 30 caught; survivor 17, a write pipe never reset, changes no
+                output (Largs-IDWT Design Review, section 2)
 ==============  ===================================================================
 
 11. Late change
@@ -1241,6 +1289,68 @@ Largs-IDWT Interface, section 6 gives it.
 * The ECO has its own sign-off configuration with the same limits, a ``[frozen]``
   table that keeps outline and pins, and its own targets.
 * Flat timing is closed again across all four instances.
+
+11.1 Reconstruction after the ECO
+---------------------------------
+
+After the ECO a decoded integer q with the step s of its band (unsigned, 12
+integer and 4 fraction bits) is reconstructed as
+
+    r = ((8 x q + 3 x sgn(q)) x s + 64) >> 7
+
+where sgn(q) is 1 for a positive q, -1 for a negative q and 0 for q = 0, and the
+shift is arithmetic (the floor of the quotient). The result r is saturated to
+-32768 to 32767. A zero coefficient is therefore still 0 at any step.
+
+The sum is formed in 1/128 of the level's unit, so 3/8 of the step is exactly
+3 x s and is not rounded on its own. Only the result is rounded, by adding 64
+before the shift, so a half rounds upwards (towards plus infinity) as in the
+frozen rule, which adds 8 in 1/16 of the unit. Since 3/8 is less than 1/2, a
+step of 1.0 (16) still gives r = q, so frames coded losslessly decode exactly as
+before. The reference model checks the examples in the next table.
+
+========  ===============  ==============  ==============  ===============
+q         Step             Frozen r        ECO r           Exact value
+========  ===============  ==============  ==============  ===============
+5, -5     16 (1.0)         5, -5           5, -5           5.375, -5.375
+1, -1     24 (1.5)         2, -1           2, -2           2.0625, -2.0625
+3, -3     27 (1.6875)      5, -5           6, -6           5.6953, -5.6953
+2, -2     40 (2.5)         5, -5           6, -6           5.9375, -5.9375
+1, -1     64 (4.0)         4, -4           6, -5           5.5, -5.5
+0         65535            0               0               0
+32767     65535            32767           32767           saturated
+-32768    65535            -32768          -32768          saturated
+========  ===============  ==============  ==============  ===============
+
+The dequantizer keeps its two pipeline stages and its two partial products,
+whose registers and logic the ECO leaves as they are. Its new registers are
+given in the next table.
+
+===================  =====  ======================================================
+Register             Bits   Contents
+===================  =====  ======================================================
+``offset``           18     3 x s (s + 2 x s, one adder in stage 1), inverted for
+                            a negative q, 0 for q = 0
+``offset_negative``  1      q is negative, the carry that completes the inversion
+``product_low``      3      its three low bits, which the frozen sum did not read
+===================  =====  ======================================================
+
+Stage 2 adds the high partial product shifted by 11 bits, the low one shifted
+by 3 bits and the offset in one carry-save row, with the rounding constant 64 in
+a zero bit of the high product and ``offset_negative`` as the carry in. Since
+q x s lies within 2^31 in magnitude, the sum fits in 35 bits. Its bits 19 to 0
+form one carry chain, and bits 34 to 20 are summed for both values of the carry
+out of bit 19 and selected by it, so that no chain is longer than the frozen
+sum's. Bits 34 to 7 go to the saturation of the frozen design. Each of the three
+dequantizers gains 22 registers, and its stage 2 logic is replaced.
+
+The RTL, model and test changes are patches that ``make eco-test`` applies to a
+copy, whose cases the patched model writes again. The dequantizer's unit bench
+and every run of the top bench must pass on that copy, and the frozen cases must
+fail on it. The share of cells added or changed by the ECO is counted against
+the frozen partition netlist by ``scripts/eco_cells.py``. A cell is changed when
+its master or its connections differ and added when its name is new, and fill,
+tap, decap and antenna cells are left out of both the count and the total.
 
 12. Known hazards and limitations
 =================================

@@ -29,6 +29,9 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 11   largs_idwt, views of run 9  GDS             -0.201 (flow)   -2.069 (flow)   -0.509 fast (flow)                0         0 markers  not read       Top routed to GDS
 12   idwt_plane, route fix       GDS             -0.127          -2.42           +0.014 fast                       0         clean      835,493 cells  Partition fixes on the routed database
 13   largs_idwt, run 12 views    GDS             -0.131          -0.131          +0.057 fast                       0         clean      471,520 cells  Top routed to GDS
+14   idwt_plane, loop in RTL     GDS             +0.080          0               +0.025 fast                       0         clean      842,257 cells  Partition bit-window loop closed
+15   largs_idwt, run 14 views    GDS             met             0               met                               0         clean      not read       Top ports, scan and clock tree
+16   idwt_plane, late change     GDS (ECO)       +0.225 (flow)   0 (flow)        +0.036 fast (flow)                0         not run    not read       Partition late change as an ECO
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -52,7 +55,7 @@ drawn from their GDS by ``make picture-partition picture-top``.
 
 Bench and sign-off command runs are recorded in ``start_state.rst`` and
 ``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
-holds the figures of the whole runs on runs 12 and 13.
+holds the figures of the whole runs on runs 14 and 15.
 
 Runs 11 and 13 took the top from floorplan to GDS with ``make gds-top`` on
 eight threads, run 11 on run 9's views with the scripts as they stood before
@@ -61,3 +64,14 @@ run 11's figures are the flow's own (extraction unscaled, implementation
 constraints), marked (flow). Run 12 is run 9's partition through the route
 fix stage of commit 5c7e091 and its final, stream and views stages, with the
 figures of the whole sign-off run.
+
+Runs 14 and 15 ran the committed scripts stage by stage: ``make
+gds-partition views-partition`` (run 14), then ``make gds-top`` on its views
+(run 15), each on eight threads, with the whole sign-off runs on their final
+databases. Their records are "Partition bit-window loop closed", "Top ports,
+scan and clock tree" and "Flow and sign-off correlation". Run 16 is the late
+change as an ECO on run 14's final database (``make eco-partition``, with the
+driver fix round run by hand on the ECO's routed database before the make
+rule took it in), and its top is run 15's database with the ECO partition's
+layout merged (``make eco-top``). The routed pictures ``idwt_plane_routed.png``
+and ``largs_idwt_routed.png`` are those of runs 14 and 15.

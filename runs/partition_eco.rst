@@ -1,0 +1,97 @@
+.. ----------------------------------------------------------------------------
+.. partition_eco.rst  Partition late change as an ECO
+.. ----------------------------------------------------------------------------
+
+===============================
+Partition late change as an ECO
+===============================
+
+The late change moves each nonzero coefficient's reconstruction 3/8 of a
+step farther from zero. It is applied by ``flow/partition_eco/eco.tcl`` and
+``eco_fix.tcl`` (``make eco-partition``) to the frozen partition's final
+database, with the outline, pins and every unchanged cell kept. The stage was
+developed on run 12's database and run as run 16 on run 14's, the signed-off
+partition, on four threads.
+
+Method
+======
+
+The patched RTL is synthesized by the project's own script in the patched
+copy. Synthesis of the patched dequantizer changes the order in which ABC
+sees every later module, so unchanged logic comes out with other gates
+(1,398 registers had a different cone structure). Registers are therefore
+compared by function. Both netlists are simulated on the same 512 random
+patterns of their registers, macros and ports (uniform, sparse and dense
+words), and a register of the patched netlist whose data input differs from
+its namesake's has changed. A proof with ``equiv_simple`` on the two
+netlists was tried first and had not finished after 10 minutes.
+
+The stage copies the changed registers' fan-in cones from the patched
+netlist into the database, down to nets that already carry the same value
+(trusted only where the value has at least 1/16 of ones and of zeros), and
+to registers, macros and ports. A changed register keeps its input net, so
+that its connections stay as they were. The gates left without a load are
+swept with the diodes on their nets. New cells start at the mean place of
+the cells that they connect to, and are legalized with every other cell
+locked. New flops take their clock, reset and scan enable from the nearest
+frozen flop on the same signal whose net is below the fanout limit of 8,
+and each dequantizer's new flops join the chain as one run ahead of the
+frozen flop nearest to them. Repair holds every frozen cell with
+``dont_touch``, so it sizes and swaps pins of new cells only. The changed
+nets lose their wires and are routed by ``global_route -end_incremental``
+and ``detailed_route``; the other nets keep theirs.
+
+Fix round
+=========
+
+On run 14's database the stage ended with setup -0.063 ns at the slow corner
+on one endpoint, a frozen path that the change had loaded: the sign of each
+decoded coefficient now also feeds the offset logic, and decoder 2's
+``out_q[15]`` register drove 294 fF at 1.85 ns of slew through its frozen
+fanout buffers. A second round (``eco_fix.tcl``) sizes each driver over 1 ns
+of slew on a failing setup path, lets only its neighbours within 20 um move,
+and routes every net afresh, since the router stopped on its own wires read
+back from the database:
+
+::
+
+    eco fix: g_decoder[2].u_decoder.out_q[15]_reg sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
+    [ERROR DRT-1010] Unsupported non-orthogonal wire ...   (before the reroute)
+
+Figures
+=======
+
+The table gives run 16's figures. The flow's figures are on the extraction
+scaled as sign-off scales it, and the share is counted by
+``scripts/eco_cells.py`` against the frozen netlist.
+
+================================  ================  ================
+Figure                            After the ECO     After the fix
+================================  ================  ================
+Setup WNS, slow (ns)              -0.063 (1)        +0.225
+Hold WNS, fast (ns)               +0.014            +0.036
+New paths, setup WNS slow (ns)    +0.338            not read
+Registers changed, new            46, 66            46, 66
+Cells added, changed, removed     1,182, 3, 177     1,182, 4, 177
+Share of 43,684 frozen cells      not counted       2.71% (limit 5%)
+Router markers, antenna nets      0, 0              0, 0
+Run time                          1,979 s           about 20 minutes
+================================  ================  ================
+
+What failed or was not checked
+==============================
+
+The ECO's whole sign-off run (``signoff/idwt_plane_eco.toml``) fails the
+electrical check on fanout: 29 pins of new nets drive more than 8 loads,
+worst ``offset_negative`` of each dequantizer with 30. The stage's repair
+holds every frozen cell, so it neither buffers nor splits new nets (RSZ-3006),
+and the fix round looked at slew on failing paths only. The next round is to
+split every new net over the fanout limit with buffers beside its loads. The
+ECO top (``make eco-top``) merges the ECO partition's layout into run 15's
+database; its sign-off run was not made.
+
+The simulation that finds the changed registers is no proof: a change seen
+only on inputs that the patterns miss would be taken as none. The sign-off
+equivalence check of the ECO against its synthesized netlist covers it.
+
+Every filler is placed again, under new names.

@@ -9,10 +9,10 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 13](runs/largs_idwt_routed.png)
+![Routed top, run 15](runs/largs_idwt_routed.png)
 
-The routed top of run 13 with its four partitions, drawn from its GDS. The
-routed partition (run 12) is in `runs/idwt_plane_routed.png`.
+The routed top of run 15 with its four partitions, drawn from its GDS. The
+routed partition (run 14) is in `runs/idwt_plane_routed.png`.
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -25,91 +25,87 @@ Run table.
 The table gives each target of the requirements against the latest measured
 figure, with the run (numbered as in the Run table) and the commit whose
 files made it. Routed figures are the sign-off command's, on extracted
-parasitics with its corner scaling, unless the row says otherwise. The design
-is not signed off.
+parasitics with its corner scaling, unless the row says otherwise. The
+partition is signed off (SIGNOFF PASS, run 14); the top and the late change
+are not, and the open items follow the table.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner | setup WNS -0.127 ns (35 of 13,643 endpoints, TNS -2.42 ns) in the decoders' bit-window loop; hold +0.014 ns at the fast corner | `signoff run`, run 12, 5c7e091 |
-| Core clock, top | 8.417 ns at the slow corner | setup WNS -0.131 ns (1 endpoint, write pointer to the substream SRAM address register); removal in shift -0.103 ns (4 endpoints at the port reset synchronizer) | `signoff run`, run 13, 23b6878 |
-| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | functional: setup -0.295 ns (547 endpoints, the bit-window loop in every copy), hold -0.012 ns (1 top endpoint); partition pins met (setup +2.2 ns, hold +0.02 ns at worst); shift: see Open | `make flat-timing`, run 13, 23b6878 |
-| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 12 sign-off |
-| Partition starting utilization | 56% | 55.99% (core 1668.96 x 1360.80 um) | `make floorplan-partition`, run 9, df79e61 |
-| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | `make place-top`, run 13, 23b6878 |
-| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 12, 5c7e091 |
-| Top routing layers | up to TopMetal1 | routed on Metal1 to TopMetal1, no overflow, no router marker | `make gds-top`, run 13, 23b6878 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition and top each within their share (ir check passes at both levels) | `signoff run`, runs 12 and 13 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through all 8 top chains (31,134 registers, 3,891 to 3,894 each) and both partition chains | `make scan-shift-top`, run 13, 23b6878 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not signed off. Partition: SIGNOFF OPEN, 27 checks pass, setup slack open. Top: SIGNOFF OPEN, 25 checks pass (DRC, LVS, IR, grid, routing, antenna, power, equivalence, rtl, gate simulation, mutants, coverage among them); open are slack, clocks, electrical, constrained and levels | `signoff run`, runs 12 and 13 |
+| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 14, 234cd11 |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup and hold met in both modes at every corner (slack check passes) | `signoff run`, run 15, 234cd11 |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns (the partition's loop, equal to its own run); hold -0.002 ns at the fast corner on 8 `cs_data` inputs, where the flat script's port reference differs from the top's own; every partition pin met | `make flat-timing`, run 15, 234cd11 |
+| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 14 sign-off |
+| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | `make floorplan-partition`, run 14, 234cd11 |
+| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 15, 234cd11 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 14, 234cd11 |
+| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no overflow, no router marker | `make gds-top`, run 15, 234cd11 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%; top within its 1% (ir check passes) | `signoff run`, runs 14 and 15 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, runs 14 and 15 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.71% of cells added or changed (1,182 added, 4 changed, 177 removed); setup +0.225 ns and hold +0.036 ns on the flow's sign-off-scaled extraction; outline and pins kept | `make eco-partition eco-count`, run 16, 234cd11 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks); top open on electrical (4 pins over slew, 1 over 300 fF) and mutants (25 of 30 against 85%) | `signoff run`, runs 14 and 15 |
 
-Cell counts: the frozen partition synthesizes to 34,186 cells (N_DEC = 3,
-6,669 scan flops), the top to 15,603; the plan's trial estimates were 17,000
-and 11,000.
+Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
+scan flops) and places 43,748; the plan's trial estimate was 17,000.
 
 ## RTL freeze
 
-The RTL is frozen at commit d5efe12 with N_DEC = 3. The outlines that the 56%
-starting utilization gave are fixed from then on, with the pins: partition
-die 1675.68 x 1368.36 um (2,292,933 um2), core 1668.96 x 1360.80 um
-(2,271,121 um2), measured starting utilization 55.99%; top die
-3397.92 x 3143.44 um (10,681,158 um2), core 3391.20 x 3133.62 um
-(10,626,732 um2). A later RTL change needs a reason from a report, a review
-or a failing test. The sign-off limits hold both die areas as goals.
+The RTL was frozen at commit d5efe12 with N_DEC = 3, and the outlines and pins
+with it: partition die 1675.68 x 1368.36 um (2,292,933 um2), core
+1668.96 x 1360.80 um; top die 3397.92 x 3143.44 um (10,681,158 um2). The
+sign-off limits hold both die areas as goals. Two RTL changes after the
+freeze, each with a report as its reason and an independent review, are
+given in Largs-IDWT Specification, section 7.7: the decoder's bit-window loop
+(commit 2d2b708) and per-SRAM registers at the substream SRAMs (commit
+5b50cbc). The partition's floorplan holds the frozen core height.
 
 ## Status
 
 Closed:
 
-- Specification, interface, review table and integration notes; bit-exact
-  reference model and its generated cases.
-- Full-size RTL of both levels, frozen; the top-level bench written from the
-  specification and the partition bench at its own ports (resets in traffic
-  included); coverage in CI (100% of lines and branches at both levels).
-- Both levels routed to GDS from the frozen RTL: the partition (run 12, with
-  the route fix ECO stage on its routed database) and the top with the four
-  partitions merged (run 13). Timing views of the partition come from its
-  final database, one corner a session, in functional mode.
-- Whole sign-off runs on both levels (`runs/signoff.csv`, written by
-  `--record`); the partition's mutants check passes (26 of 30, 17 of 20).
-- Scan shift simulation through every chain of both levels; flat timing and
-  the clock report across both levels (`make flat-timing clock-report`).
+- Partition signed off: a whole `signoff run` on run 14 gives SIGNOFF PASS with
+  29 checks (`runs/signoff.csv`); the flow's final slack and sign-off's agree
+  within 0.001 ns (run record "Flow and sign-off correlation").
+- Both levels routed to GDS from the committed scripts (partition run 14, top
+  run 15 on its views); at the top, slack, clocks, constrained, DRC, LVS, IR,
+  equivalence, rtl, gate simulation, coverage and the rest of the checks pass
+  except those listed below.
+- Scan shift through every chain, the clock report and flat setup timing pass;
+  room for the late change is kept beside the dequantizers and held by the
+  floorplan check.
+- The late change as an ECO on the frozen partition database (`eco/`,
+  `flow/partition_eco/`, `make eco-partition eco-top`), at 2.71% of the
+  partition's cells. Hand-off views of both levels, frozen and ECO:
+  `make handoff`.
 
-Open (every sign-off miss and the flat timing stand in `signoff/pending` with
-their figures):
+Open (each miss stands in `signoff/pending` with its figure):
 
-- `make signoff` has not run end to end from a clean checkout. The figures
-  come from the committed scripts run stage by stage (runs 12 and 13), and
-  run 13 was built on run 12's views.
-
-- Partition setup at the slow corner, -0.127 ns in the decoders' bit-window
-  loop (run record Partition fixes on the routed database). Three attempts
-  have not closed it; the remaining fix is in the loop's structure.
-- Top (run 13): one setup path at the slow corner (-0.131 ns); removal of
-  the reset pins at their synchronizers in shift mode (-0.103 ns); 44 SRAM
-  data pins over the SRAM's slew limit at the slow corner (worst 1.96 ns
-  against 0.595 ns) and 6 outputs over 300 fF; clock pin slew of 194 ps at
-  the typical corner at 3 pins; 40 ports with no port buffer; the unbounded scan path from scan_in[5]
-  into the register port clock in functional mode; and the levels check, which waits for the partition's
-  PASS. The run record Top routed to GDS gives the causes.
-- Flat timing fails on the partition's bit-window loop (-0.295 ns in the flat
-  context, against -0.127 ns in the partition's own run) and on one top hold
-  path at the fast corner (-0.012 ns). In shift mode it fails on removal at
-  the reset synchronizers (-0.381 ns slow, -0.236 ns fast).
-- The top's shift-mode chains cross from `reg_clk` to `clk` flops without a
-  lockup latch; the shift simulation runs both clocks in phase and leaves
-  hold to the shift-mode timing.
-- The late change (an ECO of the reconstruction offset on the frozen
-  partition) has not started, and no whitespace is kept beside the
-  dequantizers for it.
-- Hazard H1 (a truncated frame can stall the stream) and three frames in a row
-  with no word for one decoder are known limitations with no fix and no test.
-- Repeated flow code, found by the duplicates tool and not yet factored
-  into shared procedures: the post-route antenna rounds (partition detailed
-  route and route fix, top detailed route and route repair), the net
-  comparison and the removal of every wire before routing again (partition
-  route repair and route fix, top route repair), and the stage headers.
-- Congestion maps committed are those of the placed levels (runs 6 and 7);
-  the routed runs' maps are in their build reports only.
+- Top electrical: 4 pins over their slew limit (two address gates of one
+  substream SRAM and the registers they drive, worst 2.762 ns against
+  2.507 ns) and one register output at 304.5 fF. A route fix stage that
+  sized them stopped on global-route congestion and is not in the flow.
+- Top mutants: 25 of 30 caught against 85%; the per-SRAM write pipes brought
+  in a survivor that changes no output (Design Review, section 2).
+- Flat hold at the fast corner, -0.002 ns on 8 stream inputs: the flat
+  script takes the ports' clock reference from a partition register 0.2 ns
+  ahead of the top's registers.
+- Hazard H1: `+test=truncation` shows the stream stopping after a frame cut
+  short; it is a listed miss, not a sign-off run. Three frames in a row with
+  no word for one decoder are not recovered either.
+- The partition's setup margin at sign-off is +0.080 ns, short of the 0.10 ns
+  aimed for.
+- The sign-off runs of the ECO partition and the ECO top, and flat timing
+  across the four ECO partitions, are given in the run table where they ran;
+  see the run record "Partition late change as an ECO".
+- `make signoff` has not run end to end from a clean checkout; the figures come
+  from stage-by-stage runs of the committed scripts. Its stage times are in
+  the run records (partition about 1 h 15 min, top about 37 min, sign-off
+  runs 33 and 35 minutes, ECO 40 minutes), so a full run takes about five
+  hours on eight threads.
+- Routed congestion maps are not drawn; the congestion reports are in the
+  build folders, and the committed maps are those of the placed runs 6 and 7.
+- Repeated flow code left: the partition's and the top's closure procedures,
+  stream scripts and clock-fanout splitting share lines that the duplicates
+  tool lists.
 
 ## Tools
 
