@@ -15,13 +15,13 @@ routes its signals up to TopMetal1 and takes its supply on TopMetal2. Its ports,
 formats and registers are specified in Largs-IDWT Interface, and its structure
 and budgets in Largs-IDWT Specification.
 
-The block is not signed off at this revision. The RTL is frozen (Largs-IDWT
-Specification, section 7.7). The partition is routed to GDS and has had a whole
-sign-off run (run 12 of the run table), which is open only on setup slack at the
-slow corner. The top is routed to GDS on the partition's views of run 12 and has
-had a whole sign-off run (run 13), which is open on setup and removal slack,
-slew and capacitance, clock pin slew, one unbounded scan path and the register
-check of the stream parser (Largs-IDWT Specification, section 10.3).
+The partition is signed off at this revision: its whole sign-off run on run 14
+of the run table gives SIGNOFF PASS. The top, routed on run 14's views (run 15),
+is not: its sign-off run is open on slew at 4 pins, capacitance at one pin and
+its mutant draw (Largs-IDWT Specification, section 10.3). The RTL is frozen,
+with the two changes after the freeze of Largs-IDWT Specification, section 7.7.
+The figures of the views below that name runs 12 and 13 were read from those
+runs and have not been read again from runs 14 and 15.
 
 2. Clocks
 =========
@@ -234,11 +234,10 @@ Partition ports        Clock        Max delay    Min delay
 ``scan_*`` (shift)     ``clk``      5.0 ns       0 ns
 =====================  ===========  ===========  ===========
 
-The partition's ports are timed against these budgets in its sign-off run
-(run 12). In flat timing of run 13 every partition pin meets setup by more than
-2.2 ns and hold by +0.022 ns at worst. The top's sign-off run (run 13) misses
-setup at the slow corner by 0.131 ns on one internal endpoint and meets hold at
-the fast corner by +0.057 ns.
+The partition's ports are timed against these budgets in its sign-off run,
+which passes (run 14). In flat timing of run 15 every partition pin meets setup
+and hold. The top's sign-off run (run 15) meets setup and hold at every corner
+in both modes.
 
 8.2 Partition timing views
 --------------------------

@@ -78,7 +78,14 @@ $(ECO_PARTITION)/views.stamp: $(STAMPS)/eco-views.sha
 
 $(ECO_VIEWS): $(ECO_PARTITION)/views.stamp
 
-eco-partition: $(ECO_PARTITION)/final.gds $(ECO_VIEWS)
+# Frozen cells that the ECO moved or removed, for the [frozen] except list of
+# the ECO's sign-off configuration
+$(ECO_PARTITION)/frozen_changes.txt: $(ECO_PARTITION)/final.odb $(ECO_PARTITION_FLOW)/frozen_changes.tcl
+	@$(ECO_ENVIRONMENT) $(OPENROAD) $(ECO_PARTITION_FLOW)/frozen_changes.tcl > $(ECO_PARTITION)/frozen_changes.log 2>&1 \
+	    || { tail -n 20 $(ECO_PARTITION)/frozen_changes.log; exit 1; }
+	@tail -n 1 $(ECO_PARTITION)/frozen_changes.log
+
+eco-partition: $(ECO_PARTITION)/final.gds $(ECO_VIEWS) $(ECO_PARTITION)/frozen_changes.txt
 
 # ============================================================================
 # Cell count

@@ -30,7 +30,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 12   idwt_plane, route fix       GDS             -0.127          -2.42           +0.014 fast                       0         clean      835,493 cells  Partition fixes on the routed database
 13   largs_idwt, run 12 views    GDS             -0.131          -0.131          +0.057 fast                       0         clean      471,520 cells  Top routed to GDS
 14   idwt_plane, loop in RTL     GDS             +0.080          0               +0.025 fast                       0         clean      842,257 cells  Partition bit-window loop closed
-15   largs_idwt, run 14 views    GDS             met             0               met                               0         clean      not read       Top ports, scan and clock tree
+15   largs_idwt, run 14 views    GDS             +0.460          0               +0.009 fast                       0         clean      477,476 cells  Top ports, scan and clock tree
 16   idwt_plane, late change     GDS (ECO)       +0.225 (flow)   0 (flow)        +0.036 fast (flow)                0         not run    not read       Partition late change as an ECO
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 

@@ -61,7 +61,7 @@ The table gives run 13 and run 15 from the sign-off command's whole runs.
 ====================================  ======================  ======================
 Figure                                Run 13                  Run 15
 ====================================  ======================  ======================
-Setup WNS, slow                       -0.131 ns (1)           met
+Setup WNS, slow                       -0.131 ns (1)           +0.460 ns
 Removal in shift                      -0.103 ns (4)           not a check (resets
                                                               held by the tester)
 SRAM pins over slew                   44 (worst 1.96 ns)      0
@@ -73,7 +73,9 @@ Clock pin slew, typical               194 ps (3 pins)         met
 Unbounded scan crossing               scan_in[5]              none
 Clock skew over the top's registers   0.742 ns (flat, slow)   0.470 ns (flow, after
                                                               the tree)
+Hold WNS, fast                        +0.057 ns               +0.009 ns
 Global route overflow, router marks   0, 0                    0, 0
+Sign-off verdict                      OPEN, 25 pass           OPEN, 28 pass
 ====================================  ======================  ======================
 
 Stage times on eight threads: global placement 49 s, clock tree 60 s, route

@@ -32,17 +32,17 @@ are not, and the open items follow the table.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 14, 234cd11 |
-| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup and hold met in both modes at every corner (slack check passes) | `signoff run`, run 15, 234cd11 |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.460 ns at the slow corner, hold WNS +0.009 ns at the fast corner, both modes | `signoff run`, run 15, 234cd11 |
 | Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns (the partition's loop, equal to its own run); hold -0.002 ns at the fast corner on 8 `cs_data` inputs, where the flat script's port reference differs from the top's own; every partition pin met | `make flat-timing`, run 15, 234cd11 |
 | Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 14 sign-off |
 | Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | `make floorplan-partition`, run 14, 234cd11 |
 | Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 15, 234cd11 |
 | Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 14, 234cd11 |
 | Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no overflow, no router marker | `make gds-top`, run 15, 234cd11 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%; top within its 1% (ir check passes) | `signoff run`, runs 14 and 15 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, runs 14 and 15 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, runs 14 and 15 |
 | Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.71% of cells added or changed (1,182 added, 4 changed, 177 removed); setup +0.225 ns and hold +0.036 ns on the flow's sign-off-scaled extraction; outline and pins kept | `make eco-partition eco-count`, run 16, 234cd11 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks); top open on electrical (4 pins over slew, 1 over 300 fF) and mutants (25 of 30 against 85%) | `signoff run`, runs 14 and 15 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN with 28 checks passing (DRC, LVS, slack, clocks, levels among them), open on electrical (4 pins over slew, 1 over 300 fF) and mutants (25 of 30 against 85%) | `signoff run`, runs 14 and 15 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
 scan flops) and places 43,748; the plan's trial estimate was 17,000.
