@@ -1257,7 +1257,7 @@ Sign-off run, top                              SIGNOFF OPEN, 28 checks pass, ope
 Flat timing                                    setup met; hold -0.002 ns at the fast corner
                                                on 8 stream inputs (run 15, section 9.6)
 Clock report                                   passes at every corner (run 15)
-Late change                                    ECO at 2.71% of the cells (run 16, section 11)
+Late change                                    ECO at 2.94% of the cells (run 16, section 11)
 ``make signoff``                               not run to the end in one run
 =============================================  ===============================================
 
@@ -1287,11 +1287,18 @@ Largs-IDWT Interface, section 6 gives it.
   on the frozen database.
 * Outline and pins are kept, and at most 5% of the partition's cells, about 1,990
   of the 39,781 placed at this revision, are added or changed.
-* Whitespace beside the dequantizers is to be kept for those cells, at about
-  10 um2 each about 20,000 um2 of free rows. It is not reserved yet (section 7.3).
+* Room beside the dequantizers is kept for those cells, about 6,000 um2
+  beside each (section 7.3).
 * The ECO has its own sign-off configuration with the same limits, a ``[frozen]``
   table that keeps outline and pins, and its own targets.
 * Flat timing is closed again across all four instances.
+
+The ECO of run 16 adds 1,247 cells and changes 38 of the 43,684 frozen cells
+(2.94%, ``make eco-count``), keeps outline and pins, and moves or removes 334
+frozen cells, which its sign-off configuration lists. On sign-off's parasitics
+the flow reads setup +0.184 ns at the slow corner and hold +0.014 ns at the
+fast corner, and flat timing across the four ECO partitions reads setup
++0.184 ns (run record "Partition late change as an ECO").
 
 11.1 Reconstruction after the ECO
 ---------------------------------

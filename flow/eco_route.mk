@@ -133,7 +133,7 @@ eco-top: $(ECO_TOP)/final.gds
 signoff-eco-partition: $(ECO_PARTITION)/final.gds $(ECO_VIEWS) $(ECO)/source.sha256
 	signoff run signoff/idwt_plane_eco.toml -j 8
 
-signoff-eco-top: signoff-eco-partition $(ECO_TOP)/final.gds
+signoff-eco-top: signoff-eco-partition $(ECO_TOP)/final.gds $(ECO)/synth/largs_idwt/largs_idwt.v
 	signoff run signoff/largs_idwt_eco.toml -j 8
 
 # Flat timing of the top with the four ECO partitions

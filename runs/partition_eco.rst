@@ -49,9 +49,13 @@ on one endpoint, a frozen path that the change had loaded: the sign of each
 decoded coefficient now also feeds the offset logic, and decoder 2's
 ``out_q[15]`` register drove 294 fF at 1.85 ns of slew through its frozen
 fanout buffers. A second round (``eco_fix.tcl``) sizes each driver over 1 ns
-of slew on a failing setup path, lets only its neighbours within 20 um move,
-and routes every net afresh, since the router stopped on its own wires read
-back from the database:
+of slew on a failing setup path, splits every net over the fanout limit of 8
+with buffers beside its loads (the first sign-off run of the ECO found 29
+pins over it, worst each dequantizer's ``offset_negative`` with 30 loads, since
+the ECO's repair holds every frozen cell and neither buffers nor splits), lets
+only the new cells and their neighbours within 20 um move, and routes every
+net afresh, since the router stopped on its own wires read back from the
+database:
 
 ::
 
@@ -68,27 +72,32 @@ scaled as sign-off scales it, and the share is counted by
 ================================  ================  ================
 Figure                            After the ECO     After the fix
 ================================  ================  ================
-Setup WNS, slow (ns)              -0.063 (1)        +0.225
-Hold WNS, fast (ns)               +0.014            +0.036
+Setup WNS, slow (ns)              -0.063 (1)        +0.184
+Hold WNS, fast (ns)               +0.014            +0.014
 New paths, setup WNS slow (ns)    +0.338            not read
 Registers changed, new            46, 66            46, 66
-Cells added, changed, removed     1,182, 3, 177     1,182, 4, 177
-Share of 43,684 frozen cells      not counted       2.71% (limit 5%)
+Fanout buffers                    0                 65
+Cells added, changed, removed     1,182, 3, 177     1,247, 38, 177
+Share of 43,684 frozen cells      not counted       2.94% (limit 5%)
+Frozen cells moved or removed     not counted       334
 Router markers, antenna nets      0, 0              0, 0
-Run time                          1,979 s           about 20 minutes
+Run time                          1,979 s           about 25 minutes
 ================================  ================  ================
+
+A first fix round that only sized drivers read +0.225 ns and +0.036 ns; its
+sign-off run then failed on the fanout limit and on 30 frozen cells that the
+ECO stage had moved without listing them, which ``frozen_changes.tcl`` now
+lists for the configuration's ``[frozen]`` exceptions.
 
 What failed or was not checked
 ==============================
 
-The ECO's whole sign-off run (``signoff/idwt_plane_eco.toml``) fails the
-electrical check on fanout: 29 pins of new nets drive more than 8 loads,
-worst ``offset_negative`` of each dequantizer with 30. The stage's repair
-holds every frozen cell, so it neither buffers nor splits new nets (RSZ-3006),
-and the fix round looked at slew on failing paths only. The next round is to
-split every new net over the fanout limit with buffers beside its loads. The
-ECO top (``make eco-top``) merges the ECO partition's layout into run 15's
-database; its sign-off run was not made.
+The ECO's sign-off runs on this database are given in the run table and the
+README. The fix round was run by hand on the ECO stage's routed database
+before the make rule took it in, so ``make eco-partition`` has not yet run the
+two rounds in one go from the frozen database. The ECO top is run 15's
+database with the ECO partition's layout merged; the top's own cells are
+unchanged.
 
 The simulation that finds the changed registers is no proof: a change seen
 only on inputs that the patterns miss would be taken as none. The sign-off

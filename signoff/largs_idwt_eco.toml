@@ -120,24 +120,11 @@ from   = ["u_reg_block.core_read_data[*]_reg"]
 reason = "read data held stable from before the acknowledge, taken by the port after the synchronized acknowledge"
 
 # ============================================================================
-# Frozen top
+# Unchanged top
 # ============================================================================
 
-# The change lies inside the partition, whose outline and pins stay, so
-# every top cell keeps its place. Flat timing may add or resize top cells.
-[frozen]
-start  = "build/top_pnr/final.odb"
-keep   = ["outline", "pins", "pin_order", "ports", "placement"]
-reason = "the late change is inside the partition, and the top keeps its outline, pins and placement"
-
-# ============================================================================
-# ECO targets
-# ============================================================================
-
-# The top's own cells added or resized to close flat timing again, held to
-# the partition's bound of 5%. The frozen count is the ECO's placed cells
-# less those added plus those removed.
-[[goal]]
-figure = "eco_changed_cells_pct"
-value  = "100.0 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
-max    = 5.0
+# The change lies inside the partition, whose outline and pins stay, so the
+# top's database is the frozen top's, copied byte for byte by make eco-top,
+# and only its GDS merges the ECO partition's layout. The command refuses a
+# [frozen] table whose start is the final layout itself, so the top has none,
+# and no share of changed top cells to count.

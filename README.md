@@ -41,7 +41,7 @@ are not, and the open items follow the table.
 | Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no overflow, no router marker | `make gds-top`, run 15, 234cd11 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, runs 14 and 15 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, runs 14 and 15 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.71% of cells added or changed (1,182 added, 4 changed, 177 removed); setup +0.225 ns and hold +0.036 ns on the flow's sign-off-scaled extraction; outline and pins kept | `make eco-partition eco-count`, run 16, 234cd11 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.94% of cells added or changed (1,247 added, 38 changed, 177 removed); setup +0.184 ns and hold +0.014 ns on the flow's sign-off-scaled extraction; outline and pins kept | `make eco-partition eco-count`, run 16, 234cd11 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN with 28 checks passing (DRC, LVS, slack, clocks, levels among them), open on electrical (4 pins over slew, 1 over 300 fF) and mutants (25 of 30 against 85%) | `signoff run`, runs 14 and 15 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
@@ -73,7 +73,7 @@ Closed:
   room for the late change is kept beside the dequantizers and held by the
   floorplan check.
 - The late change as an ECO on the frozen partition database (`eco/`,
-  `flow/partition_eco/`, `make eco-partition eco-top`), at 2.71% of the
+  `flow/partition_eco/`, `make eco-partition eco-top`), at 2.94% of the
   partition's cells. Hand-off views of both levels, frozen and ECO:
   `make handoff`.
 
