@@ -54,8 +54,47 @@ foreach cell [dict keys $drivers] {
     lappend resized [sta::sta_to_db_inst [get_cells $cell]]
 }
 
-# Only the sized cells and their neighbours within 20 um may move, and each
-# cell that moves is listed for the frozen placement check.
+# New nets over the fanout limit of 8 (the frozen design has none) drive
+# their loads through buffers, each taking up to 8 loads nearest to each
+# other, placed at their middle. The first sign-off run of the ECO found 29
+# such pins, the worst each dequantizer's offset_negative with 30 loads.
+set fanout_limit 8
+set micron [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        set iterm
+    }]
+    if {[llength $loads] <= $fanout_limit} continue
+    set keyed [lmap iterm $loads { list {*}[lrange [$iterm getAvgXY] 1 2] $iterm }]
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {int(ceil(double([llength $keyed]) / $fanout_limit))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach member $members {
+            lassign $member x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins \
+            -location [list [expr {double($sum_x) / [llength $members] / $micron}] [expr {double($sum_y) / [llength $members] / $micron}]] \
+            -buffer_name eco_fanout_buffer -net_name eco_fanout_net]
+        lappend resized [$block findInst [get_full_name $buffer]]
+        incr split
+    }
+    puts "eco fix: [$net getName] with [llength $loads] loads split over $groups buffers"
+}
+
+# Only the sized cells and new buffers and their neighbours within 20 um may
+# move, and each cell that moves is listed for the frozen placement check.
 set reach [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set places {}
 set held {}
@@ -129,7 +168,8 @@ set report [open $build_dir/eco_fix_figures.rpt w]
 puts $report [format "%-28s %10s %10s" figure before after]
 puts $report [format "%-28s %10.3f %10.3f" "setup WNS slow (ns)" [lindex $figures_before 0] [sta::worst_slack -max -corner slow]]
 puts $report [format "%-28s %10.3f %10.3f" "hold WNS fast (ns)" [lindex $figures_before 1] [sta::worst_slack -min -corner fast]]
-puts $report [format "%-28s %10d" "drivers sized" [llength $resized]]
+puts $report [format "%-28s %10d" "cells sized or added" [llength $resized]]
+puts $report [format "%-28s %10d" "fanout buffers" $split]
 puts $report [format "%-28s %10d" "nets routed" [llength $changed]]
 puts $report [format "%-28s %10d" "router markers" $markers]
 puts $report [format "%-28s %10d" "antenna nets" $antennas]
