@@ -1257,7 +1257,8 @@ Sign-off run, top                              SIGNOFF OPEN, 28 checks pass, ope
 Flat timing                                    setup met; hold -0.002 ns at the fast corner
                                                on 8 stream inputs (run 15, section 9.6)
 Clock report                                   passes at every corner (run 15)
-Late change                                    ECO at 2.94% of the cells (run 16, section 11)
+Late change                                    ECO at 2.94% of the cells, its netlist
+                                               wrong at 46 registers (run 16, section 11)
 ``make signoff``                               not run to the end in one run
 =============================================  ===============================================
 
@@ -1298,7 +1299,10 @@ The ECO of run 16 adds 1,247 cells and changes 38 of the 43,684 frozen cells
 frozen cells, which its sign-off configuration lists. On sign-off's parasitics
 the flow reads setup +0.184 ns at the slow corner and hold +0.014 ns at the
 fast corner, and flat timing across the four ECO partitions reads setup
-+0.184 ns (run record "Partition late change as an ECO").
++0.184 ns. Its sign-off run finds the 46 changed ``coef_data`` registers'
+logic different from the patched RTL, and gate simulation fails one bench run,
+so the ECO database is not yet the late change (run record "Partition late
+change as an ECO").
 
 11.1 Reconstruction after the ECO
 ---------------------------------

@@ -92,12 +92,25 @@ lists for the configuration's ``[frozen]`` exceptions.
 What failed or was not checked
 ==============================
 
-The ECO's sign-off runs on this database are given in the run table and the
-README. The fix round was run by hand on the ECO stage's routed database
-before the make rule took it in, so ``make eco-partition`` has not yet run the
-two rounds in one go from the frozen database. The ECO top is run 15's
-database with the ECO partition's layout merged; the top's own cells are
-unchanged.
+The whole sign-off run of the ECO partition (``signoff/idwt_plane_eco.toml``)
+passes placement, frozen, slack, electrical, routing, LVS, IR, coverage and the
+bench on the patched RTL, and fails on the netlist's function:
+
+::
+
+    FAIL  equiv    46 of 6833 registers' next states differ from the synthesised
+                   netlist: g_decoder[0].u_dequant.coef_data[0]_reg, ...
+    FAIL  rtl      46 of 6862 registers' next states differ from the RTL
+    FAIL  gatesim  final/test=change: ERROR quad 11 mismatch: expected ...047b...,
+                   got ...0c4b...
+    FAIL  mutants  25 of 30 caught (83.3%, at least 85)
+
+The 46 registers are the changed ``coef_data`` registers of the three
+dequantizers, so the stage's cone copy rebuilds their logic wrongly; the
+simulation on 512 random patterns that decided which cones to copy and which
+nets already carry a value did not see it. The ECO database is therefore not
+the late change. The run was stopped before its DRC check. The ECO top's run
+was stopped after 25 checks, with electrical open as on the frozen top.
 
 The simulation that finds the changed registers is no proof: a change seen
 only on inputs that the patterns miss would be taken as none. The sign-off

@@ -31,7 +31,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 13   largs_idwt, run 12 views    GDS             -0.131          -0.131          +0.057 fast                       0         clean      471,520 cells  Top routed to GDS
 14   idwt_plane, loop in RTL     GDS             +0.080          0               +0.025 fast                       0         clean      842,257 cells  Partition bit-window loop closed
 15   largs_idwt, run 14 views    GDS             +0.460          0               +0.009 fast                       0         clean      477,476 cells  Top ports, scan and clock tree
-16   idwt_plane, late change     GDS (ECO)       +0.184 (flow)   0 (flow)        +0.014 fast (flow)                0         not run    not read       Partition late change as an ECO
+16   idwt_plane, late change     GDS (ECO)       met             0               +0.014 fast (flow)                0         not read   not read       Partition late change as an ECO
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit

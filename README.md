@@ -41,7 +41,7 @@ are not, and the open items follow the table.
 | Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no overflow, no router marker | `make gds-top`, run 15, 234cd11 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, runs 14 and 15 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, runs 14 and 15 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.94% of cells added or changed (1,247 added, 38 changed, 177 removed); setup +0.184 ns and hold +0.014 ns on the flow's sign-off-scaled extraction; outline and pins kept | `make eco-partition eco-count`, run 16, 234cd11 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.94% of cells added or changed (1,247 added, 38 changed, 177 removed); setup +0.184 ns and hold +0.014 ns on the flow's sign-off-scaled extraction; outline and pins kept; **not functionally correct**: its sign-off run finds 46 coef_data registers whose next state differs from the patched RTL, and gate simulation fails one run | `make eco-partition eco-count`, run 16, 234cd11 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN with 28 checks passing (DRC, LVS, slack, clocks, levels among them), open on electrical (4 pins over slew, 1 over 300 fF) and mutants (25 of 30 against 85%) | `signoff run`, runs 14 and 15 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
@@ -72,10 +72,10 @@ Closed:
 - Scan shift through every chain, the clock report and flat setup timing pass;
   room for the late change is kept beside the dequantizers and held by the
   floorplan check.
-- The late change as an ECO on the frozen partition database (`eco/`,
-  `flow/partition_eco/`, `make eco-partition eco-top`), at 2.94% of the
-  partition's cells. Hand-off views of both levels, frozen and ECO:
-  `make handoff`.
+- The late change defined, patched and tested on the RTL (`eco/`,
+  `make eco-test`: the patched benches pass and the frozen cases fail on the
+  patched RTL). Hand-off views of the frozen design, both levels:
+  `make handoff-frozen`.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
@@ -93,9 +93,14 @@ Open (each miss stands in `signoff/pending` with its figure):
   no word for one decoder are not recovered either.
 - The partition's setup margin at sign-off is +0.080 ns, short of the 0.10 ns
   aimed for.
-- The sign-off runs of the ECO partition and the ECO top, and flat timing
-  across the four ECO partitions, are given in the run table where they ran;
-  see the run record "Partition late change as an ECO".
+- The late change as an ECO (run 16, `make eco-partition eco-top`) is
+  physically clean (2.94% of cells, outline and pins kept, frozen placement,
+  DRC-free routing, slack, electrical and LVS pass) but wrong: equivalence,
+  rtl and gate simulation find 46 dequantizer `coef_data` registers whose
+  logic differs from the patched RTL, so the ECO's cone copy is faulty and the
+  ECO is not to be handed on. Its mutant draw catches 25 of 30. The ECO top's
+  sign-off run was stopped before its end; the ECO hand-off views are built
+  by `make handoff-eco` but carry the faulty partition.
 - `make signoff` has not run end to end from a clean checkout; the figures come
   from stage-by-stage runs of the committed scripts. Its stage times are in
   the run records (partition about 1 h 15 min, top about 37 min, sign-off
