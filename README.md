@@ -74,8 +74,10 @@ Closed:
   floorplan check.
 - The late change defined, patched and tested on the RTL (`eco/`,
   `make eco-test`: the patched benches pass and the frozen cases fail on the
-  patched RTL). Hand-off views of the frozen design, both levels:
-  `make handoff-frozen`.
+  patched RTL). `make handoff` builds the hand-off views of both levels
+  (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC by mode,
+  flat timing reports, manifest) for the frozen design and for the ECO, 33
+  files each (run on runs 14 to 16).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
