@@ -41,7 +41,7 @@ are not, and the open items follow the table.
 | Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no overflow, no router marker | `make gds-top`, run 15, 234cd11 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, runs 14 and 15 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, runs 14 and 15 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.94% of cells added or changed (1,247 added, 38 changed, 177 removed); setup +0.184 ns and hold +0.014 ns on the flow's sign-off-scaled extraction; outline and pins kept; **not functionally correct**: its sign-off run finds 46 coef_data registers whose next state differs from the patched RTL, and gate simulation fails one run | `make eco-partition eco-count`, run 16, 234cd11 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 2.94% of cells added or changed (1,247 added, 38 changed, 177 removed); setup +0.184 ns and hold +0.014 ns on the flow's sign-off-scaled extraction; outline and pins kept; **not functionally correct**: its sign-off run finds 46 coef_data registers whose next state differs from the patched RTL, and gate simulation fails one run | `make eco-partition eco-count` and `signoff run`, run 16, 861791b |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN with 28 checks passing (DRC, LVS, slack, clocks, levels among them), open on electrical (4 pins over slew, 1 over 300 fF) and mutants (25 of 30 against 85%) | `signoff run`, runs 14 and 15 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
@@ -96,13 +96,18 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The partition's setup margin at sign-off is +0.080 ns, short of the 0.10 ns
   aimed for.
 - The late change as an ECO (run 16, `make eco-partition eco-top`) is
-  physically clean (2.94% of cells, outline and pins kept, frozen placement,
-  DRC-free routing, slack, electrical and LVS pass) but wrong: equivalence,
+  physically clean (2.94% of cells, outline and pins kept; frozen placement,
+  routing with no router marker, slack, electrical and LVS pass; DRC not read) but wrong: equivalence,
   rtl and gate simulation find 46 dequantizer `coef_data` registers whose
   logic differs from the patched RTL, so the ECO's cone copy is faulty and the
   ECO is not to be handed on. Its mutant draw catches 25 of 30. The ECO top's
   sign-off run was stopped before its end; the ECO hand-off views are built
   by `make handoff-eco` but carry the faulty partition.
+- The assertion that the top never sends a configuration access in a
+  partition's first cycle after its reset cannot stand in the top's bench,
+  whose sign-off design check forbids a bench that reaches inside the design;
+  it held in a copy of the bench (52 releases a partition in the resets run),
+  and the bench now checks the release at the top's ports instead.
 - `make signoff` has not run end to end from a clean checkout; the figures come
   from stage-by-stage runs of the committed scripts. Its stage times are in
   the run records (partition about 1 h 15 min, top about 37 min, sign-off
