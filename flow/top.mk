@@ -106,6 +106,7 @@ $(TOP_PNR)/10_detail_route.odb: $(STAMPS)/top-detail_route.sha
 # Timing and electrical repair on extracted parasitics, with the changed
 # nets routed again
 $(STAMPS)/top-route_repair.sha: $(TOP_PNR)/10_detail_route.odb $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/electrical.tcl \
+        flow/common/reroute.tcl \
         $(TOP_CLOSURE) $(TOP_INPUTS)
 $(TOP_PNR)/11_route_repair.odb: $(STAMPS)/top-route_repair.sha
 	$(call top_stage,route_repair,$(OPENROAD))

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
+source [file join [file dirname [info script]] .. common reroute.tcl]
 
 set ::clock_tree_built 1
 load_stage 10_detail_route
@@ -46,23 +47,10 @@ proc net_terms {net_name} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
-set spef_file [open $build_dir/route_repair.spef]
-set spef_text [read $spef_file]
-close $spef_file
-set margin_scale [expr {[dict get $::signoff_cap_scale slow] * 1.15}]
-if {![regsub {\*C_UNIT 1 PF} $spef_text "*C_UNIT $margin_scale PF" spef_text]} {
-    error "route repair: no *C_UNIT 1 PF line in route_repair.spef"
-}
-set spef_file [open $build_dir/route_repair_margin_slow.spef w]
-puts -nonewline $spef_file $spef_text
-close $spef_file
-unset spef_text
-read_spef -corner slow $build_dir/route_repair_margin_slow.spef
 set electrical_drivers {}
-dict for {cell net} [electrical_violations] {
+dict for {cell net} [electrical_near_limits $build_dir/route_repair 0.15] {
     dict set electrical_drivers $cell [list $net [[sta::sta_to_db_net [get_nets $net]] getName]]
 }
-read_spef -corner slow $build_dir/route_repair_slow.spef
 puts "electrical: [dict size $electrical_drivers] drivers within 15% of a limit"
 set electrical_terms {}
 dict for {cell names} $electrical_drivers {
@@ -131,9 +119,7 @@ dict for {cell names} $electrical_drivers {
     lassign $names net db_net
     set inst [sta::sta_to_db_inst [get_cells $cell]]
     if {$inst eq "NULL" || [net_terms $db_net] ne [dict get $electrical_terms $db_net]} continue
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [to_microns $x] [to_microns $y]] \
-        -buffer_name electrical_buffer -net_name electrical_net
+    buffer_driver $cell $net electrical_buffer
     puts "electrical: $cell buffered"
     incr electrical_fixes
 }
@@ -172,8 +158,29 @@ detailed_route {*}$route_arguments
 set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $report_dir/route_repair_antennas.rpt \
     $route_arguments]
 
+# Electrical rounds
+# The full reroute moves every wire: in run 20, u_stream_parser's
+# write_data[33] register drove 244.3 fF on the extraction before repair,
+# 19% under its 300 fF limit and so outside the margin above, and 300.8 fF
+# after the reroute, as sign-off read it; of the 388 nets of over 150 fF
+# at the slow corner, 24 grew by more than 15% in that reroute, one by 45%. So the
+# routed top is extracted again, and each driver still within 5% of a limit
+# gets a buffer beside it, with only its nets routed again (the session's
+# router keeps its own wires). Two rounds at most.
+set round_margin  0.05
+set round_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+    set buffered [electrical_round $build_dir/route_repair_round$round $round_margin $fill_cells $route_arguments]
+    puts "electrical round $round: $buffered drivers buffered"
+    if {!$buffered} break
+    incr round_buffers $buffered
+    set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $report_dir/route_repair_antennas.rpt \
+        $route_arguments]
+}
+
 set report [open $report_dir/route_repair_route.rpt w]
 puts $report [format "%-24s %d" "nets changed" $changed]
+puts $report [format "%-24s %d" "electrical round buffers" $round_buffers]
 puts $report [format "%-24s %d" "router markers" [detailed_route_num_drvs]]
 puts $report [format "%-24s %d" "antenna nets" $antennas]
 close $report
