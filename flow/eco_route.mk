@@ -24,8 +24,8 @@ eco-synth-partition: $(ECO)/synth/idwt_plane/netlist.stamp
 # own final stage writes the hand-off files from it.
 $(STAMPS)/eco-partition.sha: $(PARTITION)/final.odb $(PARTITION)/final_slow.spef $(PARTITION)/final_fast.spef \
         $(SYNTH)/idwt_plane/idwt_plane.v $(ECO)/synth/idwt_plane/netlist.stamp $(ECO_PARTITION_FLOW)/eco.tcl \
-        $(ECO_PARTITION_FLOW)/cones.tcl $(ECO_PARTITION_FLOW)/eco_fix.tcl $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) \
-        $(PARTITION_SDC)
+        $(ECO_PARTITION_FLOW)/cones.tcl $(ECO_PARTITION_FLOW)/eco_fix.tcl flow/common/reroute.tcl $(PARTITION_CLOSURE) \
+        $(PARTITION_SETTINGS) $(PARTITION_SDC)
 $(PARTITION)/final_slow.spef $(PARTITION)/final_fast.spef: $(PARTITION)/final.odb
 
 $(ECO_PARTITION)/11_route_fix.odb: $(STAMPS)/eco-partition.sha

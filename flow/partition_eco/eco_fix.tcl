@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco_fix.tcl  Frozen drivers sized where the late change loaded them
+# eco_fix.tcl  Frozen drivers sized where the late change loaded them, and
+#              hold repaired on the routed database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. partition settings.tcl]
 source [file join [file dirname [info script]] .. partition closure.tcl]
+source [file join [file dirname [info script]] .. common reroute.tcl]
 
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $threads}]
 load_stage 11_route_fix.odb 1
@@ -155,6 +157,35 @@ detailed_route {*}$route_arguments
 set diode_cell     sg13g2_antennanp
 set antenna_margin 30
 set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/eco_fix_antennas.rpt $route_arguments]
+
+# Hold round
+# The full reroute above moves the clock and scan wires of frozen cells as
+# well: in run 20 hold at the fast corner went from +0.007 ns to -0.017 ns
+# on 5 frozen scan paths (g_band[7].u_fifo's entries, Q to SCD). So the
+# routed partition is extracted as sign-off extracts it, repair_timing puts
+# delay buffers at the endpoints within the margin, and only the nets they
+# changed are routed again, with every other cell held (reroute_round).
+set hold_round_margin 0.05
+extract_as_signoff $build_dir/eco_fix_hold
+set hold_buffers {}
+if {[sta::worst_slack -min] < $hold_round_margin} {
+    set names_before {}
+    foreach inst [$block getInsts] {
+        dict set names_before [$inst getName] 1
+    }
+    reroute_round {
+        repair_timing -hold -hold_margin $hold_round_margin
+        detailed_placement
+    } $fill_cells $route_arguments
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+            lappend hold_buffers $inst
+        }
+    }
+    set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/eco_fix_antennas.rpt \
+        $route_arguments]
+}
+puts "hold round: [llength $hold_buffers] cells added"
 set markers [detailed_route_num_drvs]
 write_db $build_dir/11_route_fix.odb
 
@@ -170,11 +201,15 @@ puts $report [format "%-28s %10.3f %10.3f" "setup WNS slow (ns)" [lindex $figure
 puts $report [format "%-28s %10.3f %10.3f" "hold WNS fast (ns)" [lindex $figures_before 1] [sta::worst_slack -min -corner fast]]
 puts $report [format "%-28s %10d" "cells sized or added" [llength $resized]]
 puts $report [format "%-28s %10d" "fanout buffers" $split]
+puts $report [format "%-28s %10d" "hold round cells" [llength $hold_buffers]]
 puts $report [format "%-28s %10d" "nets routed" [llength $changed]]
 puts $report [format "%-28s %10d" "router markers" $markers]
 puts $report [format "%-28s %10d" "antenna nets" $antennas]
 foreach cell $resized {
     puts $report "sized: [$cell getName]"
+}
+foreach cell $hold_buffers {
+    puts $report "hold: [$cell getName]"
 }
 foreach name $moved {
     puts $report "moved: $name"
