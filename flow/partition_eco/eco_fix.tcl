@@ -165,7 +165,12 @@ set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_di
 # routed partition is extracted as sign-off extracts it, repair_timing puts
 # delay buffers at the endpoints within the margin, and only the nets they
 # changed are routed again, with every other cell held (reroute_round).
+# The routed database is written before the extraction, which drops the
+# router's patches (the top's run 22 lost them so, and failed Min_Area on
+# 9,945 shapes), and written again only after a round that routes.
 set hold_round_margin 0.05
+set markers [detailed_route_num_drvs]
+write_db $build_dir/11_route_fix.odb
 extract_as_signoff $build_dir/eco_fix_hold
 set hold_buffers {}
 if {[sta::worst_slack -min] < $hold_round_margin} {
@@ -184,10 +189,10 @@ if {[sta::worst_slack -min] < $hold_round_margin} {
     }
     set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/eco_fix_antennas.rpt \
         $route_arguments]
+    set markers [detailed_route_num_drvs]
+    write_db $build_dir/11_route_fix.odb
 }
 puts "hold round: [llength $hold_buffers] cells added"
-set markers [detailed_route_num_drvs]
-write_db $build_dir/11_route_fix.odb
 
 # ============================================================================
 # Figures

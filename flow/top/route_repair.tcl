@@ -167,8 +167,14 @@ set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $report_d
 # routed top is extracted again, and each driver still within 5% of a limit
 # gets a buffer beside it, with only its nets routed again (the session's
 # router keeps its own wires). Two rounds at most.
+# Each round's extraction drops the router's patches: run 22 wrote the
+# database after the last round's extraction, which had buffered nothing,
+# and sign-off's routing check failed Min_Area on 9,945 shapes and Metal2
+# spacing on 2. So the stage's database is written before each round and
+# again after each round that routes, never after an extraction.
 set round_margin  0.05
 set round_buffers 0
+save_stage 11_route_repair
 for {set round 1} {$round <= 2} {incr round} {
     set buffered [electrical_round $build_dir/route_repair_round$round $round_margin $fill_cells $route_arguments]
     puts "electrical round $round: $buffered drivers buffered"
@@ -176,6 +182,7 @@ for {set round 1} {$round <= 2} {incr round} {
     incr round_buffers $buffered
     set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $report_dir/route_repair_antennas.rpt \
         $route_arguments]
+    save_stage 11_route_repair
 }
 
 set report [open $report_dir/route_repair_route.rpt w]
@@ -185,5 +192,3 @@ puts $report [format "%-24s %d" "router markers" [detailed_route_num_drvs]]
 puts $report [format "%-24s %d" "antenna nets" $antennas]
 close $report
 puts [exec cat $report_dir/route_repair_route.rpt]
-
-save_stage 11_route_repair
