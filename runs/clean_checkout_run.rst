@@ -6,6 +6,77 @@
 Clean-checkout sign-off run
 ===========================
 
+Run 22 is ``make -k signoff`` in a fresh clone of commit 4bf0968 with an
+empty build folder, an empty home folder and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME`` and ``PYTHON_EXE`` set, two stages at a time on eight threads a
+stage. It started at 11:04 UTC on 2026-12-25 on a machine that had been
+replaced since run 20, so nothing was kept from earlier runs. The checkout
+was moved once, to commit 1ab966d at 15:57, which changed only pending rows,
+while the top's sign-off run was going; that run had read the earlier rows.
+
+Run 22
+======
+
+Stage times
+-----------
+
+The stages ran about twice as long as in run 20 on this machine, with two
+stages side by side.
+
+=========================  ==============  =================  ==========
+Stage                      Partition (s)   ECO partition (s)  Top (s)
+=========================  ==============  =================  ==========
+Synthesis                  34              49                 15
+Floorplan to power grid    9               --                 6
+Global placement           233             --                 114
+Detailed placement         240             --                 21
+Clock tree                 168             --                 91
+Route guides               1,580           --                 599
+Detailed route             1,916           --                 1,586
+Route repair               1,303           --                 2,914
+Route fix, or ECO and fix  2,068           2,679 and 2,198    --
+Final and GDS              88              85                 43
+Views, 3 corners           100             80                 --
+Sign-off run               about 3,450     about 3,400        see below
+=========================  ==============  =================  ==========
+
+Wall time from the start to the top's GDS was 4 h 50 min.
+
+Results
+-------
+
+* Partition: SIGNOFF PASS, 28 checks (lock not applicable in the clone).
+  Setup +0.080 ns at the slow corner, hold +0.025 ns at the fast corner,
+  43,748 placed cells, the figures of runs 14 and 20. SHA-256 of its final
+  files: ``final.v`` 16658b70...bc366, ``final.def`` a7900a76...0a680,
+  ``final.gds`` c42c2750...b53a0.
+* Scan shift through both partition chains and all eight top chains, the
+  four-state simulation and the floorplan checks of both levels pass.
+* Flat timing of the frozen design passes in both modes: setup +0.080 ns at
+  the slow corner, hold +0.025 ns at the fast corner. The clock report
+  passes at every corner.
+* ECO partition: the make rule's sign-off run gave SIGNOFF FAIL, since its
+  slack check passed under the pending row of run 20's hold miss. With the
+  row removed it ran again by hand with the same command (``signoff run
+  signoff/idwt_plane_eco.toml -j 8 --record``) at 1ab966d: ECO_PART_RESULT.
+* Flat timing across the four ECO partitions passes in both modes: setup
+  +0.112 ns at the slow corner, hold +0.051 ns at the fast corner.
+* Top: its sign-off run ended SIGNOFF FAIL. It fails routing (Min_Area on
+  9,945 shapes of Metal2 to Metal4 and Metal2 spacing on 2, with no patch on
+  any wire), and electrical failed only on the pending row of run 20's
+  capacitance miss, which it had read before the rows moved; every other
+  check passes but mutants (25 of 30, open). The cause and the fix are in
+  the run record "Electrical and hold rounds on the routed databases".
+* ECO top: its database and GDS were built (``make eco-top``, and its GDS by
+  hand after the make rule's sign-off of the ECO partition had failed). Its
+  sign-off run was started and stopped after a minute: it had been started
+  beside the ECO partition's repeated run, whose reports it reads. It was
+  not run again, since it is the top's layout with the ECO partition merged
+  and carries the top's routing fault.
+
+Run 20
+======
+
 Run 20 is ``make -k signoff`` in a fresh clone of the repository with an empty
 build folder, an empty home folder and only ``PATH``, ``PDK_ROOT``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set, on eight threads a stage. It started
@@ -31,7 +102,7 @@ Time   Commit      Reason
 =====  ==========  ==========================================================
 
 Partition
-=========
+---------
 
 The partition's files did not change after 1e6a78a, so its stages ran once.
 Its final netlist and DEF are identical, byte for byte, to those of run 14,
@@ -57,7 +128,7 @@ Sign-off run       2,100 (about)
 =================  ==========
 
 ECO
-===
+---
 
 The ECO partition ran three times (commits b00f3d0 and 43ac75c; the first
 stopped on the ABC script, the second took 46 changed registers where the
@@ -77,7 +148,7 @@ checks passing, open on hold and mutants (25 of 30, 2 more proved
 equivalent).
 
 Top
-===
+---
 
 Top stage times at 2fae52b, in seconds: synthesis 7, floorplan to power grid
 3, global placement 64, detailed placement 16, clock tree 50, route guides
@@ -111,7 +182,7 @@ more on the final top (``make flat-timing``) and give the figures here.
 Scan shift through all eight chains and the clock report pass.
 
 ECO top
-=======
+-------
 
 The first ECO top run failed its macros check: the copied database held the
 frozen partition's abstract, whose obstructions differ from the ECO's. The
@@ -125,7 +196,7 @@ the four ECO partitions reads setup +0.112 ns and hold -0.017 ns, the ECO
 partition's own miss.
 
 What failed or was not checked
-==============================
+------------------------------
 
 * A delay-cell round for the ECO's 5 hold misses on its routed database
   stopped: read back, the router's wires at the SRAMs' pins and the ports

@@ -190,3 +190,32 @@ delay cells on the routed database was tried and is not in the flow: the
 router could not take its own wires read back at the SRAMs' pins and the
 ports (DRT-1010, 22 nets), and with those nets' wires removed it stood at
 370,000 violations in its first pass when it was stopped.
+
+Run 22
+======
+
+The clean-checkout run 22 (commit 4bf0968) took the same ECO with the hold
+round of the fix stage (run record "Electrical and hold rounds on the routed
+databases"). Its ECO stage and fix round read as run 20's to the figure up to
+the hold round, which added 12 hold buffers and routed their nets again:
+
+================================  ================  ================
+Figure                            After the ECO     After the fix
+================================  ================  ================
+Setup WNS, slow (ns)              +0.003            +0.112
+Hold WNS, fast (ns)               +0.007            +0.051
+Slew misses                       38                0
+Fanout buffers, hold buffers      0, 0              49, 12
+Cells added, changed, removed     --                1,949, 22, 521
+Share of 43,684 frozen cells      not counted       4.51% (limit 5%)
+Frozen cells moved or removed     not counted       619
+Router markers, antenna nets      0, 0              0, 0
+Run time                          2,679 s           2,198 s
+================================  ================  ================
+
+The share is ``scripts/eco_cells.py`` on the run's netlists, as ``make
+eco-count`` runs it; the 22 changed cells keep their masters and changed
+connections only. The frozen exceptions written from this run's
+``frozen_changes.txt`` equal those committed from run 20's (619 cells, 120
+entries). The run times are longer than run 20's on a machine on which the
+partition's own stages also ran about twice as long.
