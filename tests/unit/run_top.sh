@@ -51,11 +51,14 @@ compile() {
 run() {
     log="$work/$1$3.log"
     log=$(echo "$log" | tr -d '+')
-    timeout 10 vvp -n "$work/$1.vvp" $3 > "$log" 2>&1
+    # A hung bench fails on the time-out. It was 10 s, which the longer runs
+    # passed by a few seconds on the earlier machine and miss on this one,
+    # which runs the benches about half as fast.
+    timeout 60 vvp -n "$work/$1.vvp" $3 > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^TEST (PASS|FAIL)' "$log" | tail -1 | cut -d' ' -f2)
     if [ $status -eq 124 ]; then
-        echo "FAIL $1 $3: time-out after 10 s"
+        echo "FAIL $1 $3: time-out after 60 s"
         failed=1
     elif [ "$verdict" = "$2" ]; then
         echo "ok   $1 $3: TEST $verdict as expected"
