@@ -239,6 +239,7 @@ module gr_decoder_harness #(
     if (!rst_n) begin
       output_count <= 0;
       errors       <= 0;
+      starved_seen <= 0;
       gated_cycles <= 0;
       coef_pop     <= '0;
       for (int band = 0; band < 10; band++)
@@ -272,21 +273,11 @@ module gr_decoder_harness #(
         output_count <= output_count + 1;
       end
 
+      if (starved)
+        starved_seen <= starved_seen + 1;
       if (!u_decoder.gate_enable)
         gated_cycles <= gated_cycles + 1;
     end
-  end
-
-  // The starved flag is a register of the decoder's gated clock, which
-  // changes in the same time step as the rising edge of clk. Counted at that
-  // edge, the count followed the simulator's event order: Icarus 12 counted
-  // every starved frame and Icarus 13 one or none. It is counted at the
-  // falling edge, when the gated registers have settled.
-  always @(negedge clk or negedge rst_n) begin
-    if (!rst_n)
-      starved_seen <= 0;
-    else if (starved)
-      starved_seen <= starved_seen + 1;
   end
 
   assign done = (output_count == expect_total) && (frame_pushed == frame_total) && !u_decoder.in_frame;

@@ -20,7 +20,10 @@ run() {
     local expect=$2
     shift 2
     local log=$build/$name.log
-    timeout 60 "$@" > "$log" 2>&1
+    # A hung simulation fails on the time-out. Each decoder run takes about
+    # 95 s of processor time on this machine, over the earlier 60 s, and a
+    # run cut off still prints its end-of-run counts as errors.
+    timeout 400 "$@" > "$log" 2>&1
     if grep -q "^$expect\$" "$log"; then
         echo "pass  $name"
         passed=$((passed + 1))
