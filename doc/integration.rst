@@ -16,15 +16,18 @@ formats and registers are specified in Largs-IDWT Interface, and its structure
 and budgets in Largs-IDWT Specification.
 
 The partition is signed off at this revision: its whole sign-off run in the
-clean-checkout run 20 of the run table gives SIGNOFF PASS on a netlist and DEF
-identical to run 14's. The top of run 20, routed on those views, is not: its
-sign-off run is open on one output at 300.8 fF and on its mutant draw
-(Largs-IDWT Specification, section 10.3). The late change's ECO partition of
-run 20 is equivalent to the patched RTL and open on hold at 5 frozen scan
-paths (-0.017 ns). The RTL is frozen, with the two changes after the freeze of
-Largs-IDWT Specification, section 7.7. The figures of the views below that
-name runs 12 and 13 were read from those runs and have not been read again
-from run 20.
+clean-checkout run 22 of the run table gives SIGNOFF PASS, with the figures
+of runs 14 and 20. The top of run 22, routed on its views, is not: its
+sign-off run fails the routing check, since route repair wrote the database
+after an extraction that dropped the router's patches (fixed in the flow and
+routed again as run 23, with the top's whole sign-off run still to come), and
+it is open on its mutant draw (Largs-IDWT Specification, section 10.3). The
+late change's ECO partition of run 22 is equivalent to the patched RTL,
+meets setup and hold, and is open on its mutant draw alone. The RTL is
+frozen, with the two changes after the freeze of Largs-IDWT Specification,
+section 7.7. The figures of the views below that name runs 12 and 13 were
+read from those runs and have not been read again from run 22, and the
+hand-off views were last built from run 20's databases.
 
 2. Clocks
 =========
@@ -241,8 +244,8 @@ Partition ports        Clock        Max delay    Min delay
 =====================  ===========  ===========  ===========
 
 The partition's ports are timed against these budgets in its sign-off run,
-which passes (run 20). In flat timing of run 20 every partition pin meets setup
-and hold. The top's sign-off run (run 20) meets setup and hold at every corner
+which passes (run 22). In flat timing of run 22 every partition pin meets setup
+and hold. The top's sign-off run (run 22) meets setup and hold at every corner
 in both modes.
 
 8.2 Partition timing views
@@ -449,7 +452,8 @@ checkout with uncommitted changes is marked ``+modified``.
 for the frozen design and for the ECO, after the run's sign-off runs; the
 manifests give the commit, and the run as unnumbered, since ``HANDOFF_RUN``
 was not set. No release has been declared, so these
-are the best routed databases rather than a signed-off block (section 1).
+are the best routed databases rather than a signed-off block (section 1). It was not run on
+run 22's databases, whose top fails the routing check.
 
 10.3 Checks and limits
 ----------------------

@@ -1087,19 +1087,19 @@ shift test path through the scan mode multiplexers gave 5.26 ns, and the
 partition's own sign-off times that test path. The top of run 13 was built on
 these views.
 
-The clock report (``make clock-report``) of run 20 gives the next figures at the
+The clock report (``make clock-report``) of run 22 gives the next figures at the
 slow corner.
 
 ====================================================  ====================
-Figure                                                Run 20, slow corner
+Figure                                                Run 22, slow corner
 ====================================================  ====================
-``clk`` latency at the top's registers                3.727 to 4.349 ns
-Skew over the top's registers                         0.622 ns
+``clk`` latency at the top's registers                3.723 to 4.404 ns
+Skew over the top's registers                         0.681 ns
 Skew over each partition's registers                  0.625 ns
-Clock pin of ``u_plane0``                             2.071 ns
-Insertion delay of ``u_plane0``                       1.631 ns
-Clock pins of the top's SRAMs                         3.24 to 3.28 ns
-Worst slew on the clock paths                         0.378 ns
+Clock pin of ``u_plane0``                             2.093 ns
+Insertion delay of ``u_plane0``                       1.637 ns
+Clock pins of the top's SRAMs                         3.24 to 3.27 ns
+Worst slew on the clock paths                         0.456 ns
 ====================================================  ====================
 
 Each partition clock pin is reached ahead of the partition's registers by their
@@ -1107,8 +1107,8 @@ insertion delay, and the top's SRAM clock pins ahead of the top's registers, as
 section 9.3 plans. The top's skew costs no slack: setup and hold are met at the
 top in both modes.
 
-Flat timing (``make flat-timing``, run 20, with the four partitions of run 14's
-netlist) meets setup in both modes at the slow corner (+0.080 ns, the partition's loop) and hold at
+Flat timing (``make flat-timing``, run 22, with the four partitions of the
+netlist of runs 14 and 20) meets setup in both modes at the slow corner (+0.080 ns, the partition's loop) and hold at
 the fast corner (+0.025 ns), and setup and hold at every partition pin. The
 ports' budgets count from the top register nearest the mean clock arrival of
 the top's own registers, as in the top's sign-off, where the partitions are
@@ -1150,15 +1150,19 @@ Top        15   routed        +0.460 ns       0 ns            not read        +0
 Partition  20   routed        +0.080 ns       0 ns            +0.171 ns       +0.025 ns
 Top        20   routed        +0.585 ns       0 ns            +0.108 ns       +0.046 ns
 ECO        20   routed        +0.112 ns       0 ns            +0.115 ns       -0.017 ns
+Partition  22   routed        +0.080 ns       0 ns            +0.171 ns       +0.025 ns
+Top        22   routed        +0.500 ns       0 ns            +0.053 ns       +0.066 ns
+ECO        22   routed        +0.112 ns       0 ns            +0.175 ns       +0.051 ns
 =========  ===  ============  ==============  ==============  ==============  ==============
 
 The top's hold misses at global route lie at the substream SRAM inputs (section
 9.3). Run 13's one setup miss, from the write pointer pipeline to a substream
 SRAM address register, went with the per-SRAM registers of section 7.7, and its
 removal miss in shift with the resets that the tester holds (Largs-IDWT
-Interface, section 13.4). Runs 14, 15 and 20 meet setup and hold in both modes
-at every corner; run 20's partition is run 14's netlist and DEF again. The
-ECO partition of run 20 misses hold on 5 frozen scan paths (section 11).
+Interface, section 13.4). Runs 14, 15, 20 and 22 meet setup and hold in both
+modes at every corner; the partitions of runs 20 and 22 repeat run 14's
+figures. The ECO partition of run 20 missed hold on 5 frozen scan paths,
+which the hold round of the ECO fix stage closed in run 22 (section 11).
 Flat timing across both levels is given in section 9.6.
 
 9.9 Flow and sign-off correlation
@@ -1239,7 +1243,7 @@ included, and run the command and these scripts. A miss stands in
 
 The partition is signed off, and the top and the late change are not. The
 next table gives each check and what has run at this revision, from the
-clean-checkout run 20.
+clean-checkout run 22.
 
 =============================================  ===============================================
 Check                                          Result at this revision
@@ -1249,35 +1253,40 @@ Bench run ``+test=truncation`` (H1)            fails: the stream stops after a f
                                                short (a listed miss)
 Partition bench, three runs at its ports       all pass under ``signoff``
 Mutants, top                                   25 of 30 caught, against 85% (open)
-Mutants, partition's own draw                  26 of 30 and 17 of 20 caught
+Mutants, partition's own draw                  26 of 30 and 17 of 20 caught with its own
+                                               bench; 83.3% by the top's bench alone
 Four-state simulation after reset              passes
 Floorplan check                                passes on the placed partition (room for the
                                                late change included) and top
 Coverage                                       100% of lines and branches on both levels
 Scan shift simulation                          passes through both partition chains and all
                                                eight top chains
-Sign-off run, partition                        SIGNOFF PASS (run 20, the netlist and DEF of
-                                               run 14)
-Sign-off run, top                              open on electrical (one output at 300.8 fF)
-                                               and mutants
+Sign-off run, partition                        SIGNOFF PASS (run 22)
+Sign-off run, top                              fails routing and DRC (route repair's patches,
+                                               fixed in the flow, run 23) and open on mutants
 Flat timing                                    passes in both modes (setup +0.080 ns slow,
                                                hold +0.025 ns fast)
 Clock report                                   passes at every corner
-Late change                                    ECO at 4.46% of the cells, equivalent to the
-                                               patched RTL; hold -0.017 ns on 5 frozen scan
-                                               paths (section 11)
+Late change                                    ECO at 4.51% of the cells, equivalent to the
+                                               patched RTL, setup and hold met; open on
+                                               mutants (section 11)
+Flat timing, ECO                               passes in both modes (setup +0.112 ns slow,
+                                               hold +0.051 ns fast)
 ``make signoff``                               ran through every stage from a clean checkout
-                                               (run 20)
+                                               (run 22); the ECO top's run was not made
 =============================================  ===============================================
 
 The top's open checks are given in the next table. Each miss stands in
 ``signoff/pending`` with its figure.
 
 ==============  ===================================================================
-Check           Miss in run 20
+Check           Miss in run 22
 ==============  ===================================================================
-electrical      one parser register output at 300.8 fF (limit 300 fF), which drives
-                the same bit of both per-SRAM write pipes 0.9 and 1.1 mm away
+routing, drc    Min_Area on 9,945 shapes of Metal2 to Metal4 and Metal2 spacing on
+                2 (19,552 minimum-area and spacing errors by the kit's deck): route
+                repair wrote its database after an extraction, which drops the
+                router's patches; the stage now writes before each extraction, and
+                run 23 passes the routing check
 mutants         25 of 30 caught; the survivors change no output or only the cycle
                 of the first quads (Largs-IDWT Design Review, section 2)
 ==============  ===================================================================
@@ -1301,14 +1310,17 @@ Largs-IDWT Interface, section 6 gives it.
   table that keeps outline and pins, and its own targets.
 * Flat timing is closed again across all four instances.
 
-The ECO of run 20 adds 1,937 cells and changes 10 of the 43,684 frozen cells
-(4.46%, ``make eco-count``), keeps outline and pins, and moves or removes 619
-frozen cells, which its sign-off configuration lists. Its netlist is
-equivalent to the patched synthesis and RTL and passes gate simulation.
-Sign-off reads setup +0.112 ns at the slow corner and hold -0.017 ns at the
-fast corner on 5 frozen scan paths, which the fix round's full reroute left,
-and flat timing across the four ECO partitions shows the same (run record
-"Partition late change as an ECO").
+The ECO of run 22 adds 1,949 cells and changes the connections of 22 of the
+43,684 frozen cells (4.51%, ``scripts/eco_cells.py`` as ``make eco-count``
+runs it), keeps outline and pins, and moves or removes 619 frozen cells,
+which its sign-off configuration lists. Its netlist is equivalent to the
+patched synthesis and RTL and passes gate simulation. Sign-off reads setup
++0.112 ns at the slow corner and hold +0.051 ns at the fast corner, after the
+fix stage's hold round added 12 delay buffers on the frozen scan paths that
+the fix round's full reroute had left at -0.017 ns in run 20; flat timing
+across the four ECO partitions passes in both modes (run records "Partition
+late change as an ECO" and "Electrical and hold rounds on the routed
+databases"). Its mutant draw catches 25 of 30 and is open.
 
 11.1 Reconstruction after the ECO
 ---------------------------------

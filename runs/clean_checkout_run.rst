@@ -58,7 +58,7 @@ Results
 * ECO partition: the make rule's sign-off run gave SIGNOFF FAIL, since its
   slack check passed under the pending row of run 20's hold miss. With the
   row removed it ran again by hand with the same command (``signoff run
-  signoff/idwt_plane_eco.toml -j 8 --record``) at 1ab966d: ECO_PART_RESULT.
+  signoff/idwt_plane_eco.toml -j 8 --record``) at 1ab966d: SIGNOFF OPEN, 28 checks passing (slack, frozen, equivalence, routing, DRC and LVS among them), open on mutants alone (25 of 30); setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner.
 * Flat timing across the four ECO partitions passes in both modes: setup
   +0.112 ns at the slow corner, hold +0.051 ns at the fast corner.
 * Top: its sign-off run ended SIGNOFF FAIL. It fails routing (Min_Area on

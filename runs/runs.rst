@@ -36,6 +36,9 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 18   largs_idwt, reset buffers   GDS             -0.044 (flow)   -0.044 (flow)   +0.057 fast (flow)                0         not read   not read       Top electrical repair and flat port reference
 19   idwt_plane, whole cones     GDS (ECO)       -0.179 (flow)   -1.972 (flow)   +0.025 fast (flow)                0         not read   not read       Partition late change as an ECO
 20   clean checkout, all         GDS             +0.585 top      0               +0.046 top, +0.025 partition      0         clean      478,610 cells  Clean-checkout sign-off run
+21   trials on run 20            route repair    +0.318 (flow)   0               +0.066 fast (flow), ECO +0.051    0         0 markers  not read       Electrical and hold rounds on the routed databases
+22   clean checkout, all         GDS             +0.500 top      0               +0.066 top, +0.025 partition      0         top fails  478,695 cells  Clean-checkout sign-off run
+23   largs_idwt, route repair    GDS             +0.500          0               +0.066 fast, +0.053 slow          0         not read   not read       Electrical and hold rounds on the routed databases
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -59,7 +62,9 @@ drawn from their GDS by ``make picture-partition picture-top``.
 
 Bench and sign-off command runs are recorded in ``start_state.rst`` and
 ``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
-holds the figures of the whole runs of run 20.
+holds the figures of the whole runs of run 22 (partition, ECO partition and
+top) and, for the ECO top, whose sign-off run was not made in run 22, those
+of run 20.
 
 Runs 11 and 13 took the top from floorplan to GDS with ``make gds-top`` on
 eight threads, run 11 on run 9's views with the scripts as they stood before
@@ -86,8 +91,18 @@ for run 18. Run 19 is the ECO with whole cones and the Sklansky map (commit
 254b88a, eight threads), stopped after its fix round. Run 20 is ``make -k
 signoff`` from a clean checkout (record "Clean-checkout sign-off run"); its
 partition is identical to run 14's, and its top, ECO and ECO top give the
-current figures. The routed pictures are ``idwt_plane_routed.png`` (run 14,
-the same GDS as run 20's) and ``largs_idwt_routed.png`` (run 20), and the
-routed congestion maps ``idwt_plane_routed_congestion.png`` and
-``largs_idwt_routed_congestion.png`` are run 20's, drawn by
-``make congestion-map-partition congestion-map-top``.
+figures of that day until run 22. The routed partition picture
+``idwt_plane_routed.png`` is run 14's, whose figures runs 20 and 22 repeat.
+
+Run 21 tried the electrical rounds of the top's route repair and the hold
+round of the ECO fix stage on run 20's routed databases (the flow's figures,
+marked (flow)). Run 22 is ``make -k signoff`` from a clean checkout of
+commit 4bf0968 on a replaced machine (record "Clean-checkout sign-off run");
+its partition is the netlist and figures of runs 14 and 20, and its top
+failed sign-off's routing check on patches that route repair's last
+extraction had dropped. Run 23 is run 22's top with route repair, final and
+stream run again at commit 2a50060 on a copy of run 22's build, judged by
+``signoff run --only routing,electrical``. The routed top picture
+``largs_idwt_routed.png`` is run 23's, drawn from its GDS by ``scripts/layout_picture.py`` as ``make picture-top`` runs it, and the routed congestion maps
+``idwt_plane_routed_congestion.png`` and ``largs_idwt_routed_congestion.png``
+are run 22's.

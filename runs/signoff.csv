@@ -15,34 +15,34 @@ idwt_plane,timed_endpoints,37432
 idwt_plane,wire_length_um,2.339e+06
 idwt_plane_eco,bench_cycles,204154
 idwt_plane_eco,bench_msps,457.61
-idwt_plane_eco,cell_area_um2,858832
+idwt_plane_eco,cell_area_um2,859028
 idwt_plane_eco,core_area_um2,2.27112e+06
 idwt_plane_eco,die_area_um2,2.29293e+06
-idwt_plane_eco,eco_changed_cells_pct,4.42409
+idwt_plane_eco,eco_changed_cells_pct,4.4515
 idwt_plane_eco,excepted_endpoints,0
 idwt_plane_eco,exceptions,4
-idwt_plane_eco,hold_slack_ns,-0.016932
+idwt_plane_eco,hold_slack_ns,0.050718
 idwt_plane_eco,period_ns,8.417
-idwt_plane_eco,power_mw,47.92
+idwt_plane_eco,power_mw,47.9208
 idwt_plane_eco,setup_slack_ns,0.111683
 idwt_plane_eco,synth_cells,45396
 idwt_plane_eco,timed_endpoints,37828
-idwt_plane_eco,wire_length_um,2.43712e+06
+idwt_plane_eco,wire_length_um,2.43724e+06
 largs_idwt,bench_cycles,204154
 largs_idwt,bench_msps,457.61
-largs_idwt,cell_area_um2,478610
+largs_idwt,cell_area_um2,478695
 largs_idwt,core_area_um2,1.06267e+07
 largs_idwt,die_area_um2,1.06812e+07
 largs_idwt,excepted_endpoints,168
 largs_idwt,exceptions,13
-largs_idwt,hold_slack_ns,0.045613
+largs_idwt,hold_slack_ns,0.053319
 largs_idwt,max_delays_ns,8.4
 largs_idwt,period_ns,8.417
-largs_idwt,power_mw,226.96
-largs_idwt,setup_slack_ns,0.584965
+largs_idwt,power_mw,226.957
+largs_idwt,setup_slack_ns,0.49983
 largs_idwt,synth_cells,15585
 largs_idwt,timed_endpoints,21517
-largs_idwt,wire_length_um,1.56323e+06
+largs_idwt,wire_length_um,1.56155e+06
 largs_idwt_eco,bench_cycles,204154
 largs_idwt_eco,bench_msps,457.61
 largs_idwt_eco,cell_area_um2,478610

@@ -9,9 +9,10 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 20](runs/largs_idwt_routed.png)
+![Routed top, run 23](runs/largs_idwt_routed.png)
 
-The routed top of run 20 with its four partitions, drawn from its GDS. The
+The routed top of run 23 (run 22's top with route repair run again at
+commit 2a50060) with its four partitions, drawn from its GDS. The
 routed partition is in `runs/idwt_plane_routed.png`, and the routed congestion
 maps of both levels are `runs/idwt_plane_routed_congestion.png` and
 `runs/largs_idwt_routed_congestion.png`.
@@ -26,29 +27,30 @@ Run table.
 
 The table gives each target of the requirements against the latest measured
 figure, with the run (numbered as in the Run table) and the commit whose
-files made it. Run 20 is one `make -k signoff` from a clean checkout, which
-started at commit 1e6a78a and was moved to later commits while it ran, each
-stage running again where its inputs changed (run record "Clean-checkout
-sign-off run"); its last commit is ae45630. Routed figures are the sign-off
+files made it. Run 22 is one `make -k signoff` from a clean checkout of
+commit 4bf0968, started at 11:04 UTC on 2026-12-25 and moved once, to
+1ab966d, which changed only pending rows (run record "Clean-checkout sign-off
+run"). Run 23 is its top's route repair, final and stream stages run again
+at commit 2a50060 on a copy of its build. Routed figures are the sign-off
 command's, on extracted parasitics with its corner scaling, unless the row
-says otherwise. The partition is signed off (SIGNOFF PASS); the top and the
-late change are not, and the open items follow the table.
+says otherwise. The partition is signed off (SIGNOFF PASS); the top, the ECO
+partition and the ECO top are not, and the open items follow the table.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 20 (netlist and DEF identical to run 14's), 1e6a78a |
-| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.585 ns at the slow corner, hold WNS +0.046 ns at the fast corner, both modes | `signoff run`, run 20, 3627d25 |
-| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes; every partition pin met | `make flat-timing`, run 20, 3627d25 |
-| Flat timing, four ECO partitions | the same | setup +0.112 ns; hold **-0.017 ns** at the fast corner, the ECO partition's own miss | `make flat-timing-eco`, run 20, 7f2c5dc |
-| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 20 sign-off |
-| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | `make floorplan-partition`, run 20, 1e6a78a |
-| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 20, 2fae52b |
-| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 20, 1e6a78a |
-| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no overflow, no router marker | `make gds-top`, run 20, 2fae52b |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 20 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 20 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.46% of cells added or changed (1,937 added, 10 changed, 521 removed); outline, pins and every other cell's place kept; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns; hold **-0.017 ns** at the fast corner on 5 frozen scan paths | `make eco-partition eco-count` (43ac75c) and `signoff run` (ae45630), run 20 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks, lock not applicable in the clone, passing in this checkout); top SIGNOFF OPEN with 27 checks passing (slack, DRC, LVS, IR, levels among them), open on electrical (one output at 300.8 fF) and mutants (25 of 30 against 85%); ECO partition SIGNOFF OPEN with 27 checks passing (equivalence, rtl, gate simulation, frozen, LVS among them), open on hold and mutants; ECO top SIGNOFF OPEN with 26 checks passing (macros, DRC, LVS among them), open on the same two and on levels, which follows the ECO partition | `signoff run`, run 20 |
+| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 22, 4bf0968 |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.500 ns at the slow corner; hold WNS +0.066 ns at the fast corner and +0.053 ns at the slow corner (shift); both modes met | `signoff run`, run 22, 4bf0968 |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes; every partition pin met | `make flat-timing`, run 22, 4bf0968 |
+| Flat timing, four ECO partitions | the same | setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner, both modes | `make flat-timing-eco`, run 22, 4bf0968 |
+| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 22 sign-off, 4bf0968 |
+| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | partition floorplan stage of `make signoff`, run 22, 4bf0968 |
+| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 22, 4bf0968 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 22, 4bf0968 |
+| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router marker; but run 22 fails sign-off's routing and DRC checks on minimum area (the router's patches lost, see Status); run 23 (2a50060) passes the routing check with no router violation | `make gds-top` and `signoff run`, runs 22 and 23, 4bf0968 and 2a50060 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 22, 4bf0968 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 22, 4bf0968 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed); outline, pins and every other cell's place kept; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 22, 4bf0968 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF FAIL: routing and DRC fail (Min_Area on 9,945 shapes and Metal2 spacing on 2 by the router's checker, 19,552 by the kit's deck, from route repair's last extraction), electrical failed only on its pending row of run 20's miss, which the run had read before the rows moved, and mutants are open (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing (slack, frozen, equivalence, routing, LVS, DRC among them), open on mutants alone (25 of 30); ECO top not run; run 23's top: routing, electrical and slack pass (`--only`, SIGNOFF PARTIAL), The kit's DRC on its GDS (``--only drc``) was started and had not finished when this record was written; it is not a result.ROW | `signoff run`, runs 22 and 23 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
 scan flops) and places 43,748; the plan's trial estimate was 17,000.
@@ -66,50 +68,62 @@ given in Largs-IDWT Specification, section 7.7: the decoder's bit-window loop
 
 ## Status
 
-Release 1.0 is not declared: the top's capacitance and mutant misses and the
-ECO partition's hold and mutant misses keep the top, the ECO partition and
-the ECO top from SIGNOFF PASS.
+Release 1.0 is not declared. In run 22 the partition is signed off (SIGNOFF
+PASS) and the ECO partition is open on its mutant draw alone, but the top's
+sign-off run failed its routing check on a fault of the route repair stage,
+whose fix (commit 2a50060) has not yet had a whole sign-off run, and the ECO
+top's run was not made.
 
 Closed:
 
-- Partition signed off: the clean-checkout run gives SIGNOFF PASS on a
-  partition whose netlist and DEF equal run 14's byte for byte, so `make`
-  rebuilds the signed-off partition exactly.
+- Partition signed off: SIGNOFF PASS in run 22 from a clean checkout on a
+  replaced machine, with the figures of runs 14 and 20 (setup +0.080 ns,
+  hold +0.025 ns, 43,748 placed cells), so `make` rebuilds the signed-off
+  partition.
+- Top capacitance: the electrical rounds of route repair buffer each driver
+  within 5% of a limit after the last full reroute; sign-off's electrical
+  check passes on run 22's top (run 20 had one output at 300.8 fF).
+- ECO partition hold: the hold round of the ECO fix stage adds 12 delay
+  buffers and routes only their nets; sign-off's slack check passes in
+  run 22 (setup +0.112 ns at the slow corner, hold +0.051 ns at the fast
+  corner), and flat timing across the four ECO partitions passes in both
+  modes.
 - Top: setup, hold, clocks, constrained, equivalence, rtl, gate simulation,
-  coverage, DRC, LVS and IR pass in run 20; no pin is over its slew limit and
-  every port has a buffer (the two resets gained theirs).
+  coverage, electrical, LVS and IR pass in run 22; every port has a buffer.
 - Flat timing of the frozen design passes in both modes, setup at the slow
-  and hold at the fast corner, with the ports referenced to the top's own
-  registers as in its sign-off (run record "Top electrical repair and flat
-  port reference"). Scan shift through every chain of both levels and the
-  clock report pass.
-- The late change as an ECO (run 20): the whole cones of the changed
-  registers are copied, so the ECO netlist is equivalent to the patched
-  synthesis and RTL and passes gate simulation; 4.46% of the cells added or
-  changed, outline, pins and every other cell kept, setup +0.112 ns.
-- `make handoff` built the hand-off views of both levels (GDS, LEF, Liberty at
-  three corners, netlist, SPEF per corner, SDC by mode, flat timing and clock
-  reports, manifest), 33 files each for the frozen design and the ECO, from
-  run 20's databases.
-- `make signoff` from a clean checkout ran through every stage (run 20, moved
-  to later commits while it ran), with stage times in its record, in about
-  four hours; routed congestion maps are drawn by
-  `make congestion-map-partition congestion-map-top`.
+  and hold at the fast corner; scan shift through every chain of both
+  levels, the four-state simulation, the floorplan checks and the clock
+  report pass (run 22).
+- The late change as an ECO: the whole cones of the changed registers are
+  copied, so the ECO netlist is equivalent to the patched synthesis and RTL
+  and passes gate simulation; 4.51% of the cells added or changed, outline,
+  pins and every other cell kept.
+- `make signoff` from a clean checkout runs every stage; run 22 took 4 h
+  50 min to the top's GDS on this machine, with stage times in its record.
+- The routed congestion maps are drawn by `make congestion-map-partition
+  congestion-map-top` (run 22).
+- The unit benches' time-outs follow this machine, which runs them about
+  half as fast as the earlier one: each decoder unit run takes about 95 s of
+  processor time and was cut off at 60 s, so CI failed its front-end units
+  until the time-out was raised to 400 s (and the top units' from 10 to
+  60 s). A hung run still fails.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top electrical: one parser register output at 300.8 fF (limit 300 fF),
-  which drives the same bit of both per-SRAM write pipes 0.9 and 1.1 mm
-  away; the flow's own extraction reads it under the limit.
-- Top mutants: 25 of 30 caught against 85%; the survivors change no output
-  or only the cycle of the first quads (Design Review, section 2).
-- ECO partition: hold -0.017 ns at the fast corner on 5 frozen scan paths,
-  left by the fix round, which routes every net afresh; a delay-cell round on
-  the routed database was tried and stopped in detailed routing
-  (370,000 violations in its first pass). Its mutant draw catches 25 of 30.
-  Flat timing across the four ECO partitions shows the same hold miss.
-- ECO top: keeps the top's capacitance miss and its mutants, and its levels
-  check follows the ECO partition's open run.
+- Top routing: run 22's top fails sign-off's routing check on Min_Area at
+  9,945 shapes and Metal2 spacing at 2, because route repair wrote its
+  database after an extraction, which drops the router's patches. The stage
+  now writes before each extraction (2a50060); run 23 at that commit passes the routing, electrical and slack checks (`signoff run --only`), The kit's DRC on its GDS (``--only drc``) was started and had not finished when this record was written; it is not a result.README. The whole
+  sign-off run of the top on that commit is still to come.
+- ECO top: not signed off in run 22; its layout is the top's with the ECO
+  partition merged and carries the same routing fault. Its levels check
+  follows the ECO partition's open run.
+- Mutants: the top's draw catches 25 of 30 against 85%, and the ECO
+  partition's 25 of 30; the survivors change no output or only the cycle of
+  the first quads (Design Review, section 2). The partition's own draw
+  passes with its bench at its ports; at a release only the top's bench
+  counts, and by it the partition's draw catches 83.3% and the ECO
+  partition's 80.0%, so `signoff run --release` would fail on them.
 - Hazard H1: `+test=truncation` shows the stream stopping after a frame cut
   short; it is a listed miss, not a sign-off run. Three frames in a row with
   no word for one decoder are not recovered either.
@@ -120,9 +134,15 @@ Open (each miss stands in `signoff/pending` with its figure):
   whose sign-off design check forbids a bench that reaches inside the design;
   it held in a copy of the bench, and the bench checks the release at the
   top's ports instead.
+- The hand-off views (`make handoff`) were built from run 20's databases and
+  have not been built from run 22's.
+- The flow's closure report counts capacitance misses with
+  `sta::max_capacitance_violation_count`, which read 0 on run 20's top with
+  one output over its 300 fF limit; the electrical rounds read the limits
+  with `report_check_types` instead, and the cause was not found.
 - Repeated flow code left from earlier revisions: the partition's and the
-  top's closure procedures and stream scripts (the duplicates tool finds
-  nothing repeated in this revision's changes).
+  top's closure procedures, clock tree and stream scripts (the duplicates
+  tool finds nothing repeated in this revision's changes).
 
 ## Tools
 
