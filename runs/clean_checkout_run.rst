@@ -110,22 +110,22 @@ from which the partition's figures come. Its whole sign-off run gave SIGNOFF
 PASS (28 checks; lock not applicable, since no locked copy lies beside the
 clone; lock passes in the working checkout). Stage times:
 
-=================  ==========
-Stage              Time (s)
-=================  ==========
-Synthesis          17
-Floorplan to PDN   4
-Global placement   122
-Detailed placement 172
-Clock tree         96
-Route guides       678
-Detailed route     941
-Route repair       715
-Route fix          1,156
-Final and GDS      57
-Views, 3 corners   62
-Sign-off run       2,100 (about)
-=================  ==========
+==================  ==========
+Stage               Time (s)
+==================  ==========
+Synthesis           17
+Floorplan to PDN    4
+Global placement    122
+Detailed placement  172
+Clock tree          96
+Route guides        678
+Detailed route      941
+Route repair        715
+Route fix           1,156
+Final and GDS       57
+Views, 3 corners    62
+Sign-off run        2,100 (about)
+==================  ==========
 
 ECO
 ---

@@ -50,7 +50,7 @@ partition and the ECO top are not, and the open items follow the table.
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 22, 4bf0968 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 22, 4bf0968 |
 | Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed); outline, pins and every other cell's place kept; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 22, 4bf0968 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF FAIL: routing and DRC fail (Min_Area on 9,945 shapes and Metal2 spacing on 2 by the router's checker, 19,552 by the kit's deck, from route repair's last extraction), electrical failed only on its pending row of run 20's miss, which the run had read before the rows moved, and mutants are open (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing (slack, frozen, equivalence, routing, LVS, DRC among them), open on mutants alone (25 of 30); ECO top not run; run 23's top: routing, electrical and slack pass (`--only`, SIGNOFF PARTIAL), The kit's DRC on its GDS (``--only drc``) was started and had not finished when this record was written; it is not a result.ROW | `signoff run`, runs 22 and 23 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF FAIL: routing and DRC fail (Min_Area on 9,945 shapes and Metal2 spacing on 2 by the router's checker, 19,552 by the kit's deck, from route repair's last extraction), electrical failed only on its pending row of run 20's miss, which the run had read before the rows moved, and mutants are open (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing (slack, frozen, equivalence, routing, LVS, DRC among them), open on mutants alone (25 of 30); ECO top not run; run 23's top: routing, electrical and slack pass (`--only`, SIGNOFF PARTIAL), DRC not finished (`--only drc` was still running) | `signoff run`, runs 22 and 23 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
 scan flops) and places 43,748; the plan's trial estimate was 17,000.
@@ -113,8 +113,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Top routing: run 22's top fails sign-off's routing check on Min_Area at
   9,945 shapes and Metal2 spacing at 2, because route repair wrote its
   database after an extraction, which drops the router's patches. The stage
-  now writes before each extraction (2a50060); run 23 at that commit passes the routing, electrical and slack checks (`signoff run --only`), The kit's DRC on its GDS (``--only drc``) was started and had not finished when this record was written; it is not a result.README. The whole
-  sign-off run of the top on that commit is still to come.
+  now writes before each extraction (2a50060); run 23 at that commit passes
+  the routing, electrical and slack checks (`signoff run --only`), while the
+  kit's DRC on it had not finished at this landing. The whole sign-off run of
+  the top on that commit is still to come.
 - ECO top: not signed off in run 22; its layout is the top's with the ECO
   partition merged and carries the same routing fault. Its levels check
   follows the ECO partition's open run.
