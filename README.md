@@ -116,7 +116,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   now writes before each extraction (2a50060); run 23 at that commit passes
   the routing, electrical and slack checks (`signoff run --only`), while the
   kit's DRC on it had not finished at this landing. The whole sign-off run of
-  the top on that commit is still to come.
+  the top on that commit is still to come. The fix stands at each stage's save
+  point, not in the shared extraction procedure, which would send both
+  levels' flows from placement again; a stage that extracts after routing
+  must write its database first.
 - ECO top: not signed off in run 22; its layout is the top's with the ECO
   partition merged and carries the same routing fault. Its levels check
   follows the ECO partition's open run.
