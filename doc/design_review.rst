@@ -292,7 +292,9 @@ of 20 at the top, and 26 of 30 and 17 of 20 at the partition (``signoff run``
 with ``--only mutants`` on both configurations). In run 20 the top catches 25
 of 30 (survivors 0, 5, 17, 22 and 24), the partition passes, and the ECO
 partition's draw on the patched RTL catches 25 of 30 (survivors 3, 8, 15, 18
-and 23); run 22 draws and reads the same at all three. The partition's pass
+and 23); runs 22 and 24 draw and read the same at all three, and the ECO
+top's draw in run 24 catches 25 of 30 with the frozen top's survivors (its
+number 6 is the frozen top's 5). The partition's pass
 counts its own bench at its ports: by the top's bench alone, which is what
 the command counts at a release, its draw catches 83.3% and the ECO
 partition's 80.0%. Each survivor of the earlier draws was also run through the ten bench

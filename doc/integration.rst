@@ -15,19 +15,18 @@ routes its signals up to TopMetal1 and takes its supply on TopMetal2. Its ports,
 formats and registers are specified in Largs-IDWT Interface, and its structure
 and budgets in Largs-IDWT Specification.
 
-The partition is signed off at this revision: its whole sign-off run in the
-clean-checkout run 22 of the run table gives SIGNOFF PASS, with the figures
-of runs 14 and 20. The top of run 22, routed on its views, is not: its
-sign-off run fails the routing check, since route repair wrote the database
-after an extraction that dropped the router's patches (fixed in the flow and
-routed again as run 23, with the top's whole sign-off run still to come), and
-it is open on its mutant draw (Largs-IDWT Specification, section 10.3). The
-late change's ECO partition of run 22 is equivalent to the patched RTL,
-meets setup and hold, and is open on its mutant draw alone. The RTL is
-frozen, with the two changes after the freeze of Largs-IDWT Specification,
-section 7.7. The figures of the views below that name runs 12 and 13 were
-read from those runs and have not been read again from run 22, and the
-hand-off views were last built from run 20's databases.
+This is release 1.0, commit ee23dc3, from the clean-checkout run 24 of the
+run table; it is not signed off as a whole. The partition is: its whole
+sign-off run gives SIGNOFF PASS, with the figures of runs 14, 20 and 22,
+whose netlist and DEF it repeats. The top of run 24, routed on its views,
+passes every check of its sign-off run but the mutant draw, which is open
+(Largs-IDWT Specification, section 10.3). The late change's ECO partition of
+run 24 is equivalent to the patched RTL, meets setup and hold, and is open on
+its mutant draw alone, and so is its top. The RTL is frozen, with the two
+changes after the freeze of Largs-IDWT Specification, section 7.7. The
+figures of the views below that name runs 12 and 13 were read from those runs
+and have not been read again from run 24. The hand-off views were built from
+run 24's databases (section 10).
 
 2. Clocks
 =========
@@ -244,8 +243,8 @@ Partition ports        Clock        Max delay    Min delay
 =====================  ===========  ===========  ===========
 
 The partition's ports are timed against these budgets in its sign-off run,
-which passes (run 22). In flat timing of run 22 every partition pin meets setup
-and hold. The top's sign-off run (run 22) meets setup and hold at every corner
+which passes (run 24). In flat timing of run 24 every partition pin meets setup
+and hold. The top's sign-off run (run 24) meets setup and hold at every corner
 in both modes.
 
 8.2 Partition timing views
@@ -448,12 +447,10 @@ a file, with the file's path in the half, its size in bytes, its SHA-256, and
 the run (``HANDOFF_RUN``) and commit of the make that wrote the file's folder. A
 checkout with uncommitted changes is marked ``+modified``.
 
-``make handoff`` was run in the clean-checkout run 20 on its final databases,
-for the frozen design and for the ECO, after the run's sign-off runs; the
-manifests give the commit, and the run as unnumbered, since ``HANDOFF_RUN``
-was not set. No release has been declared, so these
-are the best routed databases rather than a signed-off block (section 1). It was not run on
-run 22's databases, whose top fails the routing check.
+``make handoff HANDOFF_RUN=24`` was run in the clone of the clean-checkout
+run 24 on its final databases, for the frozen design and for the ECO, after
+the run's sign-off runs; the manifests give run 24 and commit ee23dc3. They
+are the views of release 1.0, which is not signed off as a whole (section 1).
 
 10.3 Checks and limits
 ----------------------

@@ -1087,11 +1087,11 @@ shift test path through the scan mode multiplexers gave 5.26 ns, and the
 partition's own sign-off times that test path. The top of run 13 was built on
 these views.
 
-The clock report (``make clock-report``) of run 22 gives the next figures at the
-slow corner.
+The clock report (``make clock-report``) of run 24 gives the next figures at the
+slow corner (the same as run 22's).
 
 ====================================================  ====================
-Figure                                                Run 22, slow corner
+Figure                                                Run 24, slow corner
 ====================================================  ====================
 ``clk`` latency at the top's registers                3.723 to 4.404 ns
 Skew over the top's registers                         0.681 ns
@@ -1107,8 +1107,8 @@ insertion delay, and the top's SRAM clock pins ahead of the top's registers, as
 section 9.3 plans. The top's skew costs no slack: setup and hold are met at the
 top in both modes.
 
-Flat timing (``make flat-timing``, run 22, with the four partitions of the
-netlist of runs 14 and 20) meets setup in both modes at the slow corner (+0.080 ns, the partition's loop) and hold at
+Flat timing (``make flat-timing``, run 24, with the four partitions of the
+netlist of runs 14, 20 and 22) meets setup in both modes at the slow corner (+0.080 ns, the partition's loop) and hold at
 the fast corner (+0.025 ns), and setup and hold at every partition pin. The
 ports' budgets count from the top register nearest the mean clock arrival of
 the top's own registers, as in the top's sign-off, where the partitions are
@@ -1153,15 +1153,18 @@ ECO        20   routed        +0.112 ns       0 ns            +0.115 ns       -0
 Partition  22   routed        +0.080 ns       0 ns            +0.171 ns       +0.025 ns
 Top        22   routed        +0.500 ns       0 ns            +0.053 ns       +0.066 ns
 ECO        22   routed        +0.112 ns       0 ns            +0.175 ns       +0.051 ns
+Partition  24   routed        +0.080 ns       0 ns            +0.171 ns       +0.025 ns
+Top        24   routed        +0.500 ns       0 ns            +0.053 ns       +0.066 ns
+ECO        24   routed        +0.112 ns       0 ns            +0.175 ns       +0.051 ns
 =========  ===  ============  ==============  ==============  ==============  ==============
 
 The top's hold misses at global route lie at the substream SRAM inputs (section
 9.3). Run 13's one setup miss, from the write pointer pipeline to a substream
 SRAM address register, went with the per-SRAM registers of section 7.7, and its
 removal miss in shift with the resets that the tester holds (Largs-IDWT
-Interface, section 13.4). Runs 14, 15, 20 and 22 meet setup and hold in both
-modes at every corner; the partitions of runs 20 and 22 repeat run 14's
-figures. The ECO partition of run 20 missed hold on 5 frozen scan paths,
+Interface, section 13.4). Runs 14, 15, 20, 22 and 24 meet setup and hold in
+both modes at every corner; the partitions of runs 20, 22 and 24 repeat run
+14's figures, and run 24 repeats run 22's at every level. The ECO partition of run 20 missed hold on 5 frozen scan paths,
 which the hold round of the ECO fix stage closed in run 22 (section 11).
 Flat timing across both levels is given in section 9.6.
 
@@ -1241,9 +1244,10 @@ included, and run the command and these scripts. A miss stands in
 10.3 Status
 -----------
 
-The partition is signed off, and the top and the late change are not. The
-next table gives each check and what has run at this revision, from the
-clean-checkout run 22.
+Release 1.0 is commit ee23dc3, from the clean-checkout run 24. The partition
+is signed off; the top, the late change's partition and its top are open on
+their mutant draws alone. The next table gives each check and what has run
+at this revision, from run 24.
 
 =============================================  ===============================================
 Check                                          Result at this revision
@@ -1261,9 +1265,9 @@ Floorplan check                                passes on the placed partition (r
 Coverage                                       100% of lines and branches on both levels
 Scan shift simulation                          passes through both partition chains and all
                                                eight top chains
-Sign-off run, partition                        SIGNOFF PASS (run 22)
-Sign-off run, top                              fails routing and DRC (route repair's patches,
-                                               fixed in the flow, run 23) and open on mutants
+Sign-off run, partition                        SIGNOFF PASS (run 24)
+Sign-off run, top                              SIGNOFF OPEN: every check passes but mutants
+                                               (run 24)
 Flat timing                                    passes in both modes (setup +0.080 ns slow,
                                                hold +0.025 ns fast)
 Clock report                                   passes at every corner
@@ -1273,20 +1277,15 @@ Late change                                    ECO at 4.51% of the cells, equiva
 Flat timing, ECO                               passes in both modes (setup +0.112 ns slow,
                                                hold +0.051 ns fast)
 ``make signoff``                               ran through every stage from a clean checkout
-                                               (run 22); the ECO top's run was not made
+                                               (run 24)
 =============================================  ===============================================
 
-The top's open checks are given in the next table. Each miss stands in
+The top's one open check is given in the next table; it stands in
 ``signoff/pending`` with its figure.
 
 ==============  ===================================================================
-Check           Miss in run 22
+Check           Miss in run 24
 ==============  ===================================================================
-routing, drc    Min_Area on 9,945 shapes of Metal2 to Metal4 and Metal2 spacing on
-                2 (19,552 minimum-area and spacing errors by the kit's deck): route
-                repair wrote its database after an extraction, which drops the
-                router's patches; the stage now writes before each extraction, and
-                run 23 passes the routing check
 mutants         25 of 30 caught; the survivors change no output or only the cycle
                 of the first quads (Largs-IDWT Design Review, section 2)
 ==============  ===================================================================
@@ -1310,7 +1309,7 @@ Largs-IDWT Interface, section 6 gives it.
   table that keeps outline and pins, and its own targets.
 * Flat timing is closed again across all four instances.
 
-The ECO of run 22 adds 1,949 cells and changes the connections of 22 of the
+The ECO of run 24 (the same DEF as run 22's) adds 1,949 cells and changes the connections of 22 of the
 43,684 frozen cells (4.51%, ``scripts/eco_cells.py`` as ``make eco-count``
 runs it), keeps outline and pins, and moves or removes 619 frozen cells,
 which its sign-off configuration lists. Its netlist is equivalent to the

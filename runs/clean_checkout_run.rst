@@ -6,6 +6,85 @@
 Clean-checkout sign-off run
 ===========================
 
+Run 24 is ``make -k -j3 signoff`` in a fresh clone of commit ee23dc3 with
+an empty build folder, an empty home folder and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME`` and ``PYTHON_EXE`` set, up to three stages at a time on eight
+threads a stage. It started at 19:03 UTC on 2026-12-25 and the checkout was
+not moved. Runs 20 and 22 are kept below.
+
+Run 24
+======
+
+Stage times
+-----------
+
+Three stages ran side by side where make found them ready, so the top's
+stages overlapped the partition's and the ECO partition's sign-off runs.
+
+=========================  ==============  =================  ==========
+Stage                      Partition (s)   ECO partition (s)  Top (s)
+=========================  ==============  =================  ==========
+Synthesis                  44              52                 17
+Floorplan to power grid    9               --                 8
+Global placement           245             --                 165
+Detailed placement         355             --                 27
+Clock tree                 260             --                 111
+Route guides               1,956           --                 743
+Detailed route             2,068           --                 1,827
+Route repair               1,473           --                 3,299
+Route fix, or ECO and fix  2,203           2,843 and 2,353    --
+Final and GDS              88              94                 73
+Views, 3 corners           105             107                --
+Sign-off run               about 3,750     about 3,370        about 3,090
+=========================  ==============  =================  ==========
+
+The partition's GDS was written at 21:28, the top's at 23:24 and the ECO
+top's at 23:54 UTC. The top's DRC (3,087 s) is the longest check of its
+sign-off run, which ran beside the ECO partition's and then the ECO top's.
+
+Results
+-------
+
+* Partition: SIGNOFF PASS, 28 checks (lock not applicable in the clone).
+  Setup +0.080 ns at the slow corner, hold +0.025 ns at the fast corner.
+  Its final netlist and DEF are identical, byte for byte, to those of runs
+  14, 20 and 22 (SHA-256 of ``final.v`` 16658b70...bc366, of ``final.def``
+  a7900a76...0a680); the GDS differs only in its time stamp.
+* Top: SIGNOFF OPEN, 28 checks passing (routing, DRC, LVS, electrical, IR,
+  slack and levels among them), open on mutants alone (25 of 30, row
+  largs_idwt:mutants). Setup +0.500 ns at the slow corner, hold +0.053 ns
+  (shift, slow corner), +0.066 ns at the fast corner, IR drop 0.097%. Its
+  final netlist and DEF are identical to run 23's, so the route repair fix
+  of commit 2a50060 is what closed run 22's routing and DRC misses.
+* ECO partition: SIGNOFF OPEN, 28 checks passing (slack, frozen,
+  equivalence, routing, DRC and LVS among them), open on mutants alone (25
+  of 30, 2 more proved equivalent). Setup +0.112 ns at the slow corner, hold
+  +0.051 ns at the fast corner, 4.45% of cells changed by the command's own
+  count. Its DEF is identical to run 22's: the ECO fix stage's new write
+  before the hold extraction changes nothing where the hold round routes.
+* ECO top: SIGNOFF OPEN, 27 checks passing (routing, DRC, LVS, slack,
+  electrical and IR among them), open on mutants (25 of 30, the frozen
+  top's survivors) and on levels, which follows the ECO partition's open
+  run. Setup +0.500 ns at the slow corner, hold +0.048 ns at the fast
+  corner.
+* ``make -k -j3 signoff`` ended with exit code 0 at 00:49 UTC on
+  2026-12-26, 5 h 46 min after its start (every sign-off verdict is PASS or
+  OPEN, which exit 0).
+* Flat timing of the frozen design and of the four ECO partitions passes in
+  both modes (setup +0.080 and +0.112 ns at the slow corner, hold +0.025 and
+  +0.051 ns at the fast corner); the clock report passes at every corner
+  (worst clock slew 0.456 ns of clk at the slow corner).
+* Scan shift through both partition chains (6,765 registers, 30,450 cycles)
+  and all eight top chains, the four-state simulation and the floorplan
+  checks of both levels pass.
+* The routed congestion maps and the layout pictures drawn from run 24 are
+  identical to the committed ones of runs 22 and 23.
+* ``make handoff HANDOFF_RUN=24`` was run in the clone after the sign-off
+  runs; its manifests name run 24 and commit ee23dc3.
+
+Run 22
+======
+
 Run 22 is ``make -k signoff`` in a fresh clone of commit 4bf0968 with an
 empty build folder, an empty home folder and only ``PATH``, ``PDK_ROOT``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set, two stages at a time on eight threads a
@@ -13,9 +92,6 @@ stage. It started at 11:04 UTC on 2026-12-25 on a machine that had been
 replaced since run 20, so nothing was kept from earlier runs. The checkout
 was moved once, to commit 1ab966d at 15:57, which changed only pending rows,
 while the top's sign-off run was going; that run had read the earlier rows.
-
-Run 22
-======
 
 Stage times
 -----------

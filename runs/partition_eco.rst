@@ -219,3 +219,18 @@ connections only. The frozen exceptions written from this run's
 ``frozen_changes.txt`` equal those committed from run 20's (619 cells, 120
 entries). The run times are longer than run 20's on a machine on which the
 partition's own stages also ran about twice as long.
+
+Run 24
+======
+
+The clean-checkout run 24 (commit ee23dc3, with the fix stage's write before
+the hold round's extraction of commit 2a50060) gives a DEF identical to run
+22's, so every figure of the table above stands (the command's own frozen
+count reads 4.45%, ``make eco-count`` 4.51%). The ECO stage took 2,843 s and
+the fix stage 2,353 s, beside the top's stages. The ECO partition's sign-off
+run is SIGNOFF OPEN with 28 checks passing (slack, frozen, equivalence,
+routing, DRC and LVS among them) and its mutant draw open (25 of 30, 2 more
+proved equivalent). The ECO top's sign-off run is SIGNOFF OPEN with 27
+checks passing (routing, DRC, LVS, slack with setup +0.500 ns and hold
++0.048 ns among them), open on its mutant draw (25 of 30) and on levels,
+which follows the ECO partition's open run.

@@ -158,6 +158,25 @@ round 2; no router marker, no antenna net. Sign-off on its GDS, with
     figures: ... setup_slack_ns=0.49983 hold_slack_ns=0.053319
 
 Router violations 0 (run 22: 9,947). The timing figures equal run 22's, as
-the wires are the same and only the patches are kept. The kit's DRC on its GDS (``--only drc``) was started and had not finished when this record was written; it is not a result. The
-whole sign-off run of the top at this commit, and the ECO top's, are still to
-come.
+the wires are the same and only the patches are kept. The kit's DRC on its GDS (``--only drc``) was started twice and stopped
+both times unfinished (the second time after 3 hours beside run 24, to free
+memory for it); it gave no result.
+
+Run 24
+======
+
+Run 24 is ``make -k -j3 signoff`` in a clean clone of commit ee23dc3, which
+holds the fix (record "Clean-checkout sign-off run"). The top's final
+netlist and DEF are identical, byte for byte, to run 23's, and its whole
+sign-off run passes every check but mutants:
+
+::
+
+    PASS  routing      6 of 6 items passed, 542 s
+    PASS  lvs          11 of 11 items passed, 1181 s
+    PASS  drc          3 of 3 items passed, 3087 s
+    SIGNOFF OPEN largs_idwt (not signed off): 28 passed; open: mutants; ...
+
+The ECO partition's DEF is identical to run 22's: its hold round routes
+after its extraction, so the new write before that extraction changes
+nothing there.

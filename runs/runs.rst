@@ -39,6 +39,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 21   trials on run 20            route repair    +0.318 (flow)   0               +0.066 fast (flow), ECO +0.051    0         0 markers  not read       Electrical and hold rounds on the routed databases
 22   clean checkout, all         GDS             +0.500 top      0               +0.066 top, +0.025 partition      0         top fails  478,695 cells  Clean-checkout sign-off run
 23   largs_idwt, route repair    GDS             +0.500          0               +0.066 fast, +0.053 slow          0         not read   not read       Electrical and hold rounds on the routed databases
+24   clean checkout, all         GDS             +0.500 top      0               +0.053 top, +0.025 partition      0         clean      478,695 cells  Clean-checkout sign-off run
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -62,9 +63,8 @@ drawn from their GDS by ``make picture-partition picture-top``.
 
 Bench and sign-off command runs are recorded in ``start_state.rst`` and
 ``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
-holds the figures of the whole runs of run 22 (partition, ECO partition and
-top) and, for the ECO top, whose sign-off run was not made in run 22, those
-of run 20.
+holds the figures of the whole runs of run 24 at all four levels (partition,
+ECO partition, top and ECO top), copied from that run's clone.
 
 Runs 11 and 13 took the top from floorplan to GDS with ``make gds-top`` on
 eight threads, run 11 on run 9's views with the scripts as they stood before
@@ -102,7 +102,13 @@ its partition is the netlist and figures of runs 14 and 20, and its top
 failed sign-off's routing check on patches that route repair's last
 extraction had dropped. Run 23 is run 22's top with route repair, final and
 stream run again at commit 2a50060 on a copy of run 22's build, judged by
-``signoff run --only routing,electrical``. The routed top picture
+``signoff run --only routing,electrical``. Run 24 is ``make -k -j3
+signoff`` from a clean checkout of commit ee23dc3 (record "Clean-checkout
+sign-off run"), the release run: the partition is signed off, the top, the
+ECO partition and the ECO top are open on their mutant draws alone, and the
+partition's and the top's netlists and DEFs are identical to those of runs
+22 and 23. The routed top picture
 ``largs_idwt_routed.png`` is run 23's, drawn from its GDS by ``scripts/layout_picture.py`` as ``make picture-top`` runs it, and the routed congestion maps
 ``idwt_plane_routed_congestion.png`` and ``largs_idwt_routed_congestion.png``
-are run 22's.
+are run 22's; ``make picture-top picture-partition`` and the congestion
+maps of run 24 give the same files, byte for byte.

@@ -45,16 +45,16 @@ largs_idwt,timed_endpoints,21517
 largs_idwt,wire_length_um,1.56155e+06
 largs_idwt_eco,bench_cycles,204154
 largs_idwt_eco,bench_msps,457.61
-largs_idwt_eco,cell_area_um2,478610
+largs_idwt_eco,cell_area_um2,478695
 largs_idwt_eco,core_area_um2,1.06267e+07
 largs_idwt_eco,die_area_um2,1.06812e+07
 largs_idwt_eco,excepted_endpoints,168
 largs_idwt_eco,exceptions,13
-largs_idwt_eco,hold_slack_ns,0.027804
+largs_idwt_eco,hold_slack_ns,0.048412
 largs_idwt_eco,max_delays_ns,8.4
 largs_idwt_eco,period_ns,8.417
 largs_idwt_eco,power_mw,230.221
-largs_idwt_eco,setup_slack_ns,0.58496
+largs_idwt_eco,setup_slack_ns,0.49983
 largs_idwt_eco,synth_cells,15585
 largs_idwt_eco,timed_endpoints,21517
-largs_idwt_eco,wire_length_um,1.56323e+06
+largs_idwt_eco,wire_length_um,1.56155e+06

@@ -9,13 +9,20 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 23](runs/largs_idwt_routed.png)
+![Routed top, run 24](runs/largs_idwt_routed.png)
 
-The routed top of run 23 (run 22's top with route repair run again at
-commit 2a50060) with its four partitions, drawn from its GDS. The
+The routed top of run 24 with its four partitions, drawn from its GDS. The
 routed partition is in `runs/idwt_plane_routed.png`, and the routed congestion
 maps of both levels are `runs/idwt_plane_routed_congestion.png` and
-`runs/largs_idwt_routed_congestion.png`.
+`runs/largs_idwt_routed_congestion.png` (run 24 gives the same files, byte for
+byte, as runs 22 and 23).
+
+**Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
+started at 19:03 UTC on 2026-12-25. It is not signed off: the partition is
+(SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
+OPEN, each on its mutant draw alone (25 of 30 caught, against 85%); every
+other check of the command passes at all four levels, and so do the
+project's own scripts.
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -25,32 +32,31 @@ Run table.
 
 ## Targets and results
 
-The table gives each target of the requirements against the latest measured
-figure, with the run (numbered as in the Run table) and the commit whose
-files made it. Run 22 is one `make -k signoff` from a clean checkout of
-commit 4bf0968, started at 11:04 UTC on 2026-12-25 and moved once, to
-1ab966d, which changed only pending rows (run record "Clean-checkout sign-off
-run"). Run 23 is its top's route repair, final and stream stages run again
-at commit 2a50060 on a copy of its build. Routed figures are the sign-off
-command's, on extracted parasitics with its corner scaling, unless the row
-says otherwise. The partition is signed off (SIGNOFF PASS); the top, the ECO
-partition and the ECO top are not, and the open items follow the table.
+The table gives each target of the requirements against the measured figure,
+with the run (numbered as in the Run table) and the commit whose files made
+it. Run 24 is one `make -k -j3 signoff` from a clean checkout of commit
+ee23dc3 with an empty build folder, started at 19:03 UTC on 2026-12-25, with
+the checkout never moved (run record "Clean-checkout sign-off run"). Routed
+figures are the sign-off command's, on extracted parasitics with its corner
+scaling, unless the row says otherwise. The partition is signed off (SIGNOFF
+PASS); the top, the ECO partition and the ECO top are open on their mutant
+draws, and the open items follow the table.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 22, 4bf0968 |
-| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.500 ns at the slow corner; hold WNS +0.066 ns at the fast corner and +0.053 ns at the slow corner (shift); both modes met | `signoff run`, run 22, 4bf0968 |
-| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes; every partition pin met | `make flat-timing`, run 22, 4bf0968 |
-| Flat timing, four ECO partitions | the same | setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner, both modes | `make flat-timing-eco`, run 22, 4bf0968 |
-| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 22 sign-off, 4bf0968 |
-| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | partition floorplan stage of `make signoff`, run 22, 4bf0968 |
-| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 22, 4bf0968 |
-| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router marker, DRC and LVS clean | `signoff run`, run 22, 4bf0968 |
-| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router marker; but run 22 fails sign-off's routing and DRC checks on minimum area (the router's patches lost, see Status); run 23 (2a50060) passes the routing check with no router violation | `make gds-top` and `signoff run`, runs 22 and 23, 4bf0968 and 2a50060 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 22, 4bf0968 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 22, 4bf0968 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed); outline, pins and every other cell's place kept; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 22, 4bf0968 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF FAIL: routing and DRC fail (Min_Area on 9,945 shapes and Metal2 spacing on 2 by the router's checker, 19,552 by the kit's deck, from route repair's last extraction), electrical failed only on its pending row of run 20's miss, which the run had read before the rows moved, and mutants are open (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing (slack, frozen, equivalence, routing, LVS, DRC among them), open on mutants alone (25 of 30); ECO top not run; run 23's top: routing, electrical and slack pass (`--only`, SIGNOFF PARTIAL), DRC not finished (`--only drc` was still running) | `signoff run`, runs 22 and 23 |
+| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 24, ee23dc3 |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.500 ns at the slow corner; hold WNS +0.066 ns at the fast corner and +0.053 ns at the slow corner (shift); both modes met | `signoff run`, run 24, ee23dc3 |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes; every partition pin met | `make flat-timing`, run 24, ee23dc3 |
+| Flat timing, four ECO partitions | the same | setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner, both modes | `make flat-timing-eco`, run 24, ee23dc3 |
+| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 24 sign-off, ee23dc3 |
+| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | partition floorplan check of `make signoff`, run 24, ee23dc3 |
+| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 24, ee23dc3 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 24, ee23dc3 |
+| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 24, ee23dc3 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 24, ee23dc3 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 24, ee23dc3 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline, pins and every other cell's place kept; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 24, ee23dc3 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO top SIGNOFF OPEN, 27 checks passing, open on mutants (25 of 30) and on levels, which follows the ECO partition's open run | `signoff run`, run 24, ee23dc3 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
 scan flops) and places 43,748; the plan's trial estimate was 17,000.
@@ -68,67 +74,60 @@ given in Largs-IDWT Specification, section 7.7: the decoder's bit-window loop
 
 ## Status
 
-Release 1.0 is not declared. In run 22 the partition is signed off (SIGNOFF
-PASS) and the ECO partition is open on its mutant draw alone, but the top's
-sign-off run failed its routing check on a fault of the route repair stage,
-whose fix (commit 2a50060) has not yet had a whole sign-off run, and the ECO
-top's run was not made.
+Release 1.0 is declared at commit ee23dc3, from the clean-checkout run 24
+(started 2026-12-25, 19:03 UTC). The release is not signed off: only the
+partition gives SIGNOFF PASS; the top, the ECO partition and the ECO top are
+open on their mutant draws, whose survivors are argued in Largs-IDWT Design
+Review, section 2, and hazard H1 stands as a listed miss. The figures of this
+README come from run 24 unless a row names another run.
 
 Closed:
 
-- Partition signed off: SIGNOFF PASS in run 22 from a clean checkout on a
-  replaced machine, with the figures of runs 14 and 20 (setup +0.080 ns,
-  hold +0.025 ns, 43,748 placed cells), so `make` rebuilds the signed-off
-  partition.
+- Partition signed off: SIGNOFF PASS in run 24 from a clean checkout (setup
+  +0.080 ns, hold +0.025 ns, 43,748 placed cells); its netlist and DEF are
+  the same, byte for byte, as in runs 14, 20 and 22.
+- Top: every check of the command passes in run 24 but mutants: routing
+  with no router violation, the kit's DRC and LVS clean, electrical, slack
+  (setup +0.500 ns, hold +0.053 ns), clocks, crossings, IR (0.10%), levels.
+  Run 22's routing and DRC misses (patches dropped by route repair's last
+  extraction) are closed by commit 2a50060, which writes the routed
+  database before each extraction; the fix stands at each stage's save
+  point, so a stage that extracts after routing must write its database
+  first.
 - Top capacitance: the electrical rounds of route repair buffer each driver
-  within 5% of a limit after the last full reroute; sign-off's electrical
-  check passes on run 22's top (run 20 had one output at 300.8 fF).
-- ECO partition hold: the hold round of the ECO fix stage adds 12 delay
-  buffers and routes only their nets; sign-off's slack check passes in
-  run 22 (setup +0.112 ns at the slow corner, hold +0.051 ns at the fast
-  corner), and flat timing across the four ECO partitions passes in both
-  modes.
-- Top: setup, hold, clocks, constrained, equivalence, rtl, gate simulation,
-  coverage, electrical, LVS and IR pass in run 22; every port has a buffer.
-- Flat timing of the frozen design passes in both modes, setup at the slow
-  and hold at the fast corner; scan shift through every chain of both
-  levels, the four-state simulation, the floorplan checks and the clock
-  report pass (run 22).
-- The late change as an ECO: the whole cones of the changed registers are
-  copied, so the ECO netlist is equivalent to the patched synthesis and RTL
-  and passes gate simulation; 4.51% of the cells added or changed, outline,
+  within 5% of a limit after the last full reroute; the electrical check
+  passes in runs 22 and 24.
+- ECO partition: every check but mutants passes in run 24 (slack, frozen,
+  equivalence, routing, DRC, LVS among them); hold +0.051 ns after the hold
+  round of the ECO fix stage; 4.51% of the cells added or changed, outline,
   pins and every other cell kept.
-- `make signoff` from a clean checkout runs every stage; run 22 took 4 h
-  50 min to the top's GDS on this machine, with stage times in its record.
+- ECO top: every check but mutants and levels passes in run 24 (routing,
+  DRC, LVS, slack with setup +0.500 ns and hold +0.048 ns, electrical, IR).
+- Flat timing of the frozen design and of the four ECO partitions passes in
+  both modes, setup at the slow and hold at the fast corner; scan shift
+  through every chain of both levels, the four-state simulation, the
+  floorplan checks and the clock report pass (run 24).
+- `make signoff` from a clean checkout runs every stage and both designs'
+  sign-off; run 24 took 4 h 21 min to the top's GDS and about 5 h 50 min to
+  the ECO top's sign-off verdict, three stages side by side, with stage
+  times in its record.
+- Hand-off: `make handoff HANDOFF_RUN=24` builds the views of both designs
+  from run 24's databases (Largs-IDWT Integration Notes).
 - The routed congestion maps are drawn by `make congestion-map-partition
-  congestion-map-top` (run 22).
+  congestion-map-top` (run 24).
 - The unit benches' time-outs follow this machine, which runs them about
-  half as fast as the earlier one: each decoder unit run takes about 95 s of
-  processor time and was cut off at 60 s, so CI failed its front-end units
-  until the time-out was raised to 400 s (and the top units' from 10 to
-  60 s). A hung run still fails.
+  half as fast as the earlier one (decoder units 400 s, top units 60 s). A
+  hung run still fails.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top routing: run 22's top fails sign-off's routing check on Min_Area at
-  9,945 shapes and Metal2 spacing at 2, because route repair wrote its
-  database after an extraction, which drops the router's patches. The stage
-  now writes before each extraction (2a50060); run 23 at that commit passes
-  the routing, electrical and slack checks (`signoff run --only`), while the
-  kit's DRC on it had not finished at this landing. The whole sign-off run of
-  the top on that commit is still to come. The fix stands at each stage's save
-  point, not in the shared extraction procedure, which would send both
-  levels' flows from placement again; a stage that extracts after routing
-  must write its database first.
-- ECO top: not signed off in run 22; its layout is the top's with the ECO
-  partition merged and carries the same routing fault. Its levels check
-  follows the ECO partition's open run.
-- Mutants: the top's draw catches 25 of 30 against 85%, and the ECO
-  partition's 25 of 30; the survivors change no output or only the cycle of
-  the first quads (Design Review, section 2). The partition's own draw
-  passes with its bench at its ports; at a release only the top's bench
-  counts, and by it the partition's draw catches 83.3% and the ECO
-  partition's 80.0%, so `signoff run --release` would fail on them.
+- Mutants: the top's draw and the ECO top's catch 25 of 30 against 85%,
+  and the ECO partition's 25 of 30; the survivors change no output or only
+  the cycle of the first quads or of samples (Design Review, section 2). The
+  partition's own draw passes with its bench at its ports; at a release
+  only the top's bench counts, and by it the partition's draw catches 83.3%
+  and the ECO partition's 80.0%, so `signoff run --release` would fail on
+  them. The ECO top's levels check follows the ECO partition's open run.
 - Hazard H1: `+test=truncation` shows the stream stopping after a frame cut
   short; it is a listed miss, not a sign-off run. Three frames in a row with
   no word for one decoder are not recovered either.
@@ -139,8 +138,6 @@ Open (each miss stands in `signoff/pending` with its figure):
   whose sign-off design check forbids a bench that reaches inside the design;
   it held in a copy of the bench, and the bench checks the release at the
   top's ports instead.
-- The hand-off views (`make handoff`) were built from run 20's databases and
-  have not been built from run 22's.
 - The flow's closure report counts capacitance misses with
   `sta::max_capacitance_violation_count`, which read 0 on run 20's top with
   one output over its 300 fF limit; the electrical rounds read the limits
@@ -180,8 +177,8 @@ Main make targets, by level: `synth-partition`, `place-partition`,
 `congestion-map-top`. `make signoff` rebuilds both levels
 to GDS and runs the sign-off command on the partition and then the top,
 the scan shift simulations, flat timing, the clock report, the routed
-congestion maps and the late change's ECO and its sign-off (about four hours
-on eight threads; outside CI). `runs/signoff.csv` is written by `signoff run ... --record`. Every result
+congestion maps and the late change's ECO and its sign-off (about six hours
+with `make -k -j3 signoff` on this machine; outside CI). `runs/signoff.csv` is written by `signoff run ... --record`. Every result
 is rebuilt from the committed files; a stage reruns when its inputs' content
 changes. `build/` may be a link to a cache folder.
 
