@@ -18,7 +18,9 @@ maps of both levels are `runs/idwt_plane_routed_congestion.png` and
 byte, as runs 22 and 23).
 
 **Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
-started at 19:03 UTC on 2026-12-25. It is not signed off: the partition is
+started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
+Later commits change only records, this README and the reasons of pending
+rows. It is not signed off: the partition is
 (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
 OPEN, each on its mutant draw alone (25 of 30 caught, against 85%); every
 other check of the command passes at all four levels, and so do the
