@@ -22,7 +22,8 @@ whose netlist and DEF it repeats. The top of run 24, routed on its views,
 passes every check of its sign-off run but the mutant draw, which is open
 (Largs-IDWT Specification, section 10.3). The late change's ECO partition of
 run 24 is equivalent to the patched RTL, meets setup and hold, and is open on
-its mutant draw alone, and so is its top. The RTL is frozen, with the two
+its mutant draw alone; its top is open on its mutant draw and on the levels
+check, which follows the ECO partition's open run. The RTL is frozen, with the two
 changes after the freeze of Largs-IDWT Specification, section 7.7. The
 figures of the views below that name runs 12 and 13 were read from those runs
 and have not been read again from run 24. The hand-off views were built from

@@ -1246,7 +1246,8 @@ included, and run the command and these scripts. A miss stands in
 
 Release 1.0 is commit ee23dc3, from the clean-checkout run 24. The partition
 is signed off; the top, the late change's partition and its top are open on
-their mutant draws alone. The next table gives each check and what has run
+their mutant draws, and the late change's top also on the levels check, which
+follows its partition's open run. The next table gives each check and what has run
 at this revision, from run 24.
 
 =============================================  ===============================================

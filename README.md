@@ -20,9 +20,9 @@ byte, as runs 22 and 23).
 **Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
 started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
 Later commits change only records, this README and the reasons of pending
-rows. It is not signed off: the partition is
-(SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
-OPEN, each on its mutant draw alone (25 of 30 caught, against 85%); every
+rows. It is not signed off: the partition is signed off (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
+OPEN on their mutant draws (25 of 30 caught, against 85%), and the ECO top
+also on its levels check, which follows the ECO partition's open run; every
 other check of the command passes at all four levels, and so do the
 project's own scripts.
 
