@@ -1424,7 +1424,7 @@ module largs_idwt_tb;
     end
 
     // Unmapped addresses
-    unmapped = '{16'h0005, 16'h0006, 16'h00FF, 16'h010A, 16'h010F, 16'h013A,
+    unmapped = '{16'h0006, 16'h0007, 16'h00FF, 16'h010A, 16'h010F, 16'h013A,
                  16'h0140, 16'h0200, 16'h1001, 16'h4003, 16'h8000, 16'h8104, 16'hFFFF};
     foreach (unmapped[index])
       register_expect(unmapped[index], 32'd0, 32'hFFFF_FFFF, $sformatf("unmapped address %h", unmapped[index]));

@@ -122,6 +122,7 @@ module largs_idwt (
     wire        error_index;
     wire        error_parity;
     wire        error_length;
+    wire        error_stopped;
     wire        push_toggle_far;
     wire [8:0]  push_width_far;
     wire [7:0]  push_height_far;
@@ -130,10 +131,17 @@ module largs_idwt (
     wire        error_index_far;
     wire        error_parity_far;
     wire        error_length_far;
+    wire        error_stopped_far;
     wire        push_done_toggle;
     wire        stream_enable;
     wire        push_done_toggle_far;
     wire        stream_enable_far;
+    wire [15:0] watchdog_limit;
+    wire [15:0] watchdog_limit_far;
+    wire        output_moved;
+    wire        output_held;
+    wire        output_moved_far;
+    wire        output_held_far;
 
     wire        size_valid;
     wire [8:0]  size_width;
@@ -169,7 +177,9 @@ module largs_idwt (
         .error_index      (error_index_far),
         .error_parity     (error_parity_far),
         .error_length     (error_length_far),
+        .error_stopped    (error_stopped_far),
         .stream_enable    (stream_enable),
+        .watchdog_limit   (watchdog_limit),
         .size_valid       (size_valid),
         .size_width       (size_width),
         .size_height      (size_height),
@@ -182,25 +192,25 @@ module largs_idwt (
     // ------------------------------------------------------------------------
 
     pipeline_register #(
-        .WIDTH  (23),
+        .WIDTH  (24),
         .STAGES (2)
     ) u_push_pipe (
         .clk    (clk),
         .rst_n  (core_rst_n),
         .d      ({push_toggle, push_width, push_height, push_parity,
-                  error_header, error_index, error_parity, error_length}),
+                  error_header, error_index, error_parity, error_length, error_stopped}),
         .q      ({push_toggle_far, push_width_far, push_height_far, push_parity_far,
-                  error_header_far, error_index_far, error_parity_far, error_length_far})
+                  error_header_far, error_index_far, error_parity_far, error_length_far, error_stopped_far})
     );
 
     pipeline_register #(
-        .WIDTH  (2),
+        .WIDTH  (18),
         .STAGES (2)
     ) u_push_done_pipe (
         .clk    (clk),
         .rst_n  (core_rst_n),
-        .d      ({push_done_toggle, stream_enable}),
-        .q      ({push_done_toggle_far, stream_enable_far})
+        .d      ({push_done_toggle, stream_enable, watchdog_limit}),
+        .q      ({push_done_toggle_far, stream_enable_far, watchdog_limit_far})
     );
 
     pipeline_register #(
@@ -248,6 +258,18 @@ module largs_idwt (
         .plane_cfg_rdata (plane_cfg_rdata)
     );
 
+`ifndef SYNTHESIS
+    // A partition ignores a configuration access in its first cycle after
+    // reset (Largs-IDWT Interface, section 9.1), so the top never sends one.
+    reg plane_reset_last;
+
+    always @(posedge clk) begin
+        plane_reset_last <= !plane_rst_n;
+        if (plane_rst_n && plane_reset_last && (plane_cfg_valid != 4'd0))
+            $error("configuration access in the partitions' first cycle after reset");
+    end
+`endif
+
     // ------------------------------------------------------------------------
     // Stream parser and substream buffer
     // ------------------------------------------------------------------------
@@ -280,6 +302,9 @@ module largs_idwt (
         .cs_ready             (cs_ready),
         .cs_data              (cs_data),
         .stream_enable        (stream_enable_far),
+        .watchdog_limit       (watchdog_limit_far),
+        .output_moved         (output_moved_far),
+        .output_held          (output_held_far),
         .write_valid          (write_valid),
         .write_plane          (write_plane),
         .write_decoder        (write_decoder),
@@ -296,7 +321,8 @@ module largs_idwt (
         .error_header         (error_header),
         .error_index          (error_index),
         .error_parity         (error_parity),
-        .error_length         (error_length)
+        .error_length         (error_length),
+        .error_stopped        (error_stopped)
     );
 
     // One write pipe for each substream SRAM, so that each SRAM's input
@@ -497,6 +523,21 @@ module largs_idwt (
         .quad_eol    (quad_eol),
         .frame_start (frame_start),
         .frame_done  (frame_done)
+    );
+
+    // Quad progress for the parser's watchdog, from the east end of the strip
+    // to the west end
+    assign output_moved = quad_valid & quad_ready;
+    assign output_held  = quad_valid & ~quad_ready;
+
+    pipeline_register #(
+        .WIDTH  (2),
+        .STAGES (3)
+    ) u_output_pipe (
+        .clk    (clk),
+        .rst_n  (core_rst_n),
+        .d      ({output_moved, output_held}),
+        .q      ({output_moved_far, output_held_far})
     );
 
     // ------------------------------------------------------------------------

@@ -30,7 +30,9 @@ module reg_block (
     input  wire        error_index,
     input  wire        error_parity,
     input  wire        error_length,
+    input  wire        error_stopped,
     output reg         stream_enable,
+    output reg  [15:0] watchdog_limit,
 
     // merger
     output reg         size_valid,
@@ -47,6 +49,9 @@ module reg_block (
     localparam ADDR_STATUS     = 16'h0002;
     localparam ADDR_ERRORS     = 16'h0003;
     localparam ADDR_FRAMES     = 16'h0004;
+    localparam ADDR_WATCHDOG   = 16'h0005;
+
+    localparam WATCHDOG_RESET  = 16'd16384;
 
     localparam CFG_FRAME_W     = 5'h10;
     localparam CFG_FRAME_PUSH  = 5'h11;
@@ -108,6 +113,7 @@ module reg_block (
     reg [1:0]  poll_plane;
 
     reg [3:0]  error_flags;
+    reg        stopped_flag;
     reg [3:0]  starved_flags;
     reg [31:0] frames_output;
     reg [2:0]  frames_in_flight;
@@ -133,11 +139,12 @@ module reg_block (
 
     always @(*) begin
         case (access_address)
-            ADDR_ID:      read_value = ID_VALUE;
-            ADDR_CONTROL: read_value = {30'd0, commit_pending, stream_enable};
-            ADDR_STATUS:  read_value = {28'd0, commit_pending, frames_in_flight};
-            ADDR_FRAMES:  read_value = frames_output;
-            default:      read_value = 32'd0;
+            ADDR_ID:       read_value = ID_VALUE;
+            ADDR_CONTROL:  read_value = {30'd0, commit_pending, stream_enable};
+            ADDR_STATUS:   read_value = {28'd0, commit_pending, frames_in_flight};
+            ADDR_FRAMES:   read_value = frames_output;
+            ADDR_WATCHDOG: read_value = {16'd0, watchdog_limit};
+            default:       read_value = 32'd0;
         endcase
     end
 
@@ -173,8 +180,9 @@ module reg_block (
         if (!rst_n) begin
             access_state  <= ACCESS_IDLE;
             core_ack      <= 1'b0;
-            poll_plane    <= 2'd0;
-            stream_enable <= 1'b1;
+            poll_plane     <= 2'd0;
+            stream_enable  <= 1'b1;
+            watchdog_limit <= WATCHDOG_RESET;
         end else begin
             case (access_state)
                 ACCESS_IDLE: begin
@@ -190,6 +198,8 @@ module reg_block (
                         access_state <= ACCESS_POLL;
                     if (access_write && (access_address == ADDR_CONTROL))
                         stream_enable <= access_data[0];
+                    if (access_write && (access_address == ADDR_WATCHDOG))
+                        watchdog_limit <= access_data[15:0];
                 end
 
                 ACCESS_POLL: begin
@@ -234,7 +244,7 @@ module reg_block (
             else if (access_state == ACCESS_CFG)
                 core_read_data <= {16'd0, cfg_read_data};
             else if (access_state == ACCESS_POLL)
-                core_read_data <= {24'd0, starved_flags[3] | cfg_read_data[CFG_STARVED],
+                core_read_data <= {23'd0, stopped_flag, starved_flags[3] | cfg_read_data[CFG_STARVED],
                                    starved_flags[2:0], error_flags};
             else
                 core_read_data <= read_value;
@@ -314,6 +324,7 @@ module reg_block (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_flags      <= 4'd0;
+            stopped_flag     <= 1'b0;
             starved_flags    <= 4'd0;
             frames_output    <= 32'd0;
             frames_in_flight <= 3'd0;
@@ -326,6 +337,7 @@ module reg_block (
             // a new event wins over a clear in the same cycle
             error_flags <= (error_flags & ~({4{errors_clear}} & access_data[3:0])) |
                            {error_length, error_parity, error_index, error_header};
+            stopped_flag <= (stopped_flag & ~(errors_clear & access_data[8])) | error_stopped;
 
             if (errors_clear)
                 starved_flags <= starved_flags & ~access_data[7:4];

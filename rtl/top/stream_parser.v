@@ -14,6 +14,11 @@ module stream_parser #(
     input  wire [63:0] cs_data,
     input  wire        stream_enable,
 
+    // stream watchdog
+    input  wire [15:0] watchdog_limit,
+    input  wire        output_moved,
+    input  wire        output_held,
+
     // payload words to the substream buffer
     output reg         write_valid,
     output reg  [1:0]  write_plane,
@@ -37,7 +42,8 @@ module stream_parser #(
     output reg         error_header,
     output reg         error_index,
     output reg         error_parity,
-    output reg         error_length
+    output reg         error_length,
+    output reg         error_stopped
 );
 
     localparam REGIONS       = 4 * N_DEC;
@@ -47,10 +53,11 @@ module stream_parser #(
     localparam TAG_PACKET    = 4'h5;
     localparam MAX_HEIGHT    = 8'd135;
 
-    localparam STATE_HEADER  = 2'd0;
-    localparam STATE_PUSH    = 2'd1;
-    localparam STATE_PAYLOAD = 2'd2;
-    localparam STATE_SKIP    = 2'd3;
+    localparam STATE_HEADER  = 3'd0;
+    localparam STATE_PUSH    = 3'd1;
+    localparam STATE_PAYLOAD = 3'd2;
+    localparam STATE_SKIP    = 3'd3;
+    localparam STATE_MARK    = 3'd4;
 
     // ------------------------------------------------------------------------
     // Pin registers
@@ -147,17 +154,79 @@ module stream_parser #(
     // Region occupancy
     // ------------------------------------------------------------------------
 
-    reg  [1:0]         state;
+    reg  [2:0]         state;
     reg                frame_open;
+    reg                frame_discard;
+    reg  [REGIONS-1:0] region_fed;
     reg                frame_parity;
     reg  [3:0]         payload_count;
     reg                payload_keep;
     reg  [INDEX_BITS-1:0] payload_region;
     wire [REGIONS-1:0] region_full;
 
-    wire payload_word = (state == STATE_PAYLOAD) & head_valid;
-    wire issue        = payload_word & payload_keep & ~region_full[payload_region];
-    wire drop         = payload_word & ~payload_keep;
+    // ------------------------------------------------------------------------
+    // Frame-close markers
+    // ------------------------------------------------------------------------
+
+    // A region that got no word of a frame gets one all-zero word when the
+    // frame closes. Its decoder then meets a word of every frame, so the
+    // frame tag never wraps onto a frame that it has not started.
+    reg  [INDEX_BITS-1:0] mark_region;
+    reg  [1:0]            mark_plane;
+    reg  [2:0]            mark_decoder;
+    integer               candidate;
+
+    always @(*) begin
+        mark_region  = {INDEX_BITS{1'b0}};
+        mark_plane   = 2'd0;
+        mark_decoder = 3'd0;
+        for (candidate = REGIONS - 1; candidate >= 0; candidate = candidate - 1) begin
+            if (!region_fed[candidate]) begin
+                mark_region  = candidate[INDEX_BITS-1:0];
+                mark_plane   = candidate / N_DEC;
+                mark_decoder = candidate % N_DEC;
+            end
+        end
+    end
+
+    wire marks_left  = ~&region_fed;
+    wire mark_needed = is_frame & frame_open & marks_left;
+    wire marking     = (state == STATE_MARK) & marks_left;
+
+    // ------------------------------------------------------------------------
+    // Region writes
+    // ------------------------------------------------------------------------
+
+    wire payload_word  = (state == STATE_PAYLOAD) & head_valid;
+    wire [INDEX_BITS-1:0] target_region = marking ? mark_region : payload_region;
+    wire target_wanted = (payload_word & payload_keep) | marking;
+    wire waiting       = target_wanted & region_full[target_region];
+    wire issue         = target_wanted & ~region_full[target_region];
+    wire issue_payload = issue & ~marking;
+    wire drop          = payload_word & ~payload_keep;
+
+    // ------------------------------------------------------------------------
+    // Stream watchdog
+    // ------------------------------------------------------------------------
+
+    // A damaged frame can leave a decoder waiting for words that stand behind
+    // a full region, while its plane holds up every other plane through the
+    // merger. No region is then read and no quad leaves, so after
+    // watchdog_limit such cycles the parser drops the rest of the frame.
+    // Cycles in which the sink holds a quad are not counted.
+    reg  [15:0] watch_count;
+    wire        progress = (read_done != 2'd0) | output_moved;
+    wire        expire   = waiting & ~progress & (watchdog_limit != 16'd0) &
+                           (watch_count >= watchdog_limit);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            watch_count <= 16'd0;
+        else if (!waiting || progress || expire)
+            watch_count <= 16'd0;
+        else if (!output_held && (watch_count < watchdog_limit))
+            watch_count <= watch_count + 16'd1;
+    end
 
     // Occupancy counts words written and not yet read, so a region is full at
     // exactly its size. Reads arrive late, which only makes the count high.
@@ -170,7 +239,7 @@ module stream_parser #(
 
             reg [COUNT_BITS-1:0] occupancy;
 
-            wire written  = issue && (payload_region == region);
+            wire written  = issue && (target_region == region);
             wire returned = read_done[SRAM] &&
                             (read_done_plane_high[SRAM] == PLANE[1]) &&
                             (read_done_decoder[3*SRAM +: 3] == DECODER[2:0]);
@@ -194,12 +263,14 @@ module stream_parser #(
 
     wire header_state = (state == STATE_HEADER) | (state == STATE_SKIP);
 
-    assign pop = (header_state & head_valid) | issue | drop;
+    assign pop = (header_state & head_valid & ~mark_needed) | issue_payload | drop;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= STATE_HEADER;
             frame_open     <= 1'b0;
+            frame_discard  <= 1'b0;
+            region_fed     <= {REGIONS{1'b0}};
             frame_parity   <= 1'b0;
             payload_count  <= 4'd0;
             payload_keep   <= 1'b0;
@@ -215,15 +286,24 @@ module stream_parser #(
             error_index    <= 1'b0;
             error_parity   <= 1'b0;
             error_length   <= 1'b0;
+            error_stopped  <= 1'b0;
         end else begin
-            error_header <= 1'b0;
-            error_index  <= 1'b0;
-            error_parity <= 1'b0;
-            error_length <= 1'b0;
+            error_header  <= 1'b0;
+            error_index   <= 1'b0;
+            error_parity  <= 1'b0;
+            error_length  <= 1'b0;
+            error_stopped <= expire;
+
+            if (issue)
+                region_fed[target_region] <= 1'b1;
 
             case (state)
                 STATE_HEADER, STATE_SKIP: begin
-                    if (head_valid) begin
+                    if (head_valid && mark_needed) begin
+                        state <= STATE_MARK;
+                    end else if (head_valid) begin
+                        if (is_frame)
+                            frame_discard <= 1'b0;
                         if (is_frame && width_ok && height_ok) begin
                             push_width  <= head_width[12:4];
                             push_height <= head_height[11:4];
@@ -238,7 +318,8 @@ module stream_parser #(
                             // before the first valid frame header no parity matches
                             if (is_packet && length_ok) begin
                                 payload_count  <= head_length;
-                                payload_keep   <= index_ok && frame_open && (head_parity == frame_parity);
+                                payload_keep   <= index_ok && frame_open && (head_parity == frame_parity) &&
+                                                  !frame_discard;
                                 payload_region <= head_plane[1:0] * DECODERS + head_decoder_wide[INDEX_BITS-1:0];
                                 write_plane    <= head_plane[1:0];
                                 write_decoder  <= head_decoder;
@@ -259,13 +340,33 @@ module stream_parser #(
                 STATE_PUSH: begin
                     if (push_done_toggle == push_toggle) begin
                         frame_open   <= 1'b1;
+                        region_fed   <= {REGIONS{1'b0}};
                         frame_parity <= push_parity;
                         write_frame  <= write_frame + 2'd1;
                         state        <= STATE_HEADER;
                     end
                 end
 
+                // The header stays at the head of the queue until every
+                // region has a word of the closing frame.
+                STATE_MARK: begin
+                    if (issue) begin
+                        write_plane   <= mark_plane;
+                        write_decoder <= mark_decoder;
+                    end
+                    if (expire)
+                        region_fed[mark_region] <= 1'b1;
+                    if (!marks_left) begin
+                        frame_open <= 1'b0;
+                        state      <= STATE_HEADER;
+                    end
+                end
+
                 STATE_PAYLOAD: begin
+                    if (expire) begin
+                        payload_keep  <= 1'b0;
+                        frame_discard <= 1'b1;
+                    end
                     if (issue | drop) begin
                         payload_count <= payload_count - 4'd1;
                         if (payload_count == 4'd1)
@@ -288,7 +389,7 @@ module stream_parser #(
     end
 
     always @(posedge clk) begin
-        write_data <= head;
+        write_data <= marking ? 64'd0 : head;
     end
 
 endmodule
