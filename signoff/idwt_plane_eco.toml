@@ -59,13 +59,14 @@ plusargs  = ["+case=small +plane=0 +cases=build/eco/source/tests/cases",
 # ============================================================================
 
 # The ECO replaces the stage 2 cone of each dequantizer and adds the offset
-# registers and their cone. Only the dequantizers' gates and the repair
-# buffers that feed nothing but the old stage 2 cones may move or go. The
-# other names are the frozen cells that the ECO moved or removed on the
-# frozen database of run 14, as make eco-partition lists them in
-# frozen_changes.txt, and each must match a change, so the list follows the
-# database. scripts/frozen_except.py writes the list from that file; this
-# one is run 20's.
+# registers and their cone. The pattern covers the dequantizers' own gates.
+# The other names are the repair buffers swept with the old cones and the
+# frozen cells that the fix round moved, beside its fanout buffers and beside
+# the diodes of its antenna repair, which reach band FIFOs, the link
+# receiver and level 1 far from the dequantizers. make eco-partition lists
+# them in frozen_changes.txt, and each must match a change, so the list
+# follows the database. scripts/frozen_except.py writes the list from that
+# file. This one is run 20's, and run 24's changes give the same 120 entries.
 [frozen]
 start  = "build/partition/final.odb"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
@@ -99,7 +100,7 @@ except = ["g_decoder*u_dequant.cell_*", "clkload174", "clkload243", "fanout21880
           "rebuffer31667", "rebuffer32151", "rebuffer32152", "rebuffer32153",
           "rebuffer32154", "rebuffer32155", "rebuffer32192", "u_level1_vertical.cell_848",
           "u_level1_vertical.cell_858", "u_level1_vertical.cell_864", "u_link_rx.cell_805", "u_link_rx.fifo*1*.entry0*47*_reg"]
-reason = "the late change replaces each dequantizer's stage 2 sum, whose old gates and buffers are swept, and every other cell keeps its place"
+reason = "the late change replaces each dequantizer's stage 2 sum and sweeps its old gates and the repair buffers that fed only them (521 cells in run 24). The fix round moves 98 frozen cells by at most 19.2 um, 49 within 20 um of its fanout buffers and 49 beside the diodes of its antenna repair, and routes every net again. Outline, pins, ports, the SRAMs and the other 43,061 cells keep their places and masters."
 
 # ============================================================================
 # ECO targets
