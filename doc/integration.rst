@@ -178,6 +178,45 @@ at 0, whose figures are given in section 8.2. With ``scan_mode`` free, ``rst_n``
 took 5.26 ns of setup from its test path through the scan mode multiplexers, and
 the partition's own shift-mode sign-off times that path.
 
+6.3 Partition after the late change
+-----------------------------------
+
+The late change is delivered as the ECO partition, which takes the frozen
+partition's place in all four instances. Its outline, rows, ports and 138 pins
+(136 signal pins, VDD and VSS, with the same shapes, layers and order), its
+four SRAMs and its power grid are the frozen partition's, so the top's
+floorplan, pin placement and grid stay as they are. Its abstract differs from
+the frozen one only in the west edge of the obstruction on Metal1 to
+TopMetal1, at 1.775 um against 1.295 um.
+
+Inside the outline the ECO reaches beyond the dequantizers, as the next table
+gives for run 24 (run record "Partition late change as an ECO", section
+"Run 24: kept and moved").
+
+==========================  ======================================================
+Item                        ECO partition of run 24
+==========================  ======================================================
+Cells added                 1,949: 1,887 in the dequantizers, 1 hold buffer, 49
+                            fanout and 12 delay buffers of the fix stage
+Cells removed               521: 473 dequantizer gates, 48 repair buffers
+Cells rewired               22, masters kept (scan chain joins, loads behind the
+                            new buffers)
+Cells resized               0
+Frozen cells moved          98, at most 19.2 um
+Frozen cells in place       43,061 of 43,680 standard cells, and the 4 SRAMs
+Nets routed again           every net, and 25,475 of the 43,203 nets that both hold
+                            come back with the same wires
+==========================  ======================================================
+
+Of the moved cells, 49 lie within 20 um of the fix round's fanout buffers, in
+the dequantizers and the repair buffers beside them. The other 49 were moved
+by the legalization of the fix round's antenna repair, up to 484 um from any
+new cell: 31 band FIFO cells, 12 repair buffers, 3 level-1 vertical cells, 2
+link receiver cells and a clock tree load inverter. Because every net was
+routed again, the ECO partition's netlist, SPEF and Liberty views differ from
+the frozen ones over the whole partition. The chip takes all views of the ECO
+together, from the ECO half of the hand-off (section 10.1).
+
 7. Power
 ========
 
@@ -491,6 +530,6 @@ The following were not checked:
   GDS of each level.
 
 The block is not signed off (section 1), so a hand-off at this revision is of
-the best routed databases. The frozen design's flat timing reports pass; the
-ECO's show the ECO partition's hold miss. Each miss stands in
-``signoff/pending`` with its figure.
+the best routed databases. The flat timing reports of run 24 pass for the
+frozen design and for the ECO. Each open check stands in ``signoff/pending``
+with its figure.

@@ -9,7 +9,8 @@ Partition late change as an ECO
 The late change moves each nonzero coefficient's reconstruction 3/8 of a
 step farther from zero. It is applied by ``flow/partition_eco/eco.tcl`` and
 ``eco_fix.tcl`` (``make eco-partition``) to the frozen partition's final
-database, with the outline, pins and every unchanged cell kept. The stage was
+database, with the outline and pins kept. Most frozen cells keep their places,
+and section "Run 24: kept and moved" counts those that do not. The stage was
 developed on run 12's database and run as run 16 on run 14's, the signed-off
 partition, on four threads.
 
@@ -56,14 +57,17 @@ of slew on a failing setup path, splits every net over the fanout limit of 8
 with buffers beside its loads (the first sign-off run of the ECO found 29
 pins over it, worst each dequantizer's ``offset_negative`` with 30 loads, since
 the ECO's repair holds every frozen cell and neither buffers nor splits), lets
-only the new cells and their neighbours within 20 um move, and routes every
-net afresh, since the router stopped on its own wires read back from the
-database:
+only the sized drivers, the new fanout buffers and the cells within 20 um of
+them move, and routes every net afresh, since the router stopped on its own
+wires read back from the database:
 
 ::
 
     eco fix: g_decoder[2].u_decoder.out_q[15]_reg sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
     [ERROR DRT-1010] Unsupported non-orthogonal wire ...   (before the reroute)
+
+The antenna repair after that reroute legalizes with no cell held, so frozen
+cells beside its new diodes move as well, outside the 20 um rule.
 
 Figures
 =======
@@ -234,3 +238,113 @@ proved equivalent). The ECO top's sign-off run is SIGNOFF OPEN with 27
 checks passing (routing, DRC, LVS, slack with setup +0.500 ns and hold
 +0.048 ns among them), open on its mutant draw (25 of 30) and on levels,
 which follows the ECO partition's open run.
+
+Run 24: kept and moved
+======================
+
+The final databases of the frozen and the ECO partition of run 24 were
+compared cell by cell and net by net on their DEFs, with the places read
+again from the databases. The cell counts equal those of ``make eco-count``
+and the command's frozen figures (cells added 1,949, removed 521, resized 0,
+moved 98). Fill and antenna diodes are left out of the cell counts, as both
+of those leave them out. The next table gives what the ECO keeps.
+
+==============================  ==============================================
+Kept                            Run 24
+==============================  ==============================================
+Outline and rows                die 1675.68 x 1368.36 um, 360 rows
+Pins and ports                  138, same shapes, layers and order
+SRAMs                           4, fixed in their places
+Power grid                      VDD and VSS with the same shapes
+Standard cells in place         43,061 of 43,680
+Masters                         every frozen cell that stays, none resized
+Antenna diodes                  68, in place
+Nets with the same wires        25,475 of the 43,203 that both hold
+==============================  ==============================================
+
+The next table gives what it adds, removes and rewires.
+
+======================================  ======  ================================
+Change                                  Cells   Stage
+======================================  ======  ================================
+Added, dequantizer cones                1,887   ECO stage, 66 of them registers
+Added, hold buffer                      1       ECO stage
+Added, fanout buffers                   49      fix round
+Added, delay buffers                    12      fix stage, hold round
+Removed, dequantizer gates              473     ECO stage
+Removed, repair buffers                 48      ECO stage, fed only the old cones
+Rewired, scan chain joins               3       ECO stage
+Rewired, loads behind fanout buffers    7       fix round
+Rewired, loads behind delay buffers     12      hold round, 11 of them scan inputs
+Antenna diodes added                    35      18 ECO stage, 17 fix round
+======================================  ======  ================================
+
+The 12 delay buffers rewire scan inputs of band FIFOs 7 and 8, level-1
+horizontal and level-1 vertical, and one level-1 address buffer. No frozen
+cell is resized, since no setup path failed before the fix round (+0.003 ns).
+
+The fix round moves 98 frozen cells, none of them an SRAM or a diode. 49 are
+in the round's own list of cells that its placement moved, and each lies
+within 18.5 um of a new fanout buffer. The other 49 lie 68 to 484 um from the
+nearest new cell and each within 45 um of one of the 17 diodes of the round's
+antenna repair, whose legalization held no cell (``eco_fix.log``):
+
+::
+
+    [INFO GRT-0012] Found 12 antenna violations.
+    Total cells:                   45167
+    [INFO GRT-0015] Inserted 17 diodes.
+
+The next table gives the moved cells by module and cause, with the largest
+move, taken as the sum of the x and y moves from the frozen place.
+
+==========================  ==========  ==========  =====  ========
+Module                      Fanout      Antenna     Total  Max (um)
+                            buffers     diodes
+==========================  ==========  ==========  =====  ========
+Dequantizer gates           27          0           27     7.62
+Repair buffers              21          12          33     19.20
+Band FIFOs                  0           31          31     10.08
+Level-1 vertical            0           3           3      1.92
+Link receiver               0           2           2      1.44
+Clock tree load inverters   1           1           2      3.84
+Total                       49          49          98     19.20
+==========================  ==========  ==========  =====  ========
+
+The dequantizer gates are 20 of decoder 0's, 3 of decoder 1's and 4 of
+decoder 2's. The band FIFO cells are in FIFOs 1 (9), 2 (1), 5 (12), 6 (1), 7
+(6) and 9 (2), registers among them. The repair buffers sit on nets of the
+decoders, dequantizers, band FIFOs, plane scheduler, level 1 and scan enable.
+The moves are distributed as the next table gives (mean 4.57 um). 65 cells
+stay in their row and 33 change rows.
+
+==================  =====
+Move (um)           Cells
+==================  =====
+up to 1             15
+over 1 to 2         17
+over 2 to 4         29
+over 4 to 8         21
+over 8 to 16        14
+over 16 to 19.2     2
+==================  =====
+
+Every net loses its wires in the fix round and is routed again. Of the 43,203
+nets that both databases hold, 25,475 come back with the same wires (685 of
+the 1,247 clock nets among them) and 17,728 with others, 17,343 of those on
+the same pins. 1,902 nets are new and 474 are gone, so 20,104 nets differ,
+where the command's ``nets_rerouted`` reads 20,101. The three nets between
+the two counts were not traced. The clock tree keeps every buffer in place,
+and the 66 new registers join 27 of its leaf nets. Every filler is removed
+and placed again (79,487 before, 78,117 after, 74,692 with the same master
+and place). The partition has no tap cells.
+
+The ``[frozen]`` except list covers these 619 changes exactly. Its dequantizer
+pattern takes 500 (473 removed, 27 moved), and its 119 names take the 48
+removed repair buffers and the 71 cells moved outside the dequantizers. The
+names that run 24's changes give are the committed ones, so the list stands,
+and only its reason was rewritten to say what moves. The 20 um rule of the
+fix round does not bound the antenna repair's moves, which reach band FIFOs
+far from any new cell. The list holds them only because it is written from
+the run's own changes, so a run whose diodes land elsewhere needs the list
+written again.

@@ -57,7 +57,7 @@ draws, and the open items follow the table.
 | Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 24, ee23dc3 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 24, ee23dc3 |
 | Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 24, ee23dc3 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline, pins and every other cell's place kept; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 24, ee23dc3 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 24, ee23dc3 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO top SIGNOFF OPEN, 27 checks passing, open on mutants (25 of 30) and on levels, which follows the ECO partition's open run | `signoff run`, run 24, ee23dc3 |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
@@ -101,8 +101,8 @@ Closed:
   passes in runs 22 and 24.
 - ECO partition: every check but mutants passes in run 24 (slack, frozen,
   equivalence, routing, DRC, LVS among them); hold +0.051 ns after the hold
-  round of the ECO fix stage; 4.51% of the cells added or changed, outline,
-  pins and every other cell kept.
+  round of the ECO fix stage; 4.51% of the cells added or changed, outline
+  and pins kept, 98 frozen cells moved by the fix round.
 - ECO top: every check but mutants and levels passes in run 24 (routing,
   DRC, LVS, slack with setup +0.500 ns and hold +0.048 ns, electrical, IR).
 - Flat timing of the frozen design and of the four ECO partitions passes in
