@@ -208,7 +208,8 @@ A packet with a bad index and a bad parity flags ``ERR_INDEX`` only. While the
 parser skips after an invalid frame header, it flags nothing and takes any word
 with tag 4'hA as a frame header, a payload word included. A frame that ends early
 (packets missing at its end) raises no parser flag. The decoders then follow the
-word rules of section 8.3.
+word rules of section 8.3, and section 4.7 gives how the top makes sure that a
+later frame's words reach them.
 
 4.6 Flow control
 ----------------
@@ -217,7 +218,70 @@ word rules of section 8.3.
 region of the next payload word is full and while a valid frame header is held
 because four frames are in flight (parsed and not yet fully output as quads). It
 can also be 0 for a few cycles while the parser writes a frame header to the
-partitions. A word transferred while ``cs_ready`` is 1 is always taken.
+partitions or writes the markers of section 4.7. A word transferred while
+``cs_ready`` is 1 is always taken.
+
+4.7 Damaged frames
+------------------
+
+A frame that ends early, or that has no word for a decoder, leaves that decoder
+without the bits that it needs. It waits until a word of a later frame reaches
+its FIFO, and then starves by rule 3 of section 8.3. Two rules of the top make
+sure that such a word comes.
+
+Frame-close markers. When the parser meets a frame header, valid or invalid,
+while a frame is open, every region that received no payload word of that frame
+first gets one marker word, 64'h0, tagged with that frame. The markers are
+written in region order (plane x N + decoder, lowest first) and wait for room
+like payload words, and the header is then handled as section 4.2 gives. A
+conformant frame holds a word for every decoder, so markers appear only in a
+damaged stream. A decoder reads the marker as one escape code of value 0
+(41 bits), needs bits that the word does not hold, and starves on the next
+frame's first word. Every coefficient of that decoder in that frame is
+therefore 0, as for a decoder that starves at its first symbol. With markers
+each frame holds a word for each decoder, so the frame tag never wraps onto a
+frame that a decoder has not started.
+
+Stream watchdog. A decoder that waits can stop its plane, and through the merger
+every plane, while the words that follow it in the stream fill the other
+regions. The parser then waits on a full region before it reaches the word that
+would let the decoder go on. The parser counts the cycles in which it holds a
+payload or marker word for a full region. The count restarts whenever a word is
+read out of any region, a quad is transferred, or the parser does not wait, and
+it holds in a cycle in which ``quad_valid`` is 1 and ``quad_ready`` is 0. When
+the count reaches WATCHDOG (section 12.2), the parser drops the word that it
+holds and every payload word after it up to the next frame header, and sets
+ERRORS.STOPPED. The markers of the closing frame are still written at that
+header. The signals reach the parser through pipeline registers, so the drop
+comes between WATCHDOG and WATCHDOG + 8 cycles after the last word read or
+quad. A WATCHDOG of 0 turns the watchdog off.
+
+In a conformant stream the parser waits on a full region only while every other
+substream holds the words that the partitions need to drain it (section 4.4).
+A region read or a quad then follows within the longest stretch without
+output, the lead-in passes and the first level-1 pass of a frame, which is
+7 x PW / 4 cycles (3,584 at PW = 2048). The reset value of 16,384 leaves more than
+four times that at full size, so it never drops a word of a conformant stream.
+
+The next table gives what the ports show.
+
+=========================================  =================================================
+Case                                       Ports
+=========================================  =================================================
+A frame ends early and the stream does     The frame decodes by section 8.3, with 0 for
+not stop                                   every coefficient that the starved decoder
+                                           misses, as the reference model gives.
+A frame has no word for a decoder          As above, through the decoder's marker. Any
+                                           number of such frames in a row is recovered.
+The watchdog expires in frame f            The samples of frame f are not specified.
+                                           Every quad of frame f is sent, with
+                                           ``quad_sof`` and ``quad_eol`` as for any frame,
+                                           and FRAMES counts it. ERRORS.STOPPED is set,
+                                           and ERRORS may show any plane as starved.
+                                           The frames after f decode exactly.
+A core reset during any of these           Section 13.1. The recovery is cleared with
+                                           the rest of the state.
+=========================================  =================================================
 
 5. Entropy code
 ===============
@@ -380,9 +444,8 @@ Each decoder works through the frames in the order of the frame queue (section
    buffer.
 
 A frame that ends early, or holds no word at all for a decoder, thus costs that
-frame only, and the next frame that holds words for the decoder decodes exactly,
-provided the stream reaches that frame. Section 15 gives the cases in which it
-does not.
+frame only, and the next frame decodes exactly. Section 4.7 gives how the top
+brings a later frame's word to the waiting decoder.
 
 9. Configuration bus
 ====================
@@ -491,8 +554,12 @@ Address               Name      Mode   Function
                                        12.3), reads 1 while the commit is pending.
 0x0002                STATUS    R      [2:0] frames in flight (0 to 4), [3] commit pending
 0x0003                ERRORS    R/W1C  [0] ERR_HEADER, [1] ERR_INDEX, [2] ERR_PARITY,
-                                       [3] ERR_LENGTH, [7:4] plane p starved
+                                       [3] ERR_LENGTH, [7:4] plane p starved,
+                                       [8] STOPPED (section 4.7)
 0x0004                FRAMES    R      frames fully output as quads since reset, wraps
+0x0005                WATCHDOG  R/W    [15:0] stream watchdog limit in ``clk`` cycles,
+                                       reset 16,384, 0 turns the watchdog off
+                                       (section 4.7)
 0x0100 + 16p + b      STEP      R/W    [15:0] step of plane p (0 to 3), band b (0 to 9),
                                        reset 16
 ====================  ========  =====  ========================================================
@@ -669,7 +736,14 @@ the next table, or the table says that the order between them is free.
 | frames are in flight               |                    | been fully output as quads. No header is lost.             |
 +------------------------------------+--------------------+------------------------------------------------------------+
 | A payload word for a full region   | region             | The word is held with cs_ready at 0 until its decoder's    |
-|                                    |                    | link sender frees a place.                                 |
+|                                    |                    | link sender frees a place, or until the watchdog expires   |
+|                                    |                    | (section 4.7).                                             |
++------------------------------------+--------------------+------------------------------------------------------------+
+| A WATCHDOG write and a running     | parser             | The new limit applies from the third cycle after the write |
+| count                              |                    | takes effect. A count already at or above it expires then. |
++------------------------------------+--------------------+------------------------------------------------------------+
+| A watchdog expiry and a region     | parser             | The read wins. The count restarts and nothing is dropped.  |
+| read or quad in the same cycle     |                    |                                                            |
 +------------------------------------+--------------------+------------------------------------------------------------+
 | A CONTROL.ENABLE write of 0 and a  | cs_* port          | A word transferred while cs_ready is 1 is taken. No word   |
 | stream word in the same cycle      |                    | is taken once cs_ready is 0.                               |
@@ -684,23 +758,19 @@ the next table, or the table says that the order between them is free.
 15. Limitations
 ===============
 
-The block is specified for conformant streams. The cases below are not recovered.
+The block is specified for conformant streams. Section 4.7 gives how it recovers
+from frames that end early or lack a decoder's words. The cases below are
+recovered less well.
 
-* Three frames in a row with no word at all for one decoder are not recovered.
-  The words of the frame after them carry the tag of the frame before them, so
-  the decoder, still waiting in the first of the three, drops them as surplus.
-  It then waits for words that cannot come while four frames are in flight, and
-  the stream stops. A conformant frame always holds a word for each decoder, and
-  only frames cut short before a decoder's first packet cause this.
-* A frame that ends early can stop the stream for good. Its missing words leave
-  the decoder that needs them waiting, and every level of that plane, and then
-  every plane through the merger, waits with it. The words that follow in the
-  stream then fill the other regions of the stopped planes, and the parser can
-  hold ``cs_ready`` at 0 on a full region before it reaches the next frame header
-  or the waiting decoder's next packet. The waiting decoder starves only when a
-  word of a later frame reaches it, so no word can clear the stop. Whether a
-  given truncation stops the stream depends on how many words come between the
-  missing ones and the waiting decoder's next packet, and no bound is given. A
-  core reset clears it.
+* A damaged frame with no frame after it is not completed. Its waiting decoder
+  needs a word of a later frame, and the watchdog counts only while the parser
+  waits on a full region.
+* A stream cut inside a packet, so that the packet's header gives more payload
+  words than follow it, makes the parser take the words after the cut as
+  payload, a frame header among them. The frame whose header is lost is not
+  decoded, its packets are dropped with ERR_PARITY, and the parser finds the
+  frame header after it. A word that the parser wrongly takes as a valid frame
+  header pushes a frame of that header's size, whose decoders starve through
+  their markers.
 * A stream that does not start with a frame header, or whose packets break the
   order of section 4.4, is outside this specification.

@@ -879,7 +879,16 @@ Decoder: bit buffer next     The same loop ended in three fanout trees in     De
 state formed for both        a row to the buffers' load selects; the symbol
 outcomes of the symbol       end now selects between two values formed from
                              registers, through one tree
+Top: stream watchdog,        Hazard H1: a frame cut short stopped the stream  Design review H1 and its recovery cases
+frame-close markers and      for good (bench run ``+test=truncation``), and   R12 to R19; bench runs
+the WATCHDOG register        three frames in a row without a word for one     ``+test=truncation`` and ``+test=errors``,
+(Largs-IDWT Interface,       decoder aliased the frame tag                    coverage and mutants
+section 4.7)
 ===========================  ===============================================  ==========================================
+
+The top's recovery change adds the WATCHDOG register at address 0x0005, which
+read 0 before, and ERRORS bit 8. For a conformant stream every other cycle at
+the ports is unchanged.
 
 8. Power
 ========
@@ -1407,13 +1416,11 @@ The hazards below follow from the plan. Each is handled in the section named.
 * The partition's clock latency must be matched at the top (section 9.6).
 * The SRAMs' input hold at the slow corner is about 1 ns (section 9.3).
 
-The design has two known limitations, which have no fix and no test. Largs-IDWT
-Interface, section 15 describes how each arises.
-
-* A truncated frame whose missing data let the other substream regions fill can
-  stall the stream (hazard H1 of Largs-IDWT Design Review). The parser then
-  waits on a full region before it reaches the next frame header, while the
-  partitions wait on the decoder whose words are missing, and a core reset is
-  needed to clear the stall.
-* Three frames in a row with no word for one decoder are not recovered, and the
-  stream stops.
+A frame cut short, whose missing words let the other substream regions fill,
+stopped the stream for good up to release 1.0 (hazard H1 of Largs-IDWT Design
+Review), and three frames in a row with no word for one decoder were not
+recovered. The top now writes a marker word into each region that a frame left
+empty and drops the rest of a frame when a stream watchdog expires (Largs-IDWT
+Interface, section 4.7). The cases that remain are listed in Largs-IDWT
+Interface, section 15: a damaged last frame is completed only by a frame after
+it, and a cut inside a packet costs the frame after it.
