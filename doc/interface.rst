@@ -249,12 +249,23 @@ would let the decoder go on. The parser counts the cycles in which it holds a
 payload or marker word for a full region. The count restarts whenever a word is
 read out of any region, a quad is transferred, or the parser does not wait, and
 it holds in a cycle in which ``quad_valid`` is 1 and ``quad_ready`` is 0. When
-the count reaches WATCHDOG (section 12.2), the parser drops the word that it
-holds and every payload word after it up to the next frame header, and sets
-ERRORS.STOPPED. The markers of the closing frame are still written at that
-header. The signals reach the parser through pipeline registers, so the drop
-comes between WATCHDOG and WATCHDOG + 8 cycles after the last word read or
-quad. A WATCHDOG of 0 turns the watchdog off.
+the count reaches WATCHDOG (section 12.2), the watchdog expires, and three
+things follow.
+
+1. The parser drops the word that it holds and every payload word after it up
+   to the next frame header. The markers of the closing frame are still written
+   at that header.
+2. Every word that is in a region at the expiry is read out and dropped by the
+   link senders, without a credit and without reaching the link. These words
+   would otherwise keep the regions of the stopped planes full, so that the
+   next frame's packets could not pass them. Words written after the expiry,
+   markers among them, are sent as usual.
+3. ERRORS.STOPPED is set.
+
+The signals reach the parser through pipeline registers, so the expiry comes
+between WATCHDOG and WATCHDOG + 8 cycles after the later of the last word read
+or quad and the cycle in which the parser began to wait. A WATCHDOG of 0 turns
+the watchdog off.
 
 In a conformant stream the parser waits on a full region only while every other
 substream holds the words that the partitions need to drain it (section 4.4).
@@ -271,9 +282,11 @@ Case                                       Ports
 A frame ends early and the stream does     The frame decodes by section 8.3, with 0 for
 not stop                                   every coefficient that the starved decoder
                                            misses, as the reference model gives.
-A frame has no word for a decoder          As above, through the decoder's marker. Any
-                                           number of such frames in a row is recovered.
-The watchdog expires in frame f            The samples of frame f are not specified.
+A frame has no word for a decoder          As above, through the decoder's marker, when
+                                           the stream does not stop. Any number of such
+                                           frames in a row is recovered.
+The stream stops, and the watchdog         The samples of frame f are not specified.
+expires in frame f
                                            Every quad of frame f is sent, with
                                            ``quad_sof`` and ``quad_eol`` as for any frame,
                                            and FRAMES counts it. ERRORS.STOPPED is set,
@@ -307,7 +320,8 @@ before the first 1 bit, counted up to 24.
   following 16 bits, unsigned.
 
 The encoder uses the escape if and only if (value >> k) >= 24. Values are below
-65536.
+65536. A damaged substream can code a larger value, of which the decoder keeps
+the low 16 bits.
 
 5.3 Coefficients and zero runs
 ------------------------------

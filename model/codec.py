@@ -80,7 +80,9 @@ def read_symbol(bits, position, k):
         value = (one - position) << k
         if k:
             value |= int(bits[one + 1:end], 2)
-        return value, end, False
+        # The decoder keeps 16 bits of a value. Only a damaged substream
+        # codes more, since a level saturates at 16 bits.
+        return value & 0xFFFF, end, False
 
     # The zero count saturates at 24, so the bit after 24 zeros is taken as the marker whatever it holds.
     end = position + ESCAPE_ZEROS + 1 + ESCAPE_BITS

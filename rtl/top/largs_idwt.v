@@ -285,6 +285,9 @@ module largs_idwt (
     wire [3:0]   write_frame_far;
     wire [127:0] write_data_far;
 
+    wire         flush_start;
+    wire         flush_start_far;
+
     wire [1:0]   read_done;
     wire [1:0]   read_done_plane_high;
     wire [5:0]   read_done_decoder;
@@ -318,6 +321,7 @@ module largs_idwt (
         .push_height          (push_height),
         .push_parity          (push_parity),
         .push_done_toggle     (push_done_toggle_far),
+        .flush_start          (flush_start),
         .error_header         (error_header),
         .error_index          (error_index),
         .error_parity         (error_parity),
@@ -351,6 +355,16 @@ module largs_idwt (
     );
 
     pipeline_register #(
+        .WIDTH  (1),
+        .STAGES (1)
+    ) u_flush_pipe (
+        .clk    (clk),
+        .rst_n  (core_rst_n),
+        .d      (flush_start),
+        .q      (flush_start_far)
+    );
+
+    pipeline_register #(
         .WIDTH  (10),
         .STAGES (1)
     ) u_read_done_pipe (
@@ -361,6 +375,7 @@ module largs_idwt (
     );
 
     wire [4*N_DEC-1:0] region_ready;
+    wire [4*N_DEC-1:0] region_drop;
     wire [3:0]         read_request;
     wire [11:0]        read_request_decoder;
     wire [3:0]         read_grant;
@@ -385,6 +400,8 @@ module largs_idwt (
         .read_done_plane_high (read_done_plane_high),
         .read_done_decoder    (read_done_decoder),
         .region_ready         (region_ready),
+        .region_drop          (region_drop),
+        .flush_start          (flush_start_far),
         .read_request         (read_request),
         .read_request_decoder (read_request_decoder),
         .read_grant           (read_grant),
@@ -413,6 +430,7 @@ module largs_idwt (
         .rst_n                (core_rst_n),
         .scan_en              (scan_en),
         .region_ready         (region_ready[0 +: N_DEC]),
+        .region_drop          (region_drop[0 +: N_DEC]),
         .read_request         (read_request[0]),
         .read_request_decoder (read_request_decoder[2:0]),
         .read_grant           (read_grant[0]),
@@ -436,6 +454,7 @@ module largs_idwt (
         .rst_n                (core_rst_n),
         .scan_en              (scan_en),
         .region_ready         (region_ready[N_DEC +: N_DEC]),
+        .region_drop          (region_drop[N_DEC +: N_DEC]),
         .read_request         (read_request[1]),
         .read_request_decoder (read_request_decoder[5:3]),
         .read_grant           (read_grant[1]),
@@ -459,6 +478,7 @@ module largs_idwt (
         .rst_n                (core_rst_n),
         .scan_en              (scan_en),
         .region_ready         (region_ready[2*N_DEC +: N_DEC]),
+        .region_drop          (region_drop[2*N_DEC +: N_DEC]),
         .read_request         (read_request[2]),
         .read_request_decoder (read_request_decoder[8:6]),
         .read_grant           (read_grant[2]),
@@ -482,6 +502,7 @@ module largs_idwt (
         .rst_n                (core_rst_n),
         .scan_en              (scan_en),
         .region_ready         (region_ready[3*N_DEC +: N_DEC]),
+        .region_drop          (region_drop[3*N_DEC +: N_DEC]),
         .read_request         (read_request[3]),
         .read_request_decoder (read_request_decoder[11:9]),
         .read_grant           (read_grant[3]),

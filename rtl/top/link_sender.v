@@ -10,6 +10,7 @@ module link_sender #(
 
     // region state and read requests
     input  wire [N_DEC-1:0] region_ready,
+    input  wire [N_DEC-1:0] region_drop,
     output reg              read_request,
     output reg  [2:0]       read_request_decoder,
     input  wire             read_grant,
@@ -57,6 +58,7 @@ module link_sender #(
 
     wire [N_DEC-1:0] granted_decoder;
     wire [N_DEC-1:0] credit_available;
+    reg              read_request_drop;
 
     genvar decoder;
     generate
@@ -65,15 +67,18 @@ module link_sender #(
 
             localparam [2:0] INDEX = decoder;
 
+            // a dropped word takes no credit
+            wire credit_taken = granted_decoder[decoder] & ~read_request_drop;
+
             assign granted_decoder[decoder]  = read_grant && (read_request_decoder == INDEX);
             assign credit_available[decoder] = (credit != 3'd0);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     credit <= FIFO_DEPTH;
-                else if (credit_return[decoder] & ~granted_decoder[decoder])
+                else if (credit_return[decoder] & ~credit_taken)
                     credit <= credit + 3'd1;
-                else if (granted_decoder[decoder] & ~credit_return[decoder])
+                else if (credit_taken & ~credit_return[decoder])
                     credit <= credit - 3'd1;
             end
         end
@@ -85,8 +90,9 @@ module link_sender #(
 
     // The decoder granted in this cycle sits out one pick, because its credit
     // and region flags only show the grant after the edge.
-    wire [N_DEC-1:0] candidate = region_ready & credit_available & ~granted_decoder &
-                                 {N_DEC{partition_ready}};
+    // A word that the watchdog flushed is read and dropped without a credit.
+    wire [N_DEC-1:0] candidate = region_ready & ~granted_decoder &
+                                 (region_drop | (credit_available & {N_DEC{partition_ready}}));
 
     wire [7:0] candidate_wide = {{(8-N_DEC){1'b0}}, candidate};
 
@@ -114,14 +120,26 @@ module link_sender #(
         if (!rst_n) begin
             read_request         <= 1'b0;
             read_request_decoder <= 3'd0;
+            read_request_drop    <= 1'b0;
             next_decoder         <= 3'd0;
         end else if (!read_request || read_grant) begin
             read_request <= pick_found;
             if (pick_found) begin
                 read_request_decoder <= pick;
+                read_request_drop    <= region_drop[pick];
                 next_decoder         <= (pick == LAST) ? 3'd0 : pick + 3'd1;
             end
         end
+    end
+
+    // Dropped reads, in step with the buffer's three-cycle read
+    reg [2:0] drop_pipe;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            drop_pipe <= 3'd0;
+        else
+            drop_pipe <= {drop_pipe[1:0], read_grant & read_request_drop};
     end
 
     // ------------------------------------------------------------------------
@@ -153,7 +171,7 @@ module link_sender #(
         if (!rst_n)
             lnk_valid <= 1'b0;
         else
-            lnk_valid <= response_valid;
+            lnk_valid <= response_valid & ~drop_pipe[2];
     end
 
     always @(posedge link_clk) begin

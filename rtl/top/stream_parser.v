@@ -38,6 +38,9 @@ module stream_parser #(
     output reg         push_parity,
     input  wire        push_done_toggle,
 
+    // the words in the regions when the watchdog expires are dropped
+    output reg         flush_start,
+
     // error events
     output reg         error_header,
     output reg         error_index,
@@ -270,6 +273,7 @@ module stream_parser #(
             state          <= STATE_HEADER;
             frame_open     <= 1'b0;
             frame_discard  <= 1'b0;
+            flush_start    <= 1'b0;
             region_fed     <= {REGIONS{1'b0}};
             frame_parity   <= 1'b0;
             payload_count  <= 4'd0;
@@ -296,6 +300,11 @@ module stream_parser #(
 
             if (issue)
                 region_fed[target_region] <= 1'b1;
+
+            // The words already in the regions would hold up the next
+            // frame's packets, because the planes wait on the decoder that
+            // lacks words, so the link senders drop them.
+            flush_start <= expire;
 
             case (state)
                 STATE_HEADER, STATE_SKIP: begin

@@ -22,6 +22,10 @@ module substream_buffer #(
 
     // link sender requests, one per plane
     output wire [4*N_DEC-1:0]   region_ready,
+    output wire [4*N_DEC-1:0]   region_drop,
+
+    // watchdog expiry: every word now in a region is to be dropped
+    input  wire                 flush_start,
     input  wire [3:0]           read_request,
     input  wire [11:0]          read_request_decoder,
     output wire [3:0]           read_grant,
@@ -65,6 +69,8 @@ module substream_buffer #(
             reg [MARK_BITS-1:0]    mark1;
             reg [MARK_BITS-1:0]    mark2;
             reg [MARK_BITS-1:0]    mark3;
+            reg [POINTER_BITS-1:0] flush_end;
+            reg                    flushing;
 
             wire write_hit = write_valid[SRAM] &&
                              (write_plane_high[SRAM] == PLANE[1]) &&
@@ -77,6 +83,7 @@ module substream_buffer #(
             // Four cover the four frames that may be in flight.
             wire mark_needed  = write_hit && (lane_frame != write_side_frame);
             wire mark_reached = (mark_count != 3'd0) && (mark0[POINTER_BITS-1:0] == read_pointer);
+            wire [POINTER_BITS-1:0] read_pointer_next = read_hit ? read_pointer + 1'b1 : read_pointer;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -89,7 +96,19 @@ module substream_buffer #(
                     mark1             <= {MARK_BITS{1'b0}};
                     mark2             <= {MARK_BITS{1'b0}};
                     mark3             <= {MARK_BITS{1'b0}};
+                    flush_end         <= {POINTER_BITS{1'b0}};
+                    flushing          <= 1'b0;
                 end else begin
+                    // A flush covers the words written before the expiry,
+                    // which have all arrived here by the time flush_start
+                    // does. Later words, markers among them, are sent.
+                    if (flush_start) begin
+                        flush_end <= write_pointer;
+                        flushing  <= (write_pointer != read_pointer_next);
+                    end else if (read_hit && (read_pointer_next == flush_end)) begin
+                        flushing  <= 1'b0;
+                    end
+
                     if (write_hit)
                         write_pointer <= write_pointer + 1'b1;
 
@@ -124,6 +143,7 @@ module substream_buffer #(
             assign read_frame_all[2*region +: 2]                          = mark_reached ? mark0[MARK_BITS-1:POINTER_BITS] :
                                                                                            read_side_frame;
             assign region_ready[region]                                   = (write_pointer != read_pointer);
+            assign region_drop[region]                                    = flushing && (read_pointer != flush_end);
         end
     endgenerate
 
