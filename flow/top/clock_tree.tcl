@@ -45,20 +45,46 @@ foreach corner {slow fast} {
 # Sinks held off the tree
 # ============================================================================
 
-# The partitions and the substream buffers leave the clock net while the
-# register trees are built, and join it afterwards on taps of their own.
+# The partitions, the substream buffers and the link senders' clock gates
+# leave the clock net while the register trees are built, and join it
+# afterwards on taps of their own.
+
+# The tree builder takes a gate's clock pin for a macro's, and hangs all such
+# pins of a net on a sparse tree of its own from the net's root. In run 24
+# that tree held the four gates and the band's root, and a branch buffer in
+# the lower channel, 450 um below the strip, drove the two east gates over
+# 1.3 to 1.5 mm of wire (0.16 pF, 0.456 ns of slew at the slow corner,
+# extracted). The builder then moved those gates 330 um farther east, to the
+# middle of their registers.
 set partitions [find_partitions]
 set sram_insts {}
+set clock_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
         lappend sram_insts $inst
+    } elseif {[string match sg13g2_slgcp* $master]} {
+        lappend clock_gates $inst
     }
 }
 if {[llength $sram_insts] != 2} {
     error "clock tree: [llength $sram_insts] substream buffers found"
 }
-foreach inst [concat [dict values $partitions] $sram_insts] {
-    set pin [$inst findITerm [expr {[[$inst getMaster] getName] eq $sram_master ? "A_CLK" : "clk"}]]
+if {[llength $clock_gates] != 4} {
+    error "clock tree: [llength $clock_gates] link sender clock gates found"
+}
+
+proc clock_pin {inst} {
+    switch -glob -- [[$inst getMaster] getName] {
+        RM_IHPSG13_*  { set name A_CLK }
+        sg13g2_slgcp* { set name CLK }
+        default       { set name clk }
+    }
+    $inst findITerm $name
+}
+
+foreach inst [concat [dict values $partitions] $sram_insts $clock_gates] {
+    set pin [clock_pin $inst]
     if {[[$pin getNet] getName] ne "clk"} {
         error "clock tree: [$inst getName] is clocked by [[$pin getNet] getName], not clk"
     }
@@ -128,6 +154,14 @@ set band_root [insert_buffer -buffer_cell $root_driver -net [$loads_net getName]
 set band_net [output_net [$block findInst [get_full_name $band_root]]]
 puts "band registers: [llength $band_registers] on [$band_net getName]"
 
+# The band's root is a buffer's input, which the tree builder would also hang
+# on the sparse tree, so it leaves the net as well and is fed from the hub
+# once the trees are built. The builder moves the root driver to the middle
+# of its net's sinks, which is then in the strip. With the band's root on the
+# net, in run 24, it went 610 um down the lower channel.
+set band_input [[$block findInst [get_full_name $band_root]] findITerm A]
+$band_input disconnect
+
 for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
     set y [expr {$port_y + ($hub_y - $port_y) * $stage / $trunk_stages}]
     add_buffer $trunk_buffer [$loads_net getName] $hub_x $y clock_trunk
@@ -156,10 +190,8 @@ set buffer_distance   300
 set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 set tree_nets [list [$register_net getName] [$band_net getName] [$reg_register_net getName]]
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
+foreach inst $clock_gates {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 
 clock_tree_synthesis \
@@ -180,14 +212,14 @@ foreach port {clk reg_clk} {
 }
 
 # Band feed
-# The band's root stands at the foot of the channel, and its feed leaves the
-# register tree in the strip. Unbuffered, that one net ran down the channel
-# at 0.64 pF and took 0.65 ns at the fast corner on extracted parasitics, so
-# it gets a repeater every trunk stage.
-set band_load    [[$block findInst [get_full_name $band_root]] findITerm A]
-set band_top     [expr {$hub_y - $trunk_stage}]
+# The band's root stands at the foot of the channel and is fed from the
+# register net at the hub. Unbuffered, that one net ran down the channel at
+# 0.64 pF and took 0.65 ns at the fast corner on extracted parasitics, so it
+# gets a repeater every trunk stage up to the hub.
+$band_input connect $register_net
+set band_load    $band_input
 set band_repeats 0
-for {set y [expr {$port_y + 10.0 + $trunk_stage}]} {$y <= $band_top} {set y [expr {$y + $trunk_stage}]} {
+for {set y [expr {$port_y + 10.0 + $trunk_stage}]} {$y < $hub_y} {set y [expr {$y + $trunk_stage}]} {
     set feed [[$band_load getNet] getName]
     set repeater [insert_buffer -buffer_cell $trunk_buffer -net $feed \
         -load_pins [get_pins [[$band_load getInst] getName]/A] -location [list $hub_x $y] \
@@ -278,9 +310,10 @@ proc branch_chain {owner feed x y corner pin stages master} {
     $pin connect $feed
 }
 
-# Branch owners: the partitions by instance, the SRAMs by wrapper
+# Branch owners: the partitions by instance, the SRAMs by wrapper, the clock
+# gates by link sender
 proc owner_name {inst} {
-    if {![regexp {(u_plane\d|u_sbuf\d)} [$inst getName] -> owner]} {
+    if {![regexp {(u_plane\d|u_sbuf\d|u_link_sender\d)} [$inst getName] -> owner]} {
         error "clock tree: no owner name in [$inst getName]"
     }
     return $owner
@@ -326,12 +359,20 @@ proc delay_buffers {net count name x y} {
     }
 }
 
-proc mean_arrival {registers} {
+proc mean_arrival {registers {corner slow}} {
     set total 0.0
     foreach register $registers {
-        set total [expr {$total + [pin_latency $register/CLK slow]}]
+        set total [expr {$total + [pin_latency $register/CLK $corner]}]
     }
     expr {$total / [llength $registers]}
+}
+
+# Mean of the core clock's registers with the south band's left out
+proc strip_mean {} {
+    global band_registers
+    lassign [register_latency clk slow] earliest mean latest count
+    set band_count [llength $band_registers]
+    expr {($mean * $count - [mean_arrival $band_registers] * $band_count) / ($count - $band_count)}
 }
 
 proc partition_arrivals {} {
@@ -348,10 +389,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [partition_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    lassign [register_latency clk slow] earliest all_mean latest_register count
+    set mean [strip_mean]
     set band_mean [mean_arrival $band_registers]
-    set band_count [llength $band_registers]
-    set mean [expr {($all_mean * $count - $band_mean * $band_count) / ($count - $band_count)}]
     set error [expr {$mean - $latest - $insertion(slow)}]
     set reg_mean [lindex [register_latency reg_clk slow] 1]
     puts [format "balance round %d  strip %.3f  band %.3f  register port clock %.3f  partitions %s  error %.3f" \
@@ -388,19 +427,16 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 
 # ============================================================================
-# SRAM branches
+# Taps on the register tree
 # ============================================================================
 
-# Each substream buffer is clocked ahead of the registers around it, which
-# clears its input hold of about 1 ns at the slow corner and gives its read
-# path the same margin. Its clock comes from the tree node that, through a
-# chain of buffers evenly spaced on the way to the clock pin, arrives nearest
-# to the target. A node within reach drives the pin directly. A stage took
-# 0.11 to 0.15 ns at the slow corner, nearly all of it in the buffer, so
-# each stage also costs 0.02 ns, which favours a near node deep in the tree
-# over a long chain from the trunk.
-set sram_advance   0.7
-set sram_buffer    sg13g2_buf_8
+# A sink that joins the tree late takes its clock from the tree node that,
+# through a chain of buffers evenly spaced on the way to its clock pin,
+# arrives nearest to its target. A node within reach drives the pin
+# directly. A stage took 0.11 to 0.15 ns at the slow corner, nearly all of
+# it in the buffer, so each stage also costs 0.02 ns, which favours a near
+# node deep in the tree over a long chain from the trunk.
+set tap_buffer     sg13g2_buf_8
 set stage_delay    0.13
 set stage_cost     0.02
 set stage_length   500.0
@@ -409,6 +445,146 @@ set direct_reach   150.0
 proc is_register {inst} {
     string match sg13g2_*df* [[$inst getMaster] getName]
 }
+
+# Drivers of the core clock's tree, each with its net, latency and
+# location. The branches of the sinks that joined late are left out, and so
+# is the clock port.
+proc tree_nodes {net owners} {
+    set nodes {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set pin [$inst getName]/[[$driver getMTerm] getName]
+            lassign [$inst getLocation] x y
+            lappend nodes [list $net $pin [pin_latency $pin slow] $x $y]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[regexp {^(.+)_clock_driver_\d+$} [$inst getName] -> owner] && $owner in $owners} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    return $nodes
+}
+
+# Node and buffer count with the least error, then the fewest buffers
+proc best_tap {pin target owners} {
+    global micron stage_delay stage_cost stage_length direct_reach
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best {}
+    set best_cost inf
+    foreach node [tree_nodes [[ord::get_db_block] findNet clk] $owners] {
+        lassign $node net driver arrival x y
+        set length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+        set corner [branch_corner $x $y $pin_x $pin_y]
+        if {![llength $corner]} continue
+        set fewest [expr {$length <= $direct_reach ? 0 : int(ceil($length / $stage_length))}]
+        set stages [expr {max($fewest, round(($target - $arrival) / $stage_delay))}]
+        set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
+        set cost [expr {$error + $stage_cost * $stages}]
+        if {$cost < $best_cost} {
+            set best [list $net $driver $arrival $x $y $corner $stages $length]
+            set best_cost $cost
+        }
+    }
+    if {![llength $best]} {
+        error "clock tree: no tree node reaches [[$pin getInst] getName]"
+    }
+    return $best
+}
+
+proc join_tap {owner pin tap} {
+    global tap_buffer
+    lassign $tap net driver arrival x y corner stages
+    if {$stages == 0} {
+        $pin connect $net
+    } else {
+        branch_chain $owner $net $x $y $corner $pin $stages $tap_buffer
+    }
+}
+
+set tap_format "%-36s %9d %9.3f %9.3f %7d %8.0f  %s at %.3f"
+set owners [lmap inst [concat [dict values $partitions] $sram_insts $clock_gates] { owner_name $inst }]
+set report [open $report_dir/clock_taps.rpt w]
+
+# ============================================================================
+# Clock gate taps
+# ============================================================================
+
+# Each link sender's gate is tapped so that its registers, behind the gate
+# and the gate's own tree, arrive at the strip's mean. A first tap on the
+# nearest node gives the delay from the gate's clock pin to its registers.
+proc gated_registers {gate} {
+    set registers {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[is_register $inst]} {
+                lappend registers [$inst getName]
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+# The tree builder moves each gate to the middle of its registers, which for
+# the east gates lies over the substream buffer. Legalization puts them
+# beside it before they are tapped.
+join_register_region
+legalize
+
+estimate_parasitics -placement
+set strip_target [strip_mean]
+puts $report [format "%-36s %9s %9s %9s %7s %8s  %s" "clock gate" registers branch target buffers length node]
+foreach gate $clock_gates {
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set nearest {}
+    set nearest_length inf
+    foreach node [tree_nodes [$block findNet clk] $owners] {
+        lassign $node net driver arrival x y
+        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$length < $nearest_length} {
+            set nearest $net
+            set nearest_length $length
+        }
+    }
+    $clock_pin connect $nearest
+    estimate_parasitics -placement
+    set registers [gated_registers $gate]
+    set branch [expr {[mean_arrival $registers] - [pin_latency [$gate getName]/CLK slow]}]
+    $clock_pin disconnect
+
+    set tap [best_tap $clock_pin [expr {$strip_target - $branch}] $owners]
+    join_tap [owner_name $gate] $clock_pin $tap
+    lassign $tap net driver arrival x y corner stages length
+    puts $report [format $tap_format [$gate getName] [llength $registers] $branch \
+        [expr {$strip_target - $branch}] $stages $length $driver $arrival]
+}
+
+# ============================================================================
+# SRAM branches
+# ============================================================================
+
+# Each substream buffer is clocked ahead of the registers around it, which
+# clears its input hold of about 1 ns at the slow corner and gives its read
+# path the same margin.
+set sram_advance   0.7
 
 # Registers that launch into the SRAM's inputs or capture its read data,
 # through any logic and repair buffers between
@@ -452,75 +628,19 @@ proc sram_neighbours {macro} {
     lsort -unique $registers
 }
 
-# Drivers of the core clock's tree, each with its net, latency and
-# location. The partitions' and SRAMs' own branches are left out, and so is
-# the clock port.
-proc tree_nodes {net owners} {
-    set nodes {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            set inst [$driver getInst]
-            set pin [$inst getName]/[[$driver getMTerm] getName]
-            lassign [$inst getLocation] x y
-            lappend nodes [list $net $pin [pin_latency $pin slow] $x $y]
-        }
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set inst [$load getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            if {[regexp {^(.+)_clock_driver_\d+$} [$inst getName] -> owner] && $owner in $owners} continue
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
-            }
-        }
-    }
-    return $nodes
-}
-
 estimate_parasitics -placement
-set owners [lmap inst [concat [dict values $partitions] $sram_insts] { owner_name $inst }]
-set report [open $report_dir/clock_taps.rpt w]
+puts $report ""
 puts $report [format "%-36s %9s %9s %9s %7s %8s  %s" SRAM registers mean target buffers length node]
 foreach macro $sram_insts {
     set clock_pin [$macro findITerm A_CLK]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
     set registers [sram_neighbours $macro]
     set mean [mean_arrival $registers]
     set target [expr {$mean - $sram_advance}]
-
-    # Node and buffer count with the least error, then the fewest buffers
-    set best {}
-    set best_cost inf
-    foreach node [tree_nodes [$block findNet clk] $owners] {
-        lassign $node net driver arrival x y
-        set length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
-        set corner [branch_corner $x $y $pin_x $pin_y]
-        if {![llength $corner]} continue
-        set fewest [expr {$length <= $direct_reach ? 0 : int(ceil($length / $stage_length))}]
-        set stages [expr {max($fewest, round(($target - $arrival) / $stage_delay))}]
-        set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
-        set cost [expr {$error + $stage_cost * $stages}]
-        if {$cost < $best_cost} {
-            set best [list $net $driver $arrival $x $y $corner $stages $length]
-            set best_cost $cost
-        }
-    }
-    if {![llength $best]} {
-        error "clock tree: no tree node reaches [$macro getName]"
-    }
-    lassign $best net driver arrival x y corner stages length
-    if {$stages == 0} {
-        $clock_pin connect $net
-    } else {
-        branch_chain [owner_name $macro] $net $x $y $corner $clock_pin $stages $sram_buffer
-    }
-    puts $report [format "%-36s %9d %9.3f %9.3f %7d %8.0f  %s at %.3f" [$macro getName] \
-        [llength $registers] $mean $target $stages $length $driver $arrival]
+    set tap [best_tap $clock_pin $target $owners]
+    join_tap [owner_name $macro] $clock_pin $tap
+    lassign $tap net driver arrival x y corner stages length
+    puts $report [format $tap_format [$macro getName] [llength $registers] $mean $target $stages $length \
+        $driver $arrival]
 }
 
 # ============================================================================
@@ -636,6 +756,12 @@ foreach corner {slow fast} {
         }
         puts $report [format "%-4s  %-36s clock at %.3f ns, %.3f ns ahead of its registers" \
             $corner [$macro getName] $arrival [expr {$neighbours / [llength $registers] - $arrival}]]
+    }
+    foreach gate $clock_gates {
+        set arrival [pin_latency [$gate getName]/CLK $corner]
+        set registers [mean_arrival [gated_registers $gate] $corner]
+        puts $report [format "%-4s  %-36s clock at %.3f ns, its registers at %.3f ns" \
+            $corner [$gate getName] $arrival $registers]
     }
 }
 close $report
