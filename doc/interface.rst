@@ -753,7 +753,7 @@ the next table, or the table says that the order between them is free.
 |                                    |                    | link sender frees a place, or until the watchdog expires   |
 |                                    |                    | (section 4.7).                                             |
 +------------------------------------+--------------------+------------------------------------------------------------+
-| A WATCHDOG write and a running     | parser             | The new limit applies from the third cycle after the write |
+| A WATCHDOG write and a running     | parser             | The new limit applies within 20 cycles after the write     |
 | count                              |                    | takes effect. A count already at or above it expires then. |
 +------------------------------------+--------------------+------------------------------------------------------------+
 | A watchdog expiry and a region     | parser             | The read wins. The count restarts and nothing is dropped.  |

@@ -136,8 +136,10 @@ module largs_idwt (
     wire        stream_enable;
     wire        push_done_toggle_far;
     wire        stream_enable_far;
-    wire [15:0] watchdog_limit;
-    wire [15:0] watchdog_limit_far;
+    wire        watchdog_serial;
+    wire        watchdog_last;
+    wire        watchdog_serial_far;
+    wire        watchdog_last_far;
     wire        output_moved;
     wire        output_held;
     wire        output_moved_far;
@@ -179,7 +181,8 @@ module largs_idwt (
         .error_length     (error_length_far),
         .error_stopped    (error_stopped_far),
         .stream_enable    (stream_enable),
-        .watchdog_limit   (watchdog_limit),
+        .watchdog_serial  (watchdog_serial),
+        .watchdog_last    (watchdog_last),
         .size_valid       (size_valid),
         .size_width       (size_width),
         .size_height      (size_height),
@@ -204,13 +207,13 @@ module largs_idwt (
     );
 
     pipeline_register #(
-        .WIDTH  (18),
+        .WIDTH  (4),
         .STAGES (2)
     ) u_push_done_pipe (
         .clk    (clk),
         .rst_n  (core_rst_n),
-        .d      ({push_done_toggle, stream_enable, watchdog_limit}),
-        .q      ({push_done_toggle_far, stream_enable_far, watchdog_limit_far})
+        .d      ({push_done_toggle, stream_enable, watchdog_serial, watchdog_last}),
+        .q      ({push_done_toggle_far, stream_enable_far, watchdog_serial_far, watchdog_last_far})
     );
 
     pipeline_register #(
@@ -305,7 +308,8 @@ module largs_idwt (
         .cs_ready             (cs_ready),
         .cs_data              (cs_data),
         .stream_enable        (stream_enable_far),
-        .watchdog_limit       (watchdog_limit_far),
+        .watchdog_serial      (watchdog_serial_far),
+        .watchdog_last        (watchdog_last_far),
         .output_moved         (output_moved_far),
         .output_held          (output_held_far),
         .write_valid          (write_valid),

@@ -32,7 +32,8 @@ module reg_block (
     input  wire        error_length,
     input  wire        error_stopped,
     output reg         stream_enable,
-    output reg  [15:0] watchdog_limit,
+    output reg         watchdog_serial,
+    output reg         watchdog_last,
 
     // merger
     output reg         size_valid,
@@ -114,6 +115,8 @@ module reg_block (
 
     reg [3:0]  error_flags;
     reg        stopped_flag;
+    reg [15:0] watchdog_limit;
+    reg [3:0]  watchdog_bit;
     reg [3:0]  starved_flags;
     reg [31:0] frames_output;
     reg [2:0]  frames_in_flight;
@@ -310,6 +313,24 @@ module reg_block (
                         read_wait <= read_wait - 3'd1;
                 end
             endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Watchdog limit to the parser
+    // ------------------------------------------------------------------------
+
+    // The limit goes up the channel one bit a cycle, lowest first, with a
+    // flag on the last bit, so that it takes two wires and not sixteen.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            watchdog_bit    <= 4'd0;
+            watchdog_serial <= 1'b0;
+            watchdog_last   <= 1'b0;
+        end else begin
+            watchdog_bit    <= watchdog_bit + 4'd1;
+            watchdog_serial <= watchdog_limit[watchdog_bit];
+            watchdog_last   <= (watchdog_bit == 4'd15);
         end
     end
 

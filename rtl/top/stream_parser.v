@@ -15,7 +15,8 @@ module stream_parser #(
     input  wire        stream_enable,
 
     // stream watchdog
-    input  wire [15:0] watchdog_limit,
+    input  wire        watchdog_serial,
+    input  wire        watchdog_last,
     input  wire        output_moved,
     input  wire        output_held,
 
@@ -55,6 +56,7 @@ module stream_parser #(
     localparam TAG_FRAME     = 4'hA;
     localparam TAG_PACKET    = 4'h5;
     localparam MAX_HEIGHT    = 8'd135;
+    localparam WATCHDOG_RESET = 16'd16384;
 
     localparam STATE_HEADER  = 3'd0;
     localparam STATE_PUSH    = 3'd1;
@@ -217,6 +219,21 @@ module stream_parser #(
     // merger. No region is then read and no quad leaves, so after
     // watchdog_limit such cycles the parser drops the rest of the frame.
     // Cycles in which the sink holds a quad are not counted.
+    // The limit arrives one bit a cycle, lowest first
+    reg  [14:0] watchdog_shift;
+    reg  [15:0] watchdog_limit;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            watchdog_shift <= 15'd0;
+            watchdog_limit <= WATCHDOG_RESET;
+        end else begin
+            watchdog_shift <= {watchdog_serial, watchdog_shift[14:1]};
+            if (watchdog_last)
+                watchdog_limit <= {watchdog_serial, watchdog_shift};
+        end
+    end
+
     reg  [15:0] watch_count;
     wire        progress = (read_done != 2'd0) | output_moved;
     wire        expire   = waiting & ~progress & (watchdog_limit != 16'd0) &
