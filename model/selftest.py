@@ -347,6 +347,7 @@ def test_stream(tally, bits_report):
     tally.check("order: packet keys equal a search over code bit ranges", keys_brute)
     tally.check("order: packets of 1..8 words, every substream at least one word", lengths and coverage)
     tally.check("order: frame and packet parity alternate from 0", parities)
+    tally.check("order: a conformant stream gets no close marker", result.markers == [])
 
     # header fields
     header = words[0]
@@ -491,12 +492,69 @@ def test_damaged(tally):
     encoded = stream.encode_stream(inputs, 4)
     for number in (1, 2, 3):
         remove_packets(encoded[number], 3, 1)
-    tally.check("three frames in a row without words for a decoder: not recovered, the decoder stops",
-                read_words(encoded) is None)
+    result = read_words(encoded)
+    zeroed = result is not None
+    for number in (1, 2, 3):
+        levels = quantized_bands(inputs[number][0], inputs[number][1])
+        zeroed = zeroed and all(result.frames[number].levels[3][band] == [0] * len(levels[3][band])
+                                for band in schedule.DECODER_BANDS[4][1])
+        zeroed = zeroed and all(result.frames[number].levels[plane] == levels[plane] for plane in range(3))
+    tally.check("three frames in a row without words for a decoder: recovered by close markers, the frames after them exact",
+                frames_exact(result, inputs, [0, 4, 5]) and
+                result.starved_frames == [(1, 3, 1), (2, 3, 1), (3, 3, 1)] and
+                result.markers == [(1, 3, 1), (2, 3, 1), (3, 3, 1)])
+    tally.check("three frames in a row without words for a decoder: its bands zero, every other band exact", zeroed)
+    words, header_indices = stream.stream_words(encoded)
+    try:
+        stream.read_stream(words, 4, markers=False)
+        hung = False
+    except stream.StreamHang:
+        hung = True
+    tally.check("bad input: without close markers the three frames stop the decoder", hung)
 
     encoded = stream.encode_stream(inputs[:3], 4)
     remove_packets(encoded[2], 3, 0)
     tally.check("last frame without words for a decoder: decoder waits", read_words(encoded) is None)
+
+    # close markers: where and how many
+    inputs = damaged_inputs() + [frame_input("edges", 64, 32, 35)]
+    encoded = stream.encode_stream(inputs, 4)
+    remove_packets(encoded[1], 2, 3)
+    remove_packets(encoded[1], 0, 1)
+    remove_packets(encoded[3], 1, 0)
+    words, header_indices = stream.stream_words(encoded)
+    frames, forwarded, errors = stream.parse_stream(words, 4)
+    placed = [frame.markers for frame in frames] == [[], [(0, 1), (2, 3)], [], []]
+    queued = all(sum(1 for word, number in forwarded[key] if word == stream.CLOSE_MARKER and number == 1) == 1
+                 for key in ((0, 1), (2, 3)))
+    last = forwarded[(0, 1)].index((stream.CLOSE_MARKER, 1))
+    queued = queued and all(number == 2 for word, number in forwarded[(0, 1)][last + 1:last + 2])
+    tally.check("close markers: one zero word for each empty region of the open frame, in region order", placed and queued)
+    tally.check("close markers: none for the last frame, whose decoder then waits", read_words(encoded) is None)
+
+    inputs = damaged_inputs() + [frame_input("edges", 64, 32, 35), frame_input("ramp", 64, 32, 38)]
+    encoded = stream.encode_stream(inputs, 4)
+    for packet in encoded[1].packets:
+        if (packet.plane, packet.decoder) == (1, 2):
+            packet.parity = 1 - packet.parity
+    remove_packets(encoded[2], 3, 3)
+    encoded[3].width = 40
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, 4)
+    tally.check("close markers: dropped packets leave the region empty, an invalid header closes the frame",
+                result.markers == [(1, 1, 2), (2, 3, 3)] and
+                result.starved_frames == [(1, 1, 2), (2, 3, 3)] and
+                result.errors == stream.ERR_PARITY | stream.ERR_HEADER | 1 << (stream.STARVED_SHIFT + 1) |
+                1 << (stream.STARVED_SHIFT + 3) and len(result.frames) == 4 and
+                result.frames[0].planes == inputs[0][0] and result.frames[3].planes == inputs[4][0])
+
+    encoded = stream.encode_stream(inputs, 4)
+    encoded[1].width = 40
+    remove_packets(encoded[2], 0, 0)
+    words, header_indices = stream.stream_words(encoded)
+    frames, forwarded, errors = stream.parse_stream(words, 4)
+    tally.check("close markers: none at the valid header after an invalid one",
+                [frame.markers for frame in frames] == [[], [(0, 0)], [], []])
 
     # a truncated frame, then a frame of the same parity after an invalid header
     inputs = damaged_inputs()

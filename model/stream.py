@@ -20,6 +20,8 @@ ERR_INDEX = 0x2
 ERR_PARITY = 0x4
 ERR_LENGTH = 0x8
 STARVED_SHIFT = 4
+STOPPED = 0x100
+CLOSE_MARKER = 0
 
 
 def default_steps():
@@ -173,13 +175,15 @@ class ParsedFrame:
         self.width = width
         self.height = height
         self.parity = parity
+        self.markers = []
 
 
-def parse_stream(words, decoder_count):
+def parse_stream(words, decoder_count, markers=True):
     frames = []
     forwarded = {(plane, decoder): [] for plane in range(PLANES) for decoder in range(decoder_count)}
     errors = 0
     skipping = False
+    filled = None
     index = 0
     if not words or words[0] >> 60 != FRAME_TAG:
         raise ValueError("stream does not start with a frame header")
@@ -193,8 +197,19 @@ def parse_stream(words, decoder_count):
             width = (word >> 16) & 0xFFFF
             height = word & 0xFFFF
             index += 1
+
+            # close markers for the open frame, in region order
+            if filled is not None and markers:
+                number = len(frames) - 1
+                for key in sorted(forwarded):
+                    if key not in filled:
+                        forwarded[key].append((CLOSE_MARKER, number))
+                        frames[-1].markers.append(key)
+            filled = None
+
             if frame_size_valid(width, height):
                 frames.append(ParsedFrame(width, height, (word >> 56) & 1))
+                filled = set()
                 skipping = False
             else:
                 errors |= ERR_HEADER
@@ -225,6 +240,8 @@ def parse_stream(words, decoder_count):
             else:
                 number = len(frames) - 1
                 forwarded[(plane, decoder)].extend((payload_word, number) for payload_word in payload)
+                if payload:
+                    filled.add((plane, decoder))
             continue
 
         # anything else where a header is expected
@@ -253,6 +270,7 @@ class StreamResult:
         self.frames = []
         self.errors = 0
         self.starved_frames = []
+        self.markers = []
 
 
 def frame_tag(number):
@@ -294,10 +312,11 @@ def decode_decoder(fifo, frames, plane, decoder, layouts):
     return results, starved
 
 
-def read_stream(words, decoder_count=4, commits=None):
-    frames, forwarded, errors = parse_stream(words, decoder_count)
+def read_stream(words, decoder_count=4, commits=None, markers=True):
+    frames, forwarded, errors = parse_stream(words, decoder_count, markers)
     result = StreamResult()
     result.errors = errors
+    result.markers = [(number, plane, decoder) for number, frame in enumerate(frames) for plane, decoder in frame.markers]
     commits = commits or {}
 
     layouts = {}
@@ -346,6 +365,12 @@ def read_stream(words, decoder_count=4, commits=None):
 # ----------------------------------------------------------------------------
 # Expected quads
 # ----------------------------------------------------------------------------
+
+def quad_range(frames, number):
+    # First quad and number of quads of one frame in the output
+    first = sum(frame.width * frame.height // 4 for frame in frames[:number])
+    return first, frames[number].width * frames[number].height // 4
+
 
 def quads(frames):
     lines = []
