@@ -174,6 +174,8 @@ def errors_case():
     header_indices[6] += len(skipped) + len(before_last)
 
     result = stream.read_stream(words, DECODERS)
+    if result.markers:
+        raise SystemExit("errors: close markers %s" % result.markers)
     check_exact("errors", result, inputs, [0, 2, 4, 6])
     for number in (1, 3, 5):
         for plane in range(stream.PLANES):
@@ -239,10 +241,72 @@ def truncation_case():
     words, header_indices = stream.stream_words(encoded)
     result = stream.read_stream(words, DECODERS)
     check_exact("truncation", result, inputs, [0, 2, 3])
-    if result.starved_frames != [(TRUNCATED_FRAME, 0, 0)]:
-        raise SystemExit("truncation: starved decoders %s" % result.starved_frames)
+    if result.starved_frames != [(TRUNCATED_FRAME, 0, 0)] or result.markers:
+        raise SystemExit("truncation: starved decoders %s, close markers %s" % (result.starved_frames, result.markers))
+
+    # The stream watchdog may stop the cut frame, whose samples are then not
+    # specified. The bench takes its quad range from params.hex.
+    first, count = stream.quad_range(result.frames, TRUNCATED_FRAME)
     write_case("truncation", words, result, encoded,
-               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], min(behind.values())))
+               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], min(behind.values()),
+                first, count))
+
+
+# ----------------------------------------------------------------------------
+# Frames without words for one decoder
+# ----------------------------------------------------------------------------
+
+EMPTY_PLANE = 1
+EMPTY_DECODER = 0
+EMPTY_FRAMES = (1, 2, 3)
+
+
+def markers_case():
+    # Frames 2 to 4 hold no word for decoder 0 of plane 1, so the tag of
+    # frame 5 equals that of frame 1 and only the close markers keep them
+    # apart. No substream holds more words over the whole case than its
+    # region, so the parser never waits on a full region.
+    inputs = [frame_input("mixed", 32, 16, 121),
+              frame_input("noise", 32, 16, 122),
+              frame_input("smooth", 32, 16, 123),
+              frame_input("checker", 32, 16, 124),
+              frame_input("mixed", 32, 16, 125)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    for number in EMPTY_FRAMES:
+        frame = encoded[number]
+        frame.packets = [packet for packet in frame.packets
+                         if (packet.plane, packet.decoder) != (EMPTY_PLANE, EMPTY_DECODER)]
+
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS)
+    empty = [(number, EMPTY_PLANE, EMPTY_DECODER) for number in EMPTY_FRAMES]
+    if result.markers != empty or result.starved_frames != empty:
+        raise SystemExit("markers: close markers %s, starved decoders %s" % (result.markers, result.starved_frames))
+    if result.errors != 1 << (stream.STARVED_SHIFT + EMPTY_PLANE):
+        raise SystemExit("markers: ERRORS %x" % result.errors)
+    check_exact("markers", result, inputs, [0, 4])
+    for number in EMPTY_FRAMES:
+        for plane in range(stream.PLANES):
+            same = result.frames[number].planes[plane] == inputs[number][0][plane]
+            if same != (plane != EMPTY_PLANE):
+                raise SystemExit("markers: frame %d plane %d decodes %s" % (number + 1, plane,
+                                                                             "exactly" if same else "wrongly"))
+    try:
+        stream.read_stream(words, DECODERS, markers=False)
+        raise SystemExit("markers: the case decodes without close markers")
+    except stream.StreamHang:
+        pass
+
+    # words into each region over the case, close markers included
+    load = {}
+    for frame in encoded:
+        for packet in frame.packets:
+            key = (packet.plane, packet.decoder)
+            load[key] = load.get(key, 0) + len(packet.words)
+    load[(EMPTY_PLANE, EMPTY_DECODER)] += len(EMPTY_FRAMES)
+    if max(load.values()) > REGION_WORDS:
+        raise SystemExit("markers: a region takes %d words" % max(load.values()))
+    write_case("markers", words, result, encoded, (result.errors, len(EMPTY_FRAMES), max(load.values())))
 
 
 def saturating_steps():
@@ -363,6 +427,7 @@ def main():
     plain_case("stalls", [frame_input("mixed", 64, 64, 51), frame_input("noise", 64, 64, 52)])
     errors_case()
     truncation_case()
+    markers_case()
     pause_case()
     sizes_case()
     workload_case()
