@@ -30,6 +30,7 @@
       "+test=phases",
       "+test=stalls +seed=1",
       "+test=errors",
+      "+test=truncation",
       "+test=pause",
       "+test=resets",
       "+test=regs",

@@ -20,12 +20,16 @@ module largs_idwt_tb;
 
   localparam logic [31:0] ID_VALUE         = 32'h4C49_4457;
   localparam logic [31:0] STEP_RESET       = 32'd16;
+  localparam logic [31:0] WATCHDOG_RESET   = 32'd16384;
+  localparam logic [31:0] ERRORS_STOPPED   = 32'h0000_0100;
+  localparam logic [63:0] LANE_SPARE_BITS  = 64'hF000_F000_F000_F000;
 
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL     = 16'h0001;
   localparam logic [15:0] ADDR_STATUS      = 16'h0002;
   localparam logic [15:0] ADDR_ERRORS      = 16'h0003;
   localparam logic [15:0] ADDR_FRAMES      = 16'h0004;
+  localparam logic [15:0] ADDR_WATCHDOG    = 16'h0005;
   localparam logic [15:0] ADDR_STEP        = 16'h0100;
 
   localparam int          RESET_CORE       = 1;
@@ -207,7 +211,7 @@ module largs_idwt_tb;
 
   logic [63:0] stream_memory [0:STREAM_DEPTH-1];
   logic [67:0] quad_memory   [0:QUAD_DEPTH-1];
-  logic [31:0] params        [0:7];
+  logic [31:0] params        [0:15];
   logic [31:0] step_values   [0:39];
 
   int unsigned stream_words  = 0;
@@ -218,7 +222,7 @@ module largs_idwt_tb;
     folder = {"tests/cases/", name, "/"};
 
     // Parameters
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < 16; index++)
       params[index] = 32'd0;
     $readmemh({folder, "params.hex"}, params);
     stream_words = params[0];
@@ -344,6 +348,9 @@ module largs_idwt_tb;
   bit          quad_waiting    = 1'b0;
   logic [65:0] quad_held       = 66'd0;
 
+  int unsigned unspecified_first = 0;
+  int unsigned unspecified_quads = 0;
+
   always @(posedge clk) begin : quad_sink
     logic [67:0] observed;
     logic [67:0] expected;
@@ -386,6 +393,13 @@ module largs_idwt_tb;
                        quad_count, quad_total, quad_sof, quad_eol, quad_data));
       end else begin
         expected = quad_memory[quad_count];
+
+        // Samples not specified: flags and the zero bits of each lane only
+        if (quad_count >= unspecified_first && quad_count - unspecified_first < unspecified_quads) begin
+          observed[63:0] = observed[63:0] & LANE_SPARE_BITS;
+          expected[63:0] = 64'd0;
+        end
+
         if (observed !== expected)
           fail($sformatf("quad %0d mismatch: expected sof %b eol %b data %h, got sof %b eol %b data %h",
                          quad_count, expected[65], expected[64], expected[63:0],
@@ -441,6 +455,21 @@ module largs_idwt_tb;
         quad_ready <= 1'b1;
       end
     endcase
+  end
+
+  // Longest time in which a stream word and a quad are both offered and
+  // neither is taken
+  int unsigned hold_span    = 0;
+  int unsigned hold_longest = 0;
+
+  always @(posedge clk) begin : hold_monitor
+    if (rst_n && cs_valid && !cs_ready && quad_valid && !quad_ready) begin
+      hold_span = hold_span + 1;
+      if (hold_span > hold_longest)
+        hold_longest = hold_span;
+    end else begin
+      hold_span = 0;
+    end
   end
 
   // ==========================================================================
@@ -686,6 +715,11 @@ module largs_idwt_tb;
   // ==========================================================================
 
   task automatic final_checks(input logic [31:0] frames, input logic [31:0] errors);
+    final_checks_masked(frames, errors, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic final_checks_masked(input logic [31:0] frames, input logic [31:0] errors,
+                                     input logic [31:0] errors_mask);
     wait_words(stream_limit, "final checks");
     wait_cycles(300);
     if (quad_count != quad_total)
@@ -696,7 +730,7 @@ module largs_idwt_tb;
     register_expect(ADDR_CONTROL, 32'd1,    32'hFFFF_FFFF, "CONTROL");
     register_expect(ADDR_STATUS,  32'd0,    32'hFFFF_FFFF, "STATUS");
     register_expect(ADDR_FRAMES,  frames,   32'hFFFF_FFFF, "FRAMES");
-    register_expect(ADDR_ERRORS,  errors,   32'hFFFF_FFFF, "ERRORS");
+    register_expect(ADDR_ERRORS,  errors,   errors_mask,   "ERRORS");
   endtask
 
   // ==========================================================================
@@ -710,6 +744,29 @@ module largs_idwt_tb;
     power_on();
     wait_quads(quad_total, name);
     final_checks(params[2], 32'd0);
+  endtask
+
+  // The watchdog count holds while the sink holds a quad, so sink stalls
+  // longer than WATCHDOG, with the parser waiting on a full region, must
+  // not stop the stream. 512 is over nine times the longest conformant wait
+  // without a quad or a region read at 64 pixels wide, 0.875 x 64 = 56 cycles.
+  localparam logic [31:0] WATCHDOG_STALLS = 32'd512;
+
+  task automatic run_stalls();
+    load_case("stalls");
+    stream_enable = 1'b1;
+    stream_limit  = 0;
+    power_on();
+    register_write(ADDR_WATCHDOG, WATCHDOG_STALLS);
+    register_expect(ADDR_WATCHDOG, WATCHDOG_STALLS, 32'hFFFF_FFFF, "WATCHDOG after a write");
+    stream_limit = stream_words;
+    wait_quads(quad_total, "stalls");
+    final_checks(params[2], 32'd0);
+    $display("stalls: a stream word and a quad held together for up to %0d cycles, WATCHDOG %0d",
+             hold_longest, WATCHDOG_STALLS);
+    if (hold_longest <= WATCHDOG_STALLS + 8)
+      fail($sformatf("stalls: no sink stall held the stream past the latest expiry, WATCHDOG + 8 cycles (longest %0d)",
+                     hold_longest));
   endtask
 
   task automatic run_workload();
@@ -1180,13 +1237,27 @@ module largs_idwt_tb;
   // Frame cut short with full regions behind it
   // ==========================================================================
 
-  localparam int TRUNCATED_FRAME = 1;
+  localparam int          TRUNCATED_FRAME     = 1;
+  localparam int          EXPIRY_SPAN         = 65536 + 8;
+  localparam logic [31:0] ERRORS_CUT          = 32'h0000_0010;
+  localparam logic [31:0] ERRORS_STOP_MASK    = 32'hFFFF_FF1F;
+
+  // In a conformant stream the longest wait without a quad or a region read
+  // is one lead-in or first level-1 pass, 0.875 x 128 = 112 cycles at this
+  // width. 1,024 leaves over nine times that, where the reset value leaves
+  // 4.6 times at 4096 pixels, and keeps the stop far inside the bound.
+  localparam logic [31:0] WATCHDOG_TRUNCATION = 32'd1024;
 
   // Plane 0, decoder 0 gets only the first packet of the second frame, and
   // every other substream of that frame has more words behind the cut than
-  // its region and FIFO hold. The frames after it must come out exactly,
-  // and all quads from the cut frame's header on within twice the time that
-  // those frames take alone, (PH + 3) slots of PW cycles each.
+  // its region and FIFO hold, so the parser waits on a full region that
+  // cannot drain. With WATCHDOG at 0 the stream must stay stopped for longer
+  // than any 16-bit value takes to expire, and a core reset then clears the
+  // stop. The case then runs again with WATCHDOG at 1,024 and no reset. All
+  // quads from the cut frame's header on must be out within twice the time
+  // that those frames take alone, (PH + 3) slots of PW cycles each, and the
+  // stop must last at least WATCHDOG cycles. The cut frame's samples are not
+  // compared, and the frames around it must be exact.
   task automatic run_truncation();
     int unsigned frames_after;
     int unsigned bound;
@@ -1194,61 +1265,44 @@ module largs_idwt_tb;
     int unsigned last_cycle;
     int unsigned last_quads;
     int unsigned last_words;
-    int unsigned stalled;
-    int unsigned held_word;
-    int unsigned held_quads;
+    int unsigned longest;
+    int unsigned longest_end;
     int unsigned next_quad;
-    string       figure;
 
     load_case("truncation");
     frames_after = params[2] - TRUNCATED_FRAME;
     bound        = 2 * frames_after * (params[4] / 2 + 3) * (params[3] / 2);
     next_quad    = first_quad_of_frame(TRUNCATED_FRAME + 1);
+    if (params[8] != first_quad_of_frame(TRUNCATED_FRAME) || params[8] + params[9] != next_quad)
+      fail("case truncation: params.hex does not give the cut frame's quads");
     stream_enable = 1'b1;
-    stream_limit  = stream_words;
+    stream_limit  = 0;
     power_on();
-    wait_quads(first_quad_of_frame(TRUNCATED_FRAME), "truncation: first frame");
-    wait_words(params[5] + 1, "truncation: header of the cut frame");
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, "WATCHDOG after reset");
 
-    // Progress against the bound
-    start_cycle = cycle_count;
-    last_cycle  = cycle_count;
-    last_quads  = quad_count;
-    last_words  = cs_count;
-    while (quad_count < quad_total && cycle_count - start_cycle < bound) begin
+    // Watchdog off
+    register_write(ADDR_WATCHDOG, 32'd0);
+    register_expect(ADDR_WATCHDOG, 32'd0, 32'hFFFF_FFFF, "WATCHDOG after a write of 0");
+    stream_limit = stream_words;
+    wait_quads(params[8], "truncation: first frame");
+    wait_words(params[5] + 1, "truncation: header of the cut frame");
+    last_cycle = cycle_count;
+    last_quads = quad_count;
+    last_words = cs_count;
+    while (cycle_count - last_cycle <= EXPIRY_SPAN) begin
       @(negedge clk);
       if (quad_count != last_quads || cs_count != last_words) begin
         last_cycle = cycle_count;
         last_quads = quad_count;
         last_words = cs_count;
       end
+      if (quad_count >= next_quad)
+        fail($sformatf("truncation: the cut frame was completed with WATCHDOG at 0, stream word %0d of %0d",
+                       cs_count, stream_words));
     end
-    if (quad_count == quad_total) begin
-      $display("truncation: every quad out %0d cycles after the cut frame's header, bound %0d",
-               last_cycle - start_cycle, bound);
-      final_checks(params[2], 32'h0000_0010);
-      return;
-    end
-
-    // Late or never: watched for ten times the bound more
-    held_word  = cs_count;
-    held_quads = quad_count;
-    repeat (10 * bound) begin
-      @(negedge clk);
-      if (quad_count != held_quads || cs_count != held_word)
-        break;
-    end
-    stalled = cycle_count - last_cycle;
-    if (quad_count != held_quads || cs_count != held_word) begin
-      figure = $sformatf("truncation: the stream resumed after %0d cycles without a stream word or quad, bound %0d",
-                         stalled, bound);
-      wait_quads(quad_total, "truncation: frames after a late resume");
-      final_checks(params[2], 32'h0000_0010);
-      fail(figure);
-    end
-    figure = $sformatf("truncation: no stream word or quad for %0d cycles (bound %0d), stream held at word %0d of %0d with the next frame's header at word %0d and cs_ready %b, quad %0d of %0d",
-                       stalled, bound, cs_count, stream_words, params[6], cs_ready, quad_count, quad_total);
-    $display("%s", figure);
+    $display("truncation: with WATCHDOG at 0, no stream word or quad for %0d cycles, stream held at word %0d of %0d with the next frame's header at word %0d, quad %0d of %0d",
+             cycle_count - last_cycle, cs_count, stream_words, params[6], quad_count, quad_total);
+    register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS in a stop with WATCHDOG at 0");
 
     // A core reset clears the stop, and the frames after the cut one decode
     // exactly from their header
@@ -1264,9 +1318,88 @@ module largs_idwt_tb;
     wait_cycles(300);
     register_expect(ADDR_FRAMES, 32'(params[2] - TRUNCATED_FRAME - 1), 32'hFFFF_FFFF, "FRAMES after the core reset");
     register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after the core reset");
-    $display("truncation: a core reset cleared the stop, and frames %0d to %0d then decoded exactly",
-             TRUNCATED_FRAME + 2, params[2]);
-    fail(figure);
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, "WATCHDOG after the core reset");
+
+    // Watchdog on: the same case again on an idle stream
+    stream_limit = cs_count;
+    wait_cycles(4);
+    cs_count     = 0;
+    quad_count   = 0;
+    column       = 0;
+    stream_limit = 0;
+    register_write(ADDR_WATCHDOG, WATCHDOG_TRUNCATION);
+    register_expect(ADDR_WATCHDOG, WATCHDOG_TRUNCATION, 32'hFFFF_FFFF, "WATCHDOG after a write");
+    unspecified_first = params[8];
+    unspecified_quads = params[9];
+    stream_limit      = stream_words;
+    wait_quads(params[8], "truncation: first frame with the watchdog on");
+    wait_words(params[5] + 1, "truncation: header of the cut frame with the watchdog on");
+
+    // Progress against the bound
+    start_cycle = cycle_count;
+    last_cycle  = cycle_count;
+    last_quads  = quad_count;
+    last_words  = cs_count;
+    longest     = 0;
+    longest_end = 0;
+    while (quad_count < quad_total && cycle_count - start_cycle < bound) begin
+      @(negedge clk);
+      if (quad_count != last_quads || cs_count != last_words) begin
+        if (cycle_count - last_cycle > longest) begin
+          longest     = cycle_count - last_cycle;
+          longest_end = cycle_count - start_cycle;
+        end
+        last_cycle = cycle_count;
+        last_quads = quad_count;
+        last_words = cs_count;
+      end
+    end
+    if (quad_count != quad_total) begin
+      fail($sformatf("truncation: quad %0d of %0d and stream word %0d of %0d, %0d cycles after the cut frame's header with WATCHDOG at %0d (bound %0d), last progress %0d cycles after it",
+                     quad_count, quad_total, cs_count, stream_words, cycle_count - start_cycle,
+                     WATCHDOG_TRUNCATION, bound, last_cycle - start_cycle));
+      return;
+    end
+    $display("truncation: every quad out %0d cycles after the cut frame's header, bound %0d",
+             last_cycle - start_cycle, bound);
+    $display("truncation: longest time without a stream word or quad %0d cycles, ended %0d cycles after the header, WATCHDOG %0d",
+             longest, longest_end, WATCHDOG_TRUNCATION);
+    if (longest < WATCHDOG_TRUNCATION)
+      fail($sformatf("truncation: the stream never stood for WATCHDOG cycles (longest %0d, WATCHDOG %0d)",
+                     longest, WATCHDOG_TRUNCATION));
+
+    // Plane 0 must show starved, because its decoder meets the next frame's
+    // words. A stop may flag the other planes too.
+    final_checks_masked(2 * params[2] - TRUNCATED_FRAME - 1, ERRORS_STOPPED | ERRORS_CUT, ERRORS_STOP_MASK);
+    register_write(ADDR_ERRORS, ERRORS_STOPPED);
+    register_expect(ADDR_ERRORS, ERRORS_CUT, ERRORS_STOP_MASK, "ERRORS after clearing STOPPED");
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after clearing all");
+    unspecified_quads = 0;
+
+    run_markers(2 * params[2] - TRUNCATED_FRAME - 1);
+  endtask
+
+  // ==========================================================================
+  // Frames without words for one decoder
+  // ==========================================================================
+
+  // Three frames in a row hold no word for decoder 0 of plane 1, so only
+  // the close markers keep the frame tags apart. No region can fill, so
+  // every frame must be the model's, with that plane starved and no stop.
+  task automatic run_markers(input int unsigned frames_before);
+    stream_limit = cs_count;
+    wait_cycles(4);
+    cs_count     = 0;
+    quad_count   = 0;
+    column       = 0;
+    stream_limit = 0;
+    load_case("markers");
+    if (params[5] == 0 || params[6] != 3)
+      fail("case markers: params.hex gives no starved plane or no three empty frames");
+    stream_limit = stream_words;
+    wait_quads(quad_total, "markers");
+    final_checks(frames_before + params[2], params[5]);
   endtask
 
   // ==========================================================================
@@ -1402,6 +1535,7 @@ module largs_idwt_tb;
     register_expect(ADDR_STATUS,  32'd0,    32'hFFFF_FFFF, "STATUS after reset");
     register_expect(ADDR_ERRORS,  32'd0,    32'hFFFF_FFFF, "ERRORS after reset");
     register_expect(ADDR_FRAMES,  32'd0,    32'hFFFF_FFFF, "FRAMES after reset");
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, "WATCHDOG after reset");
     for (int plane = 0; plane < 4; plane++) begin
       for (int band = 0; band < 10; band++)
         register_expect(step_address(plane, band), STEP_RESET, 32'hFFFF_FFFF,
@@ -1423,8 +1557,16 @@ module largs_idwt_tb;
       end
     end
 
+    // Watchdog limit, 16 bits
+    register_write(ADDR_WATCHDOG, 32'hFFFF_A5A5);
+    register_expect(ADDR_WATCHDOG, 32'h0000_A5A5, 32'hFFFF_FFFF, "WATCHDOG after a write");
+    register_write(ADDR_WATCHDOG, 32'h0001_0000);
+    register_expect(ADDR_WATCHDOG, 32'd0, 32'hFFFF_FFFF, "WATCHDOG after a write of 0");
+    register_write(ADDR_WATCHDOG, WATCHDOG_RESET);
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, "WATCHDOG restored");
+
     // Unmapped addresses
-    unmapped = '{16'h0005, 16'h0006, 16'h00FF, 16'h010A, 16'h010F, 16'h013A,
+    unmapped = '{16'h0007, 16'h0006, 16'h00FF, 16'h010A, 16'h010F, 16'h013A,
                  16'h0140, 16'h0200, 16'h1001, 16'h4003, 16'h8000, 16'h8104, 16'hFFFF};
     foreach (unmapped[index])
       register_expect(unmapped[index], 32'd0, 32'hFFFF_FFFF, $sformatf("unmapped address %h", unmapped[index]));
@@ -1442,6 +1584,7 @@ module largs_idwt_tb;
     register_expect(ADDR_STATUS,  32'd0,    32'hFFFF_FFFF, "STATUS after writes");
     register_expect(ADDR_ERRORS,  32'd0,    32'hFFFF_FFFF, "ERRORS after writes elsewhere");
     register_expect(ADDR_FRAMES,  32'd0,    32'hFFFF_FFFF, "FRAMES after writes");
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, "WATCHDOG after writes elsewhere");
     for (int plane = 0; plane < 4; plane++) begin
       for (int band = 0; band < 10; band++) begin
         pattern = {16'd0, 16'h1234 ^ 16'(plane * 4369) ^ 16'(band * 771)};
@@ -1896,7 +2039,7 @@ module largs_idwt_tb;
       "stalls": begin
         ready_mode  = READY_RANDOM;
         random_gaps = 1'b1;
-        run_plain("stalls");
+        run_stalls();
       end
       "errors": begin
         run_errors();
