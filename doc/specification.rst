@@ -1291,6 +1291,58 @@ mutants         25 of 30 caught; the survivors change no output or only the cycl
                 of the first quads (Largs-IDWT Design Review, section 2)
 ==============  ===================================================================
 
+10.4 Bench runs
+---------------
+
+The top's bench has the runs in the next table, each started with its plusargs
+under ``signoff``. Every run compares each quad with the reference model's case
+in ``tests/cases``, checks that the quads come out within a progress time-out,
+and ends by reading ID, CONTROL, STATUS, FRAMES and ERRORS. The table gives what
+each run checks beyond that.
+
+==========================  ==============================================================
+Run                         Checks
+==========================  ==============================================================
+``+test=small``             one 64x32 frame
+``+test=frames``            four 64x64 frames with a gap in the stream before the third,
+                            FRAMES and STATUS in the gap; then frame headers at each offset
+                            from -32 to 4 cycles of the last quad ahead, four frames in
+                            flight with the fifth header held while the quads are held,
+                            and surplus words followed by three frames cut to one word a
+                            substream
+``+test=change``            a step commit before the second frame, COMMIT pending in
+                            CONTROL and STATUS, STEP read back; then a frame whose steps
+                            saturate every band
+``+test=phases``            ``quad_ready`` stalls of 1 to 90 cycles at each column phase
+``+test=stalls +seed=1``    random ``quad_ready`` stalls and stream gaps with WATCHDOG at
+                            512; a stall must hold the stream past WATCHDOG + 8 cycles
+                            without a stop
+``+test=errors``            truncated frames that starve each decoder once, misrouted and
+                            surplus packets and invalid frame headers, ERRORS at three
+                            stops and cleared by writes of 1; then a frame of escape
+                            codes of value 0
+``+test=truncation``        a frame cut short with full regions behind it (hazard H1 of
+                            Largs-IDWT Design Review). With WATCHDOG at 0 the stream must
+                            stay stopped for 65,544 cycles with ERRORS at 0, and a core
+                            reset clears the stop. With WATCHDOG at 1,024 and no reset,
+                            every quad must be out within 13,440 cycles of the cut frame's
+                            header, the stop must last at least WATCHDOG cycles, the other
+                            frames must be exact, the cut frame must keep its quads with
+                            ``quad_sof`` and ``quad_eol`` (samples not compared), and ERRORS
+                            must hold STOPPED and plane 0 starved. Then three frames in a
+                            row without words for one decoder, decoded through the
+                            frame-close markers, with the frame after them exact
+``+test=pause``             the stream paused after the next frame's first packets
+``+test=resets``            each reset alone, both together, in traffic, at the minimum
+                            length, from random states, swept across a register transfer,
+                            with an access in the first cycle after each, and in capture
+                            mode
+``+test=regs``              the register map: reset values (WATCHDOG 16,384), STEP and
+                            WATCHDOG written and read back, unmapped and read-only
+                            addresses, CONTROL.ENABLE, each ERRORS flag set and cleared
+``+test=workload``          three 4096x64 frames at about 3:1, ``FIGURE msps``
+==========================  ==============================================================
+
 11. Late change
 ===============
 
