@@ -746,13 +746,19 @@ module largs_idwt_tb;
     final_checks(params[2], 32'd0);
   endtask
 
-  // The watchdog count holds while the sink holds a quad, so sink stalls
+  // The watchdog count holds while the sink holds a quad, so a sink stall
   // longer than WATCHDOG, with the parser waiting on a full region, must
   // not stop the stream. 512 is over nine times the longest conformant wait
   // without a quad or a region read at 64 pixels wide, 0.875 x 64 = 56 cycles.
-  localparam logic [31:0] WATCHDOG_STALLS = 32'd512;
+  // The random stalls seldom last that long with the stream held, so one
+  // held stall is placed in the first frame.
+  localparam logic [31:0] WATCHDOG_STALLS   = 32'd512;
+  localparam int          HELD_STALL_QUADS  = 256;
+  localparam int          HELD_STALL_LIMIT  = 20000;
 
   task automatic run_stalls();
+    int unsigned held_start;
+
     load_case("stalls");
     stream_enable = 1'b1;
     stream_limit  = 0;
@@ -760,13 +766,22 @@ module largs_idwt_tb;
     register_write(ADDR_WATCHDOG, WATCHDOG_STALLS);
     register_expect(ADDR_WATCHDOG, WATCHDOG_STALLS, 32'hFFFF_FFFF, "WATCHDOG after a write");
     stream_limit = stream_words;
+
+    // Held stall, until the stream has waited twice WATCHDOG behind it
+    wait_quads(HELD_STALL_QUADS, "stalls: before the held stall");
+    ready_mode = READY_HELD;
+    held_start = cycle_count;
+    while (hold_span <= 2 * WATCHDOG_STALLS) begin
+      @(negedge clk);
+      if (cycle_count - held_start > HELD_STALL_LIMIT)
+        fail($sformatf("stalls: the stream was not held behind the held stall within %0d cycles", HELD_STALL_LIMIT));
+    end
+    ready_mode = READY_RANDOM;
+
     wait_quads(quad_total, "stalls");
     final_checks(params[2], 32'd0);
     $display("stalls: a stream word and a quad held together for up to %0d cycles, WATCHDOG %0d",
              hold_longest, WATCHDOG_STALLS);
-    if (hold_longest <= WATCHDOG_STALLS + 8)
-      fail($sformatf("stalls: no sink stall held the stream past the latest expiry, WATCHDOG + 8 cycles (longest %0d)",
-                     hold_longest));
   endtask
 
   task automatic run_workload();
