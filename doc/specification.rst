@@ -1338,9 +1338,11 @@ Run                         Checks
                             header, the stop must last at least WATCHDOG cycles, the other
                             frames must be exact, the cut frame must keep its quads with
                             ``quad_sof`` and ``quad_eol`` (samples not compared), and ERRORS
-                            must hold STOPPED and plane 0 starved. Then three frames in a
-                            row without words for one decoder, decoded through the
-                            frame-close markers, with the frame after them exact
+                            must hold STOPPED and plane 0 starved. WATCHDOG written
+                            1,024 during a stop must end it within 1,040 cycles. Then
+                            three frames in a row without words for one decoder,
+                            decoded through the frame-close markers, with the frame
+                            after them exact
 ``+test=pause``             the stream paused after the next frame's first packets
 ``+test=resets``            each reset alone, both together, in traffic, at the minimum
                             length, from random states, swept across a register transfer,

@@ -1254,6 +1254,7 @@ module largs_idwt_tb;
 
   localparam int          TRUNCATED_FRAME     = 1;
   localparam int          EXPIRY_SPAN         = 65536 + 8;
+  localparam int          RESUME_MARGIN       = 16;
   localparam logic [31:0] ERRORS_CUT          = 32'h0000_0010;
   localparam logic [31:0] ERRORS_STOP_MASK    = 32'hFFFF_FF1F;
 
@@ -1262,6 +1263,40 @@ module largs_idwt_tb;
   // width. 1,024 leaves over nine times that, where the reset value leaves
   // 4.6 times at 4096 pixels, and keeps the stop far inside the bound.
   localparam logic [31:0] WATCHDOG_TRUNCATION = 32'd1024;
+
+  // Waits until no stream word or quad has moved for more than span cycles.
+  // The cut frame must not be completed in that time.
+  task automatic wait_stop(input int unsigned span, input int unsigned next_quad, input string what);
+    int unsigned last_cycle;
+    int unsigned last_quads;
+    int unsigned last_words;
+    last_cycle = cycle_count;
+    last_quads = quad_count;
+    last_words = cs_count;
+    while (cycle_count - last_cycle <= span) begin
+      @(negedge clk);
+      if (quad_count != last_quads || cs_count != last_words) begin
+        last_cycle = cycle_count;
+        last_quads = quad_count;
+        last_words = cs_count;
+      end
+      if (quad_count >= next_quad)
+        fail($sformatf("truncation: the cut frame was completed %s, stream word %0d of %0d",
+                       what, cs_count, stream_words));
+    end
+    $display("truncation: %s, no stream word or quad for %0d cycles, stream held at word %0d of %0d with the next frame's header at word %0d, quad %0d of %0d",
+             what, cycle_count - last_cycle, cs_count, stream_words, params[6], quad_count, quad_total);
+  endtask
+
+  // Next pass of the same case, on an idle stream
+  task automatic restart_case();
+    stream_limit = cs_count;
+    wait_cycles(4);
+    cs_count     = 0;
+    quad_count   = 0;
+    column       = 0;
+    stream_limit = 0;
+  endtask
 
   // Plane 0, decoder 0 gets only the first packet of the second frame, and
   // every other substream of that frame has more words behind the cut than
@@ -1272,7 +1307,8 @@ module largs_idwt_tb;
   // quads from the cut frame's header on must be out within twice the time
   // that those frames take alone, (PH + 3) slots of PW cycles each, and the
   // stop must last at least WATCHDOG cycles. The cut frame's samples are not
-  // compared, and the frames around it must be exact.
+  // compared, and the frames around it must be exact. A third pass turns the
+  // watchdog on during the stop.
   task automatic run_truncation();
     int unsigned frames_after;
     int unsigned bound;
@@ -1301,22 +1337,7 @@ module largs_idwt_tb;
     stream_limit = stream_words;
     wait_quads(params[8], "truncation: first frame");
     wait_words(params[5] + 1, "truncation: header of the cut frame");
-    last_cycle = cycle_count;
-    last_quads = quad_count;
-    last_words = cs_count;
-    while (cycle_count - last_cycle <= EXPIRY_SPAN) begin
-      @(negedge clk);
-      if (quad_count != last_quads || cs_count != last_words) begin
-        last_cycle = cycle_count;
-        last_quads = quad_count;
-        last_words = cs_count;
-      end
-      if (quad_count >= next_quad)
-        fail($sformatf("truncation: the cut frame was completed with WATCHDOG at 0, stream word %0d of %0d",
-                       cs_count, stream_words));
-    end
-    $display("truncation: with WATCHDOG at 0, no stream word or quad for %0d cycles, stream held at word %0d of %0d with the next frame's header at word %0d, quad %0d of %0d",
-             cycle_count - last_cycle, cs_count, stream_words, params[6], quad_count, quad_total);
+    wait_stop(EXPIRY_SPAN, next_quad, "with WATCHDOG at 0");
     register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS in a stop with WATCHDOG at 0");
 
     // A core reset clears the stop, and the frames after the cut one decode
@@ -1335,13 +1356,8 @@ module largs_idwt_tb;
     register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after the core reset");
     register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, "WATCHDOG after the core reset");
 
-    // Watchdog on: the same case again on an idle stream
-    stream_limit = cs_count;
-    wait_cycles(4);
-    cs_count     = 0;
-    quad_count   = 0;
-    column       = 0;
-    stream_limit = 0;
+    // Watchdog on
+    restart_case();
     register_write(ADDR_WATCHDOG, WATCHDOG_TRUNCATION);
     register_expect(ADDR_WATCHDOG, WATCHDOG_TRUNCATION, 32'hFFFF_FFFF, "WATCHDOG after a write");
     unspecified_first = params[8];
@@ -1390,9 +1406,32 @@ module largs_idwt_tb;
     register_expect(ADDR_ERRORS, ERRORS_CUT, ERRORS_STOP_MASK, "ERRORS after clearing STOPPED");
     register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after clearing all");
+
+    // Watchdog turned on in a stop. The count may have run or not while it
+    // was off, so the stop must end within WATCHDOG + 8 cycles of the write
+    // taking effect, which is before its acknowledge.
+    restart_case();
+    register_write(ADDR_WATCHDOG, 32'd0);
+    stream_limit = stream_words;
+    wait_quads(params[8], "truncation: first frame, watchdog turned on later");
+    wait_words(params[5] + 1, "truncation: header of the cut frame, watchdog turned on later");
+    wait_stop(2 * WATCHDOG_TRUNCATION, next_quad, "with WATCHDOG at 0 until the stop");
+    last_words = cs_count;
+    register_write(ADDR_WATCHDOG, WATCHDOG_TRUNCATION);
+    start_cycle = cycle_count;
+    while (cs_count == last_words) begin
+      @(negedge clk);
+      if (cycle_count - start_cycle > WATCHDOG_TRUNCATION + RESUME_MARGIN)
+        fail($sformatf("truncation: the stop lasted %0d cycles after WATCHDOG was written %0d in it",
+                       cycle_count - start_cycle, WATCHDOG_TRUNCATION));
+    end
+    $display("truncation: the stream resumed %0d cycles after the write of WATCHDOG returned", cycle_count - start_cycle);
+    wait_quads(quad_total, "truncation: frames after the watchdog was turned on");
+    final_checks_masked(3 * params[2] - TRUNCATED_FRAME - 1, ERRORS_STOPPED | ERRORS_CUT, ERRORS_STOP_MASK);
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     unspecified_quads = 0;
 
-    run_markers(2 * params[2] - TRUNCATED_FRAME - 1);
+    run_markers(3 * params[2] - TRUNCATED_FRAME - 1);
   endtask
 
   // ==========================================================================
@@ -1403,12 +1442,7 @@ module largs_idwt_tb;
   // the close markers keep the frame tags apart. No region can fill, so
   // every frame must be the model's, with that plane starved and no stop.
   task automatic run_markers(input int unsigned frames_before);
-    stream_limit = cs_count;
-    wait_cycles(4);
-    cs_count     = 0;
-    quad_count   = 0;
-    column       = 0;
-    stream_limit = 0;
+    restart_case();
     load_case("markers");
     if (params[5] == 0 || params[6] != 3)
       fail("case markers: params.hex gives no starved plane or no three empty frames");
