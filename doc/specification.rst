@@ -1263,8 +1263,12 @@ at this revision, from run 24.
 Check                                          Result at this revision
 =============================================  ===============================================
 Bench, ten runs on the RTL, under ``signoff``  every run passes, workload 457.61 Msamples/s
-Bench run ``+test=truncation`` (H1)            fails: the stream stops after a frame cut
-                                               short (a listed miss)
+Bench run ``+test=truncation`` (H1)            failed in run 24: the stream stopped after a
+                                               frame cut short. It joins the runs with the
+                                               watchdog and markers and passes at this
+                                               revision under ``signoff --only
+                                               design,bench``, with the other ten (section
+                                               10.4)
 Partition bench, three runs at its ports       all pass under ``signoff``
 Mutants, top                                   25 of 30 caught, against 85% (open)
 Mutants, partition's own draw                  26 of 30 and 17 of 20 caught with its own

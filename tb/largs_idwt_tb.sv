@@ -758,6 +758,8 @@ module largs_idwt_tb;
 
   task automatic run_stalls();
     int unsigned held_start;
+    bit          held_past;
+    logic [31:0] errors;
 
     load_case("stalls");
     stream_enable = 1'b1;
@@ -767,14 +769,22 @@ module largs_idwt_tb;
     register_expect(ADDR_WATCHDOG, WATCHDOG_STALLS, 32'hFFFF_FFFF, "WATCHDOG after a write");
     stream_limit = stream_words;
 
-    // Held stall, until the stream has waited twice WATCHDOG behind it
+    // Held stall, until the stream has waited twice WATCHDOG behind it. A
+    // stream word taken after the latest expiry means a drop.
     wait_quads(HELD_STALL_QUADS, "stalls: before the held stall");
     ready_mode = READY_HELD;
     held_start = cycle_count;
+    held_past  = 1'b0;
     while (hold_span <= 2 * WATCHDOG_STALLS) begin
       @(negedge clk);
-      if (cycle_count - held_start > HELD_STALL_LIMIT)
-        fail($sformatf("stalls: the stream was not held behind the held stall within %0d cycles", HELD_STALL_LIMIT));
+      if (held_past && hold_span == 0)
+        fail("stalls: the stream moved on behind a held quad after WATCHDOG + 8 cycles");
+      held_past = held_past || hold_span > WATCHDOG_STALLS + 8;
+      if (cycle_count - held_start > HELD_STALL_LIMIT) begin
+        register_read(ADDR_ERRORS, errors);
+        fail($sformatf("stalls: the stream was not held for twice WATCHDOG behind the held stall within %0d cycles (longest %0d, ERRORS %h)",
+                       HELD_STALL_LIMIT, hold_longest, errors));
+      end
     end
     ready_mode = READY_RANDOM;
 
