@@ -1263,8 +1263,12 @@ at this revision, from run 24.
 Check                                          Result at this revision
 =============================================  ===============================================
 Bench, ten runs on the RTL, under ``signoff``  every run passes, workload 457.61 Msamples/s
-Bench run ``+test=truncation`` (H1)            fails: the stream stops after a frame cut
-                                               short (a listed miss)
+Bench run ``+test=truncation`` (H1)            failed in run 24: the stream stopped after a
+                                               frame cut short. It joins the runs with the
+                                               watchdog and markers and passes at this
+                                               revision under ``signoff --only
+                                               design,bench``, with the other ten (section
+                                               10.4)
 Partition bench, three runs at its ports       all pass under ``signoff``
 Mutants, top                                   25 of 30 caught, against 85% (open)
 Mutants, partition's own draw                  26 of 30 and 17 of 20 caught with its own
@@ -1299,6 +1303,60 @@ Check           Miss in run 24
 mutants         25 of 30 caught; the survivors change no output or only the cycle
                 of the first quads (Largs-IDWT Design Review, section 2)
 ==============  ===================================================================
+
+10.4 Bench runs
+---------------
+
+The top's bench has the runs in the next table, each started with its plusargs
+under ``signoff``. Every run compares each quad with the reference model's case
+in ``tests/cases``, checks that the quads come out within a progress time-out,
+and ends by reading ID, CONTROL, STATUS, FRAMES and ERRORS. The table gives what
+each run checks beyond that.
+
+==========================  ==============================================================
+Run                         Checks
+==========================  ==============================================================
+``+test=small``             one 64x32 frame
+``+test=frames``            four 64x64 frames with a gap in the stream before the third,
+                            FRAMES and STATUS in the gap; then frame headers at each offset
+                            from -32 to 4 cycles of the last quad ahead, four frames in
+                            flight with the fifth header held while the quads are held,
+                            and surplus words followed by three frames cut to one word a
+                            substream
+``+test=change``            a step commit before the second frame, COMMIT pending in
+                            CONTROL and STATUS, STEP read back; then a frame whose steps
+                            saturate every band
+``+test=phases``            ``quad_ready`` stalls of 1 to 90 cycles at each column phase
+``+test=stalls +seed=1``    random ``quad_ready`` stalls and stream gaps with WATCHDOG at
+                            512; a stall must hold the stream past WATCHDOG + 8 cycles
+                            without a stop
+``+test=errors``            truncated frames that starve each decoder once, misrouted and
+                            surplus packets and invalid frame headers, ERRORS at three
+                            stops and cleared by writes of 1; then a frame of escape
+                            codes of value 0
+``+test=truncation``        a frame cut short with full regions behind it (hazard H1 of
+                            Largs-IDWT Design Review). With WATCHDOG at 0 the stream must
+                            stay stopped for 65,544 cycles with ERRORS at 0, and a core
+                            reset clears the stop. With WATCHDOG at 1,024 and no reset,
+                            every quad must be out within 13,440 cycles of the cut frame's
+                            header, the stop must last at least WATCHDOG cycles, the other
+                            frames must be exact, the cut frame must keep its quads with
+                            ``quad_sof`` and ``quad_eol`` (samples not compared), and ERRORS
+                            must hold STOPPED and plane 0 starved. WATCHDOG written
+                            1,024 during a stop must end it within 1,040 cycles. Then
+                            three frames in a row without words for one decoder,
+                            decoded through the frame-close markers, with the frame
+                            after them exact
+``+test=pause``             the stream paused after the next frame's first packets
+``+test=resets``            each reset alone, both together, in traffic, at the minimum
+                            length, from random states, swept across a register transfer,
+                            with an access in the first cycle after each, and in capture
+                            mode
+``+test=regs``              the register map: reset values (WATCHDOG 16,384), STEP and
+                            WATCHDOG written and read back, unmapped and read-only
+                            addresses, CONTROL.ENABLE, each ERRORS flag set and cleared
+``+test=workload``          three 4096x64 frames at about 3:1, ``FIGURE msps``
+==========================  ==============================================================
 
 11. Late change
 ===============
