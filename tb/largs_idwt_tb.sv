@@ -682,6 +682,141 @@ module largs_idwt_tb;
   endtask
 
   // ==========================================================================
+  // Cycles after a core release
+  // ==========================================================================
+
+  // Edges after rst_n rises, and cycles between rows
+  localparam int READY_EDGE         = 5;
+  localparam int READY_EDGE_CAPTURE = 3;
+  localparam int GAP_LEVEL1         = 11;
+  localparam int GAP_EACH_LEVEL     = 8;
+
+  int unsigned release_edge      = 0;
+  bit          release_capture   = 1'b0;
+  bit          ready_risen       = 1'b0;
+  bit          quad_risen        = 1'b0;
+  int unsigned ready_checks      = 0;
+  int unsigned first_quad_checks = 0;
+
+  // At each edge cs_ready and quad_valid still show what the edge before set
+  always @(posedge clk) begin : release_timing
+    int unsigned expected;
+    if (!rst_n) begin
+      release_edge    = 0;
+      release_capture = scan_mode;
+      ready_risen     = 1'b0;
+      quad_risen      = 1'b0;
+    end else begin
+      release_edge = release_edge + 1;
+
+      // First cs_ready
+      if (!ready_risen && cs_ready) begin
+        ready_risen  = 1'b1;
+        ready_checks = ready_checks + 1;
+        expected     = release_capture ? READY_EDGE_CAPTURE : READY_EDGE;
+        if (release_edge - 1 != expected)
+          fail($sformatf("cs_ready rose at edge %0d after rst_n, expected %0d%s", release_edge - 1, expected,
+                         release_capture ? " in capture mode" : ""));
+      end
+
+      // First quad
+      if (!quad_risen && quad_valid) begin
+        quad_risen        = 1'b1;
+        first_quad_checks = first_quad_checks + 1;
+        if ((release_edge - 1) % 2 == 0)
+          fail($sformatf("the first quad after rst_n was offered at edge %0d, an even edge", release_edge - 1));
+      end
+    end
+  end
+
+  // Row gaps are exact only while every decoder keeps ahead of its levels
+  // and no quad waits in the merger, so they are checked in the runs below
+  // and only while quad_ready has stayed 1 since the release.
+  bit          row_gaps_armed  = 1'b0;
+  bit          ready_kept      = 1'b0;
+  int unsigned gap_quads_seen  = 0;
+  bit          gap_frame_known = 1'b0;
+  int unsigned gap_pairs       = 0;
+  int unsigned gap_row         = 0;
+  bit          gap_row_ended   = 1'b0;
+  int unsigned gap_row_end     = 0;
+  int unsigned row_gap_checks  = 0;
+
+  initial begin : row_gap_runs
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "small";
+    row_gaps_armed = name inside {"small", "frames", "change", "pause", "regs", "resets", "workload"};
+  end
+
+  always @(posedge clk) begin : ready_history
+    if (!rst_n)
+      ready_kept = 1'b1;
+    else if (!quad_ready)
+      ready_kept = 1'b0;
+  end
+
+  // Row r of a frame of 2 x pairs rows comes in slot B(r / 2) for an even r,
+  // in A((r + 1) / 2) for an odd r and in F1 for the last row
+  function automatic int unsigned expected_row_gap(input int unsigned row, input int unsigned pairs);
+    int unsigned slot;
+    if (row % 2 == 0 || row == 2 * pairs - 1)
+      return GAP_LEVEL1;
+    slot = (row + 1) / 2;
+    if (slot % 2 == 1 && slot + 3 <= pairs)
+      return GAP_LEVEL1 + 2 * GAP_EACH_LEVEL;
+    return GAP_LEVEL1 + GAP_EACH_LEVEL;
+  endfunction
+
+  // Sampled between edges, after the quad sink has counted the edge's quad
+  always @(negedge clk) begin : row_gaps
+    int unsigned index;
+    int unsigned rows;
+    int unsigned gap;
+    int unsigned expected;
+    if (!rst_n || (quad_count != gap_quads_seen && quad_count != gap_quads_seen + 1) || quad_count > quad_total) begin
+      gap_frame_known = 1'b0;
+      gap_row_ended   = 1'b0;
+    end else if (quad_count == gap_quads_seen + 1) begin
+      index = quad_count - 1;
+
+      // Frame start: its rows from the expected quads
+      if (quad_memory[index][65]) begin
+        rows = 0;
+        for (int unsigned next = index; next < quad_total && (next == index || !quad_memory[next][65]); next++) begin
+          if (quad_memory[next][64])
+            rows = rows + 1;
+        end
+        gap_pairs       = rows / 2;
+        gap_frame_known = rows % 8 == 0;
+        gap_row         = 0;
+        gap_row_ended   = 1'b0;
+      end
+
+      // First quad of a row
+      if (gap_row_ended && !quad_memory[index][65]) begin
+        gap_row       = gap_row + 1;
+        gap           = cycle_count - gap_row_end;
+        expected      = expected_row_gap(gap_row, gap_pairs);
+        gap_row_ended = 1'b0;
+        if (row_gaps_armed && ready_kept && gap_frame_known) begin
+          row_gap_checks = row_gap_checks + 1;
+          if (gap != expected)
+            fail($sformatf("quad %0d, row %0d of its frame, came %0d cycles after the row before, expected %0d",
+                           index, gap_row, gap, expected));
+        end
+      end
+
+      // Last quad of a row
+      if (quad_memory[index][64]) begin
+        gap_row_ended = 1'b1;
+        gap_row_end   = cycle_count;
+      end
+    end
+    gap_quads_seen = quad_count;
+  end
+
+  // ==========================================================================
   // Final checks
   // ==========================================================================
 
@@ -716,6 +851,10 @@ module largs_idwt_tb;
     real elapsed_us;
     real msps;
     run_plain("workload");
+    if (ready_checks != 1 || first_quad_checks != 1 || row_gap_checks != quad_total / (params[3] / 2) - params[2])
+      fail($sformatf("workload: %0d cs_ready rises, %0d first quads and %0d row gaps checked", ready_checks,
+                     first_quad_checks, row_gap_checks));
+    $display("workload: first cs_ready, first quad and %0d row gaps checked", row_gap_checks);
     elapsed_us = (last_quad_ns - first_quad_ns + clk_period_ns) / 1000.0;
     msps       = 4.0 * quad_count / elapsed_us;
     $display("workload: %0d quads in %0d cycles of %0.3f ns", quad_count,
