@@ -457,6 +457,11 @@ the quad at (y, x) holds the Bayer pixels in rows 2y and 2y + 1 and columns 2x a
 2x + 1. ``quad_sof`` is 1 with the first quad of a frame, and ``quad_eol`` is 1
 with the last quad of each row (x = PW - 1).
 
+The cycles at which quads come follow the slot schedule. The edge at which the
+first quad after a core reset is offered, and the cycles between the rows of a
+frame with ``quad_ready`` at 1, are derived in Largs-IDWT Specification,
+section 5.7.
+
 12. Register port
 =================
 
@@ -581,7 +586,10 @@ sees the request fall through its two-stage synchronizer (two ``clk`` cycles,
 After either reset ends, or both, a new request may start in the first
 ``reg_clk`` cycle. It is held until the handshake is idle and is then performed.
 A stream word can be offered in the first cycle after the core reset ends, and it
-is taken once ``cs_ready`` is 1.
+is taken once ``cs_ready`` is 1. ``cs_ready`` first rises at the fifth rising
+edge of ``clk`` after ``rst_n`` rises, or the third with ``scan_mode`` at 1, so
+such a word is taken at the sixth edge. Largs-IDWT Specification, section 4.2
+gives the registers on the way.
 
 13.4 Resets in scan test
 ------------------------

@@ -212,6 +212,30 @@ resets of all its registers. The minimum length of each reset, what a reset of o
 alone does and what the ports show during it are given in Largs-IDWT Interface,
 section 13.
 
+In functional mode the release of ``rst_n`` passes the registers in the next
+table. Edges are the rising edges of ``clk``, counted from the first after
+``rst_n`` rises.
+
+====  ==============================================  ==================================================
+Edge  Register set                                    Result
+====  ==============================================  ==================================================
+1     synchronizer, first stage
+2     synchronizer, second stage                      the top's core logic leaves reset
+3     distribution register, and the first strip      the partitions' ``rst_n`` pins rise
+      register of the stream enable
+4     each partition's reset register, and the        each partition's logic leaves reset and takes
+      second strip register of the stream enable      link words and ``cfg_*`` accesses from edge 5
+5     ``cs_ready``, ``lnk_ready``, and level 1's      ``cs_ready`` is 1, and a stream word offered
+      step phase, first 1                             from the release is taken at edge 6
+6     each link sender's ``lnk_ready`` register       the top may send link words
+====  ==============================================  ==================================================
+
+With ``scan_mode`` at 1 every register takes its reset from the pin and leaves
+reset before edge 1, and ``cs_ready`` is first 1 after edge 3. Every bench run
+checks the edge at which ``cs_ready`` first rises after each core reset, and
+the measured edges agree with the table (run record "Cycle checks at the
+ports and the cost of the clock gates").
+
 4.3 Clock gating
 ----------------
 
@@ -388,6 +412,83 @@ read-modify-write takes at most 5 cycles without contention. The level-1 SRAMs
 see two accesses in four cycles in an A slot and one in four in a B slot, so
 there is no contention in normal operation, and a held read is written back as
 soon as the schedule restarts.
+
+5.7 Pass pipeline and row timing
+--------------------------------
+
+A level takes a step of two samples at an edge only if its step phase register
+was 1 in the cycle before, its pass has a step pending, each of its band FIFOs
+holds a sample where the step takes input, and its output has room. The phase register toggles at every
+edge of the level's clock. Level 1 runs on ``clk`` and its phase is first 1
+after edge 5 of a release (section 4.2), so level 1 steps only at even edges.
+A step at edge s passes the registers in the next table.
+
+==========  ==================================================================
+Edge        Register
+==========  ==================================================================
+s           step register
+s+1, s+2    lifting register, one sample each
+s+2, s+3    odd-row register
+s+3, s+4    the level's output register
+s+4, s+5    level 1: the ``pix_*`` register. Levels 2 and 3: the next level's
+            LL FIFO.
+==========  ==================================================================
+
+The first step of a pass only reads ahead, and the samples start with the
+second step, two edges later. In the merger a sample passes three strip
+registers and the FIFO count, and a quad is offered in the ``quad_*`` register
+5 edges after the last of its four samples is set on ``pix_*``. It is
+transferred at the next edge while ``quad_ready`` is 1.
+
+After a core release each partition's first sample is therefore set on
+``pix_*`` at an even edge, and the first quad is offered at an odd edge. The
+edge itself depends on how soon the decoders receive their first words, which
+is not specified.
+
+Between two slots, let level 1 take the last step of a slot at edge t. Its last
+sample is set on ``pix_*`` at t + 5, and its busy register clears at t + 6. The
+scheduler sees the slot done in the cycle after t + 6 and registers the next
+slot's commands and the enables of the gates of levels 2 and 3 at t + 7. Each
+level takes its command at t + 8. Level 1's phase is then 0, and so is the
+phase of levels 2 and 3, which had kept 1 while their gates were closed
+(section 4.3). A level's first step is therefore at t + 10 at the earliest.
+
+* In a B slot or F1 level 1 steps at t + 10 and t + 12, and its first sample
+  is set on ``pix_*`` at t + 16.
+* In an A slot level 1 has no low band sample until level 2 outputs one. Level
+  2 steps at t + 10 and t + 12 and writes level 1's LL FIFO at t + 16, and level
+  1 steps at t + 18 and t + 20, the first edges at which its phase allows after
+  that write. Its first sample is set on ``pix_*`` at t + 24.
+* Where level 3 also runs, it adds the same 8 edges ahead of level 2, and the
+  first sample is set at t + 32.
+
+The merger adds the same latency to every sample while no quad waits in its
+FIFO, so with ``quad_ready`` at 1 the cycles from the last quad of a row to the
+first quad of the next row are as the next table gives.
+
+==================================  ==================  ======================
+Slot of the next row                First sample        Cycles from the last
+                                                        quad of the row before
+==================================  ==================  ======================
+B(n) or F1                          t + 16              11
+A(n), level 2 running               t + 24              19
+A(n), levels 2 and 3 running        t + 32              27
+==================================  ==================  ======================
+
+Row r of a frame (r from 0) is output in B(r / 2) for an even r, in
+A((r + 1) / 2) for an odd r below 2 x N1 - 1, and in F1 for the last row. Level 3
+runs in A(n) for an odd n up to N1 - 3 (section 5.2). The gaps hold while every
+decoder keeps ahead of its levels. A decoder that falls behind, as with the
+41-bit codes of the zero frame in ``+test=errors``, makes a gap longer.
+
+Each bench run checks that the first quad after each core reset is offered at
+an odd edge. The runs ``+test=small``, ``frames``, ``change``, ``pause``,
+``regs``, ``resets`` and ``workload`` check every gap within a frame while
+``quad_ready`` has been 1 since the reset, 93 gaps in the workload and 2,378 in
+``frames``. The measured figures agree: the small case's first quad is offered
+at edge 271, 265 edges after its first stream word is taken at edge 6, and the
+gaps are 11, 19 and 27 cycles in all seven runs (run record "Cycle checks at
+the ports and the cost of the clock gates").
 
 6. Throughput and buffer sizes
 ==============================

@@ -61,8 +61,8 @@ placed levels are ``idwt_plane_layout.png``, ``idwt_plane_congestion.png``
 ``idwt_plane_routed.png`` (run 12) and ``largs_idwt_routed.png`` (run 13),
 drawn from their GDS by ``make picture-partition picture-top``.
 
-Bench and sign-off command runs are recorded in ``start_state.rst`` and
-``yosys_read.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
+Bench and sign-off command runs are recorded in ``start_state.rst``,
+``yosys_read.rst`` and ``cycle_checks.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
 holds the figures of the whole runs of run 24 at all four levels (partition,
 ECO partition, top and ECO top), copied from that run's clone.
 
