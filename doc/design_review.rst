@@ -22,7 +22,8 @@ the decoder's bit-window loop and the top's substream SRAM inputs. The changes
 are entered as C1 to C6 with the case that forced each, and the two after the
 freeze had an independent review of their own that worked concrete cases
 through them. H1 is a hazard found later with the reference model, and it has no
-fix yet.
+fix yet. V1 is a cost in cycles found with the bench's cycle checks, left for a
+later release because the partition's RTL is frozen.
 
 The next table lists every finding with its failing case, its severity, the fix
 and the test or run that covers it. Bench runs are those of the top's testbench,
@@ -280,6 +281,17 @@ Flat timing across both levels has run on the top of run 13.
 |      |          |                                            |                                          | not among the ``signoff`` runs,    |
 |      |          |                                            |                                          | because a failing run stops the    |
 |      |          |                                            |                                          | coverage and mutant checks.        |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| V1   | minor    | The gates of levels 2 and 3 stop their     | No fix in this release, the partition's  | Bench run +test=workload on copies |
+|      |          | level's step phase with the clock, and     | RTL is frozen. The cost is 148 cycles of | of the RTL with the enable         |
+|      |          | each pass leaves it at 1, so the first     | 204,154 (0.07%), and the rate stays      | registers of the partition's gates |
+|      |          | step of every later pass waits an edge.    | above the goal of 425 Msamples/s         | tied to 1, run record "Cycle       |
+|      |          | With quad_ready at 1 the rows after A      | (Largs-IDWT Specification, section 4.3). | checks at the ports and the cost   |
+|      |          | slots follow after 19 and 27 cycles,       |                                          | of the clock gates". The bench's   |
+|      |          | against 17 and 25 with the gates open, and |                                          | row gap checks hold the gated      |
+|      |          | the workload takes 204,154 cycles against  |                                          | figures.                           |
+|      |          | 204,006 (457.61 against 457.94             |                                          |                                    |
+|      |          | Msamples/s).                               |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 
 2. Surviving mutants

@@ -252,6 +252,37 @@ levels 2 and 3            level 1 runs a B slot, unless they run the next
 each link sender          the sender has no word to send
 ========================  =====================================================
 
+A gate of level 2 or 3 also stops its level's step phase register (section
+5.7). The gate's enable register clears at the seventh edge after the level's
+last step, so the gate passes seven edges and leaves the phase at 1. The first
+step of the level's next pass therefore comes one edge later than a
+free-running phase would allow, and the row gap before each A slot is 2 cycles
+longer than with the gates open: 19 and 27 cycles against 17 and 25. The first
+pass after a reset is not delayed, since the gate passes one edge as the reset
+ends and leaves the phase at 0.
+
+The workload run was repeated on copies of the RTL in which the enable
+registers of the partition's gates were tied to 1 (run record "Cycle checks at
+the ports and the cost of the clock gates"). The next table gives the
+figures that the workload run prints.
+
+=============================  ==================  ================  =================
+Partition gates held open      ``FIGURE cycles``   ``FIGURE msps``   Cycles saved
+=============================  ==================  ================  =================
+none (the design)              204,154             457.61            0
+the decoders'                  204,154             457.61            0
+level 3                        204,054             457.83            100
+level 2                        204,014             457.92            140
+levels 2 and 3                 204,006             457.94            148
+every gate                     204,006             457.94            148
+=============================  ==================  ================  =================
+
+The gates of levels 2 and 3 thus cost 148 cycles of the workload's 204,154,
+or 0.33 Msamples/s (0.07%), and the decoders' gates cost nothing. The rate
+stays above the goal of 425 Msamples/s (section 6.2). The partition's RTL is
+frozen, so the cost stands in this release (Largs-IDWT Design Review, finding
+V1).
+
 4.4 Scan
 --------
 
