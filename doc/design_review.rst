@@ -314,10 +314,17 @@ runs, in a copy of the bench that hashes every top output in every cycle; Top
 17 and Partition 15, new in run 20, were argued from the RTL alone and not run
 so. Ten of those thirteen leave every output unchanged in every cycle of every
 run. Three change
-only the cycles in which samples come, never their values or order, and no test
-at the ports catches them without a latency to the cycle, which the
-specification does not give. The next table gives each survivor, numbered as the
-check numbers it.
+only the cycles in which samples come, never their values or order. Two of
+them, Top 22 and Partition 8, are caught since the bench checks the cycles
+that Largs-IDWT Specification, sections 4.2 and 5.7 derive. With those checks
+the top's draw catches 26 of 30 and 19 of 20, and the partition's draw 27 of
+30 and 17 of 20 with both benches and 26 of 30 by the top's bench alone
+(mutant runs of the run record "Cycle checks at the ports and the cost of the
+clock gates"). On the patched RTL of the late change the ECO top's draw
+catches 26 of 30 and 18 of 20, and the ECO partition's 26 of 30 and 17 of 20
+with both benches but 83.3% by the top's bench alone, below the 85% that a
+release needs. The next table gives each survivor, numbered as the check
+numbers it, with the two that are now caught.
 
 +---------------+------------------------------------+------------------------------------------------------------+
 | Mutant        | Change                             | Why no output can differ, or what it changes               |
@@ -337,13 +344,13 @@ check numbers it.
 |               |                                    | reset. It is therefore 0 before the release, since a core  |
 |               |                                    | reset lasts at least 4 cycles with the clock running.      |
 +---------------+------------------------------------+------------------------------------------------------------+
-| Top 22        | ``scan_mode`` inverted as the      | Not caught. The partitions leave reset a cycle before the  |
-|               | select of the partitions' reset    | top's core in functional mode, and a cycle after it in     |
-|               | multiplexer, so the partitions     | capture mode. Values and order of every output stay the    |
-|               | take ``rst_n`` from the pin in     | same, but the quads of a run come a few cycles earlier     |
-|               | functional mode and from the       | (+test=small ends 7 cycles earlier). The unsynchronized    |
-|               | distribution register in capture   | release is a structural fault that no simulation shows.    |
-|               | mode.                              |                                                            |
+| Top 22        | ``scan_mode`` inverted as the      | Caught. The partitions leave reset three edges early in    |
+|               | select of the partitions' reset    | functional mode, so level 1 steps at odd edges and the     |
+|               | multiplexer, so the partitions     | first quad is offered at an even edge. The mutant run      |
+|               | take ``rst_n`` from the pin in     | fails at +test=small, at edge 272, and on a copy of the    |
+|               | functional mode and from the       | RTL each of the ten runs fails at its first quad. The      |
+|               | distribution register in capture   | unsynchronized release itself is a structural fault that   |
+|               | mode.                              | no simulation shows.                                       |
 +---------------+------------------------------------+------------------------------------------------------------+
 | Top 24        | ``buffer_work`` inverted in the    | The gate then closes in a credit stall while a word waits  |
 |               | clock gate enable of ``u_plane2``  | to be loaded, and stays open in one without. No decode or  |
@@ -369,11 +376,13 @@ check numbers it.
 |               |                                    | ``low_even_sample`` changes only in a step. No output      |
 |               |                                    | changed in any cycle of the ten runs.                      |
 +---------------+------------------------------------+------------------------------------------------------------+
-| Partition 8   | Test enable inverted at the        | Not caught. The gates only open more often, and values and |
-|               | ``sg13g2_slgcp_1`` cells of        | order of every output stay the same. Samples then come     |
-|               | ``clock_gate``, so every clock     | earlier (+test=stalls ends after 10,314 cycles, against    |
-|               | gate of the partition is open in   | 13,203). The power it costs is not seen at the ports.      |
-|               | functional mode.                   |                                                            |
+| Partition 8   | Test enable inverted at pin SCE of | Caught by the top's bench. Level 3's step phase then runs  |
+|               | ``u_level3_gate``'s                | free, and the rows after A slots in which level 3 runs     |
+|               | ``sg13g2_slgcp_1`` cell, so the    | follow after 25 cycles instead of 27, so the seven runs    |
+|               | level-3 gate is open in functional | with the row gap check fail, +test=small at row 1. The     |
+|               | mode.                              | partition's own bench does not check cycles and does not   |
+|               |                                    | catch it. The values and order of every output stay the    |
+|               |                                    | same.                                                      |
 +---------------+------------------------------------+------------------------------------------------------------+
 | Partition 15  | ``act_flush`` of                   | Written before it is read. It is loaded on every edge and  |
 | (ECO draw)    | ``u_level3_vertical`` is never     | is read only together with ``act``, which is reset and is  |

@@ -17,6 +17,10 @@ following runs were made.
   ten bench runs.
 * ``signoff run signoff/largs_idwt.toml --only mutants -j 4`` and the same on
   ``signoff/idwt_plane.toml``: the mutant draws of the top and the partition.
+* ``make eco-bench``, then ``signoff run --only mutants -j 4`` on
+  ``signoff/largs_idwt_eco.toml`` and ``signoff/idwt_plane_eco.toml``: the
+  late change's bench runs and draws on the patched copy, whose bench carries
+  the new checks through the ECO patches.
 * Measurement builds of the top bench, made as the sign-off command builds it
   (Verilator with its options and the kit's cell and SRAM models) on copies of
   ``rtl/`` in the build folder. Probe modules bound into these builds, and not
@@ -99,19 +103,30 @@ mutant 8 failed the seven runs with the row gap check at row 1 of their first
 frame. The unchanged design passed every run in the bench check and in both
 mutant checks. The next table compares the draws with run 24.
 
-==========================================  ===============  ======================
-Draw                                        Run 24           With the cycle checks
-==========================================  ===============  ======================
-top, all modules                            25 of 30         26 of 30 (86.7%)
-top, control                                19 of 20         19 of 20
-partition, all modules, both benches        26 of 30         27 of 30
-partition, all modules, top's bench alone   83.3%            86.7%
-partition, control                          17 of 20         17 of 20
-==========================================  ===============  ======================
+==============================================  ===============  ======================
+Draw                                            Run 24           With the cycle checks
+==============================================  ===============  ======================
+top, all modules                                25 of 30         26 of 30 (86.7%)
+top, control                                    19 of 20         19 of 20
+partition, all modules, both benches            26 of 30         27 of 30
+partition, all modules, top's bench alone       83.3%            86.7%
+partition, control                              17 of 20         17 of 20
+ECO top, all modules                            25 of 30         26 of 30 (86.7%)
+ECO top, control                                18 of 20         18 of 20
+ECO partition, all modules, both benches        25 of 30         26 of 30 (86.7%)
+ECO partition, all modules, top's bench alone   80.0%            83.3%
+ECO partition, control                          17 of 20         17 of 20
+==============================================  ===============  ======================
 
-The partition's own bench checks no cycles and does not catch mutant 8. The top's
-pending row ``largs_idwt:mutants`` was removed, since the check reported that
-nothing failed under it.
+The ECO draws catch the same two mutants, top 22 and partition 8 under the
+same numbers. The partition's own bench checks no cycles and does not catch
+mutant 8. The ECO partition's draw still misses the release bar of 85% by
+the top's bench alone. The pending rows ``largs_idwt:mutants``,
+``largs_idwt_eco:mutants`` and ``idwt_plane_eco:mutants`` were removed, since
+each check reported that nothing failed under its row, and the reason of
+``largs_idwt_eco:levels`` now gives the new figure. The late change's ten
+bench runs pass on the patched copy with the new checks (``make eco-bench``,
+workload 457.61 Msamples/s).
 
 Clock gate cost
 ===============
@@ -145,6 +160,8 @@ Not checked
 ===========
 
 * The runs on the netlists (gatesim) were not repeated with the new checks.
+* No whole sign-off run was made, so the verdicts of run 24 stand until the
+  next one.
 * The parity check sees a partition release moved by an odd number of edges
   only. A move by an even number keeps level 1's steps on even edges.
 * The row gap check is armed in seven of the ten runs.

@@ -19,8 +19,8 @@ byte, as runs 22 and 23).
 
 **Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
 started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
-Later commits change only records, this README and the reasons of pending
-rows. It is not signed off: the partition is signed off (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
+Later commits change records, this README and pending rows, and add the top
+bench's cycle checks (commit 165d83d); the RTL is that of the release. It is not signed off: the partition is signed off (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
 OPEN on their mutant draws (25 of 30 caught, against 85%), and the ECO top
 also on its levels check, which follows the ECO partition's open run; every
 other check of the command passes at all four levels, and so do the
@@ -123,13 +123,16 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Mutants: the top's draw and the ECO top's catch 25 of 30 against 85%,
-  and the ECO partition's 25 of 30; the survivors change no output or only
-  the cycle of the first quads or of samples (Design Review, section 2). The
-  partition's own draw passes with its bench at its ports; at a release
-  only the top's bench counts, and by it the partition's draw catches 83.3%
-  and the ECO partition's 80.0%, so `signoff run --release` would fail on
-  them. The ECO top's levels check follows the ECO partition's open run.
+- Mutants: in run 24 the top's draw and the ECO top's caught 25 of 30
+  against 85%, and the ECO partition's 25 of 30. Since the bench checks the
+  cycles of Largs-IDWT Specification, section 5.7 (commit 165d83d), the
+  mutant checks pass at the top, the ECO top and the ECO partition (26 of 30
+  each), and their rows have left `signoff/pending`; the remaining
+  survivors are argued in Design Review, section 2. No whole sign-off run has
+  been made since run 24. At a release only the top's bench counts: by it
+  the partition's draw catches 86.7% and the ECO partition's 83.3%, so
+  `signoff run --release` would still fail on the ECO partition. The ECO
+  top's levels check follows the ECO partition's open run 24.
 - Hazard H1: `+test=truncation` shows the stream stopping after a frame cut
   short; it is a listed miss, not a sign-off run. Three frames in a row with
   no word for one decoder are not recovered either.
