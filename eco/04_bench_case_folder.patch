@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 --- a/tb/largs_idwt_tb.sv
 +++ b/tb/largs_idwt_tb.sv
-@@ -213,9 +213,12 @@
+@@ -217,9 +217,12 @@
    int unsigned stream_words  = 0;
    int unsigned quad_total    = 0;
  
@@ -16,8 +16,8 @@
 +    folder = {case_folder, "/", name, "/"};
  
      // Parameters
-     for (int index = 0; index < 8; index++)
-@@ -257,7 +260,7 @@
+     for (int index = 0; index < 16; index++)
+@@ -261,7 +264,7 @@
    task automatic load_steps(input string name);
      for (int index = 0; index < 40; index++)
        step_values[index] = 32'hFFFF_FFFF;
@@ -26,7 +26,7 @@
      for (int index = 0; index < 40; index++) begin
        if (step_values[index] > 32'hFFFF)
          fail({"case ", name, ": steps.hex is missing, short or out of range"});
-@@ -739,7 +742,7 @@
+@@ -960,7 +963,7 @@
        fail("case errors: params.hex gives no stops");
      for (int index = 0; index < 16; index++)
        stops[index] = '1;
@@ -35,7 +35,7 @@
      flags = 32'd0;
      for (int index = 0; index < stop_count; index++) begin
        if (stops[index] === '1)
-@@ -1866,6 +1869,8 @@
+@@ -2207,6 +2210,8 @@
      $timeformat(-9, 3, " ns", 14);
      if (!$value$plusargs("test=%s", test_name))
        test_name = "small";
