@@ -285,13 +285,13 @@ not stop                                   every coefficient that the starved de
 A frame has no word for a decoder          As above, through the decoder's marker, when
                                            the stream does not stop. Any number of such
                                            frames in a row is recovered.
-The stream stops, and the watchdog         The samples of frame f are not specified.
-expires in frame f
-                                           Every quad of frame f is sent, with
-                                           ``quad_sof`` and ``quad_eol`` as for any frame,
-                                           and FRAMES counts it. ERRORS.STOPPED is set,
-                                           and ERRORS may show any plane as starved.
-                                           The frames after f decode exactly.
+The stream stops after damaged frame d,    The samples of frames d to p are not
+and the watchdog expires while the parser  specified. Every quad of these frames is
+is in frame p (d, or d + 1 when the        sent, with ``quad_sof`` and ``quad_eol`` as for
+parser had passed frame d's end)           any frame, and FRAMES counts them.
+                                           ERRORS.STOPPED is set, and ERRORS may show any
+                                           plane as starved. The frames after p decode
+                                           exactly.
 A core reset during any of these           Section 13.1. The recovery is cleared with
                                            the rest of the state.
 =========================================  =================================================
@@ -787,6 +787,16 @@ recovered less well.
 * A damaged frame with no frame after it is not completed. Its waiting decoder
   needs a word of a later frame, and the watchdog counts only while the parser
   waits on a full region.
+* When the parser has passed the damaged frame's end before the regions fill,
+  the watchdog expires in the next frame and drops the rest of it, so an intact
+  frame is lost with the damaged one (section 4.7). The top cannot bring the
+  waiting decoder a word of that frame without the words that the stopped
+  planes hold in front of it, and the decoder word rules (section 8.3) have no
+  word that a decoder skips. ERRORS.STOPPED and the starved bits carry no frame
+  number. FRAMES, read when STOPPED is first seen, bounds the frames concerned.
+* A marker that waits for room when the watchdog expires is not written. Its
+  region then holds no word of that frame, which is harmless unless the same
+  decoder also misses words in the two frames after it.
 * A stream cut inside a packet, so that the packet's header gives more payload
   words than follow it, makes the parser take the words after the cut as
   payload, a frame header among them. The frame whose header is lost is not
