@@ -317,7 +317,7 @@ run. Three change
 only the cycles in which samples come, never their values or order. Two of
 them, Top 22 and Partition 8, are caught since the bench checks the cycles
 that Largs-IDWT Specification, sections 4.2 and 5.7 derive. With those checks
-the top's draw catches 26 of 30 and 19 of 20, and the partition's draw 27 of
+the top's draw catches 26 of 30 and 18 or 19 of 20, and the partition's draw 27 of
 30 and 17 of 20 with both benches and 26 of 30 by the top's bench alone
 (mutant runs of the run record "Cycle checks at the ports and the cost of the
 clock gates"). On the patched RTL of the late change the ECO top's draw

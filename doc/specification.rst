@@ -1390,8 +1390,8 @@ Bench run ``+test=truncation`` (H1)            fails: the stream stops after a f
                                                short (a listed miss)
 Partition bench, three runs at its ports       all pass under ``signoff``
 Mutants, top                                   25 of 30 caught in run 24, against 85%
-                                               (open); 26 of 30 and 19 of 20 with the
-                                               cycle checks of section 5.7 (passes)
+                                               (open); 26 of 30 and 18 or 19 of 20 with
+                                               the cycle checks of section 5.7 (passes)
 Mutants, partition's own draw                  26 of 30 and 17 of 20 caught with its own
                                                bench in run 24, 83.3% by the top's bench
                                                alone; 27 of 30 and 17 of 20 with the

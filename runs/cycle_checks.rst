@@ -107,7 +107,7 @@ mutant checks. The next table compares the draws with run 24.
 Draw                                            Run 24           With the cycle checks
 ==============================================  ===============  ======================
 top, all modules                                25 of 30         26 of 30 (86.7%)
-top, control                                    19 of 20         19 of 20
+top, control                                    19 of 20         19 and 18 of 20
 partition, all modules, both benches            26 of 30         27 of 30
 partition, all modules, top's bench alone       83.3%            86.7%
 partition, control                              17 of 20         17 of 20
@@ -118,7 +118,11 @@ ECO partition, all modules, top's bench alone   80.0%            83.3%
 ECO partition, control                          17 of 20         17 of 20
 ==============================================  ===============  ======================
 
-The ECO draws catch the same two mutants, top 22 and partition 8 under the
+The top's draw was run twice, the second time with the pending row removed
+and the bench check before it (``--only lock,design,bench,mutants``, simulation
+11.3 s for the ten runs). The first run set aside control mutants 99 and 102,
+the second only 99, because the analysis of 102 did not finish, so 102 counted
+as a survivor. Both pass the control bar of 70%. The ECO draws catch the same two mutants, top 22 and partition 8 under the
 same numbers. The partition's own bench checks no cycles and does not catch
 mutant 8. The ECO partition's draw still misses the release bar of 85% by
 the top's bench alone. The pending rows ``largs_idwt:mutants``,
