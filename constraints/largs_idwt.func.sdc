@@ -16,6 +16,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock tree slew
+# The cells' own limit (2.5 ns at the slow corner) would let a clock edge
+# degrade unseen, so every pin of both trees, the partitions' included, is
+# held to 0.40 ns. At the slow corner the partitions' trees reach 0.325 ns
+# and the top's 0.206 ns (run 25), which leaves 0.075 ns of margin. Run 24's
+# tree had two link sender clock gates at 0.456 and 0.450 ns.
+set_max_transition -clock_path 0.40 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
