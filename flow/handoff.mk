@@ -25,7 +25,7 @@ endif
 HANDOFF_CORNERS      := slow typ fast
 HANDOFF_MODES        := func shift
 HANDOFF_FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),timing_$(session).rpt) \
-                        $(foreach corner,$(CLOCK_CORNERS),clock_$(corner).rpt)
+                        $(foreach session,$(CLOCK_SESSIONS),clock_$(session).rpt)
 
 .PHONY: handoff handoff-frozen handoff-eco
 

@@ -44,9 +44,9 @@ FLAT_ENV               := FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(F
                           FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
                           FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_DIR=$(FLAT)
 FLAT_SESSIONS          := func_slow func_fast shift_slow shift_fast
-CLOCK_CORNERS          := slow typ fast
+CLOCK_SESSIONS         := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 FLAT_TIMING_PASSES     := $(foreach session,$(FLAT_SESSIONS),$(FLAT)/timing_$(session).pass)
-CLOCK_REPORT_PASSES    := $(foreach corner,$(CLOCK_CORNERS),$(FLAT)/clock_$(corner).pass)
+CLOCK_REPORT_PASSES    := $(foreach session,$(CLOCK_SESSIONS),$(FLAT)/clock_$(session).pass)
 STA                    := sta -no_init -exit
 
 .PHONY: flat-timing clock-report
@@ -62,10 +62,12 @@ $(FLAT_TIMING_PASSES): $(FLAT)/timing_%.pass: scripts/flat_timing.tcl $(FLAT_INP
 	@tail -n 2 $(FLAT)/timing_$*.log
 	@touch $@
 
+# The clock report holds every pin of the clock trees to the constraints'
+# clock-path slew limit, in each mode and at each corner.
 $(CLOCK_REPORT_PASSES): $(FLAT)/clock_%.pass: scripts/clock_report.tcl $(FLAT_INPUTS)
 	@mkdir -p $(@D)
 	@echo "sta clock report $*"
-	@env $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$* \
+	@session=$*; env $(FLAT_ENV) FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} \
 	    $(TIME) -o $(FLAT)/clock_$*.time $(STA) scripts/clock_report.tcl > $(FLAT)/clock_$*.log 2>&1 \
 	    || { grep -E "^(clock report|FAIL|Error)" $(FLAT)/clock_$*.log; exit 1; }
 	@tail -n 2 $(FLAT)/clock_$*.log

@@ -27,7 +27,7 @@ interp alias {} ::set_max_transition {} ::sta::set_max_transition
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set failures {}
-set report_path $build_dir/clock_$corner.rpt
+set report_path $build_dir/clock_${mode}_$corner.rpt
 set report [open $report_path w]
 puts $report "Clock network of $top_module, mode $mode, corner $corner"
 puts $report "top       $top_netlist  $top_spef"
@@ -237,7 +237,11 @@ foreach name [lsort [array names network]] {
     foreach entry [lrange $worst 0 9] {
         puts $report [format "  %8.3f  %s" {*}$entry]
     }
-    if {$limit ne ""} {
+    # The constraints limit the slew on every clock path, so a clock without
+    # a limit means that they were not read as written.
+    if {$limit eq ""} {
+        lappend failures "clock $name has no clock-path slew limit"
+    } else {
         set over {}
         foreach entry $worst {
             if {[lindex $entry 0] > $limit} {
@@ -265,9 +269,9 @@ set summaries {}
 foreach name [lsort [array names slew_summary]] {
     lappend summaries $slew_summary($name)
 }
-puts "clock report $corner: [join $summaries {, }]; see $report_path"
+puts "clock report $mode $corner: [join $summaries {, }]; see $report_path"
 if {[llength $failures]} {
-    puts "FAIL clock report $corner: [join $failures {; }]"
+    puts "FAIL clock report $mode $corner: [join $failures {; }]"
     exit 1
 }
-puts "PASS clock report $corner"
+puts "PASS clock report $mode $corner"
