@@ -40,6 +40,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 22   clean checkout, all         GDS             +0.500 top      0               +0.066 top, +0.025 partition      0         top fails  478,695 cells  Clean-checkout sign-off run
 23   largs_idwt, route repair    GDS             +0.500          0               +0.066 fast, +0.053 slow          0         not read   not read       Electrical and hold rounds on the routed databases
 24   clean checkout, all         GDS             +0.500 top      0               +0.053 top, +0.025 partition      0         clean      478,695 cells  Clean-checkout sign-off run
+25   largs_idwt, gate taps       final database  +0.330          0               +0.039 fast (shift)               0         0 markers  not read       Link sender clock gates on the register tree
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -112,3 +113,9 @@ partition's and the top's netlists and DEFs are identical to those of runs
 ``idwt_plane_routed_congestion.png`` and ``largs_idwt_routed_congestion.png``
 are run 22's; ``make picture-top picture-partition`` and the congestion
 maps of run 24 give the same files, byte for byte.
+
+Run 25 is run 24's top rebuilt from its clock tree stage with the link
+senders' clock gates tapped on the register tree (commit 9bf80b8), on a
+copy of run 24's build, through route repair and the final database on
+eight threads. Its figures are the sign-off command's timing group alone;
+the GDS and the other checks were not run.
