@@ -330,7 +330,7 @@ Target                       Result
                              the top
 ``scan-shift-top``           scan shift simulation through the eight top chains
 ``flat-timing``              flat timing across both levels
-``clock-report``             clock latency, skew and slew across both levels
+``clock-report``             clock latency, skew and slew across both levels and both modes
 ``signoff``                  both levels to GDS, the ``signoff`` command and the project's
                              own scripts
 ``handoff-frozen``           hand-off views of the frozen design in ``build/handoff/frozen/``

@@ -19,8 +19,10 @@ byte, as runs 22 and 23).
 
 **Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
 started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
-Later commits change only records, this README and the reasons of pending
-rows. It is not signed off: the partition is signed off (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
+Later commits change records, this README and the reasons of pending rows,
+and, from commit 9bf80b8, the top's clock tree, its clock-path slew limit
+and the clock report, which run 25 took to the top's final database but no
+clean-checkout run has checked. It is not signed off: the partition is signed off (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
 OPEN on their mutant draws (25 of 30 caught, against 85%), and the ECO top
 also on its levels check, which follows the ECO partition's open run; every
 other check of the command passes at all four levels, and so do the
@@ -108,7 +110,8 @@ Closed:
 - Flat timing of the frozen design and of the four ECO partitions passes in
   both modes, setup at the slow and hold at the fast corner; scan shift
   through every chain of both levels, the four-state simulation, the
-  floorplan checks and the clock report pass (run 24).
+  floorplan checks and the clock report pass (run 24, before the clock-path
+  slew limit).
 - `make signoff` from a clean checkout runs every stage and both designs'
   sign-off; run 24 took 4 h 21 min to the top's GDS and about 5 h 50 min to
   the ECO top's sign-off verdict, three stages side by side, with stage
@@ -130,6 +133,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   only the top's bench counts, and by it the partition's draw catches 83.3%
   and the ECO partition's 80.0%, so `signoff run --release` would fail on
   them. The ECO top's levels check follows the ECO partition's open run.
+- Clock-path slew: the constraints hold every clock pin to 0.40 ns, which
+  run 24's database misses at two link sender clock gates (0.456 and
+  0.450 ns, slow corner). The rebuilt tree of run 25 meets it (worst
+  0.325 ns, in the partitions) but has had no clean-checkout run (record
+  "Link sender clock gates on the register tree").
 - Hazard H1: `+test=truncation` shows the stream stopping after a frame cut
   short; it is a listed miss, not a sign-off run. Three frames in a row with
   no word for one decoder are not recovered either.
