@@ -214,19 +214,15 @@ def errors_case():
 TRUNCATED_FRAME = 1
 REGION_WORDS = 64
 DECODER_FIFO_WORDS = 4
+RECOVERY_PLANE = 3
+RECOVERY_DECODER = 2
 
 
-def truncation_case():
-    # Plane 0, decoder 0 keeps only the first packet of frame 2, while every
-    # other substream of that frame still holds more words than its region
-    # and decoder FIFO together. Frames 3 and 4 must decode exactly.
-    inputs = [frame_input("mixed", 128, 64, 101),
-              frame_input("noise", 128, 64, 102),
-              frame_input("edges", 128, 64, 103),
-              frame_input("mixed", 128, 64, 104)]
-    encoded = stream.encode_stream(inputs, DECODERS)
-    frame = encoded[TRUNCATED_FRAME]
-    victims = [packet for packet in frame.packets if packet.plane == 0 and packet.decoder == 0]
+def cut_substream(name, frame, plane, decoder):
+    # Keeps only the first packet of one substream of the frame. Every other
+    # substream must still hold more words after the cut than its region and
+    # decoder FIFO together, so that the regions fill behind it.
+    victims = [packet for packet in frame.packets if packet.plane == plane and packet.decoder == decoder]
     cut = frame.packets.index(victims[1])
     frame.packets = [packet for packet in frame.packets if packet not in victims[1:]]
 
@@ -236,7 +232,19 @@ def truncation_case():
         key = (packet.plane, packet.decoder)
         behind[key] = behind.get(key, 0) + len(packet.words)
     if min(behind.values()) <= REGION_WORDS + DECODER_FIFO_WORDS or len(behind) != stream.PLANES * DECODERS - 1:
-        raise SystemExit("truncation: a substream after the cut fits its region, %s" % sorted(behind.items()))
+        raise SystemExit("%s: a substream after the cut fits its region, %s" % (name, sorted(behind.items())))
+    return min(behind.values())
+
+
+def truncation_case():
+    # Plane 0, decoder 0 keeps only the first packet of frame 2. Frames 3
+    # and 4 must decode exactly.
+    inputs = [frame_input("mixed", 128, 64, 101),
+              frame_input("noise", 128, 64, 102),
+              frame_input("edges", 128, 64, 103),
+              frame_input("mixed", 128, 64, 104)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    fewest = cut_substream("truncation", encoded[TRUNCATED_FRAME], 0, 0)
 
     words, header_indices = stream.stream_words(encoded)
     result = stream.read_stream(words, DECODERS)
@@ -248,8 +256,75 @@ def truncation_case():
     # specified. The bench takes its quad range from params.hex.
     first, count = stream.quad_range(result.frames, TRUNCATED_FRAME)
     write_case("truncation", words, result, encoded,
-               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], min(behind.values()),
-                first, count))
+               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], fewest, first, count))
+
+
+def recovery_case():
+    # Plane 3, decoder 2 keeps only the first packet of frame 2, and frame 3
+    # is the last. A stop in frame 2 must cost one watchdog expiry, after
+    # which frame 3 decodes exactly.
+    inputs = [frame_input("mixed", 128, 64, 131),
+              frame_input("noise", 128, 64, 132),
+              frame_input("edges", 128, 64, 133)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    fewest = cut_substream("recovery", encoded[TRUNCATED_FRAME], RECOVERY_PLANE, RECOVERY_DECODER)
+
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS)
+    check_exact("recovery", result, inputs, [0, 2])
+    if result.starved_frames != [(TRUNCATED_FRAME, RECOVERY_PLANE, RECOVERY_DECODER)] or result.markers:
+        raise SystemExit("recovery: starved decoders %s, close markers %s" % (result.starved_frames, result.markers))
+    if len(encoded) != TRUNCATED_FRAME + 2:
+        raise SystemExit("recovery: %d frames follow the cut one" % (len(encoded) - TRUNCATED_FRAME - 1))
+
+    first, count = stream.quad_range(result.frames, TRUNCATED_FRAME)
+    write_case("recovery", words, result, encoded,
+               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], fewest, first, count))
+
+
+# ----------------------------------------------------------------------------
+# Packet that runs over the next frame header
+# ----------------------------------------------------------------------------
+
+OVERRUN_FRAME = 1
+
+
+def overrun_case():
+    # The last payload word of a packet in the middle of frame 2 is lost with
+    # the rest of that frame, so the packet takes frame 3's header as its
+    # last word. Frame 3's packets then carry the other parity and are
+    # dropped, every decoder of frame 2 starves on frame 4's words, and
+    # frame 4 decodes exactly.
+    inputs = [frame_input("mixed", 128, 64, 141),
+              frame_input("noise", 128, 64, 142),
+              frame_input("edges", 128, 64, 143),
+              frame_input("mixed", 128, 64, 144)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    words, header_indices = stream.stream_words(encoded)
+    frame = encoded[OVERRUN_FRAME]
+    number = len(frame.packets) // 2
+    while len(frame.packets[number].words) < 2:
+        number += 1
+    packet = frame.packets[number]
+    start = header_indices[OVERRUN_FRAME] + 1 + sum(1 + len(earlier.words) for earlier in frame.packets[:number])
+    if words[start] != packet.stream_words()[0]:
+        raise SystemExit("overrun: word %d is not the cut packet's header" % start)
+    swallowed = start + len(packet.words)
+    words = words[:swallowed] + words[header_indices[OVERRUN_FRAME + 1]:]
+
+    result = stream.read_stream(words, DECODERS)
+    if len(result.frames) != len(inputs) - 1 or result.markers:
+        raise SystemExit("overrun: %d frames, close markers %s" % (len(result.frames), result.markers))
+    for output, source in ((0, 0), (2, OVERRUN_FRAME + 2)):
+        if result.frames[output].planes != inputs[source][0]:
+            raise SystemExit("overrun: frame %d does not decode to its input" % (source + 1))
+    if result.frames[OVERRUN_FRAME].planes == inputs[OVERRUN_FRAME][0]:
+        raise SystemExit("overrun: the cut frame decodes exactly")
+    starved = [(OVERRUN_FRAME, plane, decoder) for plane in range(stream.PLANES) for decoder in range(DECODERS)]
+    expected = stream.ERR_PARITY | (0xF << stream.STARVED_SHIFT)
+    if sorted(result.starved_frames) != starved or result.errors != expected:
+        raise SystemExit("overrun: starved decoders %s, ERRORS %x" % (result.starved_frames, result.errors))
+    write_case("overrun", words, result, encoded, (result.errors, swallowed, len(inputs)))
 
 
 # ----------------------------------------------------------------------------
@@ -427,7 +502,9 @@ def main():
     plain_case("stalls", [frame_input("mixed", 64, 64, 51), frame_input("noise", 64, 64, 52)])
     errors_case()
     truncation_case()
+    recovery_case()
     markers_case()
+    overrun_case()
     pause_case()
     sizes_case()
     workload_case()

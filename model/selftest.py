@@ -16,8 +16,8 @@ import transform
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_ROOT = os.path.join(ROOT, "tests", "cases")
-CASES = ("small", "frames", "change", "phases", "stalls", "errors", "truncation", "markers", "pause", "sizes",
-         "workload")
+CASES = ("small", "frames", "change", "phases", "stalls", "errors", "truncation", "recovery", "markers", "overrun",
+         "pause", "sizes", "workload")
 
 
 class Tally:
@@ -599,8 +599,11 @@ def case_matches(name, words=None):
     same = expected == quads and params[0] == len(words) and params[1] == len(quads)
     if name == "errors":
         same = same and params[5] == result.errors & 0xF and params[6] == result.errors >> 4
-    if name == "truncation":
+    if name in ("truncation", "recovery"):
         same = same and tuple(params[8:10]) == stream.quad_range(result.frames, make_cases.TRUNCATED_FRAME)
+    if name == "overrun":
+        same = same and params[5] == result.errors and params[7] == len(result.frames) + 1
+        same = same and words[params[6]] >> 60 == stream.FRAME_TAG
     if name == "markers":
         same = same and params[5] == result.errors and params[6] == len(result.markers) > 0
     return same and params[2] == len(result.frames)
