@@ -1473,7 +1473,10 @@ Run                         Checks
 ``+test=errors``            truncated frames that starve each decoder once, misrouted and
                             surplus packets and invalid frame headers, ERRORS at three
                             stops and cleared by writes of 1; then a frame of escape
-                            codes of value 0
+                            codes of value 0. Then a packet that takes the next frame
+                            header as its last payload word: that frame's quads never
+                            come, the other three frames are the model's, FRAMES counts
+                            three and ERRORS holds ERR_PARITY and every plane starved
 ``+test=truncation``        a frame cut short with full regions behind it (hazard H1 of
                             Largs-IDWT Design Review). With WATCHDOG at 0 the stream must
                             stay stopped for 65,544 cycles with ERRORS at 0, and a core

@@ -21,6 +21,8 @@ module largs_idwt_tb;
   localparam logic [31:0] ID_VALUE         = 32'h4C49_4457;
   localparam logic [31:0] STEP_RESET       = 32'd16;
   localparam logic [31:0] WATCHDOG_RESET   = 32'd16384;
+  localparam logic [31:0] ERRORS_PARITY    = 32'h0000_0004;
+  localparam logic [31:0] ERRORS_STARVED   = 32'h0000_00F0;
   localparam logic [31:0] ERRORS_STOPPED   = 32'h0000_0100;
   localparam logic [63:0] LANE_SPARE_BITS  = 64'hF000_F000_F000_F000;
 
@@ -953,6 +955,7 @@ module largs_idwt_tb;
     logic [31:0] expected;
     logic [31:0] flags;
     int unsigned stop_count;
+    int unsigned case_frames;
 
     load_case("errors");
     stop_count = params[7];
@@ -991,7 +994,9 @@ module largs_idwt_tb;
     register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, "ERRORS after clearing");
 
-    run_zero_frame(params[2]);
+    case_frames = params[2];
+    run_zero_frame(case_frames);
+    run_overrun(case_frames + 2);
   endtask
 
   // ==========================================================================
@@ -1107,6 +1112,41 @@ module largs_idwt_tb;
     stream_limit = stream_words;
     wait_quads(quad_total, "zero frame");
     final_checks(frames_before + 2, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Packet that runs over the next frame header
+  // ==========================================================================
+
+  // A packet in the middle of the second frame has lost its last payload
+  // word and the rest of its frame, so the parser takes the third frame's
+  // header as that word. The third frame's packets carry the other parity
+  // and are dropped, and its quads never come: the ports show the first,
+  // second and fourth frames, each exactly the model's, FRAMES counts three
+  // more, and ERRORS holds ERR_PARITY and every plane starved, because
+  // every decoder of the second frame starves on the fourth frame's words.
+  task automatic run_overrun(input int unsigned frames_before);
+    int unsigned index;
+    bit          swallowed;
+
+    restart_case();
+    load_case("overrun");
+
+    // The frame header must lie inside a packet's payload
+    index     = 0;
+    swallowed = 1'b0;
+    while (index < stream_words && index <= params[6]) begin
+      swallowed = index != params[6];
+      index = index + ((stream_memory[index][63:60] == 4'h5) ? 1 + stream_memory[index][3:0] : 1);
+    end
+    if (!swallowed || stream_memory[params[6]][63:60] != 4'hA || params[7] != params[2] + 1 ||
+        params[5] != (ERRORS_PARITY | ERRORS_STARVED))
+      fail("case overrun: params.hex does not give a frame header taken as payload");
+
+    stream_limit = stream_words;
+    wait_quads(quad_total, "overrun");
+    final_checks(frames_before + params[2], params[5]);
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
   endtask
 
   // ==========================================================================
