@@ -1489,7 +1489,15 @@ Run                         Checks
                             1,024 during a stop must end it within 1,040 cycles. Then
                             three frames in a row without words for one decoder,
                             decoded through the frame-close markers, with the frame
-                            after them exact
+                            after them exact. Then a cut in plane 3, decoder 2 with one
+                            frame after it, run from a core reset with WATCHDOG at
+                            1,024 and at 2,048: exactly one stop of at least WATCHDOG
+                            cycles, ended by a stream word, every quad out within 9,992
+                            and 11,016 cycles of the cut frame's header, the last frame
+                            exact, FRAMES at three and ERRORS with STOPPED and plane 3
+                            starved. The two stops must start in the same cycle, and
+                            their lengths must differ by the difference of the limits
+                            within 8 cycles
 ``+test=pause``             the stream paused after the next frame's first packets
 ``+test=resets``            each reset alone, both together, in traffic, at the minimum
                             length, from random states, swept across a register transfer,

@@ -1621,6 +1621,7 @@ module largs_idwt_tb;
     unspecified_quads = 0;
 
     run_markers(3 * params[2] - TRUNCATED_FRAME - 1);
+    run_recovery();
   endtask
 
   // ==========================================================================
@@ -1638,6 +1639,143 @@ module largs_idwt_tb;
     stream_limit = stream_words;
     wait_quads(quad_total, "markers");
     final_checks(frames_before + params[2], params[5]);
+  endtask
+
+  // ==========================================================================
+  // Stop in the last decoder of a plane, one frame after it
+  // ==========================================================================
+
+  localparam int          RECOVERY_PASSES      = 2;
+  localparam int          RECOVERY_START_EDGE  = 800;
+  localparam int          EXPIRY_WINDOW        = 8;
+  localparam logic [31:0] ERRORS_RECOVERY      = 32'h0000_0080;
+  localparam logic [31:0] ERRORS_RECOVERY_MASK = 32'hFFFF_FF8F;
+
+  // Both limits are over nine times the longest conformant wait at this
+  // width, as in the truncation case
+  localparam logic [31:0] WATCHDOG_RECOVERY [0:RECOVERY_PASSES-1] = '{32'd1024, 32'd2048};
+
+  int unsigned recovery_stop_begin  [0:RECOVERY_PASSES-1];
+  int unsigned recovery_stop_length [0:RECOVERY_PASSES-1];
+
+  // One pass of the recovery case from a core reset, with the stream started
+  // at a fixed edge after the release. A stop is a time without a quad or a
+  // stream word, from the last of them to the first after it. The parser
+  // takes no word while it waits and its count restarts at every quad, so
+  // the stop before an expiry lasts at least WATCHDOG cycles. Exactly one
+  // such stop must come, and it must end with a stream word, because the
+  // waiting decoder needs a word of the last frame, which only the stream
+  // can bring once the expiry has emptied the regions.
+  // Every quad from the cut frame's header on must be out within twice the
+  // time that the cut frame and the last take alone, (PH + 3) slots of PW
+  // cycles each (Largs-IDWT Specification, section 5.3), plus WATCHDOG + 8
+  // cycles for the expiry (Largs-IDWT Interface, section 4.7).
+  task automatic recovery_pass(input int pass);
+    logic [31:0] limit;
+    int unsigned frames_after;
+    int unsigned bound;
+    int unsigned start_cycle;
+    int unsigned header_cycle;
+    int unsigned last_cycle;
+    int unsigned last_quads;
+    int unsigned last_words;
+    int unsigned stops;
+    bit          header_seen;
+
+    limit = WATCHDOG_RECOVERY[pass];
+    restart_case();
+    pulse_resets(RESET_CORE, 4, 0);
+    load_case("recovery");
+    frames_after = params[2] - TRUNCATED_FRAME;
+    bound        = 2 * frames_after * (params[4] / 2 + 3) * (params[3] / 2) + limit + EXPIRY_WINDOW;
+    if (frames_after != 2 || params[8] != first_quad_of_frame(TRUNCATED_FRAME) ||
+        params[8] + params[9] != first_quad_of_frame(TRUNCATED_FRAME + 1))
+      fail("case recovery: params.hex does not give one frame after the cut one and the cut frame's quads");
+    unspecified_first = params[8];
+    unspecified_quads = params[9];
+    register_write(ADDR_WATCHDOG, limit);
+    register_expect(ADDR_WATCHDOG, limit, 32'hFFFF_FFFF, "WATCHDOG after a write");
+
+    // Stream start
+    if (release_edge >= RECOVERY_START_EDGE)
+      fail($sformatf("recovery: edge %0d after the release is past the stream start", release_edge));
+    while (release_edge < RECOVERY_START_EDGE)
+      @(negedge clk);
+    stream_limit = stream_words;
+    start_cycle  = cycle_count;
+    header_cycle = 0;
+    header_seen  = 1'b0;
+    last_cycle   = cycle_count;
+    last_quads   = quad_count;
+    last_words   = cs_count;
+    stops        = 0;
+
+    // Stops, and progress against the bound
+    while (quad_count < quad_total) begin
+      @(negedge clk);
+      if (!header_seen && cs_count > params[5]) begin
+        header_seen  = 1'b1;
+        header_cycle = cycle_count;
+      end
+      if (quad_count != last_quads || cs_count != last_words) begin
+        if (cycle_count - last_cycle >= limit) begin
+          stops = stops + 1;
+          recovery_stop_begin[pass]  = last_cycle - start_cycle;
+          recovery_stop_length[pass] = cycle_count - last_cycle;
+          if (cs_count == last_words)
+            fail($sformatf("recovery: a stop of %0d cycles ended with quad %0d before any stream word",
+                           cycle_count - last_cycle, quad_count - 1));
+          else
+            $display("recovery: WATCHDOG %0d, stop of %0d cycles from cycle %0d of the stream, ended by stream word %0d",
+                     limit, cycle_count - last_cycle, last_cycle - start_cycle, last_words);
+        end
+        last_cycle = cycle_count;
+        last_quads = quad_count;
+        last_words = cs_count;
+      end
+      if ((header_seen && cycle_count - header_cycle > bound) || cycle_count - last_cycle > bound)
+        fail($sformatf("recovery: quad %0d of %0d and stream word %0d of %0d, %0d cycles after the cut frame's header with WATCHDOG at %0d (bound %0d)",
+                       quad_count, quad_total, cs_count, stream_words, cycle_count - header_cycle, limit, bound));
+    end
+    $display("recovery: every quad out %0d cycles after the cut frame's header, bound %0d",
+             last_cycle - header_cycle, bound);
+    if (stops != 1)
+      fail($sformatf("recovery: %0d stops of WATCHDOG cycles or more, expected one (WATCHDOG %0d)", stops, limit));
+
+    // Plane 3 must show starved, and STOPPED set
+    final_checks_masked(params[2], ERRORS_STOPPED | ERRORS_RECOVERY, ERRORS_RECOVERY_MASK);
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    unspecified_quads = 0;
+  endtask
+
+  // Plane 3, decoder 2 gets only the first packet of the second of three
+  // frames, and the regions fill behind the cut. The case runs twice, with
+  // WATCHDOG at 1,024 and at 2,048. The ports show neither the region reads
+  // nor the cycle in which the parser starts to wait, nor the parser's
+  // cycles from the expiry to the next stream word, so the expiry itself is
+  // not seen. The passes are alike up to the expiry, which is all that
+  // WATCHDOG changes, so the stops must start in the same cycle, and their
+  // lengths must differ by the difference of the limits within the 8 cycles
+  // in which the expiry may come.
+  task automatic run_recovery();
+    int difference;
+
+    for (int pass = 0; pass < RECOVERY_PASSES; pass++)
+      recovery_pass(pass);
+
+    difference = int'(recovery_stop_length[1]) - int'(recovery_stop_length[0]) -
+                 (int'(WATCHDOG_RECOVERY[1]) - int'(WATCHDOG_RECOVERY[0]));
+    if (recovery_stop_begin[1] != recovery_stop_begin[0])
+      fail($sformatf("recovery: the stops began in cycles %0d and %0d of the stream, so the passes are not alike up to the expiry",
+                     recovery_stop_begin[0], recovery_stop_begin[1]));
+    else if (difference < -EXPIRY_WINDOW || difference > EXPIRY_WINDOW)
+      fail($sformatf("recovery: stops of %0d and %0d cycles with WATCHDOG at %0d and %0d, %0d cycles off the difference of the limits",
+                     recovery_stop_length[0], recovery_stop_length[1], WATCHDOG_RECOVERY[0], WATCHDOG_RECOVERY[1],
+                     difference));
+    else
+      $display("recovery: stops of %0d and %0d cycles with WATCHDOG at %0d and %0d, both from cycle %0d of the stream",
+               recovery_stop_length[0], recovery_stop_length[1], WATCHDOG_RECOVERY[0], WATCHDOG_RECOVERY[1],
+               recovery_stop_begin[0]);
   endtask
 
   // ==========================================================================
