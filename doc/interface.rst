@@ -214,8 +214,9 @@ later frame's words reach them.
 4.6 Flow control
 ----------------
 
-``cs_ready`` is 0 while the core is in reset, while CONTROL.ENABLE is 0, while the
-region of the next payload word is full and while a valid frame header is held
+``cs_ready`` is 0 while the core is in reset, while CONTROL.ENABLE is 0, and
+while the parser's input queue of four words is full, which follows within two
+words when the parser waits on a full region or holds a valid frame header
 because four frames are in flight (parsed and not yet fully output as quads). It
 can also be 0 for a few cycles while the parser writes a frame header to the
 partitions or writes the markers of section 4.7. A word transferred while
