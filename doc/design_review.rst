@@ -21,15 +21,17 @@ placement of both levels, in the link's frame tag, and after the RTL freeze in
 the decoder's bit-window loop and the top's substream SRAM inputs. The changes
 are entered as C1 to C6 with the case that forced each, and the two after the
 freeze had an independent review of their own that worked concrete cases
-through them. H1 is a hazard found later with the reference model, and it has no
-fix yet. V1 is a cost in cycles found with the bench's cycle checks, left for a
-later release because the partition's RTL is frozen.
+through them. H1 is a hazard found later with the reference model. Its fix, a
+recovery from damaged streams at the top, changed the architecture of the
+stream parser, the substream buffer and the link senders after the freeze, and
+an independent review worked concrete cases through it, H2 to H7. V1 is a cost
+in cycles found with the bench's cycle checks, left for a later release because
+the partition's RTL is frozen.
 
 The next table lists every finding with its failing case, its severity, the fix
 and the test or run that covers it. Bench runs are those of the top's testbench,
-named by their ``+test`` argument. The ten runs that the ``signoff`` command
-runs pass at this revision, and the eleventh, ``+test=truncation`` (H1), fails
-and stands as a listed miss. The partition bench drives one plane partition at its
+named by their ``+test`` argument. The eleven runs that the ``signoff`` command
+runs pass at this revision. The partition bench drives one plane partition at its
 own ports, and its three runs (``+case=small +plane=0``,
 ``+case=frames +plane=3 +seed=1`` and ``+case=frames +plane=1 +seed=2
 +resets=3``) pass under the partition's configuration. Runs of the flow are
@@ -263,24 +265,58 @@ Flat timing across both levels has run on the top of run 13.
 |      |          |                                            | freeze (Largs-IDWT Specification,        | top benches, coverage. Top run 15. |
 |      |          |                                            | section 7.7).                            |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| H1   | major    | A frame cut short, whose missing words     | None yet. The case is written down in    | Bench run +test=truncation fails,  |
-|      |          | leave the other substream regions to fill, | Largs-IDWT Interface, section 15, and    | as a listed miss in                |
-|      |          | can stall the stream. The parser blocks on | stands as a known limitation in          | signoff/pending. Of four 128 x 64  |
-|      |          | a full region before it reaches the next   | Largs-IDWT Specification, section 12.    | frames, plane 0, decoder 0 keeps   |
-|      |          | header, while the decoder that lacks words |                                          | one packet of frame 2, and each    |
-|      |          | waits for a word of the next frame. Found  |                                          | other substream has at least 129   |
-|      |          | with the reference model.                  |                                          | words behind the cut. No stream    |
-|      |          |                                            |                                          | word or quad moves for 147,434     |
-|      |          |                                            |                                          | cycles, against a bound of 13,440  |
-|      |          |                                            |                                          | for the last three frames.         |
-|      |          |                                            |                                          | cs_ready stays low at word 3,356   |
-|      |          |                                            |                                          | of 7,990, ahead of frame 3's       |
-|      |          |                                            |                                          | header at word 4,181. A core reset |
-|      |          |                                            |                                          | clears the stop, and frames 3 and  |
-|      |          |                                            |                                          | 4 then decode exactly. The run is  |
-|      |          |                                            |                                          | not among the ``signoff`` runs,    |
-|      |          |                                            |                                          | because a failing run stops the    |
-|      |          |                                            |                                          | coverage and mutant checks.        |
+| H1   | major    | A frame cut short, whose missing words     | Frame-close markers, a stream watchdog   | Bench run +test=truncation: with   |
+|      |          | leave the other substream regions to fill, | (register WATCHDOG) that drops the rest  | the watchdog off the stream stays  |
+|      |          | stalled the stream for good. The parser    | of the stopped frame, and, from H2, a    | stopped, with WATCHDOG at 1,024    |
+|      |          | blocked on a full region before it reached | flush of the words in the regions        | every quad is out 10,210 cycles    |
+|      |          | the next header, while the decoder that    | (Largs-IDWT Interface, section 4.7). RTL | after the cut frame's header       |
+|      |          | lacked words waited for a word of the next | change after the freeze at the top alone | (bound 13,440), the frames after   |
+|      |          | frame. Three frames in a row without a     | (Largs-IDWT Specification, section 7.7). | it exact; the markers case (three  |
+|      |          | word for one decoder aliased the frame     | An independent review worked concrete    | frames without a word for one      |
+|      |          | tag. Found with the reference model.       | cases through the change, H2 to H7.      | decoder) exact against the model.  |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H2   | critical | Review of H1: a cut in a substream of      | At an expiry the substream buffer marks  | Bench run +test=truncation,        |
+|      |          | decoder 1 or 2 whose stream stopped lost   | every word then in a region, and the     | recovery case (plane 3, decoder 2, |
+|      |          | the next frame too, and with one frame     | link senders read and drop those words   | one frame after the cut): one      |
+|      |          | after the cut stopped the stream for good. | without a credit. Words written later,   | stop, the frame after it exact. At |
+|      |          | The stopped planes' regions stayed full of | markers among them, are sent.            | commit 0c24ad9, before the flush,  |
+|      |          | the stopped frame's words, in front of the |                                          | it stops for good at quad 2,048 of |
+|      |          | next frame's first packets.                |                                          | 6,144.                             |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H3   | minor    | Review of H1: Largs-IDWT Interface,        | The table of section 4.7 says so.        | Bench run +test=truncation: the    |
+|      |          | section 4.7 promised the model's output    |                                          | markers case decodes exactly with  |
+|      |          | for a frame without a word for a decoder,  |                                          | no stop, and the recovery case     |
+|      |          | but where that frame's other substreams    |                                          | stops once.                        |
+|      |          | overfill a region the recovery goes        |                                          |                                    |
+|      |          | through the watchdog, and the frame is not |                                          |                                    |
+|      |          | specified.                                 |                                          |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H4   | minor    | Review of H1: the expiry was said to come  | Section 4.7 counts from the later of the | Bench run +test=truncation,        |
+|      |          | within WATCHDOG + 8 cycles of the last     | two.                                     | recovery case at WATCHDOG 1,024    |
+|      |          | region read or quad, but the count starts  |                                          | and 2,048: the stops start in the  |
+|      |          | only when the parser begins to wait        |                                          | same cycle and differ by 1,024     |
+|      |          | (16,662 to 16,916 cycles with WATCHDOG at  |                                          | cycles (measured 1,026 and 2,050). |
+|      |          | 16,384).                                   |                                          |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H5   | minor    | Review of H1: a damaged substream can code | The model keeps the low 16 bits, and     | Review runs on a copy of the bench |
+|      |          | a value above 16 bits. The reference model | Largs-IDWT Interface, section 5.2 states | (short_p0_d0 and two more, exact   |
+|      |          | kept it, the decoder keeps its low 16      | it. Conformant cases are unchanged.      | after the change). The bench run   |
+|      |          | bits, so a packet cut short gave 34 quads  |                                          | +test=errors, overrun case, is     |
+|      |          | that differ from the model.                |                                          | exact against the model but does   |
+|      |          |                                            |                                          | not reach a value above 16 bits.   |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H6   | major    | Where the parser has passed the damaged    | None at the top alone. The waiting       | Probe run on a copy of the bench,  |
+|      |          | frame's end before the regions fill, the   | decoder needs a word of the next frame,  | not in the bench runs.             |
+|      |          | watchdog expires in the next frame and     | which stands behind the words that the   |                                    |
+|      |          | drops the rest of it, so an intact frame   | stopped planes hold, and the decoder     |                                    |
+|      |          | is lost with the damaged one (plane 3,     | word rules have no word that a decoder   |                                    |
+|      |          | decoder 2 keeping 9 of its 19 packets:     | skips. Largs-IDWT Interface, sections    |                                    |
+|      |          | frame 3 all zeros, frame 4 exact).         | 4.7 and 15.                              |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| H7   | minor    | A stream cut inside a packet makes the     | None. Largs-IDWT Interface, section 15   | Bench run +test=errors, overrun    |
+|      |          | parser take the next frame header as       | says what the ports show.                | case: frames 1, 2 and 4 exact, no  |
+|      |          | payload, so that frame is lost with        |                                          | quad of frame 3, ERRORS 0xF4.      |
+|      |          | ERR_PARITY on its packets.                 |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | V1   | minor    | The gates of levels 2 and 3 stop their     | No fix in this release, the partition's  | Bench run +test=workload on copies |
 |      |          | level's step phase with the clock, and     | RTL is frozen. The cost is 148 cycles of | of the RTL with the enable         |

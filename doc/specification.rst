@@ -1011,11 +1011,11 @@ Decoder: bit buffer next     The same loop ended in three fanout trees in     De
 state formed for both        a row to the buffers' load selects; the symbol
 outcomes of the symbol       end now selects between two values formed from
                              registers, through one tree
-Top: stream watchdog,        Hazard H1: a frame cut short stopped the stream  Design review H1 and its recovery cases
-frame-close markers and      for good (bench run ``+test=truncation``), and   R12 to R19; bench runs
-the WATCHDOG register        three frames in a row without a word for one     ``+test=truncation`` and ``+test=errors``,
-(Largs-IDWT Interface,       decoder aliased the frame tag                    coverage and mutants
-section 4.7)
+Top: stream watchdog,        Hazard H1: a frame cut short stopped the stream  Design review H1 and the independent
+frame-close markers, region  for good (bench run ``+test=truncation``), and   review's findings H2 to H7; bench runs
+flush and the WATCHDOG       three frames in a row without a word for one     ``+test=truncation`` and ``+test=errors``,
+register (Largs-IDWT         decoder aliased the frame tag                    coverage and mutants
+Interface, section 4.7)
 ===========================  ===============================================  ==========================================
 
 The top's recovery change adds the WATCHDOG register at address 0x0005, which
