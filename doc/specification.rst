@@ -1465,7 +1465,10 @@ Run                         Checks
                             substream
 ``+test=change``            a step commit before the second frame, COMMIT pending in
                             CONTROL and STATUS, STEP read back; then a frame whose steps
-                            saturate every band
+                            saturate every band. Then a frame cut short with WATCHDOG at
+                            1,024 and new steps committed before its header or in its
+                            stop: the frames after it exact with the new steps, COMMIT at
+                            0 at the end
 ``+test=phases``            ``quad_ready`` stalls of 1 to 90 cycles at each column phase
 ``+test=stalls +seed=1``    random ``quad_ready`` stalls and stream gaps with WATCHDOG at
                             512; a stall must hold the stream past WATCHDOG + 8 cycles
@@ -1497,7 +1500,18 @@ Run                         Checks
                             exact, FRAMES at three and ERRORS with STOPPED and plane 3
                             starved. The two stops must start in the same cycle, and
                             their lengths must differ by the difference of the limits
-                            within 8 cycles
+                            within 8 cycles. Then the first case again with WATCHDOG at
+                            1,024 and a core reset, once 512 cycles into the stop and once
+                            16 words into the words dropped after the expiry, each
+                            followed by the frames from the next header exact, FRAMES at
+                            two and ERRORS and WATCHDOG at their reset values. Then two
+                            cut frames in a row, each with one stop that stands in that
+                            frame, and the frames after them exact. Then plane 3,
+                            decoder 2 keeping 9 of its 19 packets of the second frame:
+                            the first stop must stand in the third frame, the second and
+                            third frames keep their quads with ``quad_sof`` and
+                            ``quad_eol``, the fourth is exact, and ERRORS holds STOPPED
+                            and plane 3 starved
 ``+test=pause``             the stream paused after the next frame's first packets
 ``+test=resets``            each reset alone, both together, in traffic, at the minimum
                             length, from random states, swept across a register transfer,

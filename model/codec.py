@@ -10,6 +10,7 @@ ESCAPE_ZEROS = 24
 ESCAPE_BITS = 16
 RUN_LIMIT = 65535
 WORD_BITS = 64
+VALUE_MASK = 0xFFFF
 
 
 # ----------------------------------------------------------------------------
@@ -69,7 +70,7 @@ def symbol_bits(value, k):
     return "0" * prefix + "1" + format(value & ((1 << k) - 1), "0%db" % k)
 
 
-def read_symbol(bits, position, k):
+def read_symbol(bits, position, k, value_mask=VALUE_MASK):
     # Returns (value, end, escaped), or None when the symbol runs past the bits held.
     available = len(bits)
     one = bits.find("1", position, position + ESCAPE_ZEROS)
@@ -82,7 +83,7 @@ def read_symbol(bits, position, k):
             value |= int(bits[one + 1:end], 2)
         # The decoder keeps 16 bits of a value. Only a damaged substream
         # codes more, since a level saturates at 16 bits.
-        return value & 0xFFFF, end, False
+        return value & value_mask, end, False
 
     # The zero count saturates at 24, so the bit after 24 zeros is taken as the marker whatever it holds.
     end = position + ESCAPE_ZEROS + 1 + ESCAPE_BITS
@@ -178,7 +179,7 @@ class Decoded:
         self.starved = False
 
 
-def decode_substream(bits, order, positions, band_sizes):
+def decode_substream(bits, order, positions, band_sizes, value_mask=VALUE_MASK):
     values = [[0] * size for size in band_sizes]
     decoded = Decoded(values)
     k_state = [K_INITIAL] * 10
@@ -195,7 +196,7 @@ def decode_substream(bits, order, positions, band_sizes):
             continue
 
         k = k_state[band]
-        symbol = read_symbol(bits, bit_position, k)
+        symbol = read_symbol(bits, bit_position, k, value_mask)
         if symbol is None:
             decoded.starved = True
             break

@@ -53,7 +53,7 @@ def write_case(name, words, result, frames, extra=(0, 0, 0), steps=None):
     if steps is not None:
         write_lines(os.path.join(directory, "steps.hex"),
                     ["%04x" % steps[plane][band] for plane in range(stream.PLANES) for band in range(10)])
-    print("%-9s %7d words %7d quads %d frames" % (name, len(words), len(quads), len(result.frames)))
+    print("%-11s %7d words %7d quads %d frames" % (name, len(words), len(quads), len(result.frames)))
 
 
 def check_exact(name, result, inputs, numbers):
@@ -218,19 +218,24 @@ RECOVERY_PLANE = 3
 RECOVERY_DECODER = 2
 
 
-def cut_substream(name, frame, plane, decoder):
-    # Keeps only the first packet of one substream of the frame. Every other
-    # substream must still hold more words after the cut than its region and
-    # decoder FIFO together, so that the regions fill behind it.
+def cut_packets(frame, plane, decoder, kept):
+    # Keeps the first packets of one substream of the frame and gives the
+    # words of each other substream that follow the cut in the stream.
     victims = [packet for packet in frame.packets if packet.plane == plane and packet.decoder == decoder]
-    cut = frame.packets.index(victims[1])
-    frame.packets = [packet for packet in frame.packets if packet not in victims[1:]]
-
-    # Words of each other substream that follow the cut in the stream
+    cut = frame.packets.index(victims[kept])
+    frame.packets = [packet for packet in frame.packets if packet not in victims[kept:]]
     behind = {}
     for packet in frame.packets[cut:]:
         key = (packet.plane, packet.decoder)
         behind[key] = behind.get(key, 0) + len(packet.words)
+    return len(victims), behind
+
+
+def cut_substream(name, frame, plane, decoder):
+    # Keeps only the first packet of one substream of the frame. Every other
+    # substream must still hold more words after the cut than its region and
+    # decoder FIFO together, so that the regions fill behind it.
+    total, behind = cut_packets(frame, plane, decoder, 1)
     if min(behind.values()) <= REGION_WORDS + DECODER_FIFO_WORDS or len(behind) != stream.PLANES * DECODERS - 1:
         raise SystemExit("%s: a substream after the cut fits its region, %s" % (name, sorted(behind.items())))
     return min(behind.values())
@@ -282,6 +287,100 @@ def recovery_case():
                (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], fewest, first, count))
 
 
+def commit_case():
+    # Plane 0, decoder 0 keeps only the first packet of frame 2, and new
+    # steps are committed before frame 2's header or during its stop, so
+    # that they reach frame 2 or frame 3. Frames 3 and 4 decode with the
+    # new steps either way, and only frame 2, whose samples a stop leaves
+    # unspecified, tells the two apart.
+    steps = changed_steps()
+    inputs = [frame_input("mixed", 128, 64, 161),
+              frame_input("noise", 128, 64, 162, steps),
+              frame_input("edges", 128, 64, 163, steps),
+              frame_input("mixed", 128, 64, 164, steps)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    fewest = cut_substream("commit", encoded[TRUNCATED_FRAME], 0, 0)
+
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS, commits={TRUNCATED_FRAME: steps})
+    later = stream.read_stream(words, DECODERS, commits={TRUNCATED_FRAME + 1: steps})
+    unchanged = stream.read_stream(words, DECODERS)
+    check_exact("commit", result, inputs, [0])
+    if result.starved_frames != [(TRUNCATED_FRAME, 0, 0)] or result.markers:
+        raise SystemExit("commit: starved decoders %s, close markers %s" % (result.starved_frames, result.markers))
+    for number in range(len(inputs)):
+        if number != TRUNCATED_FRAME and result.frames[number].planes != later.frames[number].planes:
+            raise SystemExit("commit: frame %d depends on the frame that carries the commit" % (number + 1))
+        if number > TRUNCATED_FRAME and result.frames[number].planes == unchanged.frames[number].planes:
+            raise SystemExit("commit: frame %d decodes alike with the old steps" % (number + 1))
+
+    first, count = stream.quad_range(result.frames, TRUNCATED_FRAME)
+    write_case("commit", words, result, encoded,
+               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1], fewest, first, count), steps)
+
+
+CONSECUTIVE_FRAMES = (1, 2)
+
+
+def consecutive_case():
+    # Plane 0, decoder 0 keeps only the first packet of frames 2 and 3, and
+    # the regions fill behind each cut, so each frame stops the stream on
+    # its own. Frames 1, 4 and 5 must decode exactly.
+    inputs = [frame_input("mixed", 128, 64, 171),
+              frame_input("noise", 128, 64, 172),
+              frame_input("edges", 128, 64, 173),
+              frame_input("noise", 128, 64, 174),
+              frame_input("mixed", 128, 64, 175)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    fewest = min(cut_substream("consecutive", encoded[number], 0, 0) for number in CONSECUTIVE_FRAMES)
+
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS)
+    check_exact("consecutive", result, inputs, [0, 3, 4])
+    if result.starved_frames != [(number, 0, 0) for number in CONSECUTIVE_FRAMES] or result.markers:
+        raise SystemExit("consecutive: starved decoders %s, close markers %s" % (result.starved_frames,
+                                                                                result.markers))
+
+    first = stream.quad_range(result.frames, CONSECUTIVE_FRAMES[0])[0]
+    end = sum(stream.quad_range(result.frames, CONSECUTIVE_FRAMES[-1]))
+    write_case("consecutive", words, result, encoded,
+               (header_indices[1], header_indices[2], header_indices[3], first, end - first, fewest))
+
+
+PASSED_PLANE = 3
+PASSED_DECODER = 2
+PASSED_KEPT = 9
+PASSED_PACKETS = 19
+
+
+def passed_case():
+    # The truncation frames with plane 3, decoder 2 keeping 9 of its 19
+    # packets in frame 2. Some substreams then have no more words behind the
+    # cut than their region and decoder FIFO hold, so the parser can pass
+    # frame 2's end before the regions fill and stop in frame 3. Frames 2
+    # and 3 are then not specified, and frame 4 must decode exactly.
+    inputs = [frame_input("mixed", 128, 64, 101),
+              frame_input("noise", 128, 64, 102),
+              frame_input("edges", 128, 64, 103),
+              frame_input("mixed", 128, 64, 104)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    total, behind = cut_packets(encoded[TRUNCATED_FRAME], PASSED_PLANE, PASSED_DECODER, PASSED_KEPT)
+    if total != PASSED_PACKETS or min(behind.values()) > REGION_WORDS + DECODER_FIFO_WORDS:
+        raise SystemExit("passed: %d packets, words behind the cut %s" % (total, sorted(behind.items())))
+
+    words, header_indices = stream.stream_words(encoded)
+    result = stream.read_stream(words, DECODERS)
+    check_exact("passed", result, inputs, [0, 2, 3])
+    if result.starved_frames != [(TRUNCATED_FRAME, PASSED_PLANE, PASSED_DECODER)] or result.markers:
+        raise SystemExit("passed: starved decoders %s, close markers %s" % (result.starved_frames, result.markers))
+
+    first = stream.quad_range(result.frames, TRUNCATED_FRAME)[0]
+    end = sum(stream.quad_range(result.frames, TRUNCATED_FRAME + 1))
+    write_case("passed", words, result, encoded,
+               (header_indices[TRUNCATED_FRAME], header_indices[TRUNCATED_FRAME + 1],
+                header_indices[TRUNCATED_FRAME + 2], first, end - first, min(behind.values())))
+
+
 # ----------------------------------------------------------------------------
 # Packet that runs over the next frame header
 # ----------------------------------------------------------------------------
@@ -325,6 +424,46 @@ def overrun_case():
     if sorted(result.starved_frames) != starved or result.errors != expected:
         raise SystemExit("overrun: starved decoders %s, ERRORS %x" % (result.starved_frames, result.errors))
     write_case("overrun", words, result, encoded, (result.errors, swallowed, len(inputs)))
+
+
+OVERFLOW_FRAME = 1
+OVERFLOW_KEPT_WORDS = 2
+
+
+def overflow_case():
+    # The second packet of plane 0, decoder 0 in frame 2 keeps its first two
+    # payload words, and the stream goes on at frame 3's header, which the
+    # packet takes as payload with the words after it. That decoder then
+    # reads misaligned bits and meets symbols of more than 16 bits, of which
+    # it keeps the low 16. Frame 3 is lost as in the overrun case, and
+    # frames 1 and 4 must decode exactly.
+    inputs = [frame_input("mixed", 128, 64, 151),
+              frame_input("noise", 128, 64, 152),
+              frame_input("edges", 128, 64, 153),
+              frame_input("mixed", 128, 64, 154)]
+    encoded = stream.encode_stream(inputs, DECODERS)
+    words, header_indices = stream.stream_words(encoded)
+    frame = encoded[OVERFLOW_FRAME]
+    packet = [packet for packet in frame.packets if packet.plane == 0 and packet.decoder == 0][1]
+    number = frame.packets.index(packet)
+    start = header_indices[OVERFLOW_FRAME] + 1 + sum(1 + len(earlier.words) for earlier in frame.packets[:number])
+    if words[start] != packet.stream_words()[0] or len(packet.words) <= OVERFLOW_KEPT_WORDS + 1:
+        raise SystemExit("overflow: word %d is not the header of a packet long enough to cut" % start)
+    kept = start + 1 + OVERFLOW_KEPT_WORDS
+    words = words[:kept] + words[header_indices[OVERFLOW_FRAME + 1]:]
+
+    result = stream.read_stream(words, DECODERS)
+    if len(result.frames) != len(inputs) - 1 or result.markers:
+        raise SystemExit("overflow: %d frames, close markers %s" % (len(result.frames), result.markers))
+    for output, source in ((0, 0), (2, OVERFLOW_FRAME + 2)):
+        if result.frames[output].planes != inputs[source][0]:
+            raise SystemExit("overflow: frame %d does not decode to its input" % (source + 1))
+
+    # A decoder that kept every bit of a value must give other quads
+    wide = stream.read_stream(words, DECODERS, value_mask=-1)
+    if stream.quads(wide.frames) == stream.quads(result.frames):
+        raise SystemExit("overflow: no value above 16 bits changes the quads")
+    write_case("overflow", words, result, encoded, (result.errors, kept, len(inputs)))
 
 
 # ----------------------------------------------------------------------------
@@ -505,6 +644,10 @@ def main():
     recovery_case()
     markers_case()
     overrun_case()
+    overflow_case()
+    commit_case()
+    consecutive_case()
+    passed_case()
     pause_case()
     sizes_case()
     workload_case()

@@ -17,7 +17,7 @@ import transform
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_ROOT = os.path.join(ROOT, "tests", "cases")
 CASES = ("small", "frames", "change", "phases", "stalls", "errors", "truncation", "recovery", "markers", "overrun",
-         "pause", "sizes", "workload")
+         "overflow", "commit", "consecutive", "passed", "pause", "sizes", "workload")
 
 
 class Tally:
@@ -588,7 +588,7 @@ def case_matches(name, words=None):
     quads = read_hex(os.path.join(directory, "quads.hex"))
     params = read_hex(os.path.join(directory, "params.hex"))
     commits = {}
-    if name == "change":
+    if name in ("change", "commit"):
         values = read_hex(os.path.join(directory, "steps.hex"))
         commits[1] = [values[10 * plane:10 * plane + 10] for plane in range(4)]
     try:
@@ -599,11 +599,17 @@ def case_matches(name, words=None):
     same = expected == quads and params[0] == len(words) and params[1] == len(quads)
     if name == "errors":
         same = same and params[5] == result.errors & 0xF and params[6] == result.errors >> 4
-    if name in ("truncation", "recovery"):
+    if name in ("truncation", "recovery", "commit"):
         same = same and tuple(params[8:10]) == stream.quad_range(result.frames, make_cases.TRUNCATED_FRAME)
-    if name == "overrun":
+    if name in ("overrun", "overflow"):
         same = same and params[5] == result.errors and params[7] == len(result.frames) + 1
         same = same and words[params[6]] >> 60 == stream.FRAME_TAG
+    if name == "overflow":
+        wide = stream.read_stream(words, make_cases.DECODERS, value_mask=-1)
+        same = same and stream.quads(wide.frames) != stream.quads(result.frames)
+    if name in ("consecutive", "passed"):
+        first = stream.quad_range(result.frames, 1)[0]
+        same = same and params[8] == first and params[8] + params[9] == stream.quad_range(result.frames, 3)[0]
     if name == "markers":
         same = same and params[5] == result.errors and params[6] == len(result.markers) > 0
     return same and params[2] == len(result.frames)

@@ -277,7 +277,7 @@ def frame_tag(number):
     return number & 3
 
 
-def decode_decoder(fifo, frames, plane, decoder, layouts):
+def decode_decoder(fifo, frames, plane, decoder, layouts, value_mask):
     # Applies the decoder word rules frame by frame to the words forwarded to one (plane, decoder),
     # each with the number of its frame. The rules see only the tag, the number mod 4.
     results = []
@@ -298,7 +298,7 @@ def decode_decoder(fifo, frames, plane, decoder, layouts):
         while stop < len(fifo) and frame_tag(fifo[stop][1]) == tag:
             stop += 1
         bits = codec.bits_of_words(word for word, word_number in fifo[head:stop])
-        decoded = codec.decode_substream(bits, order, sequences[decoder], sizes)
+        decoded = codec.decode_substream(bits, order, sequences[decoder], sizes, value_mask)
 
         # a word of a later frame met early, or no word of this frame at all
         if decoded.starved:
@@ -312,7 +312,7 @@ def decode_decoder(fifo, frames, plane, decoder, layouts):
     return results, starved
 
 
-def read_stream(words, decoder_count=4, commits=None, markers=True):
+def read_stream(words, decoder_count=4, commits=None, markers=True, value_mask=codec.VALUE_MASK):
     frames, forwarded, errors = parse_stream(words, decoder_count, markers)
     result = StreamResult()
     result.errors = errors
@@ -333,7 +333,7 @@ def read_stream(words, decoder_count=4, commits=None, markers=True):
     decoded = {}
     for plane in range(PLANES):
         for decoder in range(decoder_count):
-            values, starved = decode_decoder(forwarded[(plane, decoder)], frames, plane, decoder, layouts)
+            values, starved = decode_decoder(forwarded[(plane, decoder)], frames, plane, decoder, layouts, value_mask)
             decoded[(plane, decoder)] = values
             for number in starved:
                 result.errors |= 1 << (STARVED_SHIFT + plane)

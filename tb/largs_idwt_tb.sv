@@ -1150,6 +1150,29 @@ module largs_idwt_tb;
   endtask
 
   // ==========================================================================
+  // Values above 16 bits in a damaged substream
+  // ==========================================================================
+
+  // A packet of plane 0, decoder 0 keeps two of its payload words and takes
+  // the next frame header and the words after it as payload. The decoder
+  // then reads misaligned bits and meets symbols whose value is above 16
+  // bits, of which it keeps the low 16 (Largs-IDWT Interface, section 5.2).
+  // The damaged frame is compared exactly with the model, whose quads differ
+  // from those of a decoder that keeps every bit. The lost frame's quads
+  // never come, and no stop may come either, so ERRORS must not show STOPPED.
+  task automatic run_overflow();
+    load_case("overflow");
+    if (params[6] >= stream_words || stream_memory[params[6]][63:60] != 4'hA || params[7] != params[2] + 1 ||
+        (params[5] & ERRORS_STOPPED) != 0)
+      fail("case overflow: params.hex does not give a frame header taken as payload");
+    stream_enable = 1'b1;
+    stream_limit  = stream_words;
+    power_on();
+    wait_quads(quad_total, "overflow");
+    final_checks(params[2], params[5]);
+  endtask
+
+  // ==========================================================================
   // Stream gap before the third frame
   // ==========================================================================
 
@@ -1620,8 +1643,80 @@ module largs_idwt_tb;
     register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     unspecified_quads = 0;
 
-    run_markers(3 * params[2] - TRUNCATED_FRAME - 1);
+    reset_in_recovery(1'b0);
+    reset_in_recovery(1'b1);
+
+    run_markers(params[2] - TRUNCATED_FRAME - 1);
     run_recovery();
+    run_consecutive();
+    run_passed();
+  endtask
+
+  // ==========================================================================
+  // Core reset in a recovery
+  // ==========================================================================
+
+  localparam int RESET_STOP_CYCLES = 512;
+  localparam int RESET_DROP_WORDS  = 16;
+
+  // Restarts the stream at a frame header and the quads at that frame's
+  // first quad across a core reset of the minimum length
+  task automatic reset_to_frame(input int unsigned word, input int unsigned quad);
+    clear_of_edges();
+    rst_n = 1'b0;
+    wait_cycles(4);
+    cs_count   = word;
+    quad_count = quad;
+    column     = 0;
+    clear_of_edges();
+    rst_n = 1'b1;
+  endtask
+
+  // The truncation case with WATCHDOG at 1,024, and a core reset either in
+  // the stop, after 512 cycles without a stream word or quad, while the
+  // count runs, or after the expiry, 16 words into those that the parser
+  // drops up to the next frame header. The frames from that header must
+  // decode exactly, and ERRORS and WATCHDOG must read their reset values
+  // (Largs-IDWT Interface, section 13.1).
+  task automatic reset_in_recovery(input bit dropping);
+    int unsigned next_quad;
+    int unsigned held_word;
+    int unsigned start_cycle;
+    string       what;
+
+    what      = dropping ? "while the cut frame's words are dropped" : "in the stop";
+    next_quad = first_quad_of_frame(TRUNCATED_FRAME + 1);
+    restart_case();
+    register_write(ADDR_WATCHDOG, WATCHDOG_TRUNCATION);
+    unspecified_first = params[8];
+    unspecified_quads = params[9];
+    stream_limit      = stream_words;
+    wait_quads(params[8], {"truncation: first frame before a core reset ", what});
+    wait_words(params[5] + 1, {"truncation: header of the cut frame before a core reset ", what});
+    wait_stop(RESET_STOP_CYCLES, next_quad, {"before a core reset ", what});
+
+    // Expiry, then the dropped words
+    if (dropping) begin
+      held_word   = cs_count;
+      start_cycle = cycle_count;
+      wait_words(held_word + RESET_DROP_WORDS, "truncation: words after the expiry");
+      if (cycle_count - start_cycle + RESET_STOP_CYCLES < WATCHDOG_TRUNCATION)
+        fail($sformatf("truncation: the stream resumed %0d cycles into a stop, before WATCHDOG (%0d)",
+                       cycle_count - start_cycle + RESET_STOP_CYCLES, WATCHDOG_TRUNCATION));
+      if (cs_count >= params[6])
+        fail($sformatf("truncation: stream word %0d at the core reset is past the next frame header at word %0d",
+                       cs_count, params[6]));
+    end
+    $display("truncation: core reset %s at stream word %0d, quad %0d", what, cs_count, quad_count);
+
+    unspecified_quads = 0;
+    reset_to_frame(params[6], next_quad);
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, {"WATCHDOG after a core reset ", what});
+    wait_quads(quad_total, {"truncation: frames after a core reset ", what});
+    wait_cycles(300);
+    register_expect(ADDR_FRAMES, 32'(params[2] - TRUNCATED_FRAME - 1), 32'hFFFF_FFFF, {"FRAMES after a core reset ", what});
+    register_expect(ADDR_ERRORS, 32'd0, 32'hFFFF_FFFF, {"ERRORS after a core reset ", what});
+    register_expect(ADDR_WATCHDOG, WATCHDOG_RESET, 32'hFFFF_FFFF, {"WATCHDOG at the end after a core reset ", what});
   endtask
 
   // ==========================================================================
@@ -1779,6 +1874,128 @@ module largs_idwt_tb;
   endtask
 
   // ==========================================================================
+  // Stops across several frames
+  // ==========================================================================
+
+  localparam int MAX_STOPS = 8;
+
+  int unsigned stop_count            = 0;
+  int unsigned stop_word [0:MAX_STOPS-1];
+
+  // Runs the loaded case from a core reset with WATCHDOG at limit until
+  // every quad is out, and notes each stop of at least WATCHDOG cycles
+  // without a quad or a stream word by the stream word at which it stood.
+  // Each stop must end with a stream word, and every quad from the header
+  // at word header_word on must be out within twice the time that the
+  // frames from there take alone plus WATCHDOG + 8 cycles for each stop.
+  task automatic run_with_stops(input logic [31:0] limit, input int unsigned header_word,
+                                input int unsigned frames_after, input string what);
+    int unsigned bound;
+    int unsigned header_cycle;
+    int unsigned last_cycle;
+    int unsigned last_quads;
+    int unsigned last_words;
+    bit          header_seen;
+
+    restart_case();
+    pulse_resets(RESET_CORE, 4, 0);
+    register_write(ADDR_WATCHDOG, limit);
+    bound        = 2 * frames_after * (params[4] / 2 + 3) * (params[3] / 2) + MAX_STOPS * (limit + EXPIRY_WINDOW);
+    stream_limit = stream_words;
+    stop_count   = 0;
+    header_cycle = cycle_count;
+    header_seen  = 1'b0;
+    last_cycle   = cycle_count;
+    last_quads   = quad_count;
+    last_words   = cs_count;
+    while (quad_count < quad_total) begin
+      @(negedge clk);
+      if (!header_seen && cs_count > header_word) begin
+        header_seen  = 1'b1;
+        header_cycle = cycle_count;
+      end
+      if (quad_count != last_quads || cs_count != last_words) begin
+        if (cycle_count - last_cycle >= limit) begin
+          if (cs_count == last_words)
+            fail($sformatf("%s: a stop of %0d cycles ended with quad %0d before any stream word", what,
+                           cycle_count - last_cycle, quad_count - 1));
+          if (stop_count == MAX_STOPS)
+            fail($sformatf("%s: more than %0d stops", what, MAX_STOPS));
+          $display("%s: WATCHDOG %0d, stop of %0d cycles at stream word %0d, quad %0d", what, limit,
+                   cycle_count - last_cycle, last_words, last_quads);
+          stop_word[stop_count] = last_words;
+          stop_count = stop_count + 1;
+        end
+        last_cycle = cycle_count;
+        last_quads = quad_count;
+        last_words = cs_count;
+      end
+      if ((header_seen && cycle_count - header_cycle > bound) || cycle_count - last_cycle > bound)
+        fail($sformatf("%s: quad %0d of %0d and stream word %0d of %0d, %0d cycles after word %0d (bound %0d)",
+                       what, quad_count, quad_total, cs_count, stream_words, cycle_count - header_cycle,
+                       header_word, bound));
+    end
+    $display("%s: every quad out %0d cycles after stream word %0d, bound %0d", what, last_cycle - header_cycle,
+             header_word, bound);
+  endtask
+
+  // The parser holds up to four words in its input queue, so a stop at
+  // stream word w stands in the frame whose header is before w - 4.
+  function automatic bit stop_in_frame(input int unsigned word, input int unsigned header_word,
+                                       input int unsigned next_header_word);
+    return word > header_word + 4 && word <= next_header_word + 4;
+  endfunction
+
+  localparam logic [31:0] ERRORS_PLANE0_STOP_MASK = 32'hFFFF_FF1F;
+
+  // Plane 0, decoder 0 keeps only the first packet of the second and of the
+  // third of five frames, and the regions fill behind each cut. Each cut
+  // frame must stop the stream once, in that frame, the frames after them
+  // must be exact, FRAMES must count five and ERRORS must show STOPPED and
+  // plane 0 starved.
+  task automatic run_consecutive();
+    load_case("consecutive");
+    if (params[2] != 5 || params[8] != first_quad_of_frame(1) || params[8] + params[9] != first_quad_of_frame(3))
+      fail("case consecutive: params.hex does not give two cut frames of five");
+    unspecified_first = params[8];
+    unspecified_quads = params[9];
+    run_with_stops(WATCHDOG_TRUNCATION, params[5], params[2] - 1, "consecutive");
+    if (stop_count != 2 || !stop_in_frame(stop_word[0], params[5], params[6]) ||
+        !stop_in_frame(stop_word[1], params[6], params[7]))
+      fail($sformatf("consecutive: %0d stops, first at word %0d and second at word %0d; the cut frames start at words %0d and %0d and end at word %0d",
+                     stop_count, stop_word[0], stop_word[1], params[5], params[6], params[7]));
+    final_checks_masked(params[2], ERRORS_STOPPED | ERRORS_CUT, ERRORS_PLANE0_STOP_MASK);
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    unspecified_quads = 0;
+  endtask
+
+  // ==========================================================================
+  // Stop after the damaged frame's end
+  // ==========================================================================
+
+  // The truncation frames with plane 3, decoder 2 keeping 9 of its 19
+  // packets in the second frame. The parser passes that frame's end before
+  // the regions fill, so the first stop must stand in the third frame. The
+  // samples of the second and third frames are not specified, but every
+  // quad of them must come with quad_sof and quad_eol, and the fourth frame
+  // must be exact. FRAMES must count four and ERRORS must show STOPPED and
+  // plane 3 starved (Largs-IDWT Interface, sections 4.7 and 15).
+  task automatic run_passed();
+    load_case("passed");
+    if (params[2] != 4 || params[8] != first_quad_of_frame(1) || params[8] + params[9] != first_quad_of_frame(3))
+      fail("case passed: params.hex does not give the quads of the second and third frames");
+    unspecified_first = params[8];
+    unspecified_quads = params[9];
+    run_with_stops(WATCHDOG_TRUNCATION, params[5], params[2] - 1, "passed");
+    if (stop_count == 0 || !stop_in_frame(stop_word[0], params[6], params[7]))
+      fail($sformatf("passed: %0d stops, the first at stream word %0d, where the third frame runs from word %0d to %0d",
+                     stop_count, stop_word[0], params[6], params[7]));
+    final_checks_masked(params[2], ERRORS_STOPPED | ERRORS_RECOVERY, ERRORS_RECOVERY_MASK);
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    unspecified_quads = 0;
+  endtask
+
+  // ==========================================================================
   // Step commit between frames
   // ==========================================================================
 
@@ -1808,6 +2025,77 @@ module largs_idwt_tb;
                         $sformatf("STEP plane %0d band %0d", plane, band));
     end
     run_saturate(params[2]);
+    commit_around_damage(1'b0);
+    commit_around_damage(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Step commit around a damaged frame
+  // ==========================================================================
+
+  localparam logic [31:0] WATCHDOG_COMMIT   = 32'd1024;
+  localparam int          COMMIT_STOP_CYCLES = 512;
+
+  // Plane 0, decoder 0 keeps only the first packet of the second of four
+  // frames, and the regions fill behind the cut. New steps are committed
+  // before the cut frame's header, so that they go with it, or while its
+  // stop holds the stream, so that they go with the third frame. The cut
+  // frame's samples are not specified, and the third and fourth frames
+  // must decode exactly with the new steps, after which COMMIT reads 0.
+  task automatic commit_around_damage(input bit in_stop);
+    int unsigned next_quad;
+    string       what;
+
+    what = in_stop ? "commit in the stop" : "commit before the cut frame";
+    restart_case();
+    pulse_resets(RESET_CORE, 4, 0);
+    load_case("commit");
+    load_steps("commit");
+    next_quad = first_quad_of_frame(2);
+    if (params[8] != first_quad_of_frame(1) || params[8] + params[9] != next_quad)
+      fail("case commit: params.hex does not give the cut frame's quads");
+    unspecified_first = params[8];
+    unspecified_quads = params[9];
+    register_write(ADDR_WATCHDOG, WATCHDOG_COMMIT);
+    for (int plane = 0; plane < 4; plane++) begin
+      for (int band = 0; band < 10; band++)
+        register_write(step_address(plane, band), step_values[10 * plane + band]);
+    end
+
+    // Commit before the cut frame's header, or in its stop
+    stream_limit = in_stop ? stream_words : params[5];
+    wait_words(params[5] + (in_stop ? 1 : 0), {"commit: ", what});
+    if (in_stop) begin
+      wait_quads(params[8], {"commit: first frame, ", what});
+      last_commit_stop();
+    end
+    register_write(ADDR_CONTROL, 32'd3);
+    register_expect(ADDR_CONTROL, 32'd3, 32'hFFFF_FFFF, {"CONTROL with the commit pending, ", what});
+    if (in_stop && quad_count >= next_quad)
+      fail("commit: the cut frame was completed before the commit in its stop");
+    stream_limit = stream_words;
+    wait_quads(quad_total, {"commit: ", what});
+    final_checks_masked(params[2], ERRORS_STOPPED | 32'h0000_0010, 32'hFFFF_FF1F);
+    register_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    unspecified_quads = 0;
+  endtask
+
+  // Waits until no stream word or quad has moved for COMMIT_STOP_CYCLES
+  task automatic last_commit_stop();
+    int unsigned last_cycle;
+    int unsigned last_quads;
+    int unsigned last_words;
+    last_cycle = cycle_count;
+    last_quads = quad_count;
+    last_words = cs_count;
+    while (cycle_count - last_cycle < COMMIT_STOP_CYCLES) begin
+      @(negedge clk);
+      if (quad_count != last_quads || cs_count != last_words) begin
+        last_cycle = cycle_count;
+        last_quads = quad_count;
+        last_words = cs_count;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2422,6 +2710,9 @@ module largs_idwt_tb;
       end
       "truncation": begin
         run_truncation();
+      end
+      "overflow": begin
+        run_overflow();
       end
       "pause": begin
         run_pause();
