@@ -31,6 +31,7 @@
       "+test=stalls +seed=1",
       "+test=errors",
       "+test=truncation",
+      "+test=overflow",
       "+test=pause",
       "+test=resets",
       "+test=regs",

@@ -1401,6 +1401,10 @@ Bench run ``+test=truncation`` (H1)            failed in run 24: the stream stop
                                                revision under ``signoff --only
                                                design,bench``, with the other ten (section
                                                10.4)
+Bench run ``+test=overflow``                   fails and is listed as pending: the decoder
+                                               takes p of Largs-IDWT Interface, section 5.3
+                                               from the zero count, not from the kept 16-bit
+                                               value, and 73 of 6,144 quads differ
 Partition bench, three runs at its ports       all pass under ``signoff``
 Mutants, top                                   25 of 30 caught in run 24, against 85%
                                                (open); 26 of 30 and 18 or 19 of 20 with
@@ -1512,6 +1516,10 @@ Run                         Checks
                             third frames keep their quads with ``quad_sof`` and
                             ``quad_eol``, the fourth is exact, and ERRORS holds STOPPED
                             and plane 3 starved
+``+test=overflow``          a packet that keeps two payload words and takes the next frame
+                            header as payload, so a decoder meets values above 16 bits:
+                            the damaged frame exactly the model's, which keeps the low 16
+                            bits, and ERRORS without STOPPED (a listed miss, section 10.3)
 ``+test=pause``             the stream paused after the next frame's first packets
 ``+test=resets``            each reset alone, both together, in traffic, at the minimum
                             length, from random states, swept across a register transfer,
