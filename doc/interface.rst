@@ -333,8 +333,9 @@ A coefficient of band b is decoded with that band's context as follows.
    is unchanged.
 2. Otherwise a symbol with parameter k is read, giving u. The coefficient is
    q = u / 2 for an even u and q = -(u + 1) / 2 for an odd u.
-3. The parameter is then updated. With p = u >> k, k becomes min(k + 1, 14) if the
-   symbol was an escape or p >= 2. Otherwise k becomes k - 1 if p = 0, k > 0 and
+3. The parameter is then updated. With p = z, the symbol's zero count, k becomes
+   min(k + 1, 14) if the symbol was an escape or p >= 2. Below 65536, p equals
+   u >> k, and only a damaged substream codes a larger value. Otherwise k becomes k - 1 if p = 0, k > 0 and
    u < 2^(k - 1). Otherwise k is unchanged.
 4. If u = 0 and k was 0 before the update, a RUN symbol with parameter 3 follows
    at once, giving r, and rc becomes r. The RUN symbol belongs to this

@@ -204,7 +204,10 @@ def decode_substream(bits, order, positions, band_sizes, value_mask=VALUE_MASK):
         if escaped:
             k_state[band] = min(k + 1, K_MAX)
         else:
-            k_state[band] = next_k(k, value)
+            # The parameter follows the zero count, also where the value
+            # kept is shorter than the one coded.
+            zeros = end - 1 - k - bit_position
+            k_state[band] = next_k(k, (zeros << k) | (value & ((1 << k) - 1)))
 
         # zero run
         if value == 0 and k == 0:
