@@ -4,8 +4,10 @@
 include = "signoff/idwt_plane.limits.toml"
 design  = "designs/idwt_plane.json"
 
-# The equivalence proof of one mutant took 15 s of its 19 s limit on an idle
-# machine and ran out beside the top's flow, so time-outs are doubled.
+# Patience does not reach the mutant check, whose proofs get 20 s of CPU
+# each at patience 2 and 8 alike. Survivor 18's proof needs 21 s to find its
+# difference, and those of 3 and 23 are undecided after 900 s, so no value
+# decides them. The value is run 24's.
 patience = 2
 
 [files]

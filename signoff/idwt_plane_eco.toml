@@ -7,8 +7,10 @@ include = "signoff/idwt_plane.limits.toml"
 # the RTL, model and benches taken from the patched copy.
 design  = "build/eco/idwt_plane.json"
 
-# The equivalence proof of one mutant took 15 s of its 19 s limit on an idle
-# machine and ran out beside the top's flow, so time-outs are doubled.
+# Patience does not reach the mutant check, whose proofs get 20 s of CPU
+# each at patience 1, 2 and 8 alike. Survivor 18's proof needs 23 s to find
+# its difference, and those of 3, 15 and 23 are undecided after 900 s, so no
+# value decides them. The value is run 24's.
 patience = 2
 
 [files]
