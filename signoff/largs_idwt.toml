@@ -5,7 +5,10 @@ include = "signoff/largs_idwt.limits.toml"
 design  = "design.json"
 
 # The GDS holds four routed partitions, so layout checks take several
-# times the partition's run.
+# times the partition's run. Patience does not reach the mutant check, whose
+# proofs get 20 s and set-aside analyses 65 s of CPU at patience 4 and 8
+# alike. Survivor 22's proof needs 221 s to find its difference, and those of
+# 0, 5, 7, 20 and 24 are undecided after 900 s.
 patience = 4
 
 [files]
