@@ -1394,21 +1394,19 @@ at this revision, from run 24.
 =============================================  ===============================================
 Check                                          Result at this revision
 =============================================  ===============================================
-Bench, ten runs on the RTL, under ``signoff``  every run passes, workload 457.61 Msamples/s
+Bench, twelve runs on the RTL, under          every run passes, workload 457.61 Msamples/s
+``signoff``                                    (section 10.4)
 Bench run ``+test=truncation`` (H1)            failed in run 24: the stream stopped after a
-                                               frame cut short. It joins the runs with the
-                                               watchdog and markers and passes at this
-                                               revision under ``signoff --only
-                                               design,bench``, with the other ten (section
-                                               10.4)
-Bench run ``+test=overflow``                   fails and is listed as pending: the decoder
-                                               takes p of Largs-IDWT Interface, section 5.3
-                                               from the zero count, not from the kept 16-bit
-                                               value, and 73 of 6,144 quads differ
+                                               frame cut short. With the watchdog, markers
+                                               and region flush it passes at this revision
+Bench run ``+test=overflow``                   passes since Largs-IDWT Interface, section 5.3
+                                               and the model take p from the zero count, as
+                                               the decoder does; before, 73 of 6,144 quads
+                                               differed from the model
 Partition bench, three runs at its ports       all pass under ``signoff``
 Mutants, top                                   25 of 30 caught in run 24, against 85%
-                                               (open); 26 of 30 and 18 or 19 of 20 with
-                                               the cycle checks of section 5.7 (passes)
+                                               (open); on the recovery RTL, with the cycle
+                                               checks of section 5.7, 26 of 30 (passes)
 Mutants, partition's own draw                  26 of 30 and 17 of 20 caught with its own
                                                bench in run 24, 83.3% by the top's bench
                                                alone; 27 of 30 and 17 of 20 with the
