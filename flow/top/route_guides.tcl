@@ -151,26 +151,6 @@ legalize
 # Global route
 # ============================================================================
 
-# Clock nets with a pin in the south band route without the tree's wide
-# spacing rule. At the foot of the channel the clk and reg_clk roots, the
-# band's feed and the register port's nets meet, and the global router gave
-# up the rule there itself after 50 rounds for each net: one net in run 24,
-# three in run 25 and four in a run with the watchdog logic, which still
-# overflowed.
-set band_top   [to_dbu $band_north]
-set band_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[lindex [$iterm getAvgXY] 2] < $band_top} {
-            $net setNonDefaultRule NULL
-            incr band_nets
-            break
-        }
-    }
-}
-puts "band clock nets without the wide rule: $band_nets"
-
 # Metal2 and Metal3 keep room for pin access, the upper layers little.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
