@@ -24,7 +24,13 @@ freeze had an independent review of their own that worked concrete cases
 through them. H1 is a hazard found later with the reference model. Its fix, a
 recovery from damaged streams at the top, changed the architecture of the
 stream parser, the substream buffer and the link senders after the freeze, and
-an independent review worked concrete cases through it, H2 to H7. V1 is a cost
+an independent review worked concrete cases through it, H2 to H7. Its other
+cases (a cut in each substream, a lost or damaged packet header, a cut in a
+frame's last packet, two cuts in a row, a cut with four frames in flight, a
+step commit around a cut and a core reset during the recovery) showed no fault
+on the fixed RTL. Two cuts in a row, the step commit and the core reset are
+cases of the bench runs truncation and change; the others ran on a copy of the
+bench only. V1 is a cost
 in cycles found with the bench's cycle checks, left for a later release because
 the partition's RTL is frozen.
 
@@ -298,17 +304,20 @@ Flat timing across both levels has run on the top of run 13.
 |      |          | (16,662 to 16,916 cycles with WATCHDOG at  |                                          | cycles (measured 1,026 and 2,050). |
 |      |          | 16,384).                                   |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| H5   | minor    | Review of H1: a damaged substream can code | The model keeps the low 16 bits, and     | Review runs on a copy of the bench |
-|      |          | a value above 16 bits. The reference model | Largs-IDWT Interface, section 5.2 states | (short_p0_d0 and two more, exact   |
-|      |          | kept it, the decoder keeps its low 16      | it. Conformant cases are unchanged.      | after the change). The bench run   |
-|      |          | bits, so a packet cut short gave 34 quads  |                                          | +test=errors, overrun case, is     |
-|      |          | that differ from the model.                |                                          | exact against the model but does   |
-|      |          |                                            |                                          | not reach a value above 16 bits.   |
+| H5   | minor    | Review of H1: a damaged substream can code | The model keeps the low 16 bits and      | Bench run +test=overflow, exact    |
+|      |          | a value above 16 bits. The reference model | takes p from the zero count, as the      | against the model; the case        |
+|      |          | kept it, the decoder keeps its low 16      | frozen decoder does, and Largs-IDWT      | generator checks that a model      |
+|      |          | bits, so a packet cut short gave 34 quads  | Interface, sections 5.2 and 5.3 state    | keeping every bit gives other      |
+|      |          | that differ from the model. A later case   | both. Conformant cases are unchanged.    | quads (91 of 6,144).               |
+|      |          | showed the decoder also taking the         |                                          |                                    |
+|      |          | parameter update from the zero count,      |                                          |                                    |
+|      |          | where the model took it from the 16 bits   |                                          |                                    |
+|      |          | kept (73 of 6,144 quads).                  |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| H6   | major    | Where the parser has passed the damaged    | None at the top alone. The waiting       | Probe run on a copy of the bench,  |
-|      |          | frame's end before the regions fill, the   | decoder needs a word of the next frame,  | not in the bench runs.             |
-|      |          | watchdog expires in the next frame and     | which stands behind the words that the   |                                    |
-|      |          | drops the rest of it, so an intact frame   | stopped planes hold, and the decoder     |                                    |
+| H6   | major    | Where the parser has passed the damaged    | None at the top alone. The waiting       | Bench run +test=truncation, passed |
+|      |          | frame's end before the regions fill, the   | decoder needs a word of the next frame,  | case: the one stop comes 12 words  |
+|      |          | watchdog expires in the next frame and     | which stands behind the words that the   | into frame 3, frames 2 and 3 are   |
+|      |          | drops the rest of it, so an intact frame   | stopped planes hold, and the decoder     | complete, frame 4 is exact.        |
 |      |          | is lost with the damaged one (plane 3,     | word rules have no word that a decoder   |                                    |
 |      |          | decoder 2 keeping 9 of its 19 packets:     | skips. Largs-IDWT Interface, sections    |                                    |
 |      |          | frame 3 all zeros, frame 4 exact).         | 4.7 and 15.                              |                                    |
