@@ -36,7 +36,7 @@ the partition's RTL is frozen.
 
 The next table lists every finding with its failing case, its severity, the fix
 and the test or run that covers it. Bench runs are those of the top's testbench,
-named by their ``+test`` argument. The eleven runs that the ``signoff`` command
+named by their ``+test`` argument. The twelve runs that the ``signoff`` command
 runs pass at this revision. The partition bench drives one plane partition at its
 own ports, and its three runs (``+case=small +plane=0``,
 ``+case=frames +plane=3 +seed=1`` and ``+case=frames +plane=1 +seed=2
@@ -368,8 +368,15 @@ the top's draw catches 26 of 30 and 18 or 19 of 20, and the partition's draw 27 
 clock gates"). On the patched RTL of the late change the ECO top's draw
 catches 26 of 30 and 18 of 20, and the ECO partition's 26 of 30 and 17 of 20
 with both benches but 83.3% by the top's bench alone, below the 85% that a
-release needs. The next table gives each survivor, numbered as the check
-numbers it, with the two that are now caught.
+release needs. On the recovery RTL of this revision (``signoff run --only
+mutants`` on each configuration) the top's draw catches 26 of 30 (survivors
+0, 5, 20 and 24, where 20 is the earlier 17), the ECO top's 26 of 30 (0, 6, 20
+and 24), the partition's 27 of 30 (3, 18 and 23) and the ECO partition's 26 of
+30 (3, 15, 18 and 23), each with both benches. The command's equivalence
+proofs stop at 20 s of processor time at any ``patience``; run by hand for
+900 s, the proofs of Partition 18 and Top 22 find a difference, and the
+others stay undecided. The next table gives each survivor, numbered as the
+check numbers it, with the two that are now caught.
 
 +---------------+------------------------------------+------------------------------------------------------------+
 | Mutant        | Change                             | Why no output can differ, or what it changes               |

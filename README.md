@@ -19,14 +19,14 @@ byte, as runs 22 and 23).
 
 **Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
 started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
-Later commits change records, this README and pending rows, add the top
-bench's cycle checks (commit 165d83d), and change the top: its clock tree,
-clock-path slew limit and clock report (commit 9bf80b8 on), and its RTL for
-the recovery from damaged streams (commit dafd5d2 on). It is not signed off: the partition is signed off (SIGNOFF PASS), but the top, the ECO partition and the ECO top are SIGNOFF
-OPEN on their mutant draws (25 of 30 caught, against 85%), and the ECO top
-also on its levels check, which follows the ECO partition's open run; every
-other check of the command passes at all four levels, and so do the
-project's own scripts.
+It is not signed off: the partition is signed off (SIGNOFF PASS), but the
+top, the ECO partition and the ECO top are SIGNOFF OPEN on their mutant
+draws (25 of 30 caught, against 85%), and the ECO top also on its levels
+check; every other check of the command passes at all four levels, and so
+do the project's own scripts. Later commits change the top (its RTL for the
+recovery from damaged streams, its clock tree and clock-path slew limit) and
+the bench, and the Status section says what has run on them; the changed top
+does not yet route.
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -74,90 +74,80 @@ sign-off limits hold both die areas as goals. Two RTL changes after the
 freeze, each with a report as its reason and an independent review, are
 given in Largs-IDWT Specification, section 7.7: the decoder's bit-window loop
 (commit 2d2b708) and per-SRAM registers at the substream SRAMs (commit
-5b50cbc). The partition's floorplan holds the frozen core height.
+5b50cbc). The partition's floorplan holds the frozen core height. A third,
+after release 1.0, is at the top alone: the recovery from damaged streams
+(hazard H1, commits dafd5d2 to e0b94d4).
 
 ## Status
 
 Release 1.0 is declared at commit ee23dc3, from the clean-checkout run 24
 (started 2026-12-25, 19:03 UTC). The release is not signed off: only the
 partition gives SIGNOFF PASS; the top, the ECO partition and the ECO top are
-open on their mutant draws, whose survivors are argued in Largs-IDWT Design
-Review, section 2, and hazard H1 stands as a listed miss. The figures of this
-README come from run 24 unless a row names another run.
+open on their mutant draws in run 24. The figures of the table above come from
+run 24 unless a row names another run.
 
-Closed:
+Since release 1.0 the top has changed, and no clean-checkout run of the
+changed design has been made yet, so release 1.1 is not declared. The
+partition's RTL, scripts and database are unchanged.
 
-- Partition signed off: SIGNOFF PASS in run 24 from a clean checkout (setup
-  +0.080 ns, hold +0.025 ns, 43,748 placed cells); its netlist and DEF are
-  the same, byte for byte, as in runs 14, 20 and 22.
-- Top: every check of the command passes in run 24 but mutants: routing
-  with no router violation, the kit's DRC and LVS clean, electrical, slack
-  (setup +0.500 ns, hold +0.053 ns), clocks, crossings, IR (0.10%), levels.
-  Run 22's routing and DRC misses (patches dropped by route repair's last
-  extraction) are closed by commit 2a50060, which writes the routed
-  database before each extraction; the fix stands at each stage's save
-  point, so a stage that extracts after routing must write its database
-  first.
-- Top capacitance: the electrical rounds of route repair buffer each driver
-  within 5% of a limit after the last full reroute; the electrical check
-  passes in runs 22 and 24.
-- ECO partition: every check but mutants passes in run 24 (slack, frozen,
-  equivalence, routing, DRC, LVS among them); hold +0.051 ns after the hold
-  round of the ECO fix stage; 4.51% of the cells added or changed, outline
-  and pins kept, 98 frozen cells moved by the fix round.
-- ECO top: every check but mutants and levels passes in run 24 (routing,
-  DRC, LVS, slack with setup +0.500 ns and hold +0.048 ns, electrical, IR).
-- Flat timing of the frozen design and of the four ECO partitions passes in
-  both modes, setup at the slow and hold at the fast corner; scan shift
-  through every chain of both levels, the four-state simulation, the
-  floorplan checks and the clock report pass (run 24, before the clock-path
-  slew limit).
-- `make signoff` from a clean checkout runs every stage and both designs'
-  sign-off; run 24 took 4 h 21 min to the top's GDS and about 5 h 50 min to
-  the ECO top's sign-off verdict, three stages side by side, with stage
-  times in its record.
-- Hand-off: `make handoff HANDOFF_RUN=24` builds the views of both designs
-  from run 24's databases (Largs-IDWT Integration Notes).
-- The routed congestion maps are drawn by `make congestion-map-partition
-  congestion-map-top` (run 24).
-- The unit benches' time-outs follow this machine, which runs them about
-  half as fast as the earlier one (decoder units 400 s, top units 60 s). A
-  hung run still fails.
+- Top RTL (commits dafd5d2 to e0b94d4): the recovery from damaged streams
+  of Largs-IDWT Interface, section 4.7 (frame-close markers, the stream
+  watchdog with its WATCHDOG register, and the flush of the regions at an
+  expiry), and the configuration-access check in the top's RTL, where every
+  bench and mutant run makes it. An independent review worked concrete cases
+  through the change (Design Review, H2 to H7).
+- Bench: twelve runs (Largs-IDWT Specification, section 10.4) pass under
+  `signoff run --only lock,design,bench`, among them `+test=truncation`
+  (hazard H1), which stops the stream with the watchdog off and recovers with
+  it on, and `+test=overflow`. The cycle checks of Specification, sections
+  4.2 and 5.7 catch top mutant 22 and partition mutant 8.
+- Mutants on this revision (`signoff run --only mutants`): top 26 of 30
+  (passes), ECO top 26 of 30 (passes), partition 27 of 30 with both benches,
+  ECO partition 26 of 30 with both benches. At a release only the top's
+  bench counts: by it the partition's draw catches 86.7% and the ECO
+  partition's 83.3%, so `signoff run --release` would fail on the ECO
+  partition.
+- Top clock tree (commit 9bf80b8 on): the link senders' clock gates hang on
+  the register tree, and the constraints hold every clock pin to 0.40 ns,
+  which the clock report checks at every corner and mode. Run 25 took the
+  new tree to the top's final database on the release RTL (worst clock pin
+  0.325 ns, setup +0.330 ns, hold +0.039 ns under `signoff run --only
+  timing`).
+- Top rebuild on the recovery RTL (run 26, on a copy of run 24's build):
+  placement and the clock tree pass (setup +0.746 ns, hold +0.100 ns at the
+  tree stage), but the global route does not close at the foot of the lower
+  channel, where the band's nets, the clock roots, the new tree's band feed
+  and the recovery logic's nets meet (run record "Top rebuilt on the
+  recovery RTL"). Detailed routing, the GDS and the sign-off of the changed
+  top and ECO top have not run.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Mutants: in run 24 the top's draw and the ECO top's caught 25 of 30
-  against 85%, and the ECO partition's 25 of 30. Since the bench checks the
-  cycles of Largs-IDWT Specification, section 5.7 (commit 165d83d), the
-  mutant checks pass at the top, the ECO top and the ECO partition (26 of 30
-  each), and their rows have left `signoff/pending`; the remaining
-  survivors are argued in Design Review, section 2. No whole sign-off run has
-  been made since run 24. At a release only the top's bench counts: by it
-  the partition's draw catches 86.7% and the ECO partition's 83.3%, so
-  `signoff run --release` would still fail on the ECO partition. The ECO
-  top's levels check follows the ECO partition's open run 24.
-- Clock-path slew: the constraints hold every clock pin to 0.40 ns, which
-  run 24's database misses at two link sender clock gates (0.456 and
-  0.450 ns, slow corner). The rebuilt tree of run 25 meets it (worst
-  0.325 ns, in the partitions) but has had no clean-checkout run (record
-  "Link sender clock gates on the register tree").
-- Hazard H1: `+test=truncation` shows the stream stopping after a frame cut
-  short; it is a listed miss, not a sign-off run. Three frames in a row with
-  no word for one decoder are not recovered either.
+- The whole sign-off of the changed top and ECO top, and the release run.
+- Clock-path slew: run 24's database misses the 0.40 ns limit at two link
+  sender clock gates (0.456 and 0.450 ns, slow corner); run 25's tree meets
+  it (record "Link sender clock gates on the register tree").
+- The ECO top's levels check follows the ECO partition's open run 24.
+- `signoff run --release` would fail on the ECO partition's draw by the
+  top's bench alone (83.3%, survivors 3, 15, 18 and 23, argued in Design
+  Review, section 2).
+- Hazard H6 of the Design Review: a stop after the damaged frame's end costs
+  the next frame too (Largs-IDWT Interface, section 15); no fix at the top
+  alone.
 - The partition's setup margin at sign-off is +0.080 ns, short of the 0.10 ns
   aimed for.
-- The assertion that the top never sends a configuration access in a
-  partition's first cycle after its reset cannot stand in the top's bench,
-  whose sign-off design check forbids a bench that reaches inside the design;
-  it held in a copy of the bench, and the bench checks the release at the
-  top's ports instead.
+- The command's mutant proofs run under a fixed CPU limit of 20 s
+  (`prlimit --cpu=20`) at every `patience`, where its help says that
+  patience multiplies every time-out; given 900 s by hand, no undecided
+  survivor was decided except ECO partition 18 and top 22, which differ
+  (22 is caught by the cycle checks). No verdict rests on it, so no pending
+  row is written.
 - The flow's closure report counts capacitance misses with
   `sta::max_capacitance_violation_count`, which read 0 on run 20's top with
   one output over its 300 fF limit; the electrical rounds read the limits
   with `report_check_types` instead, and the cause was not found.
 - Repeated flow code left from earlier revisions: the partition's and the
-  top's closure procedures, clock tree and stream scripts (the duplicates
-  tool finds nothing repeated in this revision's changes).
+  top's closure procedures, clock tree and stream scripts.
 
 ## Tools
 
