@@ -41,6 +41,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 23   largs_idwt, route repair    GDS             +0.500          0               +0.066 fast, +0.053 slow          0         not read   not read       Electrical and hold rounds on the routed databases
 24   clean checkout, all         GDS             +0.500 top      0               +0.053 top, +0.025 partition      0         clean      478,695 cells  Clean-checkout sign-off run
 25   largs_idwt, gate taps       final database  +0.330          0               +0.039 fast (shift)               0         0 markers  not read       Link sender clock gates on the register tree
+26   largs_idwt, recovery RTL    global route    +0.746 (tree)   0 (tree)        +0.100 fast (tree)                > 0       not run    471,093 cells  Top rebuilt on the recovery RTL
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
