@@ -50,6 +50,10 @@ module top_parser_tb;
         .cs_ready             (cs_ready),
         .cs_data              (cs_data),
         .stream_enable        (stream_enable),
+        .watchdog_serial      (1'b0),
+        .watchdog_last        (1'b0),
+        .output_moved         (1'b0),
+        .output_held          (1'b0),
         .write_valid          (write_valid),
         .write_plane          (write_plane),
         .write_decoder        (write_decoder),
@@ -66,7 +70,9 @@ module top_parser_tb;
         .error_header         (error_header),
         .error_index          (error_index),
         .error_parity         (error_parity),
-        .error_length         (error_length)
+        .error_length         (error_length),
+        .error_stopped        (),
+        .flush_start          ()
     );
 
     always #(PERIOD / 2.0) clk = ~clk;
@@ -105,6 +111,7 @@ module top_parser_tb;
     reg [63:0] expect_data   [0:MAX_WORDS-1];
     reg [4:0]  expect_region [0:MAX_WORDS-1];
     reg [1:0]  expect_frame  [0:MAX_WORDS-1];
+    reg        expect_marker [0:MAX_WORDS-1];
     integer    expect_writes = 0;
 
     // expected pushes: {parity, height, width}
@@ -124,6 +131,8 @@ module top_parser_tb;
     integer model_count = 0;
     integer model_keep = 0;
     integer model_region = 0;
+    reg     model_fed [0:31];
+    integer model_index;
 
     integer seed = 1;
 
@@ -136,6 +145,26 @@ module top_parser_tb;
         end
     endfunction
 
+    // A frame header closes the open frame, and each region that got no word
+    // of it first gets an all-zero marker word (Largs-IDWT Interface, 4.7).
+    task model_close;
+        begin
+            if (model_open) begin
+                for (model_index = 0; model_index < 4 * N_DEC; model_index = model_index + 1) begin
+                    if (!model_fed[model_index]) begin
+                        expect_data[expect_writes]   = 64'd0;
+                        expect_region[expect_writes] = model_index;
+                        expect_frame[expect_writes]  = model_frame[1:0];
+                        expect_marker[expect_writes] = 1'b1;
+                        expect_writes = expect_writes + 1;
+                    end
+                end
+            end
+            for (model_index = 0; model_index < 32; model_index = model_index + 1)
+                model_fed[model_index] = 1'b0;
+        end
+    endtask
+
     task model_word;
         input [63:0] word;
         reg [3:0] tag;
@@ -146,12 +175,15 @@ module top_parser_tb;
                     expect_data[expect_writes]   = word;
                     expect_region[expect_writes] = model_region;
                     expect_frame[expect_writes]  = model_frame[1:0];
+                    expect_marker[expect_writes] = 1'b0;
                     expect_writes = expect_writes + 1;
+                    model_fed[model_region] = 1'b1;
                 end
                 model_count = model_count - 1;
                 if (model_count == 0)
                     model_state = 0;
             end else if (tag == 4'hA && size_valid(word[31:16], word[15:0])) begin
+                model_close;
                 expect_push[expect_pushes] = {word[56], word[11:4], word[28:20]};
                 expect_pushes = expect_pushes + 1;
                 model_open   = 1;
@@ -159,6 +191,7 @@ module top_parser_tb;
                 model_frame  = model_frame + 1;
                 model_state  = 0;
             end else if (tag == 4'hA) begin
+                model_close;
                 expect_header = expect_header + 1;
                 model_open    = 0;
                 model_state   = 2;
@@ -240,6 +273,15 @@ module top_parser_tb;
     // hold more than a region's size in one.
     integer occupancy [0:REGIONS-1];
     integer writes_seen = 0;
+    integer markers_seen = 0;
+    integer markers_before = 0;
+    integer push_waits = 0;
+    integer push_waits_before = 0;
+
+    // cycles in which the parser holds a frame header for its push
+    always @(posedge clk)
+        if (rst_n && push_toggle != push_done_toggle)
+            push_waits = push_waits + 1;
     integer return_percent = 50;
     integer region;
     integer lane;
@@ -257,6 +299,8 @@ module top_parser_tb;
                      region != expect_region[writes_seen] ||
                      write_frame !== expect_frame[writes_seen])
                 fail("payload write differs from the model");
+            else if (expect_marker[writes_seen])
+                markers_seen = markers_seen + 1;
             writes_seen = writes_seen + 1;
             occupancy[region] = occupancy[region] + 1;
             if (occupancy[region] > REGION)
@@ -501,11 +545,18 @@ module top_parser_tb;
         // full rate
         valid_percent = 100;
         stream_limit = phase_words[2];
+        // A frame header holds the stream while its push waits, and one that
+        // closes a frame with empty regions for one cycle a marker
+        // (Largs-IDWT Interface, 4.6 and 4.7). Every other cycle takes a word,
+        // less the queue's few cycles after each hold.
         repeat (30) @(posedge clk);
         gap_taken = sent;
+        markers_before = markers_seen;
+        push_waits_before = push_waits;
         repeat (200) @(posedge clk);
-        $display("full rate: %0d words in 200 cycles", sent - gap_taken);
-        if (sent - gap_taken < 190)
+        $display("full rate: %0d words, %0d markers and %0d push cycles in 200 cycles", sent - gap_taken,
+                 markers_seen - markers_before, push_waits - push_waits_before);
+        if (sent - gap_taken + markers_seen - markers_before + push_waits - push_waits_before < 190)
             fail("stream slower than one word a cycle");
         run_phase(2, "full rate");
 

@@ -119,7 +119,10 @@ module top_register_tb;
         .error_index      (error_event_far[1]),
         .error_parity     (error_event_far[2]),
         .error_length     (error_event_far[3]),
+        .error_stopped    (1'b0),
         .stream_enable    (stream_enable),
+        .watchdog_serial  (),
+        .watchdog_last    (),
         .size_valid       (size_valid),
         .size_width       (size_width),
         .size_height      (size_height),
@@ -584,7 +587,7 @@ module top_register_tb;
         // unmapped addresses read 0 and take no write
         for (index = 0; index < 4; index = index + 1)
             cfg_writes[index] = 0;
-        register_access(1'b1, 16'h0005, 32'hFFFF_FFFF);
+        register_access(1'b1, 16'h0006, 32'hFFFF_FFFF);
         register_access(1'b1, 16'h010A, 32'hFFFF_FFFF);
         register_access(1'b1, 16'h013F, 32'hFFFF_FFFF);
         register_access(1'b1, 16'h0140, 32'hFFFF_FFFF);
@@ -593,7 +596,7 @@ module top_register_tb;
         register_access(1'b1, 16'h0002, 32'hFFFF_FFFF);
         register_access(1'b1, 16'h0004, 32'hFFFF_FFFF);
         register_access(1'b1, 16'h0000, 32'hFFFF_FFFF);
-        register_expect(16'h0005, 32'd0, "unmapped");
+        register_expect(16'h0006, 32'd0, "unmapped");
         register_expect(16'h010A, 32'd0, "which_band 10");
         register_expect(16'h010F, 32'd0, "which_band 15");
         register_expect(16'h0140, 32'd0, "past the steps");
