@@ -277,7 +277,7 @@ def frame_tag(number):
     return number & 3
 
 
-def decode_decoder(fifo, frames, plane, decoder, layouts, value_mask):
+def decode_decoder(fifo, frames, plane, decoder, layouts, value_mask=codec.VALUE_MASK):
     # Applies the decoder word rules frame by frame to the words forwarded to one (plane, decoder),
     # each with the number of its frame. The rules see only the tag, the number mod 4.
     results = []
