@@ -101,12 +101,13 @@ partition's RTL, scripts and database are unchanged.
   (hazard H1), which stops the stream with the watchdog off and recovers with
   it on, and `+test=overflow`. The cycle checks of Specification, sections
   4.2 and 5.7 catch top mutant 22 and partition mutant 8.
-- Mutants on this revision (`signoff run --only mutants`): top 26 of 30
+- Mutants on the RTL of commit e0b94d4, which later commits leave as it is
+  (`signoff run --only mutants`, with the bench of this revision): top 26 of 30
   (passes), ECO top 26 of 30 (passes), partition 27 of 30 with both benches,
   ECO partition 26 of 30 with both benches. At a release only the top's
-  bench counts: by it the partition's draw catches 86.7% and the ECO
-  partition's 83.3%, so `signoff run --release` would fail on the ECO
-  partition.
+  bench counts: by it the partition's draw caught 86.7% and the ECO
+  partition's 83.3% on the release RTL with the cycle checks (not measured
+  again since), so `signoff run --release` would fail on the ECO partition.
 - Top clock tree (commit 9bf80b8 on): the link senders' clock gates hang on
   the register tree, and the constraints hold every clock pin to 0.40 ns,
   which the clock report checks at every corner and mode. Run 25 took the
@@ -123,7 +124,10 @@ partition's RTL, scripts and database are unchanged.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- The whole sign-off of the changed top and ECO top, and the release run.
+- The top's global route on the recovery RTL (rows `largs_idwt:routing` and
+  `largs_idwt_eco:routing`), and after it the whole sign-off of the changed
+  top and ECO top, `signoff run --release` at all four configurations and
+  the clean-checkout release run.
 - Clock-path slew: run 24's database misses the 0.40 ns limit at two link
   sender clock gates (0.456 and 0.450 ns, slow corner); run 25's tree meets
   it (record "Link sender clock gates on the register tree").
