@@ -1388,8 +1388,11 @@ included, and run the command and these scripts. A miss stands in
 Release 1.0 is commit ee23dc3, from the clean-checkout run 24. The partition
 is signed off; the top, the late change's partition and its top are open on
 their mutant draws, and the late change's top also on the levels check, which
-follows its partition's open run. The next table gives each check and what has run
-at this revision, from run 24.
+follows its partition's open run. Since then the top's RTL has the recovery
+from damaged streams (section 7.7) and a new clock tree, and its rebuild on
+them (run 26) does not yet close its global route, so the physical rows of
+the next table are still run 24's. The table gives each check and what has
+run at this revision.
 
 =============================================  ===============================================
 Check                                          Result at this revision

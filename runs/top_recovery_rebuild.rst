@@ -67,7 +67,11 @@ The global route does not close. Each attempt is given below.
    up, the router does not restart its rounds, and run 25 reached no
    overflow only after 169 rounds, so the release was taken back (commit
    977dd2e).
-5. RUN5_TEXT
+5. The committed flow (no release) on the same placement and tree, and a
+   side run of the release at 200 rounds: the side run stopped after 50
+   rounds with the same 5,450 edges (``GRT-0230``, the overflow may not grow
+   further), and the flow's run had given up the rule on ``reg_clock`` and
+   was still in its rounds after 25 minutes. RUN5_END
 
 Diagnosis
 =========
@@ -79,6 +83,17 @@ nets that cross the channel, so the channel had less room to spare before
 the recovery logic added its cells to the band and its three nets to the
 channel. The overflow lies where the band's east-west nets, the register
 port's pins, the clock roots and the channel's nets meet.
+
+The placement shows where the band's room went. Between x = 1500 and 1900 um
+the band (below y = 63.78 um) holds 463 cells against 279 in run 24, and
+the register block's cells there grew from 142 to 297, although the block
+as a whole grew only from 671 to 761 cells (181 to 204 registers). The cell
+density in the band between x = 1500 and 1700 um is 0.62 against 0.51 in
+run 24, and the band east of the channel, nearly empty in run 24, now holds
+110 cells. The register block has moved towards the channel's foot, where
+its new nets leave for the strip, so the next attempt should hold the
+register block's cells where run 24 had them (or spread them along the
+band) before it changes the router's settings.
 
 Not run
 =======
