@@ -120,3 +120,8 @@ senders' clock gates tapped on the register tree (commit 9bf80b8), on a
 copy of run 24's build, through route repair and the final database on
 eight threads. Its figures are the sign-off command's timing group alone;
 the GDS and the other checks were not run.
+
+Run 26 is the top rebuilt from synthesis on the recovery RTL (commits
+dafd5d2 to e0b94d4) with run 25's clock tree, on a copy of run 24's build,
+through placement, the clock tree and several global-route attempts, none of
+which closed. Its figures are the flow's own at the tree stage.
