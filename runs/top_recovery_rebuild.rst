@@ -70,8 +70,17 @@ The global route does not close. Each attempt is given below.
 5. The committed flow (no release) on the same placement and tree, and a
    side run of the release at 200 rounds: the side run stopped after 50
    rounds with the same 5,450 edges (``GRT-0230``, the overflow may not grow
-   further), and the flow's run had given up the rule on ``reg_clock`` and
-   was still in its rounds after 25 minutes. RUN5_END
+   further). The flow's run had given up the rule on four nets
+   (``reg_clock``, ``reg_clock_registers_delay`` and two ``clock_band_feed``
+   nets) and was still in its rounds after 234 rounds and 65 minutes, when
+   this record was written.
+6. Run 24's clock tree script on run 26's placement, in a side build, to
+   tell the tree from the RTL: the tree stage gives setup +0.910 ns, hold
+   +0.100 ns and 0.620 ns of skew at the slow corner, and the global route
+   gave up the rule on ``reg_clock`` and ``reg_clock_registers_delay`` as
+   well and was still in its second round of 50 when this record was
+   written. The band's congestion therefore comes with the recovery RTL's
+   placement, not with the new tree alone.
 
 Diagnosis
 =========
