@@ -150,8 +150,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   `sta::max_capacitance_violation_count`, which read 0 on run 20's top with
   one output over its 300 fF limit; the electrical rounds read the limits
   with `report_check_types` instead, and the cause was not found.
-- Repeated flow code left from earlier revisions: the partition's and the
-  top's closure procedures, clock tree and stream scripts.
+- Repeated code: the partition's and the top's closure procedures, clock
+  tree and stream scripts, from earlier revisions; and, from this
+  revision's bench work, the case generator's cut cases (about 16 lines in
+  two places) and the truncation run's recovery passes (about 18 lines),
+  which the duplicates tool lists against commit 301be4d.
 
 ## Tools
 
