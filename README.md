@@ -122,6 +122,59 @@ partition's RTL, scripts and database are unchanged.
   recovery RTL"). Detailed routing, the GDS and the sign-off of the changed
   top and ECO top have not run.
 
+Closed in release 1.0 (run 24, commit ee23dc3):
+
+- Partition signed off: SIGNOFF PASS in run 24 from a clean checkout (setup
+  +0.080 ns, hold +0.025 ns, 43,748 placed cells); its netlist and DEF are
+  the same, byte for byte, as in runs 14, 20 and 22.
+- Top: every check of the command passes in run 24 but mutants: routing
+  with no router violation, the kit's DRC and LVS clean, electrical, slack
+  (setup +0.500 ns, hold +0.053 ns), clocks, crossings, IR (0.10%), levels.
+  Run 22's routing and DRC misses (patches dropped by route repair's last
+  extraction) are closed by commit 2a50060, which writes the routed
+  database before each extraction; the fix stands at each stage's save
+  point, so a stage that extracts after routing must write its database
+  first.
+- Top capacitance: the electrical rounds of route repair buffer each driver
+  within 5% of a limit after the last full reroute; the electrical check
+  passes in runs 22 and 24.
+- ECO partition: every check but mutants passes in run 24 (slack, frozen,
+  equivalence, routing, DRC, LVS among them); hold +0.051 ns after the hold
+  round of the ECO fix stage; 4.51% of the cells added or changed, outline
+  and pins kept, 98 frozen cells moved by the fix round.
+- ECO top: every check but mutants and levels passes in run 24 (routing,
+  DRC, LVS, slack with setup +0.500 ns and hold +0.048 ns, electrical, IR).
+- Flat timing of the frozen design and of the four ECO partitions passes in
+  both modes, setup at the slow and hold at the fast corner; scan shift
+  through every chain of both levels, the four-state simulation, the
+  floorplan checks and the clock report pass (run 24, before the clock-path
+  slew limit).
+- `make signoff` from a clean checkout runs every stage and both designs'
+  sign-off; run 24 took 4 h 21 min to the top's GDS and about 5 h 50 min to
+  the ECO top's sign-off verdict, three stages side by side, with stage
+  times in its record.
+- Hand-off: `make handoff HANDOFF_RUN=24` builds the views of both designs
+  from run 24's databases (Largs-IDWT Integration Notes).
+- The routed congestion maps are drawn by `make congestion-map-partition
+  congestion-map-top` (run 24).
+- The unit benches' time-outs follow this machine, which runs them about
+  half as fast as the earlier one (decoder units 400 s, top units 60 s). A
+  hung run still fails.
+
+Closed since release 1.0, on the RTL and benches of this revision:
+
+- Hazard H1 and three frames in a row without a word for one decoder: the
+  top recovers without a reset (Largs-IDWT Interface, section 4.7), and
+  `+test=truncation` passes.
+- The configuration-access check stands in the top's RTL, so every bench
+  and mutant run makes it.
+- The mutant draws of the top, the ECO top and the ECO partition reach the
+  command's bars with both benches (figures in the list above).
+- The `[frozen]` table's reason, the ECO record and the integration notes
+  say what the ECO keeps and moves.
+- A clean-checkout CI run (`.ci/run`, empty home) of commit 9b4c868 passed
+  its ten steps in 34 minutes; later commits change only records.
+
 Open (each miss stands in `signoff/pending` with its figure):
 
 - The top's global route on the recovery RTL (rows `largs_idwt:routing` and
