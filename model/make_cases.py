@@ -388,6 +388,22 @@ def passed_case():
 OVERRUN_FRAME = 1
 
 
+def packet_start(header_indices, encoded, frame_number, number):
+    # Stream word of the header of packet number of a frame
+    frame = encoded[frame_number]
+    return header_indices[frame_number] + 1 + sum(1 + len(earlier.words) for earlier in frame.packets[:number])
+
+
+def check_frame_lost(name, result, inputs, cut_frame):
+    # The cut frame swallows the next frame's header, so that frame is lost,
+    # and the frames around them decode to their inputs.
+    if len(result.frames) != len(inputs) - 1 or result.markers:
+        raise SystemExit("%s: %d frames, close markers %s" % (name, len(result.frames), result.markers))
+    for output, source in ((0, 0), (2, cut_frame + 2)):
+        if result.frames[output].planes != inputs[source][0]:
+            raise SystemExit("%s: frame %d does not decode to its input" % (name, source + 1))
+
+
 def overrun_case():
     # The last payload word of a packet in the middle of frame 2 is lost with
     # the rest of that frame, so the packet takes frame 3's header as its
@@ -405,18 +421,14 @@ def overrun_case():
     while len(frame.packets[number].words) < 2:
         number += 1
     packet = frame.packets[number]
-    start = header_indices[OVERRUN_FRAME] + 1 + sum(1 + len(earlier.words) for earlier in frame.packets[:number])
+    start = packet_start(header_indices, encoded, OVERRUN_FRAME, number)
     if words[start] != packet.stream_words()[0]:
         raise SystemExit("overrun: word %d is not the cut packet's header" % start)
     swallowed = start + len(packet.words)
     words = words[:swallowed] + words[header_indices[OVERRUN_FRAME + 1]:]
 
     result = stream.read_stream(words, DECODERS)
-    if len(result.frames) != len(inputs) - 1 or result.markers:
-        raise SystemExit("overrun: %d frames, close markers %s" % (len(result.frames), result.markers))
-    for output, source in ((0, 0), (2, OVERRUN_FRAME + 2)):
-        if result.frames[output].planes != inputs[source][0]:
-            raise SystemExit("overrun: frame %d does not decode to its input" % (source + 1))
+    check_frame_lost("overrun", result, inputs, OVERRUN_FRAME)
     if result.frames[OVERRUN_FRAME].planes == inputs[OVERRUN_FRAME][0]:
         raise SystemExit("overrun: the cut frame decodes exactly")
     starved = [(OVERRUN_FRAME, plane, decoder) for plane in range(stream.PLANES) for decoder in range(DECODERS)]
@@ -446,18 +458,14 @@ def overflow_case():
     frame = encoded[OVERFLOW_FRAME]
     packet = [packet for packet in frame.packets if packet.plane == 0 and packet.decoder == 0][1]
     number = frame.packets.index(packet)
-    start = header_indices[OVERFLOW_FRAME] + 1 + sum(1 + len(earlier.words) for earlier in frame.packets[:number])
+    start = packet_start(header_indices, encoded, OVERFLOW_FRAME, number)
     if words[start] != packet.stream_words()[0] or len(packet.words) <= OVERFLOW_KEPT_WORDS + 1:
         raise SystemExit("overflow: word %d is not the header of a packet long enough to cut" % start)
     kept = start + 1 + OVERFLOW_KEPT_WORDS
     words = words[:kept] + words[header_indices[OVERFLOW_FRAME + 1]:]
 
     result = stream.read_stream(words, DECODERS)
-    if len(result.frames) != len(inputs) - 1 or result.markers:
-        raise SystemExit("overflow: %d frames, close markers %s" % (len(result.frames), result.markers))
-    for output, source in ((0, 0), (2, OVERFLOW_FRAME + 2)):
-        if result.frames[output].planes != inputs[source][0]:
-            raise SystemExit("overflow: frame %d does not decode to its input" % (source + 1))
+    check_frame_lost("overflow", result, inputs, OVERFLOW_FRAME)
 
     # A decoder that kept every bit of a value must give other quads
     wide = stream.read_stream(words, DECODERS, value_mask=-1)

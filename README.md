@@ -205,9 +205,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   with `report_check_types` instead, and the cause was not found.
 - Repeated code: the partition's and the top's closure procedures, clock
   tree and stream scripts, from earlier revisions; and, from this
-  revision's bench work, the case generator's cut cases (about 16 lines in
-  two places) and the truncation run's recovery passes (about 18 lines),
-  which the duplicates tool lists against commit 301be4d.
+  revision's bench work, the case generator's cut cases (alike in shape
+  after their packet and lost-frame checks were shared) and the truncation
+  run's recovery tasks (about 18 lines), which the duplicates tool lists
+  against commit 301be4d.
 
 ## Tools
 
