@@ -375,8 +375,24 @@ and 24), the partition's 27 of 30 (3, 18 and 23) and the ECO partition's 26 of
 30 (3, 15, 18 and 23), each with both benches. The command's equivalence
 proofs stop at 20 s of processor time at any ``patience``; run by hand for
 900 s, the proofs of Partition 18 and Top 22 find a difference, and the
-others stay undecided. The next table gives each survivor, numbered as the
-check numbers it, with the two that are now caught.
+others stay undecided.
+
+Partition 18 and Partition 10 of the ECO draw, the survivor and the mutant
+that only the partition's bench catches, were examined for a run of the top's
+bench that would catch them. Each ran through the twelve runs of the top's
+bench in a copy that logs every port and link transfer in every cycle, with
+the command's mutated netlist, and Partition 18 also with the mutant made
+again in a copy of the RTL, which gave the same log. That copy also ran
++test=stalls and +test=phases at seeds 2 to 5, and +test=workload with the
+random stream gaps of +test=stalls at seeds 1 to 3, in which Partition 18
+left every port transfer in its cycle. Neither mutant changes a value, or a
+cycle that the specification fixes, at the top's ports, as the table gives.
+The mutant run of this revision on the ECO configuration (``signoff run
+--only lock,design,bench,mutants``) therefore still catches 26 of 30 and 17
+of 20 with both benches, and 83.3% and 85.0% by the top's bench alone, with
+survivors 3, 15, 18 and 23. The next table gives each survivor, numbered as
+the check numbers it, with the two that are now caught and Partition 10 of
+the ECO draw.
 
 +---------------+------------------------------------+------------------------------------------------------------+
 | Mutant        | Change                             | Why no output can differ, or what it changes               |
@@ -436,15 +452,37 @@ check numbers it, with the two that are now caught.
 |               |                                    | catch it. The values and order of every output stay the    |
 |               |                                    | same.                                                      |
 +---------------+------------------------------------+------------------------------------------------------------+
+| Partition 10  | ``sample_valid`` inverted in       | Caught by the partition's own bench only. The top leaves   |
+| (ECO draw)    | ``sample_valid & sample_sof``, the | the ``pix_sof`` output of every partition without a load,  |
+|               | input of ``pix_sof`` in            | since the merger counts frames from its own sizes, so no   |
+|               | ``u_pix_out``.                     | run of the top's bench can see it. With the mutant every   |
+|               |                                    | port and link transfer of the twelve runs keeps its cycle. |
++---------------+------------------------------------+------------------------------------------------------------+
 | Partition 15  | ``act_flush`` of                   | Written before it is read. It is loaded on every edge and  |
 | (ECO draw)    | ``u_level3_vertical`` is never     | is read only together with ``act``, which is reset and is  |
 |               | reset.                             | loaded on the same edges (as Top 5).                       |
 +---------------+------------------------------------+------------------------------------------------------------+
-| Partition 18  | ``ahead_count == 3`` inverted in   | The gate then closes in a credit stall while the walk      |
-|               | ``walk_idle`` of decoder 0.        | could still fill its look-ahead, and stays open while it   |
-|               |                                    | could not. No coefficient is emitted until the credit      |
-|               |                                    | returns in either design. No output changed in any cycle   |
-|               |                                    | of the ten runs.                                           |
+| Partition 18  | ``ahead_count == 3`` inverted in   | Not caught, and no cycle that the specification fixes at   |
+|               | ``walk_idle`` of decoder 0.        | the top's ports changes. The gate would close with one or  |
+|               |                                    | two entries ahead only at a frame start without an LL3     |
+|               |                                    | credit. Decoder 0 starts a frame only after its last HL1   |
+|               |                                    | coefficient of the frame before has gone into a FIFO of 16 |
+|               |                                    | places, and level 1 takes a frame's HL1 only after level 3 |
+|               |                                    | has taken that frame's LL3, so at most one LL3 coefficient |
+|               |                                    | is then waiting. Within a frame the walk adds an entry at  |
+|               |                                    | every edge, so a credit stall reaches three entries before |
+|               |                                    | the value pipeline empties. What remains is a gate that    |
+|               |                                    | stays open in a credit stall with three entries ahead, so  |
+|               |                                    | a word that reaches the empty FIFO then is loaded one edge |
+|               |                                    | earlier and its credit returns one edge earlier. This      |
+|               |                                    | moves link transfers in every one of the twelve runs, and  |
+|               |                                    | quads only in +test=change, where quads 90 to 97 of the    |
+|               |                                    | commit case's first frame come 2 cycles later in both      |
+|               |                                    | passes. Without the mutant quad 90 already comes 15 cycles |
+|               |                                    | after quad 89, in the middle of a row, because a decoder   |
+|               |                                    | has fallen behind, and output cycles are specified only    |
+|               |                                    | while every decoder keeps ahead of its levels (Largs-IDWT  |
+|               |                                    | Specification, section 5.7).                               |
 +---------------+------------------------------------+------------------------------------------------------------+
 | Partition 23  | ``act`` of ``u_level2_vertical``   | Written before it is read. It is loaded on every edge from |
 |               | is never reset.                    | ``step_go``, which is 0 while the level is in reset, and   |

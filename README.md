@@ -187,7 +187,12 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The ECO top's levels check follows the ECO partition's open run 24.
 - `signoff run --release` would fail on the ECO partition's draw by the
   top's bench alone (83.3%, survivors 3, 15, 18 and 23, argued in Design
-  Review, section 2).
+  Review, section 2). Neither survivor 18 nor mutant 10, which only the
+  partition's bench catches, can be caught at the top's ports. Mutant 18
+  moves link transfers, and quads only in a row where a decoder has already
+  fallen behind, and the specification fixes neither. Mutant 10 changes
+  `pix_sof`, which the top does not use. The mutant run of this revision on
+  the ECO configuration gives 26 of 30 with both benches, as before.
 - Hazard H6 of the Design Review: a stop after the damaged frame's end costs
   the next frame too (Largs-IDWT Interface, section 15); no fix at the top
   alone.
