@@ -959,9 +959,14 @@ The register port and scan pins keep 150 um clear of either side of the lower
 channel's foot, which the clock and reset pins and the nets that climb the
 channel need. The register port's region in the south band, with its reset
 synchronizer, ends at the same distance west of the channel, and each register
-port pin sits under its register. Every output has a buffer of its own beside
-its pin, and ``quad_ready``, the one input that reaches logic rather than a
-single port register, drives a buffer beside its pin. With the pins packed at
+port pin sits under its register. The register block's core read path (its read
+data register, the read multiplexer and the frame counter that it reads) has a
+region of its own in the band, west of the register port's, since on the
+recovery RTL the placer drew it to the channel's foot. Every output has a buffer
+of its own beside its pin, and the register port's output buffers belong to its
+region, so that legalization keeps them there (run record "Top rebuilt on the
+recovery RTL"). ``quad_ready``, the one input that reaches logic rather than
+a single port register, drives a buffer beside its pin. With the pins packed at
 the channel's foot the south edge's 41 output buffers had put global routing
 over capacity there (overflow 132, run 13); with the clearance the top routes
 with none. The floorplan check holds the pin sides, the clearance and the buffer

@@ -30,6 +30,20 @@ foreach reset {rst_n reg_rst_n} {
         -buffer_name ${reset}_buffer -net_name ${reset}_buffered
 }
 
+# The register port's output buffers join its region, so that legalization
+# keeps each beside its pin. Left out of the fence, they stood at its ends,
+# up to 250 um from their pins, and the read data nets overflowed the band's
+# horizontal layers at the region's east end.
+set region [$block findRegion register_units]
+set group  [lindex [$region getGroups] 0]
+set joined 0
+foreach bterm [$block getBTerms] {
+    if {![string match reg_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    $group addInst [[[$bterm getNet] getFirstOutput] getInst]
+    incr joined
+}
+puts "register port  $joined output buffers joined its region"
+
 # Legalisation
 # A cell that global placement left over a partition may lie far from the
 # nearest free row, so the search reaches half a partition each way.

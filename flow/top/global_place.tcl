@@ -67,39 +67,61 @@ proc unit_members {block patterns} {
     return [dict keys $members]
 }
 
-# Register region
-# A fence in the south band's rows, sized at the region density, holds the
-# register port and its reset synchronizer above the register pins. It ends
-# clear of the channel's foot, which it leaves to the clock and reset pins
-# and the nets that climb the channel.
-set members [unit_members $block $register_units]
-if {![llength $members]} {
-    error "register region: no instance matches $register_units"
-}
-set area 0.0
-foreach inst $members {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-}
-set band_top       [expr {$band_north - $macro_keepout}]
-set x1             [expr {$channel_west - $channel_foot_clearance}]
-set rows           0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] < [to_dbu $x1] && [$box xMax] >= [to_dbu $x1] && [$box yMax] <= [to_dbu $band_top]} {
-        incr rows [$box dy]
+# Band regions
+# A fence in the south band's rows, sized at the region density, holds a
+# unit's cells. It ends at x_east and spans the band's rows up to the
+# partitions' keep-out; the procedure returns its west end.
+proc band_region {name patterns x_east} {
+    global block band_north band_south macro_keepout region_density
+    set members {}
+    foreach inst [unit_members $block $patterns] {
+        if {[$inst getGroup] eq "NULL"} {
+            lappend members $inst
+        }
     }
+    if {![llength $members]} {
+        error "$name region: no instance matches $patterns"
+    }
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set band_top [expr {$band_north - $macro_keepout}]
+    set rows     0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < [to_dbu $x_east] && [$box xMax] >= [to_dbu $x_east] && [$box yMax] <= [to_dbu $band_top]} {
+            incr rows [$box dy]
+        }
+    }
+    set width  [to_microns [expr {round($area / $region_density / $rows)}]]
+    set x_west [expr {$x_east - $width}]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [to_dbu $x_west] [to_dbu $band_south] [to_dbu $x_east] [to_dbu $band_top]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "%s region  %d cells  %.0f um2  x %.1f to %.1f  y %.1f to %.1f" $name \
+        [llength $members] [expr {$area / [$block getDbUnitsPerMicron] ** 2}] $x_west $x_east $band_south $band_top]
+    return $x_west
 }
-set width          [to_microns [expr {round($area / $region_density / $rows)}]]
-set x0             [expr {$x1 - $width}]
-set region [odb::dbRegion_create $block register_units]
-odb::dbBox_create $region [to_dbu $x0] [to_dbu $band_south] [to_dbu $x1] [to_dbu $band_top]
-set group [odb::dbGroup_create $region register_units]
-foreach inst $members {
-    $group addInst $inst
-}
-puts [format "register region  %d cells  %.0f um2  x %.1f to %.1f  y %.1f to %.1f" \
-    [llength $members] [expr {$area / [[ord::get_db_block] getDbUnitsPerMicron] ** 2}] $x0 $x1 $band_south $band_top]
+
+# Register region
+# The register port and its reset synchronizer stand above the register
+# pins. The fence ends clear of the channel's foot, which it leaves to the
+# clock and reset pins and the nets that climb the channel.
+set x1 [expr {$channel_west - $channel_foot_clearance}]
+set x0 [band_region register_units $register_units $x1]
+
+# Read path region
+# The register block's core read path, west of the register port that
+# takes its read data. Left to the placer on the recovery RTL, it moved to
+# the channel's foot (about 220 cells), and 126 band nets crossed the
+# column at the register region's east end, where run 24 had 77; global
+# routing overflowed there.
+band_region register_read $read_units $x0
 
 # Channels
 # The placer leaves the channels to the nets that climb them. A blockage
@@ -394,19 +416,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
-# Repair buffers join no group, so those left inside the fence join it.
-set fence [lindex [$region getBoundaries] 0]
-set joined 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMax] <= [$fence yMax]} {
-        $group addInst $inst
-        incr joined
-    }
-}
-puts "register region  $joined repair cells joined"
+# Repair buffers join no group, so those left inside a fence join it.
+join_register_region
 
 save_stage 5_global_place

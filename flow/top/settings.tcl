@@ -72,6 +72,10 @@ set sram_pattern(east)   {*u_sbuf1*}
 # about 280 nets on the channel's 170 vertical tracks, and global routing
 # overflowed by 8,300.
 set register_units {u_reg_port.* u_port_reset.*}
+# The register block's core read path (its read data register, the read
+# multiplexer behind it and the frame counter it reads) keeps to the band
+# beside the register port, which takes its read data.
+set read_units {u_reg_block.core_read_data* u_reg_block.frames_output*}
 
 # Cells that repair never adds
 set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -183,27 +187,29 @@ proc legalize {} {
         [expr {round([to_microns [$partition getHeight]] / 2.0)}]]
 }
 
-# Cells that the tools added inside the register region join its group, so
-# that legalization keeps them there
+# Cells that the tools added inside a band region (the register port's and
+# the read path's) join its group, so that legalization keeps them there
 proc join_register_region {} {
-    set block [ord::get_db_block]
-    set region [$block findRegion register_units]
-    if {$region eq "NULL"} {
-        error "no register region in the database"
+    set block   [ord::get_db_block]
+    set regions [$block getRegions]
+    if {![llength $regions]} {
+        error "no band region in the database"
     }
-    set group [lindex [$region getGroups] 0]
-    set fence [lindex [$region getBoundaries] 0]
     set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
-            && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
-            $group addInst $inst
-            incr joined
+    foreach region $regions {
+        set group [lindex [$region getGroups] 0]
+        set fence [lindex [$region getBoundaries] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+                && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+                $group addInst $inst
+                incr joined
+            }
         }
     }
-    puts "register region: $joined cells joined"
+    puts "band regions: $joined cells joined"
 }
 
 # Clock port behind a register's clock pin, through buffers and clock gates
