@@ -264,11 +264,18 @@ module largs_idwt (
 `ifndef SYNTHESIS
     // A partition ignores a configuration access in its first cycle after
     // reset (Largs-IDWT Interface, section 9.1), so the top never sends one.
+    // The check starts once the partitions' reset has acted, since gate-level
+    // runs start every register at random or at one.
+    reg plane_reset_seen;
     reg plane_reset_last;
 
+    initial plane_reset_seen = 1'b0;
+
     always @(posedge clk) begin
+        if (!plane_rst_n)
+            plane_reset_seen <= 1'b1;
         plane_reset_last <= !plane_rst_n;
-        if (plane_rst_n && plane_reset_last && (plane_cfg_valid != 4'd0))
+        if (plane_reset_seen && plane_rst_n && plane_reset_last && (plane_cfg_valid != 4'd0))
             $error("configuration access in the partitions' first cycle after reset");
     end
 `endif
