@@ -9,10 +9,12 @@ set_wire_parasitics
 set block [ord::get_db_block]
 
 # Layer capacity
-# Metal2 and Metal3 keep room for pin access, the upper layers little.
+# As the route guides stage sets it.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
 
 # Route
 # Congestion is allowed here, so the map shows where it is.

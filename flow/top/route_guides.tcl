@@ -152,9 +152,17 @@ legalize
 # ============================================================================
 
 # Metal2 and Metal3 keep room for pin access, the upper layers little.
+# The strip's east-west nets pass under the substream buffers, which block
+# Metal1 to Metal4, and cross a column of supply via stacks under each
+# TopMetal1 pair every 80 um. On the recovery RTL about 340 nets cross each
+# such column there, and with Metal3 at 0.50 and Metal5 at 0.15 4 to 8 gcells
+# of it stayed over capacity after 50 to 100 rounds. Metal5 has no pins to
+# reach, so it keeps almost nothing back, and Metal3 a little less.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_guides_congestion.rpt -verbose
