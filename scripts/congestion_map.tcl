@@ -31,7 +31,7 @@ file delete $report_file $map_file $picture
 # PNG then doubles in size.
 set levels {
     idwt_plane {layers Metal2-Metal5    adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} gcell_pixels 2.0}
-    largs_idwt {layers Metal2-TopMetal1 adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15} gcell_pixels 1.5}
+    largs_idwt {layers Metal2-TopMetal1 adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.05 TopMetal1 0.15} gcell_pixels 1.5}
 }
 if {![dict exists $levels $design]} {
     error "congestion map: no settings for design $design"
