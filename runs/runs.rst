@@ -42,6 +42,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 24   clean checkout, all         GDS             +0.500 top      0               +0.053 top, +0.025 partition      0         clean      478,695 cells  Clean-checkout sign-off run
 25   largs_idwt, gate taps       final database  +0.330          0               +0.039 fast (shift)               0         0 markers  not read       Link sender clock gates on the register tree
 26   largs_idwt, recovery RTL    global route    +0.746 (tree)   0 (tree)        +0.100 fast (tree)                > 0       not run    471,093 cells  Top rebuilt on the recovery RTL
+27   largs_idwt, read path       GDS             +0.229          0               +0.069 fast                       0         clean      506,140 cells  Top rebuilt on the recovery RTL
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -125,3 +126,9 @@ Run 26 is the top rebuilt from synthesis on the recovery RTL (commits
 dafd5d2 to e0b94d4) with run 25's clock tree, on a copy of run 24's build,
 through placement, the clock tree and several global-route attempts, none of
 which closed. Its figures are the flow's own at the tree stage.
+
+Run 27 is the top rebuilt again from global placement on the recovery RTL
+(commits 52e10c1 to 9fe8dfe), on the same copy of run 24's build, with
+``make route-guides-top`` and ``make gds-top`` on eight threads, then
+``make eco-top``. Its figures are the whole sign-off run's (the top's DRC
+among them); the ECO top's give the same slack.

@@ -9,13 +9,12 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 24](runs/largs_idwt_routed.png)
+![Routed top, run 27](runs/largs_idwt_routed.png)
 
-The routed top of run 24 with its four partitions, drawn from its GDS. The
-routed partition is in `runs/idwt_plane_routed.png`, and the routed congestion
-maps of both levels are `runs/idwt_plane_routed_congestion.png` and
-`runs/largs_idwt_routed_congestion.png` (run 24 gives the same files, byte for
-byte, as runs 22 and 23).
+The routed top of run 27 (the recovery RTL) with its four partitions, drawn
+from its GDS. The routed partition is in `runs/idwt_plane_routed.png` (run
+24), and the routed congestion maps are `runs/idwt_plane_routed_congestion.png`
+(run 24) and `runs/largs_idwt_routed_congestion.png` (run 27).
 
 **Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
 started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
@@ -25,8 +24,7 @@ draws (25 of 30 caught, against 85%), and the ECO top also on its levels
 check; every other check of the command passes at all four levels, and so
 do the project's own scripts. Later commits change the top (its RTL for the
 recovery from damaged streams, its clock tree and clock-path slew limit) and
-the bench, and the Status section says what has run on them; the changed top
-does not yet route.
+the bench, and the Status section says what has run on them (run 27).
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -62,6 +60,12 @@ draws, and the open items follow the table.
 | Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 24, ee23dc3 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO top SIGNOFF OPEN, 27 checks passing, open on mutants (25 of 30) and on levels, which follows the ECO partition's open run | `signoff run`, run 24, ee23dc3 |
 
+On the recovery RTL (run 27, commit 9fe8dfe, not a release) the top's
+whole sign-off run gives setup +0.229 ns at the slow corner and hold
++0.069 ns at the fast corner, routing, DRC and LVS clean, IR 0.09%, mutants
+86.7% and 95.0%, flat timing and the clock report passing; its open checks
+are given under Status.
+
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
 scan flops) and places 43,748; the plan's trial estimate was 17,000.
 
@@ -88,39 +92,59 @@ run 24 unless a row names another run.
 
 Since release 1.0 the top has changed, and no clean-checkout run of the
 changed design has been made yet, so release 1.1 is not declared. The
-partition's RTL, scripts and database are unchanged.
+partition's RTL, scripts and database are unchanged. Run 27 rebuilt the top
+from synthesis on the recovery RTL, on a copy of run 24's build (so the
+partition's and the ECO partition's databases and views are run 24's), with
+the commits up to 9fe8dfe, and ran the whole sign-off of the top and the ECO
+top and the ECO partition on it (run record "Top rebuilt on the recovery
+RTL").
 
 - Top RTL (commits dafd5d2 to e0b94d4): the recovery from damaged streams
   of Largs-IDWT Interface, section 4.7 (frame-close markers, the stream
   watchdog with its WATCHDOG register, and the flush of the regions at an
   expiry), and the configuration-access check in the top's RTL, where every
   bench and mutant run makes it. An independent review worked concrete cases
-  through the change (Design Review, H2 to H7).
-- Bench: twelve runs (Largs-IDWT Specification, section 10.4) pass under
-  `signoff run --only lock,design,bench`, among them `+test=truncation`
-  (hazard H1), which stops the stream with the watchdog off and recovers with
-  it on, and `+test=overflow`. The cycle checks of Specification, sections
-  4.2 and 5.7 catch top mutant 22 and partition mutant 8.
-- Mutants on the RTL of commit e0b94d4, which later commits leave as it is
-  (`signoff run --only mutants`, with the bench of this revision): top 26 of 30
-  (passes), ECO top 26 of 30 (passes), partition 27 of 30 with both benches,
-  ECO partition 26 of 30 with both benches. At a release only the top's
-  bench counts: by it the partition's draw caught 86.7% and the ECO
-  partition's 83.3% on the release RTL with the cycle checks (not measured
-  again since), so `signoff run --release` would fail on the ECO partition.
-- Top clock tree (commit 9bf80b8 on): the link senders' clock gates hang on
-  the register tree, and the constraints hold every clock pin to 0.40 ns,
-  which the clock report checks at every corner and mode. Run 25 took the
-  new tree to the top's final database on the release RTL (worst clock pin
-  0.325 ns, setup +0.330 ns, hold +0.039 ns under `signoff run --only
-  timing`).
-- Top rebuild on the recovery RTL (run 26, on a copy of run 24's build):
-  placement and the clock tree pass (setup +0.746 ns, hold +0.100 ns at the
-  tree stage), but the global route does not close at the foot of the lower
-  channel, where the band's nets, the clock roots, the new tree's band feed
-  and the recovery logic's nets meet (run record "Top rebuilt on the
-  recovery RTL"). Detailed routing, the GDS and the sign-off of the changed
-  top and ECO top have not run.
+  through the change (Design Review, H2 to H7). Commit 019d750 starts the
+  check only once the partitions' reset has acted, since sign-off's
+  gate-level runs start every register at random or at one and the check
+  had fired before any reset (ECO partition gatesim 0 of 20); a copy whose
+  top sends an access in the partitions' first cycle after reset fails every
+  bench run with the check's error.
+- Bench: twelve runs (Largs-IDWT Specification, section 10.4) pass, among
+  them `+test=truncation` (hazard H1) and `+test=overflow`. The cycle checks
+  of Specification, sections 4.2 and 5.7 catch top mutant 22 and partition
+  mutant 8.
+- Top placement and routing (run 27, commits 52e10c1 and 9fe8dfe): the
+  register block's read path has a fence of its own in the band, the
+  register port's output buffers stay in the port's fence beside their
+  pins, and Metal5 keeps 0.05 of its tracks at global route (Metal3 0.45).
+  The global route closes in 7 rounds with no overflow, detailed routing and
+  route repair end with no router marker and no antenna net, and the final
+  database reads setup +0.229 ns and hold +0.069 ns by the flow's own timing.
+- Project scripts on run 27: flat timing of the frozen design and of the
+  four ECO partitions in both modes, the clock report in all six sessions of
+  each (worst clock pin 0.325 ns, and 0.388 ns with the ECO partitions,
+  against 0.40 ns; ECO flat timing setup +0.112 ns, hold +0.051 ns), scan
+  shift through all
+  eight top chains, the floorplan check and the four-state simulation pass.
+- Sign-off on run 27 (whole runs of `signoff run`, without `--record`): the
+  top passes 29 checks, among them routing, the kit's DRC (0 violations,
+  3,838 s), LVS, antenna, electrical, IR (0.09%), slack (setup +0.229 ns,
+  hold +0.069 ns) and mutants (86.7% and 95.0%); the ECO top passes 30. Both
+  give SIGNOFF FAIL on the record check alone, since `runs/signoff.csv`
+  holds run 24's figures and the recovery RTL changes them (cells, area,
+  wire, setup), and the top also on its levels check, since the partition's
+  whole run that it reads is run 24's, older than the top RTL. The three
+  rows stand in `signoff/pending`; a clean-checkout `make signoff` records
+  the figures and runs the partition first.
+- ECO partition: its whole sign-off run on the RTL and bench of commit
+  019d750 (database of run 24) gives SIGNOFF PASS, 30 checks (setup
+  +0.112 ns, hold +0.051 ns, 4.45% of cells changed by the command's count,
+  mutants 26 of 30 and 17 of 20).
+- Partition: on the RTL and bench of commit 019d750 the checks that read
+  them pass under `signoff run --only` (lock, design, bench, coverage,
+  mutants 86.7% and 85.0% by the top's bench alone, gatesim 20 of 20); its
+  physical checks stand from run 24, whose database it keeps.
 
 Closed in release 1.0 (run 24, commit ee23dc3):
 
@@ -172,19 +196,25 @@ Closed since release 1.0, on the RTL and benches of this revision:
   command's bars with both benches (figures in the list above).
 - The `[frozen]` table's reason, the ECO record and the integration notes
   say what the ECO keeps and moves.
-- A clean-checkout CI run (`.ci/run`, empty home) of commit 9b4c868 passed
-  its ten steps in 34 minutes; later commits change only records.
+- The top's global route, detailed route and GDS on the recovery RTL
+  (run 27), with the project's scripts passing on it; rows
+  `largs_idwt:routing` and `largs_idwt_eco:routing` are closed.
+- Clock-path slew: run 27's trees meet the 0.40 ns limit at every clock pin
+  in both designs (run 24's database missed it at two link sender clock
+  gates); the `clock_report` row is closed.
+- The ECO partition's whole sign-off run is SIGNOFF PASS, and the ECO top's
+  levels check passes on it.
+- A clean-checkout CI run (`.ci/run`, empty home) of commit 925fc8e passed
+  its ten steps in about 40 minutes, beside the sign-off runs of run 27;
+  later commits change only records and `signoff/pending`.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- The top's global route on the recovery RTL (rows `largs_idwt:routing` and
-  `largs_idwt_eco:routing`), and after it the whole sign-off of the changed
-  top and ECO top, `signoff run --release` at all four configurations and
-  the clean-checkout release run.
-- Clock-path slew: run 24's database misses the 0.40 ns limit at two link
-  sender clock gates (0.456 and 0.450 ns, slow corner); run 25's tree meets
-  it (record "Link sender clock gates on the register tree").
-- The ECO top's levels check follows the ECO partition's open run 24.
+- The clean-checkout release run of the changed design (release 1.1), and
+  `signoff run --release` at all four configurations, have not run. Run 27
+  was made on a copy of run 24's build, stage by stage, so the top's levels
+  and both tops' record checks stay open there (rows `largs_idwt:levels`,
+  `largs_idwt:record`, `largs_idwt_eco:record`).
 - `signoff run --release` would fail on the ECO partition's draw by the
   top's bench alone (83.3%, survivors 3, 15, 18 and 23, argued in Design
   Review, section 2). Neither survivor 18 nor mutant 10, which only the
