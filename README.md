@@ -243,7 +243,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   revision's bench work, the case generator's cut cases (alike in shape
   after their packet and lost-frame checks were shared) and the truncation
   run's recovery tasks (about 18 lines), which the duplicates tool lists
-  against commit 301be4d.
+  against commit 301be4d. The top's global-route layer adjustments stand in
+  three places (the route guides stage, the placement's global route and the
+  congestion map); a shared setting in the top's settings would send every
+  top stage from its floorplan again, so it waits for the next rebuild.
 
 ## Tools
 
