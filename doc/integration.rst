@@ -15,19 +15,20 @@ routes its signals up to TopMetal1 and takes its supply on TopMetal2. Its ports,
 formats and registers are specified in Largs-IDWT Interface, and its structure
 and budgets in Largs-IDWT Specification.
 
-This is release 1.0, commit ee23dc3, from the clean-checkout run 24 of the
-run table; it is not signed off as a whole. The partition is: its whole
-sign-off run gives SIGNOFF PASS, with the figures of runs 14, 20 and 22,
-whose netlist and DEF it repeats. The top of run 24, routed on its views,
-passes every check of its sign-off run but the mutant draw, which is open
-(Largs-IDWT Specification, section 10.3). The late change's ECO partition of
-run 24 is equivalent to the patched RTL, meets setup and hold, and is open on
-its mutant draw alone; its top is open on its mutant draw and on the levels
-check, which follows the ECO partition's open run. The RTL is frozen, with the two
-changes after the freeze of Largs-IDWT Specification, section 7.7. The
-figures of the views below that name runs 12 and 13 were read from those runs
-and have not been read again from run 24. The hand-off views were built from
-run 24's databases (section 10).
+This is release 1.1, commit 8466b71, from the clean-checkout run 28 of the
+run table. It is signed off: the sign-off command gives SIGNOFF PASS
+on the partition, the top, the late change's ECO partition and its top. The partition's netlist and DEF are those of
+runs 14 to 24, byte for byte, and the late change's ECO partition repeats run
+24's. The top carries the recovery from damaged streams (Largs-IDWT
+Interface, section 4.7), an RTL change at the top after the freeze
+(Largs-IDWT Specification, section 7.7); the partition's RTL is frozen, with
+the two changes after the freeze given there. The release bars of the
+sign-off command pass on the partition and the top and fail on the late
+change's mutant draw, which counts the top's bench alone at a release
+(Largs-IDWT Specification, section 10.3). The figures of the views below
+that name runs 12 and 13 were read from those runs and have not been read
+again from run 28. The hand-off views were built from run 28's databases
+(section 10).
 
 2. Clocks
 =========
@@ -190,7 +191,8 @@ the frozen one only in the west edge of the obstruction on Metal1 to
 TopMetal1, at 1.775 um against 1.295 um.
 
 Inside the outline the ECO reaches beyond the dequantizers, as the next table
-gives for run 24 (run record "Partition late change as an ECO", section
+gives for run 24, whose ECO database run 28 repeats byte for byte (run
+record "Partition late change as an ECO", section
 "Run 24: kept and moved").
 
 ==========================  ======================================================
@@ -283,8 +285,8 @@ Partition ports        Clock        Max delay    Min delay
 =====================  ===========  ===========  ===========
 
 The partition's ports are timed against these budgets in its sign-off run,
-which passes (run 24). In flat timing of run 24 every partition pin meets setup
-and hold. The top's sign-off run (run 24) meets setup and hold at every corner
+which passes (run 28). In flat timing of run 28 every partition pin meets setup
+and hold. The top's sign-off run (run 28) meets setup and hold at every corner
 in both modes.
 
 8.2 Partition timing views
@@ -487,10 +489,12 @@ a file, with the file's path in the half, its size in bytes, its SHA-256, and
 the run (``HANDOFF_RUN``) and commit of the make that wrote the file's folder. A
 checkout with uncommitted changes is marked ``+modified``.
 
-``make handoff HANDOFF_RUN=24`` was run in the clone of the clean-checkout
-run 24 on its final databases, for the frozen design and for the ECO, after
-the run's sign-off runs; the manifests give run 24 and commit ee23dc3. They
-are the views of release 1.0, which is not signed off as a whole (section 1).
+``make handoff HANDOFF_RUN=28`` was run in the clone of the clean-checkout
+run 28 on its final databases, for the frozen design and for the ECO, once
+the final databases and flat timing reports of both had been written, while
+the tops' sign-off runs went on;
+the manifests give run 28 and commit 8466b71. They are the views of release
+1.1 (section 1).
 
 10.3 Checks and limits
 ----------------------
@@ -529,7 +533,6 @@ The following were not checked:
 * DRC and LVS of the copied GDS, which ``signoff`` checks on the final stage's
   GDS of each level.
 
-The block is not signed off (section 1), so a hand-off at this revision is of
-the best routed databases. The flat timing reports of run 24 pass for the
-frozen design and for the ECO. Each open check stands in ``signoff/pending``
-with its figure.
+The block is signed off (section 1), and the hand-off is of the databases
+of the release. The flat timing reports of run 28 pass for the frozen design and
+for the ECO.

@@ -6,11 +6,102 @@
 Clean-checkout sign-off run
 ===========================
 
-Run 24 is ``make -k -j3 signoff`` in a fresh clone of commit ee23dc3 with
+Run 28 is ``make -k -j3 signoff`` in a fresh clone of commit 8466b71 with
 an empty build folder, an empty home folder and only ``PATH``, ``PDK_ROOT``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set, up to three stages at a time on eight
-threads a stage. It started at 19:03 UTC on 2026-12-25 and the checkout was
-not moved. Runs 20 and 22 are kept below.
+threads a stage. The clone stood beside the locked sign-off limits, so the
+lock check ran. It started at 20:19 UTC on 2026-12-26 and the checkout was
+not moved. Runs 24, 22 and 20 are kept below.
+
+Run 28
+======
+
+Stage times
+-----------
+
+Three stages ran side by side where make found them ready. For its first
+three hours the release runs of the sign-off command (Status of the README)
+ran beside it in the working build, on four to six threads each, and some
+stages took longer than in run 24 (the partition's global placement 413 s
+against 245 s, its route repair 2,028 s against 1,473 s).
+
+=========================  ==============  =================  ==========
+Stage                      Partition (s)   ECO partition (s)  Top (s)
+=========================  ==============  =================  ==========
+Synthesis                  42              56                 18
+Floorplan to power grid    9               --                 5
+Global placement           413             --                 150
+Detailed placement         332             --                 32
+Clock tree                 202             --                 181
+Route guides               1,857           --                 282
+Detailed route             2,219           --                 3,342
+Route repair               2,028           --                 4,674
+Route fix, or ECO and fix  2,245           3,229 and 2,467    --
+Final and GDS              84              100                63
+Views, 3 corners           91              106                --
+=========================  ==============  =================  ==========
+
+The partition's GDS was written at 22:56, the top's at 01:38 and the
+ECO top's at 01:52 UTC.
+
+Results
+-------
+
+* Partition: SIGNOFF PASS, 29 checks, lock among them. Setup +0.080 ns at
+  the slow corner, hold +0.025 ns at the fast corner, 43,748 placed cells,
+  mutants 27 of 30 and 17 of 20 (86.7% and 85% by the top's bench alone).
+  Its final netlist and DEF are identical, byte for byte, to those of runs
+  14, 20, 22 and 24 (SHA-256 of ``final.v`` 16658b70...bc366, of
+  ``final.def`` a7900a76...0a680).
+* ECO partition: SIGNOFF PASS, 30 checks (slack, frozen, equivalence,
+  routing, DRC, LVS and mutants among them). Setup +0.112 ns at the slow
+  corner, hold +0.051 ns at the fast corner, 4.45% of cells changed by the
+  command's own count, mutants 26 of 30 and 17 of 20 (83.3% by the top's
+  bench alone). Its DEF is run 24's (SHA-256 cd7897d1...fd219).
+* Top: SIGNOFF PASS, 30 checks (routing, the kit's DRC with 0 violations
+  in 3,718 s, LVS, antenna, electrical, IR 0.09%, slack, levels and record
+  among them). Setup +0.229 ns at the slow corner, hold +0.069 ns at the
+  fast corner (shift) and +0.091 ns (functional), mutants 26 of 30 and 19
+  of 20.
+* ECO top: SIGNOFF PASS, 30 checks (levels on the ECO partition's run among
+  them). Setup +0.229 ns at the slow corner, hold +0.069 ns at the fast
+  corner, mutants 26 of 30 and 19 of 20.
+* ``make -k -j3 signoff`` ended with exit code 0 at 02:55 UTC on
+  2026-12-27, 6 h 36 min after its start. The ECO top's stream waited about
+  twelve minutes for one of make's three slots behind flat timing and scan
+  shift, and its sign-off run (01:52 to 02:55) was the last.
+* Flat timing of the frozen design and of the four ECO partitions passes in
+  both modes (setup +0.080 and +0.112 ns at the slow corner, hold +0.025 and
+  +0.051 ns at the fast corner). The clock report passes in all six
+  sessions of both (worst clock pin 0.325 ns at the slow corner, and
+  0.388 ns with the ECO partitions, against the constraints' 0.40 ns).
+* Scan shift through both partition chains (6,765 registers) and all eight
+  top chains (31,862 registers, 35,868 cycles), the four-state simulation
+  and the floorplan checks of both levels pass.
+* The top's final netlist and DEF are identical to run 27's (SHA-256 of
+  ``final.v`` 09b388ab...54a21, of ``final.def`` d5eca764...f4e36), and so
+  are the ECO top's. The routed congestion maps of run 28 and the layout
+  picture that ``make picture-top`` drew in the clone after the top's GDS are
+  identical to the committed ones.
+* ``make handoff HANDOFF_RUN=28`` ran in the clone from 02:07 to 02:22 UTC,
+  once the final databases and flat timing reports of both designs had been
+  written, while the tops' sign-off runs went on (exit code 0, 36 files in
+  each half); its manifests name run 28 and commit 8466b71.
+* Release bars: ``signoff run --release`` was run in the working build of
+  commit 8466b71 while run 28 went on, on databases whose final netlists and
+  DEFs carry the SHA-256 above. The partition gives SIGNOFF PASS (30
+  checks, mutants 26 of 30 by the top's bench alone) and the top SIGNOFF
+  PASS (31 checks); the ECO partition gives SIGNOFF FAIL on mutants alone
+  (83.3%, 25 of 30, against 85%) and the ECO top SIGNOFF FAIL on levels
+  alone, which reads the ECO partition's release run. A release run compares
+  the record and may not write it, so the working build's rows of both tops
+  were first written by ``signoff run --only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record``.
+  The first such run of the top read its power without the partitions'
+  (40.26 against 228.68 mW), since the partition's release run had emptied
+  the folder of the partition's report that the power check reads; its
+  power was written again once that run had ended.
+
 
 Run 24
 ======

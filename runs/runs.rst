@@ -43,6 +43,7 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 25   largs_idwt, gate taps       final database  +0.330          0               +0.039 fast (shift)               0         0 markers  not read       Link sender clock gates on the register tree
 26   largs_idwt, recovery RTL    global route    +0.746 (tree)   0 (tree)        +0.100 fast (tree)                > 0       not run    471,093 cells  Top rebuilt on the recovery RTL
 27   largs_idwt, read path       GDS             +0.229          0               +0.069 fast                       0         clean      506,140 cells  Top rebuilt on the recovery RTL
+28   clean checkout, all         GDS             +0.229 top      0               +0.069 top, +0.025 partition      0         clean      506,138 cells  Clean-checkout sign-off run
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -132,3 +133,9 @@ Run 27 is the top rebuilt again from global placement on the recovery RTL
 ``make route-guides-top`` and ``make gds-top`` on eight threads, then
 ``make eco-top``. Its figures are the whole sign-off run's (the top's DRC
 among them); the ECO top's give the same slack.
+
+Run 28 is ``make -k -j3 signoff`` from a clean checkout of commit 8466b71
+(record "Clean-checkout sign-off run"), the run of release 1.1. Its final
+netlists and DEFs repeat run 24's for the partition and the ECO partition
+and run 27's for the top and the ECO top, byte for byte, so the routed
+pictures and congestion maps of runs 24 and 27 stand for it.

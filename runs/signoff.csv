@@ -30,31 +30,31 @@ idwt_plane_eco,timed_endpoints,37828
 idwt_plane_eco,wire_length_um,2.43724e+06
 largs_idwt,bench_cycles,204154
 largs_idwt,bench_msps,457.61
-largs_idwt,cell_area_um2,478695
+largs_idwt,cell_area_um2,506138
 largs_idwt,core_area_um2,1.06267e+07
 largs_idwt,die_area_um2,1.06812e+07
-largs_idwt,excepted_endpoints,168
+largs_idwt,excepted_endpoints,170
 largs_idwt,exceptions,13
-largs_idwt,hold_slack_ns,0.053319
+largs_idwt,hold_slack_ns,0.068666
 largs_idwt,max_delays_ns,8.4
 largs_idwt,period_ns,8.417
-largs_idwt,power_mw,226.957
-largs_idwt,setup_slack_ns,0.49983
-largs_idwt,synth_cells,15585
-largs_idwt,timed_endpoints,21517
-largs_idwt,wire_length_um,1.56155e+06
+largs_idwt,power_mw,228.683
+largs_idwt,setup_slack_ns,0.228826
+largs_idwt,synth_cells,17103
+largs_idwt,timed_endpoints,22568
+largs_idwt,wire_length_um,1.80135e+06
 largs_idwt_eco,bench_cycles,204154
 largs_idwt_eco,bench_msps,457.61
-largs_idwt_eco,cell_area_um2,478695
+largs_idwt_eco,cell_area_um2,506138
 largs_idwt_eco,core_area_um2,1.06267e+07
 largs_idwt_eco,die_area_um2,1.06812e+07
-largs_idwt_eco,excepted_endpoints,168
+largs_idwt_eco,excepted_endpoints,170
 largs_idwt_eco,exceptions,13
-largs_idwt_eco,hold_slack_ns,0.048412
+largs_idwt_eco,hold_slack_ns,0.068666
 largs_idwt_eco,max_delays_ns,8.4
 largs_idwt_eco,period_ns,8.417
-largs_idwt_eco,power_mw,230.221
-largs_idwt_eco,setup_slack_ns,0.49983
-largs_idwt_eco,synth_cells,15585
-largs_idwt_eco,timed_endpoints,21517
-largs_idwt_eco,wire_length_um,1.56155e+06
+largs_idwt_eco,power_mw,231.947
+largs_idwt_eco,setup_slack_ns,0.228825
+largs_idwt_eco,synth_cells,17103
+largs_idwt_eco,timed_endpoints,22568
+largs_idwt_eco,wire_length_um,1.80135e+06

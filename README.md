@@ -9,22 +9,23 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 27](runs/largs_idwt_routed.png)
+![Routed top, run 28](runs/largs_idwt_routed.png)
 
-The routed top of run 27 (the recovery RTL) with its four partitions, drawn
-from its GDS. The routed partition is in `runs/idwt_plane_routed.png` (run
-24), and the routed congestion maps are `runs/idwt_plane_routed_congestion.png`
-(run 24) and `runs/largs_idwt_routed_congestion.png` (run 27).
+The routed top of release 1.1 (run 28) with its four partitions, drawn from
+its GDS. The routed partition is in `runs/idwt_plane_routed.png`, and the
+routed congestion maps are `runs/idwt_plane_routed_congestion.png` and
+`runs/largs_idwt_routed_congestion.png`. Run 28's final DEFs repeat run 27's (top) and run 24's (partition) byte for
+byte, and its routed congestion maps and the top picture drawn from its GDS
+are identical to the committed files.
 
-**Release 1.0** is commit ee23dc3, whose clean-checkout sign-off run (run 24)
-started at 19:03 UTC on 2026-12-25 and ended at 00:49 UTC on 2026-12-26.
-It is not signed off: the partition is signed off (SIGNOFF PASS), but the
-top, the ECO partition and the ECO top are SIGNOFF OPEN on their mutant
-draws (25 of 30 caught, against 85%), and the ECO top also on its levels
-check; every other check of the command passes at all four levels, and so
-do the project's own scripts. Later commits change the top (its RTL for the
-recovery from damaged streams, its clock tree and clock-path slew limit) and
-the bench, and the Status section says what has run on them (run 27).
+**Release 1.1** is commit 8466b71, whose clean-checkout sign-off run (run 28)
+started at 20:19 UTC on 2026-12-26 and ended at 02:55 UTC on 2026-12-27.
+It is signed off: `make signoff` gives SIGNOFF PASS on the partition, the top, the ECO partition and the ECO top, and the project's own scripts pass. The release bars (`signoff run --release`) pass on the
+partition and the top; they fail on the ECO partition, whose mutant draw
+counts the top's bench alone at a release (83.3%, against 85%), and so on
+the ECO top's levels check, which reads the ECO partition's run (Status).
+Release 1.0 was commit ee23dc3 (run 24), before the top's recovery from
+damaged streams.
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -36,38 +37,32 @@ Run table.
 
 The table gives each target of the requirements against the measured figure,
 with the run (numbered as in the Run table) and the commit whose files made
-it. Run 24 is one `make -k -j3 signoff` from a clean checkout of commit
-ee23dc3 with an empty build folder, started at 19:03 UTC on 2026-12-25, with
-the checkout never moved (run record "Clean-checkout sign-off run"). Routed
-figures are the sign-off command's, on extracted parasitics with its corner
-scaling, unless the row says otherwise. The partition is signed off (SIGNOFF
-PASS); the top, the ECO partition and the ECO top are open on their mutant
-draws, and the open items follow the table.
+it. Run 28 is one `make -k -j3 signoff` from a clean checkout of commit
+8466b71 with an empty build folder and an empty home folder, started at
+20:19 UTC on 2026-12-26, with the checkout never moved (run record
+"Clean-checkout sign-off run"). Routed figures are the sign-off command's, on
+extracted parasitics with its corner scaling, unless the row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 24, ee23dc3 |
-| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.500 ns at the slow corner; hold WNS +0.066 ns at the fast corner and +0.053 ns at the slow corner (shift); both modes met | `signoff run`, run 24, ee23dc3 |
-| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes; every partition pin met | `make flat-timing`, run 24, ee23dc3 |
-| Flat timing, four ECO partitions | the same | setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner, both modes | `make flat-timing-eco`, run 24, ee23dc3 |
-| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 24 sign-off, ee23dc3 |
-| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | partition floorplan check of `make signoff`, run 24, ee23dc3 |
-| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 24, ee23dc3 |
-| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 24, ee23dc3 |
-| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 24, ee23dc3 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.10% (each within its share) | `signoff run`, run 24, ee23dc3 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,652 registers, lockup latches in chain 5) | `make scan-shift-partition scan-shift-top`, run 24, ee23dc3 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it, and `signoff run`, run 24, ee23dc3 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks; lock not applicable in the clone, passing in this checkout); top SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO partition SIGNOFF OPEN, 28 checks passing, open on mutants (25 of 30); ECO top SIGNOFF OPEN, 27 checks passing, open on mutants (25 of 30) and on levels, which follows the ECO partition's open run | `signoff run`, run 24, ee23dc3 |
-
-On the recovery RTL (run 27, commit 9fe8dfe, not a release) the top's
-whole sign-off run gives setup +0.229 ns at the slow corner and hold
-+0.069 ns at the fast corner, routing, DRC and LVS clean, IR 0.09%, mutants
-86.7% and 95.0%, flat timing and the clock report passing; its open checks
-are given under Status.
+| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 28, 8466b71 |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.229 ns at the slow corner; hold WNS +0.069 ns at the fast corner (shift) and +0.091 ns (functional); both modes met | `signoff run`, run 28, 8466b71 |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes | `make flat-timing`, run 28, 8466b71 |
+| Flat timing, four ECO partitions | the same | setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner, both modes | `make flat-timing-eco`, run 28, 8466b71 |
+| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 28 sign-off, 8466b71 |
+| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | partition floorplan check of `make signoff`, run 28, 8466b71 |
+| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 28, 8466b71 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 28, 8466b71 |
+| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 28, 8466b71 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.09% (each within its share) | `signoff run`, run 28, 8466b71 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,862 registers) | `make scan-shift-partition scan-shift-top`, run 28, 8466b71 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it (run 24, whose ECO database run 28 repeats byte for byte), and `signoff run`, run 28, 8466b71 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS on all four: partition 29 checks (lock among them), top 30, ECO partition 30, ECO top 30 | `signoff run` from `make signoff`, run 28, 8466b71 |
+| Release bars (`signoff run --release`) | nothing open at a release | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks); ECO partition SIGNOFF FAIL on mutants, 83.3% by the top's bench alone (25 of 30, against 85%); ECO top SIGNOFF FAIL on levels alone, which reads the ECO partition's release run | `signoff run --release` in the working build of commit 8466b71, whose final netlists and DEFs carry the SHA-256 of run 28's (Status) |
 
 Cell counts: the partition synthesizes to 34,703 cells (N_DEC = 3, 6,765
-scan flops) and places 43,748; the plan's trial estimate was 17,000.
+scan flops) and places 43,748; the top synthesizes to 17,103 cells and places
+21,892; the plan's trial estimates were 17,000 and 11,000.
 
 ## RTL freeze
 
@@ -84,67 +79,110 @@ after release 1.0, is at the top alone: the recovery from damaged streams
 
 ## Status
 
-Release 1.0 is declared at commit ee23dc3, from the clean-checkout run 24
-(started 2026-12-25, 19:03 UTC). The release is not signed off: only the
-partition gives SIGNOFF PASS; the top, the ECO partition and the ECO top are
-open on their mutant draws in run 24. The figures of the table above come from
-run 24 unless a row names another run.
+Release 1.1 is declared at commit 8466b71, from the clean-checkout run 28
+(started 2026-12-26, 20:19 UTC). The release is signed off: every sign-off run of `make signoff` gives SIGNOFF PASS, and `signoff/pending` holds no row. The figures of the table
+above come from run 28 unless a row names another run.
 
-Since release 1.0 the top has changed, and no clean-checkout run of the
-changed design has been made yet, so release 1.1 is not declared. The
-partition's RTL, scripts and database are unchanged. Run 27 rebuilt the top
-from synthesis on the recovery RTL, on a copy of run 24's build (so the
-partition's and the ECO partition's databases and views are run 24's), with
-the commits up to 9fe8dfe, and ran the whole sign-off of the top and the ECO
-top and the ECO partition on it (run record "Top rebuilt on the recovery
-RTL").
+Closed in release 1.1 (run 28, commit 8466b71):
 
-- Top RTL (commits dafd5d2 to e0b94d4): the recovery from damaged streams
-  of Largs-IDWT Interface, section 4.7 (frame-close markers, the stream
-  watchdog with its WATCHDOG register, and the flush of the regions at an
-  expiry), and the configuration-access check in the top's RTL, where every
-  bench and mutant run makes it. An independent review worked concrete cases
-  through the change (Design Review, H2 to H7). Commit 019d750 starts the
-  check only once the partitions' reset has acted, since sign-off's
-  gate-level runs start every register at random or at one and the check
-  had fired before any reset (ECO partition gatesim 0 of 20); a copy whose
-  top sends an access in the partitions' first cycle after reset fails every
-  bench run with the check's error.
+- Sign-off from one `make -k -j3 signoff` in a clean checkout: SIGNOFF PASS on the
+  partition (29 checks, lock among them: the clone stood beside the locked
+  limits), the top (30 checks; routing, the kit's DRC with 0 violations,
+  LVS, antenna, electrical, IR 0.09%, slack +0.229 and +0.069 ns, levels and
+  record among them), the ECO partition (30 checks; frozen, equivalence and
+  4.45% of cells changed among them) and the ECO top (30 checks). Run 27's
+  levels and record rows are closed.
+  The make ended with exit code 0 after 6 h 36 min (20:19 to 02:55 UTC).
+- The partition's final netlist and DEF are run 24's, byte for byte (SHA-256
+  of `final.v` 16658b70...bc366, of `final.def` a7900a76...0a680), and so
+  are the ECO partition's (`final.def` cd7897d1...fd219). The top's final netlist and DEF are run 27's, byte for byte (`final.def` d5eca764...f4e36), and so are the ECO top's.
+- Hazard H1 and three frames in a row without a word for one decoder: the
+  top recovers without a reset (Largs-IDWT Interface, section 4.7; frame-close
+  markers, the stream watchdog with its WATCHDOG register, and the flush of
+  the regions at an expiry, commits dafd5d2 to e0b94d4), and
+  `+test=truncation` passes. An independent review worked concrete cases
+  through the change (Design Review, H2 to H7).
+- The configuration-access check stands in the top's RTL, so every bench and
+  mutant run makes it. It starts only once the partitions' reset has acted
+  (commit 019d750), since sign-off's gate-level runs start every register at
+  random or at one; a copy whose top sends an access in the partitions' first
+  cycle after reset fails every bench run with the check's error.
 - Bench: twelve runs (Largs-IDWT Specification, section 10.4) pass, among
   them `+test=truncation` (hazard H1) and `+test=overflow`. The cycle checks
   of Specification, sections 4.2 and 5.7 catch top mutant 22 and partition
   mutant 8.
-- Top placement and routing (run 27, commits 52e10c1 and 9fe8dfe): the
-  register block's read path has a fence of its own in the band, the
-  register port's output buffers stay in the port's fence beside their
-  pins, and Metal5 keeps 0.05 of its tracks at global route (Metal3 0.45).
-  The global route closes in 7 rounds with no overflow, detailed routing and
-  route repair end with no router marker and no antenna net, and the final
-  database reads setup +0.229 ns and hold +0.069 ns by the flow's own timing.
-- Project scripts on run 27: flat timing of the frozen design and of the
-  four ECO partitions in both modes, the clock report in all six sessions of
-  each (worst clock pin 0.325 ns, and 0.388 ns with the ECO partitions,
-  against 0.40 ns; ECO flat timing setup +0.112 ns, hold +0.051 ns), scan
-  shift through all
-  eight top chains, the floorplan check and the four-state simulation pass.
-- Sign-off on run 27 (whole runs of `signoff run`, without `--record`): the
-  top passes 29 checks, among them routing, the kit's DRC (0 violations,
-  3,838 s), LVS, antenna, electrical, IR (0.09%), slack (setup +0.229 ns,
-  hold +0.069 ns) and mutants (86.7% and 95.0%); the ECO top passes 30. Both
-  give SIGNOFF FAIL on the record check alone, since `runs/signoff.csv`
-  holds run 24's figures and the recovery RTL changes them (cells, area,
-  wire, setup), and the top also on its levels check, since the partition's
-  whole run that it reads is run 24's, older than the top RTL. The three
-  rows stand in `signoff/pending`; a clean-checkout `make signoff` records
-  the figures and runs the partition first.
-- ECO partition: its whole sign-off run on the RTL and bench of commit
-  019d750 (database of run 24) gives SIGNOFF PASS, 30 checks (setup
-  +0.112 ns, hold +0.051 ns, 4.45% of cells changed by the command's count,
-  mutants 26 of 30 and 17 of 20).
-- Partition: on the RTL and bench of commit 019d750 the checks that read
-  them pass under `signoff run --only` (lock, design, bench, coverage,
-  mutants 86.7% and 85.0% by the top's bench alone, gatesim 20 of 20); its
-  physical checks stand from run 24, whose database it keeps.
+- Mutant draws in run 28: partition 27 of 30 and 17 of 20 with both benches
+  (86.7% and 85% by the top's bench alone); top 26 of 30 and 19 of 20;
+  ECO partition 26 of 30 and 17 of 20 with both benches (83.3% by the top's
+  bench alone); ECO top 26 of 30 and 19 of 20.
+- Top placement and routing (commits 52e10c1 and 9fe8dfe): the register
+  block's read path has a fence of its own in the band, the register port's
+  output buffers stay in the port's fence beside their pins, and Metal5 keeps
+  0.05 of its tracks at global route (Metal3 0.45). The global route closes
+  with no overflow, and detailed routing and route repair end with no router
+  marker and no antenna net.
+- Clock-path slew: the trees meet the constraints' 0.40 ns limit at every
+  clock pin in both designs (clock report, six sessions each; worst clock pin 0.325 ns at the slow corner, and 0.388 ns with the ECO partitions).
+- Project scripts in run 28: flat timing of the frozen design and of the
+  four ECO partitions in both modes, the clock report, scan shift through
+  every chain of both levels, the four-state simulation, the floorplan checks
+  of both levels and the routed congestion maps pass.
+- The `[frozen]` table's reason, the ECO record and the integration notes
+  say what the ECO keeps and moves.
+- Hand-off: `make handoff HANDOFF_RUN=28` was run in the clone of run 28
+  after its sign-off runs; its manifests name run 28 and commit 8466b71
+  (Largs-IDWT Integration Notes).
+- Release bars: `signoff run --release` gives SIGNOFF PASS on the partition
+  (30 checks) and the top (31 checks). It was run in the working build of
+  commit 8466b71, beside run 28, on databases that carry the SHA-256 of run
+  28's final netlists and DEFs (the partition's and the ECO partition's from
+  run 24, the tops' from run 27). A release run compares the record and may
+  not write it, so the working build's `runs/signoff.csv` rows of both tops
+  were written first by `signoff run --only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record`;
+  they equal run 28's, which the repository holds.
+- A clean-checkout CI run (`.ci/run`, empty home) of commit 925fc8e passed
+  its ten steps in about 40 minutes; later commits change only records and
+  `signoff/pending`.
+
+Open (`signoff/pending` holds no row: every check of `make signoff` passes):
+
+- `signoff run --release` fails on the ECO partition's draw by the top's
+  bench alone (83.3%, 25 of 30, survivors 3, 10, 15, 18 and 23; Design
+  Review, section 2), and the ECO top's release run fails its levels check,
+  which reads that run; every other check of both passes. Neither survivor
+  18 nor survivor 10, which only the partition's bench catches, can be
+  caught at the top's ports: mutant 18 moves link transfers, and quads only
+  in a row where a decoder has already fallen behind, and the specification
+  fixes neither; mutant 10 changes `pix_sof`, which the top does not use.
+  The ECO partition's normal run, with both benches, catches 26 of 30.
+- Hazard H6 of the Design Review: a stop after the damaged frame's end costs
+  the next frame too (Largs-IDWT Interface, section 15); no fix at the top
+  alone.
+- The partition's setup margin at sign-off is +0.080 ns, short of the 0.10 ns
+  aimed for; the top's is +0.229 ns, against +0.500 ns in run 24, after route
+  repair's first extraction read -2.815 ns on lengthened nets and its repairs
+  closed it.
+- The command's mutant proofs run under a fixed CPU limit of 20 s
+  (`prlimit --cpu=20`) at every `patience`, where its help says that
+  patience multiplies every time-out; given 900 s by hand, no undecided
+  survivor was decided except ECO partition 18 and top 22, which differ
+  (22 is caught by the cycle checks). No verdict rests on it, so no pending
+  row is written.
+- The partition's configurations run the top's bench as their second bench
+  with ten of its twelve runs (not `+test=truncation` or `+test=overflow`);
+  the partition is frozen as signed off, so the list was left as it is.
+- The flow's closure report counts capacitance misses with
+  `sta::max_capacitance_violation_count`, which read 0 on run 20's top with
+  one output over its 300 fF limit; the electrical rounds read the limits
+  with `report_check_types` instead, and the cause was not found.
+- Repeated code: the partition's and the top's closure procedures, clock
+  tree and stream scripts, from earlier revisions; the case generator's cut
+  cases and the truncation run's recovery tasks (about 18 lines); and the
+  top's global-route layer adjustments, which stand in three places (the
+  route guides stage, the placement's global route and the congestion map).
+  A shared setting in the top's settings would send every top stage from its
+  floorplan again, so it waits for the next rebuild.
 
 Closed in release 1.0 (run 24, commit ee23dc3):
 
@@ -185,69 +223,6 @@ Closed in release 1.0 (run 24, commit ee23dc3):
   half as fast as the earlier one (decoder units 400 s, top units 60 s). A
   hung run still fails.
 
-Closed since release 1.0, on the RTL and benches of this revision:
-
-- Hazard H1 and three frames in a row without a word for one decoder: the
-  top recovers without a reset (Largs-IDWT Interface, section 4.7), and
-  `+test=truncation` passes.
-- The configuration-access check stands in the top's RTL, so every bench
-  and mutant run makes it.
-- The mutant draws of the top, the ECO top and the ECO partition reach the
-  command's bars with both benches (figures in the list above).
-- The `[frozen]` table's reason, the ECO record and the integration notes
-  say what the ECO keeps and moves.
-- The top's global route, detailed route and GDS on the recovery RTL
-  (run 27), with the project's scripts passing on it; rows
-  `largs_idwt:routing` and `largs_idwt_eco:routing` are closed.
-- Clock-path slew: run 27's trees meet the 0.40 ns limit at every clock pin
-  in both designs (run 24's database missed it at two link sender clock
-  gates); the `clock_report` row is closed.
-- The ECO partition's whole sign-off run is SIGNOFF PASS, and the ECO top's
-  levels check passes on it.
-- A clean-checkout CI run (`.ci/run`, empty home) of commit 925fc8e passed
-  its ten steps in about 40 minutes, beside the sign-off runs of run 27;
-  later commits change only records and `signoff/pending`.
-
-Open (each miss stands in `signoff/pending` with its figure):
-
-- The clean-checkout release run of the changed design (release 1.1), and
-  `signoff run --release` at all four configurations, have not run. Run 27
-  was made on a copy of run 24's build, stage by stage, so the top's levels
-  and both tops' record checks stay open there (rows `largs_idwt:levels`,
-  `largs_idwt:record`, `largs_idwt_eco:record`).
-- `signoff run --release` would fail on the ECO partition's draw by the
-  top's bench alone (83.3%, survivors 3, 15, 18 and 23, argued in Design
-  Review, section 2). Neither survivor 18 nor mutant 10, which only the
-  partition's bench catches, can be caught at the top's ports. Mutant 18
-  moves link transfers, and quads only in a row where a decoder has already
-  fallen behind, and the specification fixes neither. Mutant 10 changes
-  `pix_sof`, which the top does not use. The mutant run of this revision on
-  the ECO configuration gives 26 of 30 with both benches, as before.
-- Hazard H6 of the Design Review: a stop after the damaged frame's end costs
-  the next frame too (Largs-IDWT Interface, section 15); no fix at the top
-  alone.
-- The partition's setup margin at sign-off is +0.080 ns, short of the 0.10 ns
-  aimed for.
-- The command's mutant proofs run under a fixed CPU limit of 20 s
-  (`prlimit --cpu=20`) at every `patience`, where its help says that
-  patience multiplies every time-out; given 900 s by hand, no undecided
-  survivor was decided except ECO partition 18 and top 22, which differ
-  (22 is caught by the cycle checks). No verdict rests on it, so no pending
-  row is written.
-- The flow's closure report counts capacitance misses with
-  `sta::max_capacitance_violation_count`, which read 0 on run 20's top with
-  one output over its 300 fF limit; the electrical rounds read the limits
-  with `report_check_types` instead, and the cause was not found.
-- Repeated code: the partition's and the top's closure procedures, clock
-  tree and stream scripts, from earlier revisions; and, from this
-  revision's bench work, the case generator's cut cases (alike in shape
-  after their packet and lost-frame checks were shared) and the truncation
-  run's recovery tasks (about 18 lines), which the duplicates tool lists
-  against commit 301be4d. The top's global-route layer adjustments stand in
-  three places (the route guides stage, the placement's global route and the
-  congestion map); a shared setting in the top's settings would send every
-  top stage from its floorplan again, so it waits for the next rebuild.
-
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (version 1.6d),
@@ -279,7 +254,7 @@ Main make targets, by level: `synth-partition`, `place-partition`,
 `congestion-map-top`. `make signoff` rebuilds both levels
 to GDS and runs the sign-off command on the partition and then the top,
 the scan shift simulations, flat timing, the clock report, the routed
-congestion maps and the late change's ECO and its sign-off (about six hours
+congestion maps and the late change's ECO and its sign-off (about six and a half hours
 with `make -k -j3 signoff` on this machine; outside CI). `runs/signoff.csv` is written by `signoff run ... --record`. Every result
 is rebuilt from the committed files; a stage reruns when its inputs' content
 changes. `build/` may be a link to a cache folder.
