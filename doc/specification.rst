@@ -1398,7 +1398,7 @@ The table gives each check and its result in run 28.
 =============================================  ===============================================
 Check                                          Result in run 28
 =============================================  ===============================================
-Bench, twelve runs on the RTL, under          every run passes, workload 457.61 Msamples/s
+Bench, twelve runs on the RTL, under           every run passes, workload 457.61 Msamples/s
 ``signoff``                                    (section 10.4)
 Bench run ``+test=truncation`` (H1)            passes with the watchdog, markers and region
                                                flush; it failed in run 24, where the stream
