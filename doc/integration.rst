@@ -15,20 +15,20 @@ routes its signals up to TopMetal1 and takes its supply on TopMetal2. Its ports,
 formats and registers are specified in Largs-IDWT Interface, and its structure
 and budgets in Largs-IDWT Specification.
 
-This is release 1.1, commit 8466b71, from the clean-checkout run 28 of the
-run table. It is signed off: the sign-off command gives SIGNOFF PASS
-on the partition, the top, the late change's ECO partition and its top. The partition's netlist and DEF are those of
-runs 14 to 24, byte for byte, and the late change's ECO partition repeats run
-24's. The top carries the recovery from damaged streams (Largs-IDWT
-Interface, section 4.7), an RTL change at the top after the freeze
-(Largs-IDWT Specification, section 7.7); the partition's RTL is frozen, with
-the two changes after the freeze given there. The release bars of the
-sign-off command pass on the partition and the top and fail on the late
-change's mutant draw, which counts the top's bench alone at a release
-(Largs-IDWT Specification, section 10.3). The figures of the views below
-that name runs 12 and 13 were read from those runs and have not been read
-again from run 28. The hand-off views were built from run 28's databases
-(section 10).
+This is release 1.1, commit 8466b71, from the clean-checkout run 28 of the run
+table. It is signed off: the sign-off command gives SIGNOFF PASS on the
+partition, the top, the late change's ECO partition and its top. The
+partition's netlist and DEF are those of runs 14 to 24, byte for byte, and the
+late change's ECO partition repeats run 24's. The top carries the recovery
+from damaged streams (Largs-IDWT Interface, section 4.7), an RTL change at the
+top after the freeze (Largs-IDWT Specification, section 7.7); the partition's
+RTL is frozen, with the two changes after the freeze given there. The release
+bars of the sign-off command pass on the partition and the top and fail on the
+late change's mutant draw, which counts the top's bench alone at a release
+(Largs-IDWT Specification, section 10.3). The figures of the views below that
+name runs 12 and 13 were read from those runs and have not been read again
+from run 28. The hand-off views were built from run 28's databases (section
+10).
 
 2. Clocks
 =========
@@ -489,12 +489,11 @@ a file, with the file's path in the half, its size in bytes, its SHA-256, and
 the run (``HANDOFF_RUN``) and commit of the make that wrote the file's folder. A
 checkout with uncommitted changes is marked ``+modified``.
 
-``make handoff HANDOFF_RUN=28`` was run in the clone of the clean-checkout
-run 28 on its final databases, for the frozen design and for the ECO, once
-the final databases and flat timing reports of both had been written, while
-the tops' sign-off runs went on;
-the manifests give run 28 and commit 8466b71. They are the views of release
-1.1 (section 1).
+``make handoff HANDOFF_RUN=28`` was run in the clone of the clean-checkout run
+28 on its final databases, for the frozen design and for the ECO, once the
+final databases and flat timing reports of both had been written, while the
+tops' sign-off runs went on; the manifests give run 28 and commit 8466b71.
+They are the views of release 1.1 (section 1).
 
 10.3 Checks and limits
 ----------------------
@@ -533,6 +532,6 @@ The following were not checked:
 * DRC and LVS of the copied GDS, which ``signoff`` checks on the final stage's
   GDS of each level.
 
-The block is signed off (section 1), and the hand-off is of the databases
-of the release. The flat timing reports of run 28 pass for the frozen design and
+The block is signed off (section 1), and the hand-off is of the databases of
+the release. The flat timing reports of run 28 pass for the frozen design and
 for the ECO.

@@ -1390,10 +1390,10 @@ included, and run the command and these scripts. A miss stands in
 10.3 Status
 -----------
 
-Release 1.1 is commit 8466b71, from the clean-checkout run 28. It is signed off: the
-sign-off runs of ``make signoff`` give SIGNOFF PASS on the partition, the top,
-the late change's partition and its top, and the project's scripts pass.
-The table gives each check and its result in run 28.
+Release 1.1 is commit 8466b71, from the clean-checkout run 28. It is signed
+off: the sign-off runs of ``make signoff`` give SIGNOFF PASS on the partition,
+the top, the late change's partition and its top, and the project's scripts
+pass. The table gives each check and its result in run 28.
 
 =============================================  ===============================================
 Check                                          Result in run 28

@@ -14,18 +14,19 @@ quad merger and the register port.
 The routed top of release 1.1 (run 28) with its four partitions, drawn from
 its GDS. The routed partition is in `runs/idwt_plane_routed.png`, and the
 routed congestion maps are `runs/idwt_plane_routed_congestion.png` and
-`runs/largs_idwt_routed_congestion.png`. Run 28's final DEFs repeat run 27's (top) and run 24's (partition) byte for
-byte, and its routed congestion maps and the top picture drawn from its GDS
-are identical to the committed files.
+`runs/largs_idwt_routed_congestion.png`. Run 28's final DEFs repeat run 27's
+(top) and run 24's (partition) byte for byte, and its routed congestion maps
+and the top picture drawn from its GDS are identical to the committed files.
 
 **Release 1.1** is commit 8466b71, whose clean-checkout sign-off run (run 28)
-started at 20:19 UTC on 2026-12-26 and ended at 02:55 UTC on 2026-12-27.
-It is signed off: `make signoff` gives SIGNOFF PASS on the partition, the top, the ECO partition and the ECO top, and the project's own scripts pass. The release bars (`signoff run --release`) pass on the
-partition and the top; they fail on the ECO partition, whose mutant draw
-counts the top's bench alone at a release (83.3%, against 85%), and so on
-the ECO top's levels check, which reads the ECO partition's run (Status).
-Release 1.0 was commit ee23dc3 (run 24), before the top's recovery from
-damaged streams.
+started at 20:19 UTC on 2026-12-26 and ended at 02:55 UTC on 2026-12-27. It is
+signed off: `make signoff` gives SIGNOFF PASS on the partition, the top, the
+ECO partition and the ECO top, and the project's own scripts pass. The release
+bars (`signoff run --release`) pass on the partition and the top; they fail on
+the ECO partition, whose mutant draw counts the top's bench alone at a release
+(83.3%, against 85%), and so on the ECO top's levels check, which reads the
+ECO partition's run (Status). Release 1.0 was commit ee23dc3 (run 24), before
+the top's recovery from damaged streams.
 
 The documents are in `doc/`: Largs-IDWT Specification (the plan, with its
 floorplan and clocking), Largs-IDWT Interface (ports, stream format, code and
@@ -80,69 +81,67 @@ after release 1.0, is at the top alone: the recovery from damaged streams
 ## Status
 
 Release 1.1 is declared at commit 8466b71, from the clean-checkout run 28
-(started 2026-12-26, 20:19 UTC). The release is signed off: every sign-off run of `make signoff` gives SIGNOFF PASS, and `signoff/pending` holds no row. The figures of the table
-above come from run 28 unless a row names another run.
+(started 2026-12-26, 20:19 UTC). The release is signed off: every sign-off run
+of `make signoff` gives SIGNOFF PASS, and `signoff/pending` holds no row. The
+figures of the table above come from run 28 unless a row names another run.
 
 Closed in release 1.1 (run 28, commit 8466b71):
 
-- Sign-off from one `make -k -j3 signoff` in a clean checkout: SIGNOFF PASS on the
-  partition (29 checks, lock among them: the clone stood beside the locked
-  limits), the top (30 checks; routing, the kit's DRC with 0 violations,
-  LVS, antenna, electrical, IR 0.09%, slack +0.229 and +0.069 ns, levels and
-  record among them), the ECO partition (30 checks; frozen, equivalence and
-  4.45% of cells changed among them) and the ECO top (30 checks). Run 27's
-  levels and record rows are closed.
-  The make ended with exit code 0 after 6 h 36 min (20:19 to 02:55 UTC).
-- The partition's final netlist and DEF are run 24's, byte for byte (SHA-256
-  of `final.v` 16658b70...bc366, of `final.def` a7900a76...0a680), and so
-  are the ECO partition's (`final.def` cd7897d1...fd219). The top's final netlist and DEF are run 27's, byte for byte (`final.def` d5eca764...f4e36), and so are the ECO top's.
-- Hazard H1 and three frames in a row without a word for one decoder: the
-  top recovers without a reset (Largs-IDWT Interface, section 4.7; frame-close
-  markers, the stream watchdog with its WATCHDOG register, and the flush of
-  the regions at an expiry, commits dafd5d2 to e0b94d4), and
-  `+test=truncation` passes. An independent review worked concrete cases
-  through the change (Design Review, H2 to H7).
-- The configuration-access check stands in the top's RTL, so every bench and
-  mutant run makes it. It starts only once the partitions' reset has acted
-  (commit 019d750), since sign-off's gate-level runs start every register at
-  random or at one; a copy whose top sends an access in the partitions' first
-  cycle after reset fails every bench run with the check's error.
-- Bench: twelve runs (Largs-IDWT Specification, section 10.4) pass, among
-  them `+test=truncation` (hazard H1) and `+test=overflow`. The cycle checks
-  of Specification, sections 4.2 and 5.7 catch top mutant 22 and partition
-  mutant 8.
-- Mutant draws in run 28: partition 27 of 30 and 17 of 20 with both benches
-  (86.7% and 85% by the top's bench alone); top 26 of 30 and 19 of 20;
-  ECO partition 26 of 30 and 17 of 20 with both benches (83.3% by the top's
-  bench alone); ECO top 26 of 30 and 19 of 20.
-- Top placement and routing (commits 52e10c1 and 9fe8dfe): the register
-  block's read path has a fence of its own in the band, the register port's
-  output buffers stay in the port's fence beside their pins, and Metal5 keeps
-  0.05 of its tracks at global route (Metal3 0.45). The global route closes
-  with no overflow, and detailed routing and route repair end with no router
-  marker and no antenna net.
-- Clock-path slew: the trees meet the constraints' 0.40 ns limit at every
-  clock pin in both designs (clock report, six sessions each; worst clock pin 0.325 ns at the slow corner, and 0.388 ns with the ECO partitions).
-- Project scripts in run 28: flat timing of the frozen design and of the
-  four ECO partitions in both modes, the clock report, scan shift through
-  every chain of both levels, the four-state simulation, the floorplan checks
-  of both levels and the routed congestion maps pass.
-- The `[frozen]` table's reason, the ECO record and the integration notes
-  say what the ECO keeps and moves.
-- Hand-off: `make handoff HANDOFF_RUN=28` was run in the clone of run 28
-  after its sign-off runs; its manifests name run 28 and commit 8466b71
-  (Largs-IDWT Integration Notes).
-- Release bars: `signoff run --release` gives SIGNOFF PASS on the partition
-  (30 checks) and the top (31 checks). It was run in the working build of
-  commit 8466b71, beside run 28, on databases that carry the SHA-256 of run
-  28's final netlists and DEFs (the partition's and the ECO partition's from
-  run 24, the tops' from run 27). A release run compares the record and may
-  not write it, so the working build's `runs/signoff.csv` rows of both tops
-  were written first by `signoff run --only
-  bench,size,placement,routing,power,slack,constrained,exceptions --record`;
-  they equal run 28's, which the repository holds.
-- A clean-checkout CI run (`.ci/run`, empty home) of commit 925fc8e passed
-  its ten steps in about 40 minutes; later commits change only records and
+- Sign-off from one `make -k -j3 signoff` in a clean checkout: SIGNOFF PASS on
+  the partition (29 checks, lock among them: the clone stood beside the locked
+  limits), the top (30 checks; routing, the kit's DRC with 0 violations, LVS,
+  antenna, electrical, IR 0.09%, slack +0.229 and +0.069 ns, levels and record
+  among them), the ECO partition (30 checks; frozen, equivalence and 4.45% of
+  cells changed among them) and the ECO top (30 checks). Run 27's levels and
+  record rows are closed. The make ended with exit code 0 after 6 h 36 min
+  (20:19 to 02:55 UTC). - The partition's final netlist and DEF are run 24's,
+  byte for byte (SHA-256 of `final.v` 16658b70...bc366, of `final.def`
+  a7900a76...0a680), and so are the ECO partition's (`final.def`
+  cd7897d1...fd219). The top's final netlist and DEF are run 27's, byte for
+  byte (`final.def` d5eca764...f4e36), and so are the ECO top's. - Hazard H1
+  and three frames in a row without a word for one decoder: the top recovers
+  without a reset (Largs-IDWT Interface, section 4.7; frame-close markers, the
+  stream watchdog with its WATCHDOG register, and the flush of the regions at
+  an expiry, commits dafd5d2 to e0b94d4), and `+test=truncation` passes. An
+  independent review worked concrete cases through the change (Design Review,
+  H2 to H7). - The configuration-access check stands in the top's RTL, so
+  every bench and mutant run makes it. It starts only once the partitions'
+  reset has acted (commit 019d750), since sign-off's gate-level runs start
+  every register at random or at one; a copy whose top sends an access in the
+  partitions' first cycle after reset fails every bench run with the check's
+  error. - Bench: twelve runs (Largs-IDWT Specification, section 10.4) pass,
+  among them `+test=truncation` (hazard H1) and `+test=overflow`. The cycle
+  checks of Specification, sections 4.2 and 5.7 catch top mutant 22 and
+  partition mutant 8. - Mutant draws in run 28: partition 27 of 30 and 17 of
+  20 with both benches (86.7% and 85% by the top's bench alone); top 26 of 30
+  and 19 of 20; ECO partition 26 of 30 and 17 of 20 with both benches (83.3%
+  by the top's bench alone); ECO top 26 of 30 and 19 of 20. - Top placement
+  and routing (commits 52e10c1 and 9fe8dfe): the register block's read path
+  has a fence of its own in the band, the register port's output buffers stay
+  in the port's fence beside their pins, and Metal5 keeps 0.05 of its tracks
+  at global route (Metal3 0.45). The global route closes with no overflow, and
+  detailed routing and route repair end with no router marker and no antenna
+  net. - Clock-path slew: the trees meet the constraints' 0.40 ns limit at
+  every clock pin in both designs (clock report, six sessions each; worst
+  clock pin 0.325 ns at the slow corner, and 0.388 ns with the ECO
+  partitions). - Project scripts in run 28: flat timing of the frozen design
+  and of the four ECO partitions in both modes, the clock report, scan shift
+  through every chain of both levels, the four-state simulation, the floorplan
+  checks of both levels and the routed congestion maps pass. - The `[frozen]`
+  table's reason, the ECO record and the integration notes say what the ECO
+  keeps and moves. - Hand-off: `make handoff HANDOFF_RUN=28` was run in the
+  clone of run 28 after its sign-off runs; its manifests name run 28 and
+  commit 8466b71 (Largs-IDWT Integration Notes). - Release bars: `signoff run
+  --release` gives SIGNOFF PASS on the partition (30 checks) and the top (31
+  checks). It was run in the working build of commit 8466b71, beside run 28,
+  on databases that carry the SHA-256 of run 28's final netlists and DEFs (the
+  partition's and the ECO partition's from run 24, the tops' from run 27). A
+  release run compares the record and may not write it, so the working build's
+  `runs/signoff.csv` rows of both tops were written first by `signoff run
+  --only bench,size,placement,routing,power,slack,constrained,exceptions
+  --record`; they equal run 28's, which the repository holds. - A
+  clean-checkout CI run (`.ci/run`, empty home) of commit 925fc8e passed its
+  ten steps in about 40 minutes; later commits change only records and
   `signoff/pending`.
 
 Open (`signoff/pending` holds no row: every check of `make signoff` passes):
@@ -248,15 +247,15 @@ Main make targets, by level: `synth-partition`, `place-partition`,
 `place-top`, `clock-tree-top`, `route-guides-top`, `detail-route-top`,
 `route-repair-top`, `final-top`, `gds-top`, `picture-top`; `eco-partition`,
 `eco-count`, `eco-top`, `signoff-eco-partition`, `signoff-eco-top`,
-`flat-timing-eco`, `handoff`; and
-`scan-shift-partition`, `scan-shift-top`, `flat-timing`, `clock-report`,
-`check-partition`, `check-top-floorplan`, `congestion-map-partition`,
-`congestion-map-top`. `make signoff` rebuilds both levels
-to GDS and runs the sign-off command on the partition and then the top,
+`flat-timing-eco`, `handoff`; and `scan-shift-partition`, `scan-shift-top`,
+`flat-timing`, `clock-report`, `check-partition`, `check-top-floorplan`,
+`congestion-map-partition`, `congestion-map-top`. `make signoff` rebuilds both
+levels to GDS and runs the sign-off command on the partition and then the top,
 the scan shift simulations, flat timing, the clock report, the routed
-congestion maps and the late change's ECO and its sign-off (about six and a half hours
-with `make -k -j3 signoff` on this machine; outside CI). `runs/signoff.csv` is written by `signoff run ... --record`. Every result
-is rebuilt from the committed files; a stage reruns when its inputs' content
+congestion maps and the late change's ECO and its sign-off (about six and a
+half hours with `make -k -j3 signoff` on this machine; outside CI).
+`runs/signoff.csv` is written by `signoff run ... --record`. Every result is
+rebuilt from the committed files; a stage reruns when its inputs' content
 changes. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
