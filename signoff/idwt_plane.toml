@@ -50,3 +50,9 @@ top       = "idwt_plane_tb"
 files     = ["tb/idwt_plane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+case=small +plane=0", "+case=frames +plane=3 +seed=1", "+case=frames +plane=1 +seed=2 +resets=3"]
+
+# Power of the partition on the workload at the typical corner: at least 15%
+# below release 1.1's 47.10 mW (Largs-IDWT Specification, section 8.3)
+[[goal]]
+figure = "power_mw"
+max    = 40.0

@@ -114,3 +114,9 @@ reason = "the late change replaces each dequantizer's stage 2 sum and sweeps its
 figure = "eco_changed_cells_pct"
 value  = "100.0 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max    = 5.0
+
+# Power with the late change on the workload at the typical corner: at least
+# 15% below release 1.1's 47.92 mW (Largs-IDWT Specification, section 8.3)
+[[goal]]
+figure = "power_mw"
+max    = 40.7

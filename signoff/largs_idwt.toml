@@ -118,3 +118,9 @@ reason = "scan path only: the lockup latch after chain 5's reg_clk registers fee
 scheme = "qualified"
 from   = ["u_reg_block.core_read_data[*]_reg"]
 reason = "read data held stable from before the acknowledge, taken by the port after the synchronized acknowledge"
+
+# Power of the whole block on the workload at the typical corner: at least
+# 15% below release 1.1's 228.68 mW (Largs-IDWT Specification, section 8.3)
+[[goal]]
+figure = "power_mw"
+max    = 194.4

@@ -131,3 +131,14 @@ reason = "read data held stable from before the acknowledge, taken by the port a
 # and only its GDS merges the ECO partition's layout. The command refuses a
 # [frozen] table whose start is the final layout itself, so the top has none,
 # and no share of changed top cells to count.
+
+# ============================================================================
+# ECO targets
+# ============================================================================
+
+# Power of the whole block with the late change on the workload at the
+# typical corner: at least 15% below release 1.1's 231.95 mW (Largs-IDWT
+# Specification, section 8.3)
+[[goal]]
+figure = "power_mw"
+max    = 197.2
