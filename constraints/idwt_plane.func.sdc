@@ -11,6 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock tree slew
+# The cells' own limit (2.5 ns at the slow corner) would let a clock edge
+# degrade unseen, so every pin of the tree, clock gates included, is held to
+# the top's 0.40 ns.
+set_max_transition -clock_path 0.40 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

@@ -6,6 +6,7 @@ module band_fifo #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        push,
     input  wire [15:0] push_data,
@@ -19,21 +20,39 @@ module band_fifo #(
 
     localparam POINTER_BITS = $clog2(DEPTH);
 
-    reg [15:0]             entries [0:DEPTH-1];
     reg [POINTER_BITS-1:0] write_pointer;
     reg [POINTER_BITS-1:0] read_pointer;
     reg [POINTER_BITS:0]   count;
 
     wire [POINTER_BITS:0] count_next = count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
 
-    // storage
-    always @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= push_data;
-        end
-    end
+    // storage, one clock gate per entry
+    // An entry's clock runs only in the cycle that writes it, so the entries
+    // hold without a load enable.
+    wire [16 * DEPTH - 1:0] entry_data;
 
-    assign pop_data = entries[read_pointer];
+    genvar e;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+            wire       entry_clk;
+            reg [15:0] data;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer == e)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= push_data;
+            end
+
+            assign entry_data[16 * e +: 16] = data;
+        end
+    endgenerate
+
+    assign pop_data = entry_data[16 * read_pointer +: 16];
 
     // pointers and count
     always @(posedge clk or negedge rst_n) begin

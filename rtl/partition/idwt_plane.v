@@ -77,6 +77,7 @@ module idwt_plane #(
     ) u_link_rx (
         .clk         (clk),
         .rst_n       (reset_n),
+        .scan_en     (scan_en),
         .lnk_valid   (lnk_valid),
         .lnk_ready   (lnk_ready),
         .lnk_dec     (lnk_dec),
@@ -102,6 +103,7 @@ module idwt_plane #(
     ) u_plane_cfg (
         .clk             (clk),
         .rst_n           (reset_n),
+        .scan_en         (scan_en),
         .cfg_valid       (cfg_valid),
         .cfg_write       (cfg_write),
         .cfg_addr        (cfg_addr),
@@ -274,6 +276,7 @@ module idwt_plane #(
             ) u_fifo (
                 .clk       (clk),
                 .rst_n     (reset_n),
+                .scan_en   (scan_en),
                 .push      (fifo_push[b]),
                 .push_data (fifo_push_data[16*b +: 16]),
                 .pop       (fifo_pop[b]),

@@ -6,6 +6,7 @@ module link_rx #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
 
     input  wire                 lnk_valid,
     output reg                  lnk_ready,
@@ -54,44 +55,47 @@ module link_rx #(
     // The sender holds one credit per free place, so a FIFO is never written
     // while full and needs no full check.
     genvar d;
+    genvar e;
     generate
         for (d = 0; d < N_DEC; d = d + 1) begin : fifo
-            reg [65:0] entry0;
-            reg [65:0] entry1;
-            reg [65:0] entry2;
-            reg [65:0] entry3;
             reg [2:0]  write_ptr;
             reg [2:0]  read_ptr;
 
-            wire       push = link_valid & (link_decoder == d);
-            reg [65:0] head;
+            wire         push = link_valid & (link_decoder == d);
+            wire [263:0] entries;
 
-            always @(*) begin
-                case (read_ptr[1:0])
-                    2'd0:    head = entry0;
-                    2'd1:    head = entry1;
-                    2'd2:    head = entry2;
-                    default: head = entry3;
-                endcase
+            // One clock gate per entry, open in the cycle that writes it and
+            // during reset, which a simulator applies only at a clock edge
+            // when it is low from time zero.
+            for (e = 0; e < 4; e = e + 1) begin : g_entry
+                wire       entry_clk;
+                reg [65:0] data;
+
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      ((push & (write_ptr[1:0] == e)) | ~rst_n),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        data <= 66'd0;
+                    end else begin
+                        data <= {link_frame, link_data};
+                    end
+                end
+
+                assign entries[66 * e +: 66] = data;
             end
+
+            wire [65:0] head = entries[66 * read_ptr[1:0] +: 66];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    entry0    <= 66'd0;
-                    entry1    <= 66'd0;
-                    entry2    <= 66'd0;
-                    entry3    <= 66'd0;
                     write_ptr <= 3'd0;
                     read_ptr  <= 3'd0;
                 end else begin
-                    if (push & (write_ptr[1:0] == 2'd0))
-                        entry0 <= {link_frame, link_data};
-                    if (push & (write_ptr[1:0] == 2'd1))
-                        entry1 <= {link_frame, link_data};
-                    if (push & (write_ptr[1:0] == 2'd2))
-                        entry2 <= {link_frame, link_data};
-                    if (push & (write_ptr[1:0] == 2'd3))
-                        entry3 <= {link_frame, link_data};
                     if (push)
                         write_ptr <= write_ptr + 3'd1;
                     if (word_pop[d])

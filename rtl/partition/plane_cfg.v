@@ -6,6 +6,7 @@ module plane_cfg #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
 
     input  wire                 cfg_valid,
     input  wire                 cfg_write,
@@ -58,21 +59,48 @@ module plane_cfg #(
     // Steps: shadow and committed sets
     // ------------------------------------------------------------------------
 
+    // The steps and the frame queue load rarely, so each register set has
+    // a clock gate that opens only in the cycle that writes it, and during
+    // reset. A simulator applies an asynchronous reset that is low from time
+    // zero only at a clock edge, so the gates pass the clock while it lasts.
     reg [159:0] shadow_steps;
     reg [159:0] committed_steps;
+
+    wire commit_steps = push & request_data[9];
+    wire commit_clk;
+
+    clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (commit_steps | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            committed_steps <= {10{16'd16}};
+        end else begin
+            committed_steps <= shadow_steps;
+        end
+    end
 
     genvar b;
     generate
         for (b = 0; b < 10; b = b + 1) begin : step
-            always @(posedge clk or negedge rst_n) begin
+            wire step_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((write_access & (request_address == b)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (step_clk)
+            );
+
+            always @(posedge step_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     shadow_steps[16 * b +: 16] <= 16'd16;
-                    committed_steps[16 * b +: 16] <= 16'd16;
                 end else begin
-                    if (write_access & (request_address == b))
-                        shadow_steps[16 * b +: 16] <= request_data;
-                    if (push & request_data[9])
-                        committed_steps[16 * b +: 16] <= shadow_steps[16 * b +: 16];
+                    shadow_steps[16 * b +: 16] <= request_data;
                 end
             end
         end
@@ -111,13 +139,21 @@ module plane_cfg #(
             reg [8:0] width;
             reg [7:0] height;
             reg       commit;
+            wire      entry_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((push & (push_entry == e)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     width  <= 9'd0;
                     height <= 8'd0;
                     commit <= 1'b0;
-                end else if (push & (push_entry == e)) begin
+                end else begin
                     width  <= width_staging;
                     height <= request_data[7:0];
                     commit <= request_data[9];

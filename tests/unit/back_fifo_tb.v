@@ -27,6 +27,7 @@ module back_fifo_tb;
     ) dut (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (1'b0),
         .push      (push),
         .push_data (push_data),
         .pop       (pop),

@@ -35,6 +35,7 @@ module link_rx_tb;
   ) u_link_rx (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .lnk_valid   (lnk_valid),
     .lnk_ready   (lnk_ready),
     .lnk_dec     (lnk_dec),

@@ -35,6 +35,7 @@ module plane_cfg_tb;
   ) u_plane_cfg (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -107,8 +108,12 @@ module plane_cfg_tb;
 
   logic [15:0] shadow [10];
 
+  // The reset is released between edges. The partition's reset register
+  // releases it just after an edge, and a release in the edge's own time
+  // step would race the gated clocks in simulation.
   initial begin
     repeat (3) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
 
     // reset values

@@ -38,7 +38,8 @@ done
 
 for depth in 8 16; do
     if ! iverilog -g2005 -Pback_fifo_tb.DEPTH=$depth -o $build/fifo$depth.vvp \
-            tests/unit/back_fifo_tb.v rtl/partition/band_fifo.v > $build/fifo$depth.log 2>&1; then
+            tests/unit/back_fifo_tb.v rtl/partition/band_fifo.v rtl/common/clock_gate.v \
+            $stdcells/sg13g2_stdcell.v $stdcells/sg13g2_udp.v > $build/fifo$depth.log 2>&1; then
         echo "FIFO bench build failed"
         exit 1
     fi

@@ -83,7 +83,8 @@ run dequant "PASS dequant_tb" vvp -n "$build/dequant.vvp"
 # link receiver and configuration registers
 for unit in link_rx plane_cfg; do
     verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module ${unit}_tb \
-        -Mdir "$build/$unit" tests/unit/${unit}_tb.sv rtl/partition/$unit.v > "$build/$unit.compile.log" 2>&1
+        -Mdir "$build/$unit" tests/unit/${unit}_tb.sv rtl/partition/$unit.v \
+        rtl/common/clock_gate.v "$build/clock_gate_cell.v" > "$build/$unit.compile.log" 2>&1
     run $unit "PASS ${unit}_tb" "$build/$unit/V${unit}_tb"
 done
 
