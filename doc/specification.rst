@@ -240,8 +240,12 @@ ports and the cost of the clock gates").
 ----------------
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with
-their test enable from ``scan_en``. Each enable comes straight from a register.
-The gates are listed below.
+their test enable from ``scan_en``, so every gate passes the clock in shift. The
+gates of whole units have enables that come straight from a register. The
+gates of register banks, added for power in release 1.2 (section 8.3), open in
+the cycle that writes their bank. Their enables decode a write strobe and a
+write pointer, both registers, in at most two levels of logic. The gates
+are listed below.
 
 ========================  =====================================================
 Gate                      Clock cut while
@@ -250,7 +254,21 @@ each decoder              the decoder has no work
 levels 2 and 3            level 1 runs a B slot, unless they run the next
                           frame's lead-in
 each link sender          the sender has no word to send
+each band FIFO entry      the entry is not written (120 gates)
+each link receiver entry  the entry is not written (12 gates)
+each step register set    the set is not written, except in reset (10 shadow
+                          sets and the committed set)
+each frame queue entry    the entry is not written, except in reset (4 gates)
+each merger sample place  the place is not written (128 gates, top)
+each parser queue word    the word is not written (4 gates, top)
 ========================  =====================================================
+
+The registers behind a bank's gate have no load enable. A gate in front of
+registers with an asynchronous reset is also open while its reset is asserted,
+since a simulator applies a reset that is low from time zero only at a clock
+edge. The partition's reset register releases the reset just after an edge,
+so the gate passes the edge at the release while the registers are still held,
+and closes before the next one.
 
 A gate of level 2 or 3 also stops its level's step phase register (section
 5.7). The gate's enable register clears at the seventh edge after the level's
@@ -1077,6 +1095,142 @@ The partition takes the larger share because its current reaches the cells
 through Metal5 straps that detour around the SRAM stacks and through Metal1 rails,
 while the top carries the current of all four partitions on the thick TopMetal1
 and TopMetal2 layers.
+
+8.3 Power on the workload
+-------------------------
+
+Power is the sign-off command's power check. It reads the routed layout with
+its extraction at the typical corner (1.20 V, 25 C), and the activity of every
+pin from a gate-level simulation of the bench's workload run (three 4096 x 64
+frames, section 6.2). The clock toggles at 118.8 MHz throughout. Release 1.1
+(run 28) gives the figures in the next table. The whole block counts the four
+partitions from the partition's own report, so its figure is four times the
+partition's plus the top's own cells and SRAMs.
+
+===========================  ============  ============  ====================
+Figure                       Partition     Top's own     Whole block
+===========================  ============  ============  ====================
+Total (``power_mw``)         47.10 mW      40.26 mW      228.68 mW
+Clock network                17.12 mW      14.17 mW
+Registers                    24.79 mW      21.35 mW
+Other logic                  3.31 mW       3.74 mW
+SRAMs                        1.88 mW       1.00 mW
+Internal                     36.86 mW      30.58 mW
+Switching                    10.23 mW      9.68 mW
+Leakage                      0.012 mW      0.007 mW
+With the late change         47.92 mW                    231.95 mW
+===========================  ============  ============  ====================
+
+The clock network and the registers take 89% of the partition's power and 88%
+of the top's own. Most of the register figure is the internal power of the
+clock pin, which every edge costs whether the register loads or not, and nearly
+all of the clock network figure is in the leaf buffers of the free-running
+tree. Logic and SRAMs take under 12%.
+
+The units' shares in the partition are given in the next table, summed from the
+power check's table of instances by ``scripts/power_banks.py``. Clock buffers
+are one row, and repair buffers and pin registers outside the units are another.
+
+=====================================  ======  ========  =====
+Unit (partition, run 28)               Cells   mW        Share
+=====================================  ======  ========  =====
+Clock tree                             1,600   17.10     36.3%
+Band FIFOs, 12                         9,020   9.14      19.4%
+Decoders, 3                            8,392   4.03      8.6%
+Link receiver                          2,384   3.51      7.5%
+Configuration                          1,166   2.36      5.0%
+Level 1 vertical                       1,244   2.16      4.6%
+SRAMs, 4                               4       1.88      4.0%
+Repair buffers and pin registers       7,387   1.79      3.8%
+Horizontal synthesis, 3 levels         3,081   1.54      3.3%
+Dequantizers, 3                        5,054   1.36      2.9%
+Level 2 vertical                       1,457   1.13      2.4%
+Level 3 vertical                       1,486   0.49      1.0%
+Scheduler                              531     0.47      1.0%
+Sample output                          41      0.13      0.3%
+=====================================  ======  ========  =====
+
+The free-running tree clocks 4,313 of the partition's 6,765 registers and the
+four SRAMs. The gates of section 4.3 clock the rest: 1,306 registers in the
+decoders and 1,150 in levels 2 and 3. Its 13.3 mW thus cost about 3.1 uW for
+each register that it clocks, on top of the register's own 3.9 to 5.1 uW.
+
+Each register bank with more than 0.1 mW is listed in the next table with its
+load duty, the share of cycles in which its enable selects new data. The duty is
+read from the static probability of the enable multiplexer's select pin in the
+workload's activity. A bank whose D pins have no such multiplexer loads in
+every cycle, or synthesis merged its enable into other logic, and its duty is
+not given.
+
+=========================================  =====  =======  ==========  =======
+Bank (partition, run 28)                   Flops  mW       Gate        Duty
+=========================================  =====  =======  ==========  =======
+Band FIFO entries, 120 of 16 bits          1,920  8.26     none        0.011
+Link receiver entries, 12 of 66 bits       792    3.11     none        0.004
+Committed steps, 10 of 16 bits             160    0.82     none        0.000
+Shadow steps, 10 of 16 bits                160    0.82     none        0.000
+Decoder run lengths                        160    0.42     decoder     no mux
+Decoder steps                              160    0.41     decoder     0.000
+Decoder bit buffers, high and low          384    0.79     decoder     0.016
+Dequantizer products                       135    0.72     none        no mux
+Level 1 even and H read registers          128    0.61     none        no mux
+Level 1 write data                         112    0.52     none        0.243
+Dequantizer coefficients                   48     0.28     none        no mux
+Link pin register                          64     0.27     none        no mux
+Decoder credits                            50     0.26     none        no mux
+Band FIFO counts and pointers              129    0.63     none        no mux
+Frame queue entries, 4 of 18 bits          72     0.36     none        0.000
+Level 2 read and gather registers          288    0.66     level 2     0.03, 0.06
+=========================================  =====  =======  ==========  =======
+
+The SRAMs are enabled only in the cycles that access them: ``A_MEN`` is high in
+23.6% of the cycles for ``u_l1_h``, 35.4% for ``u_l1_e``, 14.7% for ``u_l2``
+and 3.7% for ``u_l3``, and the wrapper holds write and read enables low with it.
+Their 1.88 mW follow these accesses, so they are left as they are.
+
+In the top's own cells the same pattern holds. The merger's sample queues (4
+planes of 32 places of 12 bits, 1,536 flops) take 6.17 mW at a duty of 0.029,
+and the parser's input queue (4 words of 64 bits) 1.09 mW at 0.057. The free
+tree's leaf buffers take 8.75 mW.
+
+The changes are chosen from these figures. A register bank that loads in a few
+percent of the cycles and has enough flops to carry a gate gets a clock gate in
+front of each of its entries, which removes its clock pin power and its share
+of the free tree, less the gate's own clock pin and its place in the tree
+(about 6 uW). The next table gives each change and the saving estimated from
+the run 28 figures above.
+
+==========================================  ======  ==========  ==============
+Change                                      Gates   Flops       Saving, est.
+==========================================  ======  ==========  ==============
+Band FIFO entries, one gate each            120     1,920       13.3 mW
+Link receiver entries, one gate each        12      792         5.5 mW
+Step sets and frame queue entries           15      392         3.1 mW
+Partition                                   147     3,104       21.9 mW (46%)
+Merger sample places, one gate each         128     1,536       9.7 mW
+Parser input queue words, one gate each     4       256         1.7 mW
+Top's own cells                             132     1,792       11.4 mW (28%)
+Whole block                                 720                 99 mW (43%)
+==========================================  ======  ==========  ==============
+
+The estimates take the tree's saving at 3.1 uW a register, which assumes that
+the leaf buffers fall in proportion to the registers that leave the free tree.
+The goals are at least 15% below release 1.1: 40.0 mW for the partition and
+194.4 mW for the whole block, by the command's ``power_mw`` on the same
+workload and corner, and 40.7 and 197.2 mW with the late change.
+
+Banks that are left out, with the reason:
+
+* The decoders' steps, bit buffers and run lengths already sit behind the
+  decoder's gate, which is closed while the decoder has no work. A second gate
+  would save at most 1.2 mW over three decoders and put a gate behind a gate.
+* The dequantizers' registers, the level 1 read registers, the band FIFO
+  pointers and the link pin register load in every cycle in which the data
+  move, and have no enable to gate.
+* The SRAMs are enabled only when accessed, as given above.
+* Cell power recovery after timing closure would work on the other logic's
+  3.3 mW, of which a few tenths could be saved, against the setup margin of
+  section 9.8. It is left out.
 
 9. Timing
 =========

@@ -62,8 +62,20 @@ odb::read_db $start $build_dir/1_floorplan.odb
 set starting [utilization [[$start getChip] getBlock]]
 set placed   [utilization $block]
 puts [format "utilization  starting %.2f %%  placed %.2f %%" [expr {100 * $starting}] [expr {100 * $placed}]]
-if {abs($starting - $target_utilization) > 0.005} {
-    fail [format "starting utilization %.2f %% is not the target %.0f %%" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
+# The outline was set to the target at the RTL freeze and is frozen since, so
+# a later RTL change moves the figure. Above the target the frozen outline
+# holds more than planned, which fails; below it the outline is kept and the
+# figure is only reported.
+lassign $frozen_core frozen_width frozen_height
+if {abs([microns [$core dx]] - $frozen_width) > 0.005 || abs([microns [$core dy]] - $frozen_height) > 0.005} {
+    fail [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" \
+        [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
+}
+if {$starting - $target_utilization > 0.005} {
+    fail [format "starting utilization %.2f %% is over the target %.0f %%" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
+} elseif {$target_utilization - $starting > 0.005} {
+    puts [format "note: starting utilization %.2f %% is below the target %.0f %% in the frozen outline" \
+        [expr {100 * $starting}] [expr {100 * $target_utilization}]]
 }
 if {$placed < $starting} {
     fail "placed utilization is below the starting one: cells were lost"
