@@ -29,8 +29,10 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)\w*|\w*tap\w*")
 def read_netlist(path):
     text = open(path).read()
     instances = {}
-    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
         cell, name, body = match.groups()
+        if cell == "module":
+            continue
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
             pins[pin] = net.strip().lstrip("\\")

@@ -311,6 +311,7 @@ module largs_idwt (
     ) u_stream_parser (
         .clk                  (clk),
         .rst_n                (core_rst_n),
+        .scan_en              (scan_en),
         .cs_valid             (cs_valid),
         .cs_ready             (cs_ready),
         .cs_data              (cs_data),
@@ -542,6 +543,7 @@ module largs_idwt (
     quad_merger u_quad_merger (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .pix_valid   (pix_valid),
         .pix_ready   (pix_ready),
         .pix_data    (pix_data),

@@ -4,6 +4,7 @@
 module quad_merger (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // partition samples
     input  wire [3:0]  pix_valid,
@@ -49,6 +50,7 @@ module quad_merger (
     wire        take;
 
     genvar plane;
+    genvar place;
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : plane_queue
             // Partition side pin registers, then stages along the strip
@@ -65,15 +67,31 @@ module quad_merger (
                 .q      ({arrive_valid, arrive_data})
             );
 
-            reg [11:0]           sample [0:DEPTH-1];
             reg [INDEX_BITS-1:0] write_index;
             reg [INDEX_BITS-1:0] read_index;
             reg [INDEX_BITS:0]   fill;
             reg                  ready_out;
 
-            always @(posedge clk) begin
-                if (arrive_valid)
-                    sample[write_index] <= arrive_data;
+            // One clock gate per sample place, open only in the cycle that
+            // writes it
+            wire [12 * DEPTH - 1:0] samples;
+
+            for (place = 0; place < DEPTH; place = place + 1) begin : g_place
+                wire       place_clk;
+                reg [11:0] sample;
+
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (arrive_valid & (write_index == place)),
+                    .test_enable (scan_en),
+                    .gated_clk   (place_clk)
+                );
+
+                always @(posedge place_clk) begin
+                    sample <= arrive_data;
+                end
+
+                assign samples[12 * place +: 12] = sample;
             end
 
             always @(posedge clk or negedge rst_n) begin
@@ -107,7 +125,7 @@ module quad_merger (
             );
 
             assign queue_ready[plane]           = (fill != {(INDEX_BITS+1){1'b0}});
-            assign queue_head[12*plane +: 12]   = sample[read_index];
+            assign queue_head[12*plane +: 12]   = samples[12 * read_index +: 12];
         end
     endgenerate
 

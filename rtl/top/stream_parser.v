@@ -7,6 +7,7 @@ module stream_parser #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // compressed stream
     input  wire        cs_valid,
@@ -86,19 +87,37 @@ module stream_parser #(
     // Input queue
     // ------------------------------------------------------------------------
 
-    reg  [63:0] queue_word [0:3];
     reg  [1:0]  queue_write_index;
     reg  [1:0]  queue_read_index;
     reg  [2:0]  queue_fill;
     wire        pop;
 
-    wire        head_valid = (queue_fill != 3'd0);
-    wire [63:0] head       = queue_word[queue_read_index];
+    // one clock gate per queue place, open only in the cycle that writes it
+    wire [255:0] queue_words;
 
-    always @(posedge clk) begin
-        if (take)
-            queue_word[queue_write_index] <= word_in;
-    end
+    genvar place;
+    generate
+        for (place = 0; place < 4; place = place + 1) begin : g_queue_place
+            wire        place_clk;
+            reg  [63:0] word;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (take & (queue_write_index == place)),
+                .test_enable (scan_en),
+                .gated_clk   (place_clk)
+            );
+
+            always @(posedge place_clk) begin
+                word <= word_in;
+            end
+
+            assign queue_words[64 * place +: 64] = word;
+        end
+    endgenerate
+
+    wire        head_valid = (queue_fill != 3'd0);
+    wire [63:0] head       = queue_words[64 * queue_read_index +: 64];
 
     // cs_ready is registered, so it must leave room for the word in the pin
     // register, the word taken at the coming edge and one more.

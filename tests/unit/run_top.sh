@@ -27,11 +27,12 @@ rtl="$root/rtl"
 tests="$root/tests/unit"
 
 # Sources of each testbench
-parser_sources="$rtl/top/stream_parser.v"
+parser_sources="$rtl/top/stream_parser.v $rtl/common/clock_gate.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 buffer_sources="$rtl/top/substream_buffer.v $rtl/top/link_sender.v $rtl/common/clock_gate.v
     $rtl/common/sram_512x64.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
-merger_sources="$rtl/top/quad_merger.v $rtl/top/pipeline_register.v"
+merger_sources="$rtl/top/quad_merger.v $rtl/top/pipeline_register.v $rtl/common/clock_gate.v
+    $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 register_sources="$rtl/top/reg_port.v $rtl/top/reg_block.v $rtl/top/cfg_fanout.v
     $rtl/top/pipeline_register.v $rtl/common/sync_2ff.v $rtl/common/reset_sync.v"
 

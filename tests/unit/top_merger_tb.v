@@ -32,6 +32,7 @@ module top_merger_tb;
     quad_merger dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .pix_valid   (pix_valid),
         .pix_ready   (pix_ready),
         .pix_data    (pix_data),

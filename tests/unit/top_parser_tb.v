@@ -46,6 +46,7 @@ module top_parser_tb;
     ) dut (
         .clk                  (clk),
         .rst_n                (rst_n),
+        .scan_en              (1'b0),
         .cs_valid             (cs_valid),
         .cs_ready             (cs_ready),
         .cs_data              (cs_data),
