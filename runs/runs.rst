@@ -52,23 +52,45 @@ stand-in abstract of run 2's partition, and run 5 the views and top flow of
 commit 178b3f0. Runs 6 and 7 were made on a clean checkout of commit db3b7f6
 (the two-bit frame tag) by ``make route-partition views-partition route-top
 report-partition``, with placed setup WNS +0.945 ns at the top before global
-route; they are the latest placed figures and give the pictures. Run 8 took an
+route; they give the placed pictures. Run 8 took an
 earlier placed partition through the clock tree and into detailed routing;
 its timing is at global route (GR). Run 9 is the partition of commit
 df79e61 from synthesis to GDS (``make gds-partition views-partition``), with
 the figures of the whole sign-off run on it (extracted parasitics, slow
 corner for setup, both corners for hold); run 10 is the top on run 9's
-views, through its clock tree into global routing with guides. Pictures of the latest
-placed levels are ``idwt_plane_layout.png``, ``idwt_plane_congestion.png``
-(global route, finding R6), ``largs_idwt_layout.png`` and
-``largs_idwt_congestion.png`` (finding R10). The routed levels are
-``idwt_plane_routed.png`` (run 12) and ``largs_idwt_routed.png`` (run 13),
-drawn from their GDS by ``make picture-partition picture-top``.
+views, through its clock tree into global routing with guides. The placed
+pictures of runs 6 and 7 are ``idwt_plane_layout.png``,
+``idwt_plane_congestion.png`` (global route, finding R6),
+``largs_idwt_layout.png`` and ``largs_idwt_congestion.png`` (finding R10).
 
-Bench and sign-off command runs are recorded in ``start_state.rst``,
-``yosys_read.rst`` and ``cycle_checks.rst``. ``signoff.csv`` is written by ``signoff run --record``; it
-holds the figures of the whole runs of run 24 at all four levels (partition,
-ECO partition, top and ECO top), copied from that run's clone.
+The routed pictures are drawn from the GDS by ``scripts/layout_picture.py``
+(``make picture-partition picture-top``), and the routed congestion maps by
+``make congestion-map-partition congestion-map-top``. Their sources are given
+in the next table.
+
+======================================  ================================================================
+Picture                                 Drawn from
+======================================  ================================================================
+``largs_idwt_routed.png``               run 28's GDS, in its clone after the top's GDS, identical to the
+                                        file committed from run 27's
+``idwt_plane_routed.png``               run 14's GDS, and again, identically, from run 24's. It was not
+                                        drawn from run 28's, since ``make signoff`` does not draw it, but
+                                        run 28's partition DEF is run 24's, byte for byte
+``idwt_plane_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the
+                                        committed file
+``largs_idwt_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the
+                                        file committed from run 27
+======================================  ================================================================
+
+Bench and sign-off command runs are recorded in "Bench from random start
+states", "Bench on the RTL as Yosys reads it" and "Cycle checks at the ports
+and the cost of the clock gates". ``signoff.csv`` is written by ``signoff run
+--record``. It holds the figures of run 28's whole runs at all four levels
+(partition, ECO partition, top and ECO top), written in that run's clone and
+copied from it. The releases and what each closed are recorded in "Release
+history", and release 1.1's worst timing paths, the cause of the top's drop
+at its first routed extraction and ECO partition mutant 15 in "Release 1.1
+timing paths and mutant 15".
 
 Runs 11 and 13 took the top from floorplan to GDS with ``make gds-top`` on
 eight threads, run 11 on run 9's views with the scripts as they stood before
@@ -95,8 +117,7 @@ for run 18. Run 19 is the ECO with whole cones and the Sklansky map (commit
 254b88a, eight threads), stopped after its fix round. Run 20 is ``make -k
 signoff`` from a clean checkout (record "Clean-checkout sign-off run"); its
 partition is identical to run 14's, and its top, ECO and ECO top give the
-figures of that day until run 22. The routed partition picture
-``idwt_plane_routed.png`` is run 14's, whose figures runs 20 and 22 repeat.
+figures of that day until run 22.
 
 Run 21 tried the electrical rounds of the top's route repair and the hold
 round of the ECO fix stage on run 20's routed databases (the flow's figures,
@@ -108,14 +129,11 @@ extraction had dropped. Run 23 is run 22's top with route repair, final and
 stream run again at commit 2a50060 on a copy of run 22's build, judged by
 ``signoff run --only routing,electrical``. Run 24 is ``make -k -j3
 signoff`` from a clean checkout of commit ee23dc3 (record "Clean-checkout
-sign-off run"), the release run: the partition is signed off, the top, the
-ECO partition and the ECO top are open on their mutant draws alone, and the
-partition's and the top's netlists and DEFs are identical to those of runs
-22 and 23. The routed top picture
-``largs_idwt_routed.png`` is run 23's, drawn from its GDS by ``scripts/layout_picture.py`` as ``make picture-top`` runs it, and the routed congestion maps
-``idwt_plane_routed_congestion.png`` and ``largs_idwt_routed_congestion.png``
-are run 22's; ``make picture-top picture-partition`` and the congestion
-maps of run 24 give the same files, byte for byte.
+sign-off run"), the run of release 1.0: the partition is signed off, the
+top, the ECO partition and the ECO top are open on their mutant draws alone,
+and the partition's and the top's netlists and DEFs are identical to those
+of runs 22 and 23. The pictures and congestion maps drawn from run 24 were
+the same, byte for byte, as those committed from runs 22 and 23.
 
 Run 25 is run 24's top rebuilt from its clock tree stage with the link
 senders' clock gates tapped on the register tree (commit 9bf80b8), on a
@@ -135,7 +153,8 @@ Run 27 is the top rebuilt again from global placement on the recovery RTL
 among them); the ECO top's give the same slack.
 
 Run 28 is ``make -k -j3 signoff`` from a clean checkout of commit 8466b71
-(record "Clean-checkout sign-off run"), the run of release 1.1. Its final
-netlists and DEFs repeat run 24's for the partition and the ECO partition
-and run 27's for the top and the ECO top, byte for byte, so the routed
-pictures and congestion maps of runs 24 and 27 stand for it.
+(record "Clean-checkout sign-off run"), the run of release 1.1, and its
+figures stand until release 1.2. Its final netlists and DEFs repeat run 24's
+for the partition and the ECO partition and run 27's for the top and the ECO
+top, byte for byte. The picture of its routed top and its routed congestion
+maps are the committed files, as the table of pictures above gives.
