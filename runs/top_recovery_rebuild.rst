@@ -2,9 +2,9 @@
 .. top_recovery_rebuild.rst  Top rebuilt on the recovery RTL
 .. ----------------------------------------------------------------------------
 
-==============================
+===============================
 Top rebuilt on the recovery RTL
-==============================
+===============================
 
 Run 26 rebuilds the top from synthesis on the top RTL with the recovery from
 damaged streams (Largs-IDWT Interface, section 4.7) and the clock tree of
@@ -174,9 +174,12 @@ Run 27: routed to GDS
 the final database and the GDS on eight threads. Detailed routing ended with
 no router marker and three antenna nets, which route repair's rounds closed.
 Route repair's first extraction read setup -2.815 ns at the slow corner, with
-275 slew and 60 capacitance misses on long nets that the detailed route had
-lengthened; its electrical repair and timing repair brought the worst path
-back to +0.329 ns before the reroute, and the final database reads the
+275 slew and 60 capacitance misses on the strip's long nets. These nets are
+as long as their global-route guides (median ratio 1.005). The top's flow
+sets no layer RC, so its estimates took about 0.09 fF/um where extraction
+gives 0.16 to 0.20 fF/um (record "Release 1.1 timing paths and mutant 15").
+Route repair's electrical and timing rounds brought the worst path back to
++0.329 ns before the reroute, and the final database reads the
 figures of the next table (the flow's own timing, implementation
 constraints, unscaled extraction).
 

@@ -79,7 +79,7 @@ Release 1.2, for power, is in progress and not declared.
 - tool: The sign-off command runs its mutant proofs and set-aside analyses
   under fixed CPU limits (20 s, and 65 and 66 s for the analyses of the two
   tops) that `patience` does not change, although its help says that
-  patience multiplies every tool's time-out. On the ECO partition mutant 15's
+  patience multiplies every tool's time-out. On the ECO partition, mutant 15's
   analysis stopped at 20 s without a verdict at patience 2 and 8, where the
   partition's release run proved it in 2.11 s, so 15 stays a survivor at the
   release (record "Release 1.1 timing paths and mutant 15").
