@@ -1316,7 +1316,13 @@ budgeted beside each SRAM.
 In the partition's first clock tree the SRAM clock pins ran 0.64 to 0.90 ns
 ahead of their registers (run 8). The routed partition meets hold at both
 corners, with a worst slack of +0.014 ns at the fast corner on extracted
-parasitics (run 12).
+parasitics (run 12). In the clock tree stage of the partition that release
+1.1 carries (run 24's, whose final DEF run 28 repeats byte for byte) the SRAM
+clock pins run 0.661 to 0.910 ns ahead of their registers. In run 28 the
+partition's worst hold at the slow corner is an SRAM input (``u_l2``
+``A_DIN[6]``, +0.171 ns). The same pin leads the ECO partition at the fast
+corner with +0.051 ns, against the SRAM's hold time of 0.373 ns there (run
+record "Release 1.1 timing paths and mutant 15").
 
 The top at global route, with ideal clocks and without the skew, misses hold
 only at the inputs of the substream SRAMs, by 0.472 ns at the slow corner and
@@ -1324,7 +1330,11 @@ only at the inputs of the substream SRAMs, by 0.472 ns at the slow corner and
 SRAM clock pins arrive at 3.19 ns at the slow corner, ahead of the top's
 registers at 3.525 to 4.268 ns, and the top meets hold at the fast corner by
 +0.057 ns. At the slow corner 44 substream SRAM data pins remain over their
-slew limit, the worst at 1.96 ns against the SRAM's 0.595 ns.
+slew limit, the worst at 1.96 ns against the SRAM's 0.595 ns. On run 28's
+databases the substream SRAM clock pins arrive at 3.159 to 3.166 ns at the
+slow corner, ahead of the top's registers at 3.818 to 4.142 ns (section 9.6),
+and no SRAM pin is over its slew limit (worst ``u_sbuf0`` ``A_DIN[21]``,
+0.372 ns).
 
 9.4 One-cycle loops
 -------------------
@@ -1346,7 +1356,10 @@ each group of columns, and forms the buffers' next state for both outcomes of
 the symbol (section 7.7, design review C5). The partition of run 14 meets setup
 at the slow corner by +0.080 ns and hold at the fast corner by +0.025 ns in its
 sign-off run, 0.02 ns short of the 0.10 ns margin aimed for (run record
-"Partition bit-window loop closed").
+"Partition bit-window loop closed"). Runs 24 and 28 repeat these figures. In
+run 28 the five worst setup paths are level 2's first vertical lifting step,
+at +0.080 to +0.176 ns, and the bit-window loop is not among them (run record
+"Release 1.1 timing paths and mutant 15").
 
 9.5 Port budgets
 ----------------
@@ -1372,7 +1385,8 @@ way.
 -------------------------------------------
 
 The partition's clock tree is planned with an insertion delay of about 0.6 to
-0.8 ns at the fast corner. The top's tree takes that delay from the partition's timing views
+0.8 ns at the fast corner, and on run 28's databases it is 0.680 to 0.694 ns.
+The top's tree takes that delay from the partition's timing views
 and clocks each partition clock pin that much ahead of the top's link registers.
 A top register at the same arrival as the pin would otherwise miss hold on each
 link, configuration and reset input by that delay.
@@ -1387,29 +1401,45 @@ shift test path through the scan mode multiplexers gave 5.26 ns, and the
 partition's own sign-off times that test path. The top of run 13 was built on
 these views.
 
-The clock report (``make clock-report``) of run 24 gives the next figures at the
-slow corner (the same as run 22's).
+The clock report (``make clock-report``) gives the next figures at the slow
+corner. Run 28's clone was not kept, and its log holds only each session's
+summary line (worst slew 0.325 ns on ``clk`` and 0.234 ns on ``reg_clk`` at
+the slow corner). The run 28 column is therefore the clock report of run 27,
+made on the final netlists and DEFs that run 28 repeats byte for byte, whose
+summary lines are the same in all six sessions. The run 24 column is kept for
+comparison.
 
-====================================================  ====================
-Figure                                                Run 24, slow corner
-====================================================  ====================
-``clk`` latency at the top's registers                3.723 to 4.404 ns
-Skew over the top's registers                         0.681 ns
-Skew over each partition's registers                  0.625 ns
-Clock pin of ``u_plane0``                             2.093 ns
-Insertion delay of ``u_plane0``                       1.637 ns
-Clock pins of the top's SRAMs                         3.24 to 3.27 ns
-Worst slew on the clock paths                         0.456 ns
-====================================================  ====================
+====================================================  ===================  ===================
+Figure, slow corner                                   Run 24               Run 28
+====================================================  ===================  ===================
+``clk`` latency at the top's registers                3.723 to 4.404 ns    3.818 to 4.142 ns
+Skew over the top's registers                         0.681 ns             0.324 ns
+Skew over each partition's registers                  0.625 ns             0.625 ns
+Clock pin of ``u_plane0``                             2.093 ns             2.106 ns
+Insertion delay of ``u_plane0``                       1.637 ns             1.634 ns
+Clock pins of the top's SRAMs                         3.24 to 3.27 ns      3.159 to 3.166 ns
+Worst slew on the clock paths                         0.456 ns             0.325 ns
+====================================================  ===================  ===================
+
+The sign-off command's clocks check on run 28's databases (the release-bar
+runs of commit 8466b71) agrees. It gives a mean register clock arrival of
+3.993 ns at the top and 1.619 ns in the partition at the slow corner, and a
+worst port register skew of 0.143 ns at the top and 0.083 ns in the
+partition in functional mode, against 0.5 ns. With the ECO partitions the
+worst clock-path slew in run 28 is 0.388 ns, within the constraints'
+0.40 ns.
 
 Each partition clock pin is reached ahead of the partition's registers by their
 insertion delay, and the top's SRAM clock pins ahead of the top's registers, as
 section 9.3 plans. The top's skew costs no slack: setup and hold are met at the
 top in both modes.
 
-Flat timing (``make flat-timing``, run 24, with the four partitions of the
-netlist of runs 14, 20 and 22) meets setup in both modes at the slow corner (+0.080 ns, the partition's loop) and hold at
-the fast corner (+0.025 ns), and setup and hold at every partition pin. The
+Flat timing (``make flat-timing``, run 28, with four copies of the partition
+netlist that runs 14 to 28 share) meets setup at the slow corner (+0.080 ns in
+functional mode, level 2's lifting step, and +16.381 ns in shift) and hold
+at the fast corner (+0.025 ns) in both modes. Run 27's flat report on the
+same files has every partition pin met (worst +4.272 ns setup and +0.475 ns
+hold at the slow corner). The
 ports' budgets count from the top register nearest the mean clock arrival of
 the top's own registers, as in the top's sign-off, where the partitions are
 hardened blocks. Taken over every register, the mean moved to a partition
@@ -1456,6 +1486,9 @@ ECO        22   routed        +0.112 ns       0 ns            +0.175 ns       +0
 Partition  24   routed        +0.080 ns       0 ns            +0.171 ns       +0.025 ns
 Top        24   routed        +0.500 ns       0 ns            +0.053 ns       +0.066 ns
 ECO        24   routed        +0.112 ns       0 ns            +0.175 ns       +0.051 ns
+Partition  28   routed        +0.080 ns       0 ns            +0.171 ns       +0.025 ns
+Top        28   routed        +0.229 ns       0 ns            +0.283 ns       +0.069 ns
+ECO        28   routed        +0.112 ns       0 ns            +0.175 ns       +0.051 ns
 =========  ===  ============  ==============  ==============  ==============  ==============
 
 The top's hold misses at global route lie at the substream SRAM inputs (section
@@ -1466,7 +1499,16 @@ Interface, section 13.4). Runs 14, 15, 20, 22 and 24 meet setup and hold in
 both modes at every corner; the partitions of runs 20, 22 and 24 repeat run
 14's figures, and run 24 repeats run 22's at every level. The ECO partition of run 20 missed hold on 5 frozen scan paths,
 which the hold round of the ECO fix stage closed in run 22 (section 11).
-Flat timing across both levels is given in section 9.6.
+
+Run 28, the run of release 1.1, repeats run 24's partition and ECO partition
+and run 27's top (run record "Top rebuilt on the recovery RTL"). Its setup
+and fast hold figures are its own sign-off runs'. The slow hold figures are
+read from the release-bar runs on the same databases, since run 28's reports
+were not kept. The top's setup margin fell from +0.500 to +0.229 ns with the
+recovery logic, and its fast hold of +0.069 ns is in shift mode (+0.091 ns in
+functional mode). The worst paths of each level are given in run record
+"Release 1.1 timing paths and mutant 15". Flat timing across both levels is
+given in section 9.6.
 
 9.9 Flow and sign-off correlation
 ---------------------------------
@@ -1474,8 +1516,13 @@ Flat timing across both levels is given in section 9.6.
 Every post-route stage of both levels times what sign-off times. It extracts
 the layout with the kit's rules and sign-off's cut resistances, and reads the
 extraction at the slow corner with its capacitance scaled by 1.12 and at the
-fast corner by 0.88. Placement and global-route estimates carry the same
-scaling per corner. Every level reads the cell Liberty of the flow platform, as
+fast corner by 0.88. The partition's placement and global-route estimates
+carry the same scaling per corner on the kit's layer values. The top's flow
+sets no layer RC, so its estimates take the technology LEF's values of about
+0.09 fF/um, where extraction gives 0.16 to 0.20 fF/um on the strip's long
+nets. Route repair's first extraction on the top of run 27 therefore read
+-2.815 ns after an estimate of +1.210 ns (run record "Release 1.1 timing
+paths and mutant 15"). Every level reads the cell Liberty of the flow platform, as
 sign-off does. The kit's own copy is a later revision whose cells are 2 to 4%
 slower at the slow corner, and with it flat timing read the partition's loop
 0.17 ns below the partition's own run (run record "Flow and sign-off
