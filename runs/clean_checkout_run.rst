@@ -20,9 +20,9 @@ Stage times
 -----------
 
 Three stages ran side by side where make found them ready. For its first
-three hours the release runs of the sign-off command (Status of the README)
-ran beside it in the working build, on four to six threads each, and some
-stages took longer than in run 24 (the partition's global placement 413 s
+three hours the release runs of the sign-off command (record "Release
+history") ran beside it in the working build, on four to six threads each,
+and some stages took longer than in run 24 (the partition's global placement 413 s
 against 245 s, its route repair 2,028 s against 1,473 s).
 
 =========================  ==============  =================  ==========
