@@ -6,9 +6,9 @@
 Release 1.1 timing paths and mutant 15
 ======================================
 
-Release 1.1 is run 28 (record "Clean-checkout sign-off run"). Its clone was
-not kept, and its log holds each sign-off run's verdict, notes and figures
-but not the reports behind them. The paths below are therefore read from the
+Release 1.1 is commit 8466b71 from run 28 (record "Clean-checkout sign-off
+run"). Run 28's clone was not kept, and its log holds each sign-off run's
+verdict, notes and figures but not the reports behind them. The paths below are therefore read from the
 release-bar runs (``signoff run --release``) of commit 8466b71, made in the
 working build between 20:19 and 22:10 UTC on 2026-12-26 on databases whose
 final netlists and DEFs carry the SHA-256 of run 28's. Their worst setup and
@@ -55,9 +55,9 @@ from the level-2 gate through different roots, so the capture clock arrives
                                         0.0797   slack (MET)
 
 The five hold paths are scan hops from one band FIFO to the next register
-on the chain, with no cell between Q and the scan data pin. They read the
-same in both modes, since the timer checks the scan pin with ``scan_en`` held
-at 0.
+on the chain, with no cell between Q and the scan data pin. The timer checks
+hold at the scan pin in functional mode too, where ``scan_en`` is held at 0,
+so they read the same in both modes.
 
 ===  ==================================  ==================================================  ==========  ======================================================
 #    Start                               End                                                 Slack (ns)  Limited by
