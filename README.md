@@ -47,8 +47,8 @@ command's on extracted parasitics unless the row says otherwise.
 | Power, partition | at most 40.0 mW (15% below release 1.1) | 47.10 mW (release 1.1); release 1.2 not yet laid out | `signoff run` power check, run 28, 8466b71 |
 | Power, whole block | at most 194.4 mW | 228.68 mW (release 1.1), four partitions and the top's own cells; release 1.2 not yet laid out | `signoff run` power check, run 28, 8466b71 |
 
-Power is read on the workload at the typical corner (Specification, section
-8.3). The partition synthesizes to 34,703 cells (N_DEC = 3) and places 43,748,
+Power is read on the workload at the typical corner (Largs-IDWT
+Specification, section 8.3). The partition synthesizes to 34,703 cells (N_DEC = 3) and places 43,748,
 and the top 17,103 and 21,892, against trial estimates of 17,000 and 11,000.
 
 ## Status
@@ -60,13 +60,17 @@ Release 1.1 is the signed-off release.
   PASS and `signoff/pending` held no row at that commit.
 - Its hand-off views were built by `make handoff HANDOFF_RUN=28` in run 28's
   clone (Largs-IDWT Integration Notes).
+- The release bars pass on the partition and the top. They fail on the ECO
+  partition's mutant draw and so on the ECO top's levels check (Open).
 
 Release 1.2, for power, is in progress and not declared.
 
-- Its `power_mw` goals (40.0, 194.4, and 40.7 and 197.2 mW with the late
-  change) stand in `signoff/pending` with run 28's figures.
-- The partition's RTL has the clock gates of its register banks
-  (Specification, section 4.3). The top's gates on the merger's sample places
+- Its goals are 15% below release 1.1 on the workload (`power_mw` at most
+  40.0 mW for the partition, 194.4 mW for the whole block, and 40.7 and
+  197.2 mW with the late change). Their rows stand in `signoff/pending` with
+  run 28's figures.
+- The partition's RTL has the clock gates of its register banks (Largs-IDWT
+  Specification, section 4.3). The top's gates on the merger's sample places
   and the parser's queue words are not yet in its RTL.
 - The gated design has not been laid out or run through sign-off.
 
@@ -74,8 +78,8 @@ Release 1.2, for power, is in progress and not declared.
 
 - The release bars fail on the ECO partition's draw by the top's bench alone
   (83.3%, survivors 3, 10, 15, 18 and 23) and so on the ECO top's levels
-  check. Survivors 18 and 10 cannot be caught at the top's ports (Design
-  Review, section 2).
+  check. Survivors 18 and 10 cannot be caught at the top's ports (Largs-IDWT
+  Design Review, section 2).
 - tool: The sign-off command runs its mutant proofs and set-aside analyses
   under fixed CPU limits (20 s, and 65 and 66 s for the analyses of the two
   tops) that `patience` does not change, although its help says that
@@ -83,8 +87,8 @@ Release 1.2, for power, is in progress and not declared.
   analysis stopped at 20 s without a verdict at patience 2 and 8, where the
   partition's release run proved it in 2.11 s, so 15 stays a survivor at the
   release (record "Release 1.1 timing paths and mutant 15").
-- Hazard H6 (Design Review). A stop after a damaged frame's end costs the
-  next frame too (Largs-IDWT Interface, section 15).
+- Hazard H6 (Largs-IDWT Design Review). A stop after a damaged frame's end
+  costs the next frame too (Largs-IDWT Interface, section 15).
 - The partition's setup margin is +0.080 ns, short of the 0.10 ns aimed for.
 - The top's setup margin is +0.229 ns (+0.500 ns in run 24). Its flow sets no
   layer RC, so its estimates take about 0.09 fF/um against 0.16 to 0.20 in
