@@ -69,9 +69,10 @@ Release 1.2, for power, is in progress and not declared.
   40.0 mW for the partition, 194.4 mW for the whole block, and 40.7 and
   197.2 mW with the late change). Their rows stand in `signoff/pending` with
   run 28's figures.
-- The partition's RTL has the clock gates of its register banks (Largs-IDWT
-  Specification, section 4.3). The top's gates on the merger's sample places
-  and the parser's queue words are not yet in its RTL.
+- The RTL has the clock gates of the register banks chosen from release 1.1's
+  power breakdown (Largs-IDWT Specification, sections 4.3 and 8.3): 147 in
+  each partition and 132 in the top. The top's bench passes its sixteen runs
+  on it with the same 204,154 cycles and 457.61 Msamples/s.
 - The gated design has not been laid out or run through sign-off.
 
 ## Open
