@@ -31,6 +31,8 @@
       "+test=pause",
       "+test=resets",
       "+test=regs",
+      "+test=truncation",
+      "+test=overflow",
       "+test=workload"
     ]
   },

@@ -94,8 +94,6 @@ Release 1.2, for power, is in progress and not declared.
 - The top's setup margin is +0.229 ns (+0.500 ns in run 24). Its flow sets no
   layer RC, so its estimates take about 0.09 fF/um against 0.16 to 0.20 in
   extraction, and route repair's first extraction read -2.815 ns (run 27).
-- The partition's configurations run ten of the top bench's twelve runs (not
-  `+test=truncation` or `+test=overflow`), since the partition is frozen.
 - `sta::max_capacitance_violation_count` read 0 on run 20's top with one
   output over 300 fF (cause not found), so the flow reads `report_check_types`.
 - Repeated code in both levels' closure, clock tree and stream scripts, the
