@@ -136,10 +136,13 @@ proc report_slack {} {
     }
 }
 
-# Wire parasitics from the technology LEF
+# Wire parasitics from the flow platform's layer values, with sign-off's
+# capacitance scaling per corner, as in the partition. The technology LEF's
+# values (about 0.09 fF/um) read route repair's first extraction 2.8 ns short
+# on the strip's long nets (run 27), which extract at 0.16 to 0.20 fF/um.
 proc set_wire_parasitics {} {
-    set_wire_rc -signal -layers {Metal3 Metal4}
-    set_wire_rc -clock  -layers {Metal3 Metal4}
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    scale_estimates
 }
 
 # Landmarks of the placed floorplan, in microns
