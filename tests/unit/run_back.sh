@@ -43,6 +43,12 @@ for depth in 8 16; do
         echo "FIFO bench build failed"
         exit 1
     fi
+    if ! iverilog -g2005 -Pband_fifo_gate_tb.DEPTH=$depth -o $build/fifo_gate$depth.vvp \
+            tests/unit/band_fifo_gate_tb.v rtl/partition/band_fifo.v rtl/common/clock_gate.v \
+            $stdcells/sg13g2_stdcell.v $stdcells/sg13g2_udp.v > $build/fifo_gate$depth.log 2>&1; then
+        echo "FIFO gate bench build failed"
+        exit 1
+    fi
 done
 
 # name, expected verdict, command
@@ -70,6 +76,10 @@ cases=$build/cases
 run fifo_8        PASS vvp -n $build/fifo8.vvp
 run fifo_16       PASS vvp -n $build/fifo16.vvp
 run fifo_bad      FAIL vvp -n $build/fifo16.vvp +corrupt=100
+
+# Entry gates: first push after a reset, writes and reads of one entry
+run fifo_gate_8   PASS vvp -n $build/fifo_gate8.vvp
+run fifo_gate_16  PASS vvp -n $build/fifo_gate16.vvp
 
 # Sizes and contents, free-running sample port
 for name in tiny small sizes wrap wide; do
