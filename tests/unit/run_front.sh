@@ -88,5 +88,13 @@ for unit in link_rx plane_cfg; do
     run $unit "PASS ${unit}_tb" "$build/$unit/V${unit}_tb"
 done
 
+# entry gates of both units, with the reset released as in the partition
+for unit in link_rx plane_cfg; do
+    verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module ${unit}_gate_tb \
+        -Mdir "$build/${unit}_gate" tests/unit/${unit}_gate_tb.sv rtl/partition/$unit.v \
+        rtl/common/clock_gate.v "$build/clock_gate_cell.v" > "$build/${unit}_gate.compile.log" 2>&1
+    run ${unit}_gate "PASS ${unit}_gate_tb" "$build/${unit}_gate/V${unit}_gate_tb"
+done
+
 echo "front units: $passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 7 ]
+[ $failed -eq 0 ] && [ $passed -eq 9 ]
