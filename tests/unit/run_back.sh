@@ -51,6 +51,14 @@ for depth in 8 16; do
     fi
 done
 
+if ! iverilog -g2005 -DFUNCTIONAL -s plane_gate_reset_tb -o $build/gate_reset.vvp tests/unit/plane_gate_reset_tb.v \
+        rtl/common/*.v rtl/partition/*.v $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+        $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $stdcells/sg13g2_stdcell.v $stdcells/sg13g2_udp.v > $build/gate_reset.log 2>&1; then
+    echo "gate reset bench build failed"
+    exit 1
+fi
+
 # name, expected verdict, command
 run() {
     local name=$1
@@ -80,6 +88,10 @@ run fifo_bad      FAIL vvp -n $build/fifo16.vvp +corrupt=100
 # Entry gates: first push after a reset, writes and reads of one entry
 run fifo_gate_8   PASS vvp -n $build/fifo_gate8.vvp
 run fifo_gate_16  PASS vvp -n $build/fifo_gate16.vvp
+
+# Every new clock gate and its reset bank known after a reset, in both modes
+run gate_reset      PASS vvp -n $build/gate_reset.vvp
+run gate_reset_scan PASS vvp -n $build/gate_reset.vvp +scan_mode
 
 # Sizes and contents, free-running sample port
 for name in tiny small sizes wrap wide; do
