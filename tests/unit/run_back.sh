@@ -43,7 +43,21 @@ for depth in 8 16; do
         echo "FIFO bench build failed"
         exit 1
     fi
+    if ! iverilog -g2005 -Pband_fifo_gate_tb.DEPTH=$depth -o $build/fifo_gate$depth.vvp \
+            tests/unit/band_fifo_gate_tb.v rtl/partition/band_fifo.v rtl/common/clock_gate.v \
+            $stdcells/sg13g2_stdcell.v $stdcells/sg13g2_udp.v > $build/fifo_gate$depth.log 2>&1; then
+        echo "FIFO gate bench build failed"
+        exit 1
+    fi
 done
+
+if ! iverilog -g2005 -DFUNCTIONAL -s plane_gate_reset_tb -o $build/gate_reset.vvp tests/unit/plane_gate_reset_tb.v \
+        rtl/common/*.v rtl/partition/*.v $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+        $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $stdcells/sg13g2_stdcell.v $stdcells/sg13g2_udp.v > $build/gate_reset.log 2>&1; then
+    echo "gate reset bench build failed"
+    exit 1
+fi
 
 # name, expected verdict, command
 run() {
@@ -70,6 +84,14 @@ cases=$build/cases
 run fifo_8        PASS vvp -n $build/fifo8.vvp
 run fifo_16       PASS vvp -n $build/fifo16.vvp
 run fifo_bad      FAIL vvp -n $build/fifo16.vvp +corrupt=100
+
+# Entry gates: first push after a reset, writes and reads of one entry
+run fifo_gate_8   PASS vvp -n $build/fifo_gate8.vvp
+run fifo_gate_16  PASS vvp -n $build/fifo_gate16.vvp
+
+# Every new clock gate and its reset bank known after a reset, in both modes
+run gate_reset      PASS vvp -n $build/gate_reset.vvp
+run gate_reset_scan PASS vvp -n $build/gate_reset.vvp +scan_mode
 
 # Sizes and contents, free-running sample port
 for name in tiny small sizes wrap wide; do
