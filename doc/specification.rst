@@ -243,9 +243,13 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with
 their test enable from ``scan_en``, so every gate passes the clock in shift. The
 gates of whole units have enables that come straight from a register. The
 gates of register banks, added for power in release 1.2 (section 8.3), open in
-the cycle that writes their bank. Their enables decode a write strobe and a
-write pointer, both registers, in at most two levels of logic. The gates
-are listed below.
+the cycle that writes their bank. Their enables decode a registered write
+strobe with a registered write pointer or address, in three logic levels at
+the FIFOs and five at the configuration registers. The link and configuration
+gates also take the inverted reset, whose path runs through the reset tree
+and is the narrowest of the partition's gate checks (+0.558 ns at the slow
+corner on the clock tree stage of run 29, against more than 5.9 ns on the
+write selects). The gates are listed below.
 
 ========================  =====================================================
 Gate                      Clock cut while
@@ -1044,6 +1048,29 @@ Interface, section 4.7)
 The top's recovery change adds the WATCHDOG register at address 0x0005, which
 read 0 before, and ERRORS bit 8. For a conformant stream every other cycle at
 the ports is unchanged.
+
+Release 1.2 changes the RTL of both levels for power, as the next table gives.
+Its reason is the power breakdown of release 1.1 (section 8.3), in which the
+register clock pins and the free-running tree take 89% of the partition's
+power. It keeps every port and every cycle at the ports, and the dequantizers'
+RTL, so that the late change's patch applies as before.
+
+===========================  ===============================================  ==========================================
+Change                       Reason                                           Review and tests
+===========================  ===============================================  ==========================================
+Clock gates on register      Release 1.1 spends 8.26 mW in the band FIFO      Design review G1 to G2 and the cases
+banks: each band FIFO        entries, 3.11 mW in the link receiver's, 1.98    worked with them; unit benches of each
+entry, link receiver entry,  mW in the step sets and frame queue, and 7.26    gated bank; top and partition benches
+step register set and frame  mW in the merger's sample places and parser's    with the same 204,154 cycles, coverage
+queue entry in the           queue words, at load duties of 0.4% to 6%, and   and mutants
+partition; each merger       about 3.1 uW of tree power for every register
+sample place and parser      that the free tree clocks (section 8.3)
+queue word in the top
+===========================  ===============================================  ==========================================
+
+With the enable multiplexers gone the partition synthesizes smaller, and its
+starting utilization falls to 54.14% in the frozen outline. The outline and
+pins stay those of the freeze.
 
 8. Power
 ========
