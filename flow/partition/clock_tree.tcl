@@ -24,12 +24,15 @@ foreach name $sram_names {
 }
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks. Buffers 300 um apart on the trunk from the pin on the south
-# edge gave the gated branches and the free registers the same latency
-# within 0.3 ns; at 100 um the trunk took 13 levels.
+# most 8 sinks. The tree builder takes the 152 clock gates as macro sinks and
+# balances their branches against the free registers with delay buffers.
+# Buffers 200 um apart on the trunk from the pin on the south edge held the
+# registers' latency within 0.49 ns at the slow corner, where 300 um gave
+# 0.69 ns and global route then missed setup by 0.125 ns against 0.026 ns
+# (run 29); at 100 um the trunk took 13 levels.
 set cluster_size      8
 set cluster_diameter  60
-set buffer_distance   300
+set buffer_distance   200
 set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 clock_tree_synthesis \
