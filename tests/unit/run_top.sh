@@ -3,7 +3,8 @@
 # run_top.sh  Unit testbenches of the top level
 # ----------------------------------------------------------------------------
 # Each testbench must print TEST PASS. Each run with an injected fault must
-# print TEST FAIL, which shows that its check can fail.
+# print TEST FAIL, which shows that its check can fail. A fault is injected
+# by a plusarg of the bench or by a copy of one RTL file with one edit.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -42,6 +43,19 @@ failed=0
 compile() {
     if ! iverilog -g2012 -Wno-timescale $3 -o "$work/$1.vvp" "$tests/$2" $4 > "$work/$1.compile.log" 2>&1; then
         echo "FAIL $1: compile (see $work/$1.compile.log)"
+        failed=1
+        return 1
+    fi
+    return 0
+}
+
+# broken NAME FILE EDIT writes a copy of an RTL file with one fault
+broken() {
+    copy="$work/broken/$1/$(basename "$2")"
+    mkdir -p "$(dirname "$copy")"
+    sed "$3" "$rtl/$2" > "$copy"
+    if cmp -s "$rtl/$2" "$copy"; then
+        echo "FAIL $1: the fault did not change $2"
         failed=1
         return 1
     fi
@@ -90,6 +104,13 @@ compile register top_register_tb.v "" "$register_sources" && {
     run register PASS ""
     run register FAIL "+slow_partition"
 }
+
+# Bank gates: each bench also runs on a copy of the RTL with one fault
+compile merger_places top_merger_places_tb.v "" "$merger_sources" && run merger_places PASS ""
+broken merger_places_strobe top/quad_merger.v 's/(arrive_valid & (write_index == place))/(write_index == place)/' &&
+compile merger_places_strobe top_merger_places_tb.v "" \
+    "$work/broken/merger_places_strobe/quad_merger.v $rtl/top/pipeline_register.v $rtl/common/clock_gate.v
+    $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" && run merger_places_strobe FAIL ""
 
 if [ $failed -ne 0 ]; then
     echo "run_top: FAIL"
