@@ -112,6 +112,12 @@ compile merger_places_strobe top_merger_places_tb.v "" \
     "$work/broken/merger_places_strobe/quad_merger.v $rtl/top/pipeline_register.v $rtl/common/clock_gate.v
     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" && run merger_places_strobe FAIL ""
 
+compile parser_queue top_parser_queue_tb.v "" "$parser_sources" && run parser_queue PASS ""
+broken parser_queue_claim top/stream_parser.v "s/(queue_claimed <= 4'd3)/(queue_claimed <= 4'd4)/" &&
+compile parser_queue_claim top_parser_queue_tb.v "" \
+    "$work/broken/parser_queue_claim/stream_parser.v $rtl/common/clock_gate.v $cells/sg13g2_stdcell.v
+    $cells/sg13g2_udp.v" && run parser_queue_claim FAIL ""
+
 if [ $failed -ne 0 ]; then
     echo "run_top: FAIL"
     exit 1
