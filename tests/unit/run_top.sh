@@ -36,6 +36,9 @@ merger_sources="$rtl/top/quad_merger.v $rtl/top/pipeline_register.v $rtl/common/
     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 register_sources="$rtl/top/reg_port.v $rtl/top/reg_block.v $rtl/top/cfg_fanout.v
     $rtl/top/pipeline_register.v $rtl/common/sync_2ff.v $rtl/common/reset_sync.v"
+kit_sources="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+top_sources="$rtl/common/*.v $rtl/partition/*.v $(ls "$rtl"/top/*.v | grep -v /largs_idwt.v)"
 
 failed=0
 
@@ -117,6 +120,12 @@ broken parser_queue_claim top/stream_parser.v "s/(queue_claimed <= 4'd3)/(queue_
 compile parser_queue_claim top_parser_queue_tb.v "" \
     "$work/broken/parser_queue_claim/stream_parser.v $rtl/common/clock_gate.v $cells/sg13g2_stdcell.v
     $cells/sg13g2_udp.v" && run parser_queue_claim FAIL ""
+
+compile bank_gates top_bank_gates_tb.v "-s top_bank_gates_tb" "$top_sources $rtl/top/largs_idwt.v $kit_sources" &&
+    run bank_gates PASS ""
+broken bank_gates_scan top/largs_idwt.v '/quad_merger u_quad_merger (/,/);/s/(scan_en)/(scan_mode)/' &&
+compile bank_gates_scan top_bank_gates_tb.v "-s top_bank_gates_tb" \
+    "$top_sources $work/broken/bank_gates_scan/largs_idwt.v $kit_sources" && run bank_gates_scan FAIL ""
 
 if [ $failed -ne 0 ]; then
     echo "run_top: FAIL"
