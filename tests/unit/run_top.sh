@@ -3,7 +3,8 @@
 # run_top.sh  Unit testbenches of the top level
 # ----------------------------------------------------------------------------
 # Each testbench must print TEST PASS. Each run with an injected fault must
-# print TEST FAIL, which shows that its check can fail.
+# print TEST FAIL, which shows that its check can fail. A fault is injected
+# by a plusarg of the bench or by a copy of one RTL file with one edit.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -35,6 +36,9 @@ merger_sources="$rtl/top/quad_merger.v $rtl/top/pipeline_register.v $rtl/common/
     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 register_sources="$rtl/top/reg_port.v $rtl/top/reg_block.v $rtl/top/cfg_fanout.v
     $rtl/top/pipeline_register.v $rtl/common/sync_2ff.v $rtl/common/reset_sync.v"
+kit_sources="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+top_sources="$rtl/common/*.v $rtl/partition/*.v $(ls "$rtl"/top/*.v | grep -v /largs_idwt.v)"
 
 failed=0
 
@@ -42,6 +46,19 @@ failed=0
 compile() {
     if ! iverilog -g2012 -Wno-timescale $3 -o "$work/$1.vvp" "$tests/$2" $4 > "$work/$1.compile.log" 2>&1; then
         echo "FAIL $1: compile (see $work/$1.compile.log)"
+        failed=1
+        return 1
+    fi
+    return 0
+}
+
+# broken NAME FILE EDIT writes a copy of an RTL file with one fault
+broken() {
+    copy="$work/broken/$1/$(basename "$2")"
+    mkdir -p "$(dirname "$copy")"
+    sed "$3" "$rtl/$2" > "$copy"
+    if cmp -s "$rtl/$2" "$copy"; then
+        echo "FAIL $1: the fault did not change $2"
         failed=1
         return 1
     fi
@@ -90,6 +107,25 @@ compile register top_register_tb.v "" "$register_sources" && {
     run register PASS ""
     run register FAIL "+slow_partition"
 }
+
+# Bank gates: each bench also runs on a copy of the RTL with one fault
+compile merger_places top_merger_places_tb.v "" "$merger_sources" && run merger_places PASS ""
+broken merger_places_strobe top/quad_merger.v 's/(arrive_valid & (write_index == place))/(write_index == place)/' &&
+compile merger_places_strobe top_merger_places_tb.v "" \
+    "$work/broken/merger_places_strobe/quad_merger.v $rtl/top/pipeline_register.v $rtl/common/clock_gate.v
+    $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" && run merger_places_strobe FAIL ""
+
+compile parser_queue top_parser_queue_tb.v "" "$parser_sources" && run parser_queue PASS ""
+broken parser_queue_claim top/stream_parser.v "s/(queue_claimed <= 4'd3)/(queue_claimed <= 4'd4)/" &&
+compile parser_queue_claim top_parser_queue_tb.v "" \
+    "$work/broken/parser_queue_claim/stream_parser.v $rtl/common/clock_gate.v $cells/sg13g2_stdcell.v
+    $cells/sg13g2_udp.v" && run parser_queue_claim FAIL ""
+
+compile bank_gates top_bank_gates_tb.v "-s top_bank_gates_tb" "$top_sources $rtl/top/largs_idwt.v $kit_sources" &&
+    run bank_gates PASS ""
+broken bank_gates_scan top/largs_idwt.v '/quad_merger u_quad_merger (/,/);/s/(scan_en)/(scan_mode)/' &&
+compile bank_gates_scan top_bank_gates_tb.v "-s top_bank_gates_tb" \
+    "$top_sources $work/broken/bank_gates_scan/largs_idwt.v $kit_sources" && run bank_gates_scan FAIL ""
 
 if [ $failed -ne 0 ]; then
     echo "run_top: FAIL"
