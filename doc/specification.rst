@@ -244,8 +244,8 @@ their test enable from ``scan_en``, so every gate passes the clock in shift. The
 gates of whole units have enables that come straight from a register. The
 gates of register banks, added for power in release 1.2 (section 8.3), open in
 the cycle that writes their bank. Their enables decode a registered write
-strobe with a registered write pointer or address, in three logic levels at
-the FIFOs and five at the configuration registers. The link and configuration
+strobe with a registered write pointer or address, in two to four logic
+levels at the FIFOs and the merger and five at the configuration registers. The link and configuration
 gates also take the inverted reset, whose path runs through the reset tree
 and is the narrowest of the partition's gate checks (+0.558 ns at the slow
 corner on the clock tree stage of run 29, against more than 5.9 ns on the
@@ -718,13 +718,20 @@ round trip R_m, the cycles from its decision through its ``pix_ready`` register
 and the strip registers to the partition pin, and back through the strip
 registers and its input register to the FIFO. From the west partitions to the
 merger at the east end of the strip the path is about 2.5 mm, which needs two
-pipeline registers each way (section 9.5). R_m is planned at 8 cycles.
+pipeline registers each way (section 9.5). R_m was planned at 8 cycles, and the
+depth at 16 + 2 x R_m = 32 samples per plane.
 
-* To stop a plane in time, the merger lowers ``pix_ready`` while fewer than
-  16 + R_m = 24 places are free.
-* When it raises ``pix_ready`` again, the first new sample arrives R_m cycles
-  later, so R_m = 8 samples must still be stored to keep quads flowing.
-* The depth is therefore 16 + 2 x R_m = 32 samples per plane.
+As built, R_m is 6 cycles (three registers on the way in, two on the way out
+and the ``pix_ready`` register), and one more place covers the sample written
+in the deciding cycle.
+
+* ``pix_ready`` stays high while the fill is at most 9 and falls after a
+  cycle at a fill of 10 (22 places free).
+* The samples in flight and the partition's 16 then fill a plane's FIFO to
+  exactly 32 places, with none to spare. A 17th sample after the stop would
+  overflow, which the merger's unit bench shows.
+* When ``pix_ready`` rises again, quads follow with no bubble, since the
+  FIFO still holds more than R_m samples.
 
 6.8 Substream regions
 ---------------------
