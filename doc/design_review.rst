@@ -34,6 +34,21 @@ bench only. V1 is a cost
 in cycles found with the bench's cycle checks, left for a later release because
 the partition's RTL is frozen.
 
+Release 1.2 adds clock gates in front of register banks of both levels for
+power, an architecture change after the freeze. Each level's gates had an
+independent review that worked concrete cases through the gated RTL, its
+synthesized netlist and the partition's clock tree: a bank written in the
+first cycle after a reset, a write and a read of one entry in one cycle with
+the FIFO empty and full, each enable path at the slow corner, scan shift and
+capture through every gate, stalls in each band, at the link and at the quad
+port, frame boundaries and configuration changes in mid-frame. No fault of
+function, reset, scan or cycles was found. The partition's ports and the
+merger's and parser's outputs were compared cycle for cycle with the RTL
+before the gates (669,193 cycles of the twelve bench runs, and 239,119 cycles
+with 60 random resets) and were equal. The reviews found the document faults
+G1 to G3, and each case that was not covered got a unit bench that was seen to
+fail on a broken copy of the RTL.
+
 The next table lists every finding with its failing case, its severity, the fix
 and the test or run that covers it. Bench runs are those of the top's testbench,
 named by their ``+test`` argument. The twelve runs that the ``signoff`` command
@@ -337,6 +352,35 @@ Flat timing across both levels has run on the top of run 13.
 |      |          | the workload takes 204,154 cycles against  |                                          | figures.                           |
 |      |          | 204,006 (457.61 against 457.94             |                                          |                                    |
 |      |          | Msamples/s).                               |                                          |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| G1   | minor    | Review of the partition's bank gates:      | Section 4.3 lists the gates and their    | Sign-off timing of the routed      |
+|      |          | Specification 4.3 said that every gate     | enables and names the reset term as the  | partition, which checks every      |
+|      |          | enable comes straight from a register and  | narrowest gate check. No RTL change.     | gate's enable at both corners;     |
+|      |          | did not list the 147 new gates. Their      |                                          | unit benches band_fifo_gate_tb,    |
+|      |          | enables decode a write select in up to     |                                          | link_rx_gate_tb and                |
+|      |          | five logic levels, and the link and        |                                          | plane_cfg_gate_tb.                 |
+|      |          | configuration gates also take the inverted |                                          |                                    |
+|      |          | reset, whose path through the reset tree   |                                          |                                    |
+|      |          | met by +0.558 ns at the slow corner on the |                                          |                                    |
+|      |          | clock tree stage (the write selects by     |                                          |                                    |
+|      |          | more than 5.9 ns).                         |                                          |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| G2   | minor    | Review of the top's bank gates: section    | Section 4.3 gives two to four levels at  | Sign-off timing of the routed top; |
+|      |          | 4.3 still gave at most two logic levels    | the FIFOs and the merger. No RTL change. | unit bench top_bank_gates_tb,      |
+|      |          | for the bank enables, while 24 of the      |                                          | which drives the whole top from    |
+|      |          | merger's 128 enables have four             |                                          | its pins in function, shift and    |
+|      |          | (write_index through an inverter and three |                                          | capture.                           |
+|      |          | gates). With an ideal clock at the slow    |                                          |                                    |
+|      |          | corner the worst enable meets by 6.904 ns. |                                          |                                    |
++------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
+| G3   | minor    | Review of the top's bank gates: section    | Section 6.7 gives the built figures.     | Unit bench top_merger_places_tb:   |
+|      |          | 6.7 planned a round trip of 8 cycles and a | STOP_FILL stays as it is, since a change | every stop fills each plane to     |
+|      |          | stop while fewer than 24 places are free.  | would move pix_ready's cycles at the     | exactly 32, no place is written    |
+|      |          | The RTL counts 6 and lowers pix_ready      | partition ports.                         | while it waits to be read;         |
+|      |          | after a cycle at a fill of 10 (22 free),   |                                          | top_merger_tb +overrun shows the   |
+|      |          | so the worst-case stop fills a plane's     |                                          | 17th sample overflowing.           |
+|      |          | FIFO to exactly 32 of 32 places with no    |                                          |                                    |
+|      |          | spare. This predates the gates.            |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 
 2. Surviving mutants
