@@ -1222,10 +1222,28 @@ The SRAMs are enabled only in the cycles that access them: ``A_MEN`` is high in
 and 3.7% for ``u_l3``, and the wrapper holds write and read enables low with it.
 Their 1.88 mW follow these accesses, so they are left as they are.
 
-In the top's own cells the same pattern holds. The merger's sample queues (4
-planes of 32 places of 12 bits, 1,536 flops) take 6.17 mW at a duty of 0.029,
-and the parser's input queue (4 words of 64 bits) 1.09 mW at 0.057. The free
-tree's leaf buffers take 8.75 mW.
+The top's own cells follow the same pattern, as the next table gives for its
+units (run 28).
+
+=====================================  ======  ========  =====
+Unit (top's own cells, run 28)         Cells   mW        Share
+=====================================  ======  ========  =====
+Clock tree                             849     13.72     34.1%
+Quad merger                            5,349   10.82     26.9%
+Substream buffer, with its 2 SRAMs     4,231   6.38      15.8%
+Stream parser                          1,957   2.87      7.1%
+Repair buffers and strip registers     6,465   2.10      5.2%
+Strip pipeline registers               253     1.28      3.2%
+Register block and port                948     1.29      3.2%
+Configuration fan-out                  316     1.03      2.5%
+Link senders, 4                        868     0.78      1.9%
+=====================================  ======  ========  =====
+
+The merger's sample queues (4 planes of 32 places of 12 bits, 1,536 flops) take
+6.17 mW at a duty of 0.029, and the parser's input queue (4 words of 64 bits)
+1.09 mW at 0.057. The free tree's leaf buffers take 8.75 mW. The two substream
+SRAMs take 0.46 and 0.54 mW and are enabled in 19.1% and 21.5% of the cycles,
+with write and read enables held low with the macro enable.
 
 The changes are chosen from these figures. A register bank that loads in a few
 percent of the cycles and has enough flops to carry a gate gets a clock gate in
