@@ -45,9 +45,9 @@ foreach corner {slow fast} {
 # Sinks held off the tree
 # ============================================================================
 
-# The partitions, the substream buffers and the link senders' clock gates
-# leave the clock net while the register trees are built, and join it
-# afterwards on taps of their own.
+# The partitions, the substream buffers and every clock gate leave the clock
+# net while the register trees are built, and join it afterwards on taps of
+# their own.
 
 # The tree builder takes a gate's clock pin for a macro's, and hangs all such
 # pins of a net on a sparse tree of its own from the net's root. In run 24
@@ -59,20 +59,48 @@ foreach corner {slow fast} {
 set partitions [find_partitions]
 set sram_insts {}
 set clock_gates {}
+set bank_gates [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [$inst getName]
     if {$master eq $sram_master} {
         lappend sram_insts $inst
-    } elseif {[string match sg13g2_slgcp* $master]} {
+    } elseif {![string match sg13g2_slgcp* $master]} {
+        continue
+    } elseif {[regexp {^u_link_sender\d\.u_clock_gate\.} $name]} {
         lappend clock_gates $inst
+    } elseif {[regexp {^u_quad_merger\.plane_queue\\?\[(\d+)\\?\]\.g_place\\?\[\d+\\?\]\.u_gate\.} $name -> plane]} {
+        dict lappend bank_gates u_quad_merger_plane$plane $inst
+    } elseif {[regexp {^u_stream_parser\.g_queue_place\\?\[\d+\\?\]\.u_gate\.} $name]} {
+        dict lappend bank_gates u_stream_parser $inst
+    } else {
+        error "clock tree: clock gate $name belongs to no known unit"
     }
 }
 if {[llength $sram_insts] != 2} {
     error "clock tree: [llength $sram_insts] substream buffers found"
 }
-if {[llength $clock_gates] != 4} {
-    error "clock tree: [llength $clock_gates] link sender clock gates found"
+
+# Every partition has its link sender and its merger queue, and the parser
+# has its queue.
+set sender_planes [lmap gate $clock_gates { regexp {^u_link_sender(\d)} [$gate getName] -> plane; set plane }]
+set banks [list u_stream_parser]
+dict for {plane inst} $partitions {
+    if {$plane ni $sender_planes} {
+        error "clock tree: no link sender clock gate of [$inst getName] found"
+    }
+    lappend banks u_quad_merger_plane$plane
 }
+foreach bank [lsort -unique [concat $banks [dict keys $bank_gates]]] {
+    if {![dict exists $bank_gates $bank]} {
+        error "clock tree: no clock gates of $bank found"
+    }
+    if {$bank ni $banks} {
+        error "clock tree: clock gates of $bank have no partition"
+    }
+}
+puts "clock tree: [llength $clock_gates] link sender clock gates, bank clock gates\
+    [join [lmap bank $banks { format "%s %d" $bank [llength [dict get $bank_gates $bank]] }] {, }]"
 
 proc clock_pin {inst} {
     switch -glob -- [[$inst getMaster] getName] {
@@ -83,7 +111,7 @@ proc clock_pin {inst} {
     $inst findITerm $name
 }
 
-foreach inst [concat [dict values $partitions] $sram_insts $clock_gates] {
+foreach inst [concat [dict values $partitions] $sram_insts $clock_gates {*}[dict values $bank_gates]] {
     set pin [clock_pin $inst]
     if {[[$pin getNet] getName] ne "clk"} {
         error "clock tree: [$inst getName] is clocked by [[$pin getNet] getName], not clk"
@@ -179,23 +207,63 @@ lassign [pin_center reg_clk] reg_port_x reg_port_y
 set reg_register_net [output_net [add_buffer $root_driver reg_clk $reg_port_x [expr {$reg_port_y + 5.0}] reg_clock]]
 
 # ============================================================================
+# Bank trees
+# ============================================================================
+
+# The gates of each queue hang on a tree of their own from a root driver in
+# their middle, and that root is tapped on the register tree as a link
+# sender's gate is. Tapped one by one, the merger's 128 gates would crowd
+# onto the few nodes at their target latency, far over the fanout limit.
+# Left on the register net in a trial, they went onto the sparse tree
+# described above: the parser's gate clock pins read 0.293 ns of slew, its
+# words arrived 0.52 to 0.56 ns after the registers that write and read
+# them, and the core clock's skew grew to 0.91 ns at the slow corner.
+set bank_roots [dict create]
+foreach bank $banks {
+    set gates [dict get $bank_gates $bank]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_driver] ${bank}_clock_root]
+    $root setLocation [expr {round($sum_x / [llength $gates])}] [expr {round($sum_y / [llength $gates])}]
+    $root setPlacementStatus PLACED
+    set bank_clock [odb::dbNet_create $block ${bank}_bank_clock]
+    $bank_clock setSigType CLOCK
+    [$root findITerm X] connect $bank_clock
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $bank_clock
+    }
+    dict set bank_roots $bank $root
+}
+
+# ============================================================================
 # Register trees
 # ============================================================================
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks. Each clock gate's output gets a tree of its own.
+# most 8 sinks. Each clock gate's output gets a tree of its own. The net
+# names go to the tree builder as one plain string, since it splits them at
+# spaces and would keep the braces that a list puts round a name with
+# escaped brackets.
 set cluster_size      8
 set cluster_diameter  60
 set buffer_distance   300
 set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 set tree_nets [list [$register_net getName] [$band_net getName] [$reg_register_net getName]]
-foreach inst $clock_gates {
+dict for {bank root} $bank_roots {
+    lappend tree_nets [[[$root findITerm X] getNet] getName]
+}
+foreach inst [concat $clock_gates {*}[dict values $bank_gates]] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 
 clock_tree_synthesis \
-    -clk_nets $tree_nets \
+    -clk_nets [join $tree_nets] \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
@@ -466,7 +534,7 @@ proc tree_nodes {net owners} {
             if {![$load isInputSignal]} continue
             set inst [$load getInst]
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            if {[regexp {^(.+)_clock_driver_\d+$} [$inst getName] -> owner] && $owner in $owners} continue
+            if {[regexp {^(.+)_clock_(?:driver_\d+|delay_driver\d*|root)$} [$inst getName] -> owner] && $owner in $owners} continue
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} {
                 lappend pending $output
@@ -512,47 +580,78 @@ proc join_tap {owner pin tap} {
     }
 }
 
+proc drop_tap {owner pin} {
+    set block [ord::get_db_block]
+    $pin disconnect
+    for {set stage 1} {[set buffer [$block findInst ${owner}_clock_driver_$stage]] ne "NULL"} {incr stage} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy [$block findNet ${owner}_clock_$stage]
+    }
+}
+
 set tap_format "%-36s %9d %9.3f %9.3f %7d %8.0f  %s at %.3f"
 set owners [lmap inst [concat [dict values $partitions] $sram_insts $clock_gates] { owner_name $inst }]
+lappend owners {*}$banks
 set report [open $report_dir/clock_taps.rpt w]
 
 # ============================================================================
 # Clock gate taps
 # ============================================================================
 
-# Each link sender's gate is tapped so that its registers, behind the gate
-# and the gate's own tree, arrive at the strip's mean. A first tap on the
-# nearest node gives the delay from the gate's clock pin to its registers.
-proc gated_registers {gate} {
+# Each link sender's gate and each bank's root is tapped so that the
+# registers below it arrive at the strip's mean. A first tap on the nearest
+# node gives the delay from its clock pin to those registers.
+proc registers_below {net} {
     set registers {}
-    set pending [list [[$gate findITerm GCLK] getNet]]
+    set pending [list $net]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
             set inst [$load getInst]
+            set master [[$inst getMaster] getName]
             if {[is_register $inst]} {
                 lappend registers [$inst getName]
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            } elseif {[string match sg13g2_buf_* $master]} {
                 lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_slgcp* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
             }
         }
     }
     return $registers
 }
 
+proc gated_registers {gate} {
+    registers_below [[$gate findITerm GCLK] getNet]
+}
+
+# Late sinks: name, branch owner, clock pin and the net below it
+set late_sinks {}
+foreach gate $clock_gates {
+    lappend late_sinks [list [$gate getName] [owner_name $gate] [$gate findITerm CLK] [[$gate findITerm GCLK] getNet]]
+}
+dict for {bank root} $bank_roots {
+    lappend late_sinks [list $bank $bank [$root findITerm A] [[$root findITerm X] getNet]]
+}
+
+proc pin_name {pin} {
+    return [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
 # The tree builder moves each gate to the middle of its registers, which for
-# the east gates lies over the substream buffer. Legalization puts them
-# beside it before they are tapped.
+# the east link senders' gates lies over the substream buffer. Legalization
+# puts them beside it before they are tapped.
 join_register_region
 legalize
 
 estimate_parasitics -placement
 set strip_target [strip_mean]
+set bank_rounds  4
 puts $report [format "%-36s %9s %9s %9s %7s %8s  %s" "clock gate" registers branch target buffers length node]
-foreach gate $clock_gates {
-    set clock_pin [$gate findITerm CLK]
+foreach sink $late_sinks {
+    lassign $sink name owner clock_pin below
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set nearest {}
     set nearest_length inf
@@ -566,15 +665,52 @@ foreach gate $clock_gates {
     }
     $clock_pin connect $nearest
     estimate_parasitics -placement
-    set registers [gated_registers $gate]
-    set branch [expr {[mean_arrival $registers] - [pin_latency [$gate getName]/CLK slow]}]
+    set registers [registers_below $below]
+    set branch [expr {[mean_arrival $registers] - [pin_latency [pin_name $clock_pin] slow]}]
     $clock_pin disconnect
 
-    set tap [best_tap $clock_pin [expr {$strip_target - $branch}] $owners]
-    join_tap [owner_name $gate] $clock_pin $tap
+    set target [expr {$strip_target - $branch}]
+    set tap [best_tap $clock_pin $target $owners]
+    join_tap $owner $clock_pin $tap
     lassign $tap net driver arrival x y corner stages length
-    puts $report [format $tap_format [$gate getName] [llength $registers] $branch \
-        [expr {$strip_target - $branch}] $stages $length $driver $arrival]
+    puts $report [format $tap_format $name [llength $registers] $branch $target $stages $length $driver $arrival]
+    if {![dict exists $bank_roots $name]} continue
+
+    # Bank landing
+    # A bank's branch (root, its tree, the gate and the gate's own tree) is
+    # about 0.9 ns, deeper than the nodes beside it allow, so its tap comes
+    # through a chain of several buffers from far up the tree. In the first
+    # trial those stages took 0.18 to 0.20 ns each at the slow corner on the
+    # platform's wire values, against the 0.13 ns that the search assumes,
+    # and three banks landed 0.37 to 0.41 ns late. Each bank is therefore
+    # measured after its tap. A late bank is tapped again with its target
+    # moved by its error, and an early one gets delay buffers in front of
+    # its root.
+    for {set round 1} {$round <= $bank_rounds} {incr round} {
+        estimate_parasitics -placement
+        set error [expr {[mean_arrival $registers] - $strip_target}]
+        if {$error <= $tolerance} break
+        drop_tap $owner $clock_pin
+        set target [expr {$target - $error}]
+        set tap [best_tap $clock_pin $target $owners]
+        join_tap $owner $clock_pin $tap
+        lassign $tap net driver arrival x y corner stages length
+        puts $report [format $tap_format "$name, again" [llength $registers] $branch $target $stages $length \
+            $driver $arrival]
+    }
+    set padding 0
+    if {$error < -$tolerance} {
+        set padding [expr {round(-$error / $buffer_delay)}]
+        lassign [[$clock_pin getInst] getLocation] root_x root_y
+        for {set index 0} {$index < $padding} {incr index} {
+            insert_buffer -buffer_cell $delay_buffer -net [[$clock_pin getNet] getName] \
+                -load_pins [get_pins [pin_name $clock_pin]] -location [list [to_microns $root_x] [to_microns $root_y]] \
+                -buffer_name ${owner}_clock_delay_driver -net_name ${owner}_clock_delay
+        }
+        estimate_parasitics -placement
+    }
+    puts $report [format "%-36s registers at %.3f ns against %.3f ns, %d delay buffers" \
+        $name [mean_arrival $registers] $strip_target $padding]
 }
 
 # ============================================================================
@@ -762,6 +898,14 @@ foreach corner {slow fast} {
         set registers [mean_arrival [gated_registers $gate] $corner]
         puts $report [format "%-4s  %-36s clock at %.3f ns, its registers at %.3f ns" \
             $corner [$gate getName] $arrival $registers]
+    }
+    dict for {bank root} $bank_roots {
+        set gates [lmap gate [dict get $bank_gates $bank] { pin_latency [$gate getName]/CLK $corner }]
+        set registers [lmap register [registers_below [[$root findITerm X] getNet]] { pin_latency $register/CLK $corner }]
+        puts $report [format "%-4s  %-36s gates at %.3f to %.3f ns, %d registers at %.3f to %.3f ns, mean %.3f ns" \
+            $corner $bank [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates] [llength $registers] \
+            [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+            [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
     }
 }
 close $report
