@@ -598,9 +598,10 @@ set report [open $report_dir/clock_taps.rpt w]
 # Clock gate taps
 # ============================================================================
 
-# Each link sender's gate and each bank's root is tapped so that the
-# registers below it arrive at the strip's mean. A first tap on the nearest
-# node gives the delay from its clock pin to those registers.
+# Each link sender's gate is tapped so that its registers arrive at the
+# strip's mean, and each bank's root so that its registers arrive with the
+# registers that write and read them. A first tap on the nearest node gives
+# the delay from the clock pin to the registers below it.
 proc registers_below {net} {
     set registers {}
     set pending [list $net]
@@ -625,6 +626,54 @@ proc registers_below {net} {
 
 proc gated_registers {gate} {
     registers_below [[$gate findITerm GCLK] getNet]
+}
+
+# Registers that launch into the inputs of a group of instances or capture
+# their outputs, through any logic and repair buffers between
+proc register_neighbours {insts} {
+    set registers {}
+    set pending {}
+    set members {}
+    foreach inst $insts {
+        dict set members [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lappend pending [list $net [expr {[$iterm isInputSignal] ? "back" : "ahead"}]]
+        }
+    }
+    set seen {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net direction
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {$direction eq "back"} {
+            set iterms [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+        } else {
+            set iterms [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        }
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_register $inst]} {
+                if {![dict exists $members [$inst getName]]} {
+                    lappend registers [$inst getName]
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+                if {$direction eq "back" && [$other isInputSignal]} {
+                    lappend pending [list $other_net back]
+                } elseif {$direction eq "ahead" && [$other isOutputSignal]} {
+                    lappend pending [list $other_net ahead]
+                }
+            }
+        }
+    }
+    lsort -unique $registers
 }
 
 # Late sinks: name, branch owner, clock pin and the net below it
@@ -669,7 +718,20 @@ foreach sink $late_sinks {
     set branch [expr {[mean_arrival $registers] - [pin_latency [pin_name $clock_pin] slow]}]
     $clock_pin disconnect
 
-    set target [expr {$strip_target - $branch}]
+    # Bank neighbours
+    # The leaves at the strip's ends run up to 0.2 ns behind its mean, so a
+    # bank landed on the mean was that far ahead of its readers. Registers
+    # of banks not yet tapped have no clock and are left out.
+    set landing $strip_target
+    if {[dict exists $bank_roots $name]} {
+        set neighbours [register_neighbours [lmap register $registers { $block findInst $register }]]
+        set neighbours [lmap register $neighbours {
+            if {[catch {pin_latency $register/CLK slow}]} continue
+            set register
+        }]
+        set landing [mean_arrival $neighbours]
+    }
+    set target [expr {$landing - $branch}]
     set tap [best_tap $clock_pin $target $owners]
     join_tap $owner $clock_pin $tap
     lassign $tap net driver arrival x y corner stages length
@@ -688,7 +750,7 @@ foreach sink $late_sinks {
     # its root.
     for {set round 1} {$round <= $bank_rounds} {incr round} {
         estimate_parasitics -placement
-        set error [expr {[mean_arrival $registers] - $strip_target}]
+        set error [expr {[mean_arrival $registers] - $landing}]
         if {$error <= $tolerance} break
         drop_tap $owner $clock_pin
         set target [expr {$target - $error}]
@@ -709,8 +771,8 @@ foreach sink $late_sinks {
         }
         estimate_parasitics -placement
     }
-    puts $report [format "%-36s registers at %.3f ns against %.3f ns, %d delay buffers" \
-        $name [mean_arrival $registers] $strip_target $padding]
+    puts $report [format "%-36s registers at %.3f ns against %.3f ns for %d neighbours, %d delay buffers" \
+        $name [mean_arrival $registers] $landing [llength $neighbours] $padding]
 }
 
 # ============================================================================
@@ -722,54 +784,12 @@ foreach sink $late_sinks {
 # path the same margin.
 set sram_advance   0.7
 
-# Registers that launch into the SRAM's inputs or capture its read data,
-# through any logic and repair buffers between
-proc sram_neighbours {macro} {
-    set registers {}
-    set pending {}
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        lappend pending [list $net [expr {[$iterm isInputSignal] ? "back" : "ahead"}]]
-    }
-    set seen {}
-    while {[llength $pending]} {
-        lassign [lindex $pending 0] net direction
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        if {$direction eq "back"} {
-            set iterms [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
-        } else {
-            set iterms [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-        }
-        foreach iterm $iterms {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
-            if {[is_register $inst]} {
-                lappend registers [$inst getName]
-                continue
-            }
-            foreach other [$inst getITerms] {
-                set other_net [$other getNet]
-                if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
-                if {$direction eq "back" && [$other isInputSignal]} {
-                    lappend pending [list $other_net back]
-                } elseif {$direction eq "ahead" && [$other isOutputSignal]} {
-                    lappend pending [list $other_net ahead]
-                }
-            }
-        }
-    }
-    lsort -unique $registers
-}
-
 estimate_parasitics -placement
 puts $report ""
 puts $report [format "%-36s %9s %9s %9s %7s %8s  %s" SRAM registers mean target buffers length node]
 foreach macro $sram_insts {
     set clock_pin [$macro findITerm A_CLK]
-    set registers [sram_neighbours $macro]
+    set registers [register_neighbours [list $macro]]
     set mean [mean_arrival $registers]
     set target [expr {$mean - $sram_advance}]
     set tap [best_tap $clock_pin $target $owners]
@@ -886,7 +906,7 @@ foreach corner {slow fast} {
     foreach macro $sram_insts {
         set arrival [pin_latency [$macro getName]/A_CLK $corner]
         set neighbours 0.0
-        set registers [sram_neighbours $macro]
+        set registers [register_neighbours [list $macro]]
         foreach register $registers {
             set neighbours [expr {$neighbours + [pin_latency $register/CLK $corner]}]
         }
