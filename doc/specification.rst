@@ -1271,6 +1271,11 @@ The goals are at least 15% below release 1.1: 40.0 mW for the partition and
 194.4 mW for the whole block, by the command's ``power_mw`` on the same
 workload and corner, and 40.7 and 197.2 mW with the late change.
 
+The gated partition of run 30 measures 29.45 mW by the power check, 37.5%
+below release 1.1 and 81% of the estimated saving. Its clock network reads
+11.25 mW and its registers 13.07 mW (record "Partition with bank clock
+gates"). The top has not yet been measured on the gated design.
+
 Banks that are left out, with the reason:
 
 * The decoders' steps, bit buffers and run lengths already sit behind the

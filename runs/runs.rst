@@ -44,6 +44,9 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 26   largs_idwt, recovery RTL    global route    +0.746 (tree)   0 (tree)        +0.100 fast (tree)                > 0       not run    471,093 cells  Top rebuilt on the recovery RTL
 27   largs_idwt, read path       GDS             +0.229          0               +0.069 fast                       0         clean      506,140 cells  Top rebuilt on the recovery RTL
 28   clean checkout, all         GDS             +0.229 top      0               +0.069 top, +0.025 partition      0         clean      506,138 cells  Clean-checkout sign-off run
+29   idwt_plane, bank gates      detailed route  -0.125 (GR)     -1.014 (GR)     +0.074 slow, +0.016 fast (GR)     0         not run    not read       Partition with bank clock gates
+30   idwt_plane, trunk 200 um    GDS             +0.229          0               -0.003 fast (one scan hop)        0         clean      810,860 um2    Partition with bank clock gates
+31   largs_idwt, bank gate tree  clock tree      +0.307 (tree)   0 (tree)        +0.201 slow, +0.101 fast (tree)   not run   not run    not read       Partition with bank clock gates
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -158,3 +161,13 @@ figures stand until release 1.2. Its final netlists and DEFs repeat run 24's
 for the partition and the ECO partition and run 27's for the top and the ECO
 top, byte for byte. The picture of its routed top and its routed congestion
 maps are the committed files, as the table of pictures above gives.
+
+Runs 29 and 30 are the partition of release 1.2, with the clock gates of its
+register banks, built with ``make`` on eight threads in the working build:
+run 29 from synthesis with release 1.1's clock tree stage, stopped in
+detailed routing, and run 30 from its clock tree stage with the trunk
+buffers 200 um apart (commit f6d0b61) to GDS, with the figures of the whole
+sign-off run. Run 31 is a scratch top of the release 1.2 RTL on release
+1.1's partition views, through its clock tree stage on four threads, which
+built the top's tree for its bank gates. Their record is "Partition with
+bank clock gates".

@@ -44,8 +44,8 @@ command's on extracted parasitics unless the row says otherwise.
 | Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it (run 24, whose ECO database run 28 repeats byte for byte), and `signoff run`, run 28, 8466b71 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS on all four: partition 29 checks (lock among them), top 30, ECO partition 30, ECO top 30 | `signoff run` from `make signoff`, run 28, 8466b71 |
 | Release bars (`signoff run --release`) | nothing open at a release | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks); ECO partition SIGNOFF FAIL on mutants, 83.3% by the top's bench alone (25 of 30, against 85%); ECO top SIGNOFF FAIL on levels alone, which reads the ECO partition's release run | `signoff run --release` in the working build of commit 8466b71, whose final netlists and DEFs carry the SHA-256 of run 28's (Open) |
-| Power, partition | at most 40.0 mW (15% below release 1.1) | 47.10 mW (release 1.1); release 1.2 not yet laid out | `signoff run` power check, run 28, 8466b71 |
-| Power, whole block | at most 194.4 mW | 228.68 mW (release 1.1), four partitions and the top's own cells; release 1.2 not yet laid out | `signoff run` power check, run 28, 8466b71 |
+| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.45 mW in release 1.2's partition (goal met; that run fails one hold path by 0.003 ns), against 47.10 mW in release 1.1 | `signoff run` power check, run 30 (commit f6d0b61's flow), and run 28, 8466b71 |
+| Power, whole block | at most 194.4 mW | 228.68 mW (release 1.1), four partitions and the top's own cells; release 1.2's top not yet built | `signoff run` power check, run 28, 8466b71 |
 
 Power is read on the workload at the typical corner (Largs-IDWT
 Specification, section 8.3). The partition synthesizes to 34,703 cells (N_DEC = 3) and places 43,748,
@@ -67,14 +67,23 @@ Release 1.2, for power, is in progress and not declared.
 
 - Its goals are 15% below release 1.1 on the workload (`power_mw` at most
   40.0 mW for the partition, 194.4 mW for the whole block, and 40.7 and
-  197.2 mW with the late change). Their rows stand in `signoff/pending` with
-  run 28's figures.
+  197.2 mW with the late change). The three that wait for the top and the
+  late change stand in `signoff/pending` with run 28's figures.
 - The RTL has the clock gates of the register banks chosen from release 1.1's
   power breakdown (Largs-IDWT Specification, sections 4.3 and 8.3): 147 in
-  each partition and 132 in the top. The top's bench passes its sixteen runs
-  on it with the same 204,154 cycles and 457.61 Msamples/s.
-- The gated design has not been laid out or run through sign-off.
-
+  each partition and 132 in the top. Both benches pass on it with the same
+  204,154 cycles and 457.61 Msamples/s, and each level's gates had an
+  independent review (Largs-IDWT Design Review, G1 to G3).
+- The partition of release 1.2 (run 30, commit f6d0b61 and its flow) was
+  built from synthesis to GDS. The sign-off command reads its power at
+  29.45 mW, 37.5% below release 1.1's 47.10 mW, so the partition's goal is
+  met. Its whole run fails on one hold path alone: a scan hop in level 1
+  misses by 0.003 ns at the fast corner in both modes (`signoff/pending`;
+  record "Partition with bank clock gates"). Setup is +0.229 ns at the slow
+  corner, against +0.080 ns in release 1.1.
+- The top's clock tree stage handles the bank gates (run 31, on release
+  1.1's partition views through its tree). The top has not been rebuilt on
+  the new partition, and the late change has not been made on it.
 ## Open
 
 - The release bars fail on the ECO partition's draw by the top's bench alone
@@ -90,10 +99,24 @@ Release 1.2, for power, is in progress and not declared.
   release (record "Release 1.1 timing paths and mutant 15").
 - Hazard H6 (Largs-IDWT Design Review). A stop after a damaged frame's end
   costs the next frame too (Largs-IDWT Interface, section 15).
-- The partition's setup margin is +0.080 ns, short of the 0.10 ns aimed for.
-- The top's setup margin is +0.229 ns (+0.500 ns in run 24). Its flow sets no
-  layer RC, so its estimates take about 0.09 fF/um against 0.16 to 0.20 in
-  extraction, and route repair's first extraction read -2.815 ns (run 27).
+- Release 1.1's partition setup margin is +0.080 ns, short of the 0.10 ns
+  aimed for; release 1.2's partition reads +0.229 ns (run 30).
+- Release 1.1's top setup margin is +0.229 ns (+0.500 ns in run 24). Its flow
+  set no layer RC, so its estimates took about 0.09 fF/um against 0.16 to
+  0.20 in extraction, and route repair's first extraction read -2.815 ns (run
+  27). The top flow now takes the platform's layer values with sign-off's
+  scaling (commit 3184b4f), which no routed top has run yet.
+- The top's clock tree stage still assumes 0.13 ns for each buffer of a tap
+  chain, where the new wire values give 0.18 to 0.20 ns, so in run 31 the
+  link senders' registers landed 0.09 to 0.13 ns late and the SRAMs 0.50 ns
+  ahead of their registers (0.70 ns planned); the stage also reported 3 slew
+  and 2 capacitance misses on data nets.
+- The partition's clock latency at the slow corner rose from about 1.7 to
+  2.4 ns mean with its 152 gates (run 30), which the top takes from the
+  partition's views. Its starting utilization is 54.14% in the frozen
+  outline, below the 56% target, since the gated banks lost their enable
+  multiplexers; the floorplan check reports it and fails only above the
+  target.
 - `sta::max_capacitance_violation_count` read 0 on run 20's top with one
   output over 300 fF (cause not found), so the flow reads `report_check_types`.
 - Repeated code in both levels' closure, clock tree and stream scripts, the
