@@ -121,7 +121,9 @@ Release 1.2, for power, is in progress and not declared.
   output over 300 fF (cause not found), so the flow reads `report_check_types`.
 - Repeated code in both levels' closure, clock tree and stream scripts, the
   case generator, the truncation run and the top's layer adjustments waits
-  for the next rebuild.
+  for the next rebuild. The gate benches of release 1.2 repeat the unit
+  benches' instantiations and clock and reset blocks beside them (about 20
+  to 30 lines each).
 
 ## Tools
 
