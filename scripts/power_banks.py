@@ -88,10 +88,8 @@ def bank_of(name):
     name = re.sub(r"_reg(_\d+)?$", "", name)
     return re.sub(r"\[\d+\]$", "", name)
 
-power_cells = {}
-
-def unit_of(name, depth):
-    if PHYSICAL.fullmatch(power_cells.get(name, "")):
+def unit_of(name, cell, depth):
+    if PHYSICAL.fullmatch(cell):
         return "fill and antenna cells"
     if re.match(r"(clkbuf|clkload|clock_input)", name) or re.search(r"_clock_driver_\d+$", name):
         return "clock tree"
@@ -113,7 +111,6 @@ def main():
     drivers = net_drivers(instances)
     activity = read_activity(f"{arguments.signoff_dir}/activity/activity.tcl")
     power = read_power(f"{arguments.signoff_dir}/power/instances.tsv")
-    power_cells.update((name, cell) for name, (cell, _) in power.items())
     clock_hz = activity["clk"][0] / 2.0
 
     # Fill, tap and antenna cells are in the layout only.
@@ -125,7 +122,7 @@ def main():
     # Units
     units = collections.defaultdict(lambda: [0, 0.0])
     for name, (cell, watts) in power.items():
-        unit = unit_of(name, arguments.depth)
+        unit = unit_of(name, cell, arguments.depth)
         units[unit][0] += 1
         units[unit][1] += watts
     total = sum(watts for _, watts in power.values())
