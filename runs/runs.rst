@@ -76,9 +76,8 @@ Picture                                 Drawn from
 ======================================  ================================================================
 ``largs_idwt_routed.png``               run 28's GDS, in its clone after the top's GDS, identical to the
                                         file committed from run 27's
-``idwt_plane_routed.png``               run 14's GDS, and again, identically, from run 24's. It was not
-                                        drawn from run 28's, since ``make signoff`` does not draw it, but
-                                        run 28's partition DEF is run 24's, byte for byte
+``idwt_plane_routed.png``               run 30's GDS, the gated partition of release 1.2 (release 1.1's,
+                                        drawn from runs 14 and 24, stands at commit 8466b71)
 ``idwt_plane_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the
                                         committed file
 ``largs_idwt_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the

@@ -12,9 +12,10 @@ quad merger and the register port.
 ![Routed top, run 28](runs/largs_idwt_routed.png)
 
 The routed top of release 1.1 (run 28) with its four partitions, drawn from
-its GDS. The routed partition is in `runs/idwt_plane_routed.png`, and the
-routed congestion maps are `runs/idwt_plane_routed_congestion.png` and
-`runs/largs_idwt_routed_congestion.png`. Run 28's final DEFs repeat run 27's
+its GDS. The routed partition of release 1.2, with its bank clock gates
+(run 30), is in `runs/idwt_plane_routed.png`. The routed congestion maps
+`runs/idwt_plane_routed_congestion.png` and
+`runs/largs_idwt_routed_congestion.png` are release 1.1's (run 28). Run 28's final DEFs repeat run 27's
 (top) and run 24's (partition) byte for byte, and its routed congestion maps
 and the top picture drawn from its GDS are identical to the committed files.
 
