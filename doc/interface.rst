@@ -204,7 +204,9 @@ Packet with plane above 3 or decoder N or above        ``ERR_INDEX``   The heade
 Packet whose parity differs from the frame header's    ``ERR_PARITY``  The header and its payload are dropped.
 =====================================================  ==============  ====================================================
 
-A packet with a bad index and a bad parity flags ``ERR_INDEX`` only. While the
+A packet with a bad index and a bad parity flags ``ERR_INDEX`` only. A packet
+header with a bad length flags ``ERR_LENGTH`` only, whatever its index and
+parity. While the
 parser skips after an invalid frame header, it flags nothing and takes any word
 with tag 4'hA as a frame header, a payload word included. A frame that ends early
 (packets missing at its end) raises no parser flag. The decoders then follow the
@@ -220,7 +222,8 @@ words when the parser waits on a full region or holds a valid frame header
 because four frames are in flight (parsed and not yet fully output as quads). It
 can also be 0 for a few cycles while the parser writes a frame header to the
 partitions or writes the markers of section 4.7. A word transferred while
-``cs_ready`` is 1 is always taken.
+``cs_ready`` is 1 is always taken. After a write of 0 to ENABLE takes effect,
+``cs_ready`` is 0 within 3 cycles, before ``reg_ack`` rises.
 
 4.7 Damaged frames
 ------------------
@@ -266,7 +269,7 @@ things follow.
 The signals reach the parser through pipeline registers, so the expiry comes
 between WATCHDOG and WATCHDOG + 8 cycles after the later of the last word read
 or quad and the cycle in which the parser began to wait. A WATCHDOG of 0 turns
-the watchdog off.
+the watchdog off and holds the count at 0.
 
 In a conformant stream the parser waits on a full region only while every other
 substream holds the words that the partitions need to drain it (section 4.4).
@@ -460,8 +463,11 @@ Each decoder works through the frames in the order of the frame queue (section
    buffer.
 
 A frame that ends early, or holds no word at all for a decoder, thus costs that
-frame only, and the next frame decodes exactly. Section 4.7 gives how the top
-brings a later frame's word to the waiting decoder.
+frame only, and the next frame decodes exactly. Three frames in a row without
+a word for a decoder are outside this specification, since the fourth frame's
+words carry the tag f - 1. The top's markers give every frame a word for each
+decoder (section 4.7). Section 4.7 gives how the top brings a later frame's
+word to the waiting decoder.
 
 9. Configuration bus
 ====================
