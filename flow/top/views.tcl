@@ -6,6 +6,7 @@ set build_dir     $::env(VIEW_BUILD)
 set partition_dir $::env(VIEW_PARTITION)
 set output_dir    $::env(VIEW_OUTPUT)
 set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lib  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set constraints   [file normalize [file join [file dirname [info script]] ../../constraints]]
 set_thread_count 1
 
@@ -55,8 +56,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# The cells' timing comes from the flow platform's Liberty, which synthesis,
+# both flows, the partition's views and sign-off read. The kit's own copy is a
+# later revision whose cells are 2 to 4% slower at the slow corner.
 foreach corner $corners {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty -corner $corner $platform_lib/sg13g2_stdcell_$cell_corner($corner).lib
     foreach master $macro_masters {
         if {[string match RM_IHPSG13_* $master]} {
             read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
