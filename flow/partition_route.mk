@@ -44,7 +44,7 @@ $(PARTITION)/10_route_repair.odb: $(STAMPS)/partition-route_repair.sha
 # Fixes on the routed database for what route repair left: sizing, delay
 # buffers taken out, capacitance and antennas, with every net routed again
 $(STAMPS)/partition-route_fix.sha: $(PARTITION)/10_route_repair.odb $(PARTITION_FLOW)/route_fix.tcl \
-        $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
+        flow/common/reroute.tcl $(PARTITION_CLOSURE) $(PARTITION_SETTINGS) $(PARTITION_SDC)
 $(PARTITION)/11_route_fix.odb: $(STAMPS)/partition-route_fix.sha
 	$(call openroad_stage,route_fix,$(OPENROAD))
 

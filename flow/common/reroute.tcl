@@ -40,3 +40,37 @@ proc reroute_round {edits fill_cells route_arguments} {
     detailed_route {*}$route_arguments
     return $changed
 }
+
+# Hold round on extracted parasitics. Stages that repair hold on placement
+# estimates leave scan hops that miss by a few picoseconds once extracted,
+# so the routed design is extracted as sign-off extracts it, repair_timing
+# puts delay buffers at the endpoints within the margin, and only the nets
+# they changed are routed again (reroute_round). The routed database is
+# written before the extraction, which drops the router's patches (the
+# top's run 22 lost them so, and failed Min_Area on 9,945 shapes), and
+# written again only after a round that routes. Returns the added cells.
+proc hold_round {margin database spef_base antenna_report fill_cells route_arguments} {
+    set block [ord::get_db_block]
+    write_db $database
+    extract_as_signoff $spef_base
+    set added {}
+    if {[sta::worst_slack -min] >= $margin} {
+        return $added
+    }
+    set names_before {}
+    foreach inst [$block getInsts] {
+        dict set names_before [$inst getName] 1
+    }
+    reroute_round {
+        repair_timing -hold -hold_margin $margin
+        detailed_placement
+    } $fill_cells $route_arguments
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+            lappend added $inst
+        }
+    }
+    antenna_rounds 3 sg13g2_antennanp 30 $fill_cells $antenna_report $route_arguments
+    write_db $database
+    return $added
+}

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] closure.tcl]
+source [file join [file dirname [info script]] .. common reroute.tcl]
 
 load_stage 10_route_repair.odb 1
 keep_eco_room
@@ -168,8 +169,16 @@ set route_arguments [list -output_drc $build_dir/route_fix_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/route_fix_antennas.rpt $route_arguments
+
+# Hold round
+# The hold repair above works on placement estimates. In run 30 a level-1
+# scan hop held there and missed by 0.003 ns at the fast corner once
+# extracted, in both modes.
+set hold_round_margin 0.05
+set hold_buffers [hold_round $hold_round_margin $build_dir/11_route_fix.odb $build_dir/route_fix_hold \
+    $build_dir/route_fix_antennas.rpt $fill_cells $route_arguments]
+puts "hold round: [llength $hold_buffers] cells added"
 set router_markers [detailed_route_num_drvs]
-write_db $build_dir/11_route_fix.odb
 
 # ============================================================================
 # Figures
@@ -187,6 +196,7 @@ foreach label {"setup WNS slow (ns)" "setup TNS slow (ns)" "hold WNS fast (ns)" 
 }
 puts $report [format "%-28s %10d" "delay-only buffers removed" [llength $delay_buffers]]
 puts $report [format "%-28s %10d" "nets changed" [llength $changed_nets]]
+puts $report [format "%-28s %10d" "hold round cells" [llength $hold_buffers]]
 puts $report [format "%-28s %10d" "router markers" $router_markers]
 close $report
 puts [exec cat $build_dir/route_fix_figures.rpt]

@@ -161,37 +161,12 @@ set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_di
 # Hold round
 # The full reroute above moves the clock and scan wires of frozen cells as
 # well: in run 20 hold at the fast corner went from +0.007 ns to -0.017 ns
-# on 5 frozen scan paths (g_band[7].u_fifo's entries, Q to SCD). So the
-# routed partition is extracted as sign-off extracts it, repair_timing puts
-# delay buffers at the endpoints within the margin, and only the nets they
-# changed are routed again, with every other cell held (reroute_round).
-# The routed database is written before the extraction, which drops the
-# router's patches (the top's run 22 lost them so, and failed Min_Area on
-# 9,945 shapes), and written again only after a round that routes.
+# on 5 frozen scan paths (g_band[7].u_fifo's entries, Q to SCD).
 set hold_round_margin 0.05
+set hold_buffers [hold_round $hold_round_margin $build_dir/11_route_fix.odb $build_dir/eco_fix_hold \
+    $build_dir/eco_fix_antennas.rpt $fill_cells $route_arguments]
+set antennas [check_antennas -report_file $build_dir/eco_fix_antennas.rpt]
 set markers [detailed_route_num_drvs]
-write_db $build_dir/11_route_fix.odb
-extract_as_signoff $build_dir/eco_fix_hold
-set hold_buffers {}
-if {[sta::worst_slack -min] < $hold_round_margin} {
-    set names_before {}
-    foreach inst [$block getInsts] {
-        dict set names_before [$inst getName] 1
-    }
-    reroute_round {
-        repair_timing -hold -hold_margin $hold_round_margin
-        detailed_placement
-    } $fill_cells $route_arguments
-    foreach inst [$block getInsts] {
-        if {![dict exists $names_before [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
-            lappend hold_buffers $inst
-        }
-    }
-    set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/eco_fix_antennas.rpt \
-        $route_arguments]
-    set markers [detailed_route_num_drvs]
-    write_db $build_dir/11_route_fix.odb
-}
 puts "hold round: [llength $hold_buffers] cells added"
 
 # ============================================================================
