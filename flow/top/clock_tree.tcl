@@ -501,11 +501,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 # A sink that joins the tree late takes its clock from the tree node that,
 # through a chain of buffers evenly spaced on the way to its clock pin,
 # arrives nearest to its target. A node within reach drives the pin
-# directly. A stage took 0.11 to 0.15 ns at the slow corner, nearly all of
-# it in the buffer, so each stage also costs 0.02 ns, which favours a near
-# node deep in the tree over a long chain from the trunk.
+# directly. With the platform's wire values a stage took 0.18 to 0.20 ns at
+# the slow corner (run 31). Each stage also costs 0.02 ns in the search,
+# which favours a near node deep in the tree over a long chain from the
+# trunk.
 set tap_buffer     sg13g2_buf_8
-set stage_delay    0.13
+set stage_delay    0.19
 set stage_cost     0.02
 set stage_length   500.0
 set direct_reach   150.0
@@ -742,10 +743,9 @@ foreach sink $late_sinks {
     # A bank's branch (root, its tree, the gate and the gate's own tree) is
     # about 0.9 ns, deeper than the nodes beside it allow, so its tap comes
     # through a chain of several buffers from far up the tree. In the first
-    # trial those stages took 0.18 to 0.20 ns each at the slow corner on the
-    # platform's wire values, against the 0.13 ns that the search assumes,
-    # and three banks landed 0.37 to 0.41 ns late. Each bank is therefore
-    # measured after its tap. A late bank is tapped again with its target
+    # trial three banks landed 0.37 to 0.41 ns late, since their stages took
+    # more than the search assumes. Each bank is therefore measured after
+    # its tap. A late bank is tapped again with its target
     # moved by its error, and an early one gets delay buffers in front of
     # its root.
     for {set round 1} {$round <= $bank_rounds} {incr round} {
