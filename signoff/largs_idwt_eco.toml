@@ -102,6 +102,12 @@ to     = ["u_port_reset.stage1_reg", "u_port_reset.stage2_reg"]
 reason = "outside register port reset, released through the port reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_port_core_reset.stage1_reg", "u_port_core_reset.stage2_reg"]
+reason = "outside core reset, released into reg_clk through the port's core reset synchronizer, which clears the register port's acknowledge synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.request_reg", "u_reg_block.core_ack_reg"]
 reason = "the register port's request level into the core clock and the core's acknowledge back, each through two flip-flops"

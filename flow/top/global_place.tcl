@@ -109,7 +109,7 @@ proc band_region {name patterns x_east} {
 }
 
 # Register region
-# The register port and its reset synchronizer stand above the register
+# The register port and its reset synchronizers stand above the register
 # pins. The fence ends clear of the channel's foot, which it leaves to the
 # clock and reset pins and the nets that climb the channel.
 set x1 [expr {$channel_west - $channel_foot_clearance}]

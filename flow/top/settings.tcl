@@ -65,13 +65,13 @@ set sram_pattern(west)   {*u_sbuf0*}
 set sram_pattern(east)   {*u_sbuf1*}
 
 # Register units, by register name
-# The register port and its reset keep to the south band, so only the
+# The register port and its resets keep to the south band, so only the
 # port's held request and its response (about 85 nets), scan, the resets
 # and the clock trunks climb the lower channel. With the register map in
 # the band too, its pipelines to the strip and the configuration buses put
 # about 280 nets on the channel's 170 vertical tracks, and global routing
 # overflowed by 8,300.
-set register_units {u_reg_port.* u_port_reset.*}
+set register_units {u_reg_port.* u_port_reset.* u_port_core_reset.*}
 # The register block's core read path (its read data register, the read
 # multiplexer behind it and the frame counter it reads) keeps to the band
 # beside the register port, which takes its read data.

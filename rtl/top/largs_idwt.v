@@ -52,6 +52,7 @@ module largs_idwt (
 
     wire core_rst_n;
     wire port_rst_n;
+    wire port_core_rst_n;
 
     reset_sync u_core_reset (
         .clk       (clk),
@@ -65,6 +66,15 @@ module largs_idwt (
         .rst_n_in  (reg_rst_n),
         .scan_mode (scan_mode),
         .rst_n_out (port_rst_n)
+    );
+
+    // The core reset in the reg_clk domain, for the port's acknowledge
+    // synchronizer only
+    reset_sync u_port_core_reset (
+        .clk       (reg_clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (port_core_rst_n)
     );
 
     // One more register, so all four partitions leave reset in one cycle
@@ -94,6 +104,7 @@ module largs_idwt (
     reg_port u_reg_port (
         .reg_clk         (reg_clk),
         .rst_n           (port_rst_n),
+        .core_rst_n      (port_core_rst_n),
         .reg_req         (reg_req),
         .reg_write       (reg_write),
         .reg_addr        (reg_addr),
