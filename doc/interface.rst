@@ -610,16 +610,19 @@ commit or a step write meets a frame header.
 ==========
 
 The two resets are active low and asserted asynchronously, and each is released
-through a synchronizer in its own domain. Its clock must run during the minimum
-length. What each reset does alone is given in the next table.
+through a synchronizer in its own domain. ``rst_n`` is also released through a
+synchronizer in the ``reg_clk`` domain, which clears only the register port's
+acknowledge synchronizer (section 13.1). The clock of each reset's own domain
+must run during its minimum length. What each reset does alone is given in the
+next table.
 
 ===============  ===============  ==============================  ==================================
 Reset            Minimum length   Clears                          Ports while it is low
 ===============  ===============  ==============================  ==================================
 ``rst_n``        4 ``clk``        the top's core logic, the four  ``cs_ready`` 0, ``quad_valid`` 0,
-                 cycles           partitions and the register     ``lnk_ready`` 0, ``pix_valid`` 0,
-                                  map                             ``reg_ack`` held at 0 for a request
-                                                                  that arrives during it
+                 cycles           partitions, the register map    ``lnk_ready`` 0, ``pix_valid`` 0,
+                                  and the register port's         ``reg_ack`` does not rise
+                                  acknowledge synchronizer        (section 13.1)
 ``reg_rst_n``    4 ``reg_clk``    the port registers and the      ``reg_ack`` 0
                  cycles           handshake in the ``reg_clk``
                                   domain
@@ -639,15 +642,30 @@ registers through at most two clocked stages, the top's distribution register an
 each partition's reset register. Four cycles are enough because each register of
 the domain is in reset after the first two edges, and the last two cycles hold it
 there with the clock running, so that each clock gate's enable register and each
-SRAM enable is at its reset value before the release. On release, the top and all
-four partitions leave reset within four edges after ``rst_n`` rises, the
-partitions in the same cycle.
+SRAM enable is at its reset value before the release. The register port's
+acknowledge synchronizer is cleared by the fall of ``rst_n`` itself, so a reset
+of any length clears it. On release, the top and all four partitions leave reset
+within four edges after ``rst_n`` rises, the partitions in the same cycle. The
+acknowledge synchronizer leaves reset at the second ``reg_clk`` edge after
+``rst_n`` rises.
 
-The register port's ``reg_clk`` side is not reset by ``rst_n``. A request that is
-in progress during a core reset is held. It is performed after the core leaves
-reset and then acknowledged, a second time if it had been performed before the
-reset began. Each register write is idempotent, so a repeated write has the
-same effect as one.
+A request is in progress while ``reg_ack`` is 0. After one whose ``reg_ack`` rose
+before the reset began, its register holds either the written value or its reset
+value. A request that is in progress when ``rst_n`` falls, or that starts during
+the core reset, is held with ``reg_ack`` at 0. It is performed after the core
+leaves reset and then acknowledged, a second time if it had been performed before
+the reset began, so a read returns a value read after the reset. Each register
+write is idempotent, so a repeated write has the same effect as one.
+
+The rest of the ``reg_clk`` side is not reset by ``rst_n``. A request whose
+``reg_ack`` is 1 when ``rst_n`` falls keeps ``reg_ack`` at 1 until the host lowers
+``reg_req``, as in section 12.1. If ``reg_req`` is still 1 when the core leaves
+reset, the core performs that request once more. The next request is still
+acknowledged only after its own access. Whether ``reg_ack`` rose before the reset
+is decided at the rising edge of ``reg_clk`` at which it rises. A fall of
+``rst_n`` after that edge leaves ``reg_ack`` at 1, a fall before it keeps
+``reg_ack`` at 0, and a fall within the reset path's delay of the edge may take
+either outcome.
 
 13.2 Register port reset
 ------------------------
@@ -724,8 +742,11 @@ the next table, or the table says that the order between them is free.
 |                                    |                    | effect before it. A STEP read returns the shadow, not the  |
 |                                    |                    | committed or active step.                                  |
 +------------------------------------+--------------------+------------------------------------------------------------+
-| A register request and a core      | register map       | The request is held, then performed and acknowledged after |
-| reset                              |                    | the core leaves reset (section 13.1).                      |
+| A register request and a core      | register map       | A request in progress (``reg_ack`` 0) is held, then        |
+| reset                              |                    | performed and acknowledged after the core leaves reset. A  |
+|                                    |                    | request whose ``reg_ack`` rose before the reset is         |
+|                                    |                    | finished, and its register holds either the written value  |
+|                                    |                    | or its reset value (section 13.1).                         |
 +------------------------------------+--------------------+------------------------------------------------------------+
 | A parser write and a link read     | one substream SRAM | The order is free, an arbiter picks one. Neither is lost,  |
 |                                    |                    | and a word is sent only after its write.                   |

@@ -203,14 +203,15 @@ Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes.
 ----------
 
 The core reset ``rst_n`` and the register port reset ``reg_rst_n`` are active
-low, asserted asynchronously and released synchronously. Each has one
-synchronizer (``reset_sync``) at the top. The synchronized core reset is
-registered once more and drives the four partitions' ``rst_n`` pins from one
-register, and all four leave reset in the same cycle. In each partition the pin
-drives a reset register, and a ``scan_mode`` multiplexer after it drives the
-resets of all its registers. The minimum length of each reset, what a reset of one domain
-alone does and what the ports show during it are given in Largs-IDWT Interface,
-section 13.
+low, asserted asynchronously and released synchronously through synchronizers
+(``reset_sync``) at the top. Each has one in its own domain, and the core reset
+has a second one in the ``reg_clk`` domain for the register port's acknowledge
+synchronizer. The synchronized core reset is registered once more and drives the
+four partitions' ``rst_n`` pins from one register, and all four leave reset in
+the same cycle. In each partition the pin drives a reset register, and a
+``scan_mode`` multiplexer after it drives the resets of all its registers. The
+minimum length of each reset, what a reset of one domain alone does and what the
+ports show during it are given in Largs-IDWT Interface, section 13.
 
 In functional mode the release of ``rst_n`` passes the registers in the next
 table. Edges are the rising edges of ``clk``, counted from the first after
@@ -235,6 +236,20 @@ reset before edge 1, and ``cs_ready`` is first 1 after edge 3. Every bench run
 checks the edge at which ``cs_ready`` first rises after each core reset, and
 the measured edges agree with the table (run record "Cycle checks at the
 ports and the cost of the clock gates").
+
+In the register port the core reset clears only the acknowledge synchronizer
+and the register after it. The request to the core stays high, so the core
+performs a held request again after its reset. ``reg_ack`` rises on two
+successive samples of the synchronized acknowledge, and the read data are taken
+on both. A core reset that clears the acknowledge at the edge of the second
+sample therefore leaves ``reg_ack`` at 0 or 1, with settled read data either way.
+The two samples also keep the next request from taking a late acknowledge. When
+the core repeats a request that the host has already finished, its acknowledge
+can rise after the request falls, and it ends within three ``clk`` cycles
+(25.3 ns). The next request counts no sample before the second ``reg_clk`` edge
+after the fall (40 ns). The request fields are taken in every idle cycle in
+which ``reg_req`` is 1, not only at launch, so a core reset at the launch edge
+can change only the request register.
 
 4.3 Clock gating
 ----------------
@@ -987,7 +1002,7 @@ Total                                                             239
 The register port and scan pins keep 150 um clear of either side of the lower
 channel's foot, which the clock and reset pins and the nets that climb the
 channel need. The register port's region in the south band, with its reset
-synchronizer, ends at the same distance west of the channel, and each register
+synchronizers, ends at the same distance west of the channel, and each register
 port pin sits under its register. The register block's core read path (its read
 data register, the read multiplexer and the frame counter that it reads) has a
 region of its own in the band, west of the register port's, since on the
