@@ -481,14 +481,17 @@ module top_register_tb;
     endtask
 
     // One transfer cut by resets at offset_ns into it, then an access in the
-    // first cycle after the last reset ends. A write that the core had not
-    // acknowledged when the core reset began must be in place afterwards.
+    // first cycle after the last reset ends. A write whose reg_ack had not
+    // risen at the pin when the core reset began must be in place afterwards.
     integer    seed = 11;
     reg [15:0] step_before;
     integer    trial_core_cycles;
     integer    trial_port_cycles;
-    reg        performed_before;
+    reg        acknowledged_before;
     reg [15:0] trial_value;
+    reg        ack_risen = 1'b0;
+
+    always @(posedge reg_ack) ack_risen = 1'b1;
 
     task reset_trial;
         input integer kind;
@@ -502,6 +505,7 @@ module top_register_tb;
             trial_value = 16'h1000 + $random(seed) % 16'h0FFF;
             trial_core_cycles = (kind == 1 || kind == 3) ? core_cycles : 0;
             trial_port_cycles = (kind == 2 || kind == 3) ? port_cycles : 0;
+            ack_risen = 1'b0;
             fork
                 if (write == 2)
                     register_access(1'b0, 16'h0003, 32'd0);
@@ -510,8 +514,8 @@ module top_register_tb;
                 begin
                     #(offset_ns);
                     reset_start_ns = $realtime;
-                    // acknowledged by the core before the reset: the reset may clear it
-                    performed_before = (step[2][5] == trial_value) || core_ack;
+                    // finished at the pin before the reset, which may then clear it
+                    acknowledged_before = ack_risen;
                     pulse_resets(trial_core_cycles, trial_port_cycles);
                 end
             join
@@ -527,7 +531,7 @@ module top_register_tb;
                 register_access(1'b0, 16'h0125, 32'd0);
                 if (kind != 2 && ack_seen_ns < reset_start_ns && read_data[15:0] !== 16'd16)
                     fail("write finished before a core reset was applied again after it");
-                if (kind == 1 && !performed_before && read_data[15:0] !== trial_value)
+                if (kind == 1 && !acknowledged_before && read_data[15:0] !== trial_value)
                     fail("write cut by a core reset was lost");
                 if (read_data[15:0] !== trial_value && read_data[15:0] !== 16'd16 &&
                     read_data[15:0] !== step_before)
