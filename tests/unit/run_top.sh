@@ -108,6 +108,13 @@ compile register top_register_tb.v "" "$register_sources" && {
     run register FAIL "+slow_partition"
 }
 
+# Register accesses met by core resets, at the top's pins with its partitions
+compile register_reset top_register_reset_tb.v "-s top_register_reset_tb" \
+    "$top_sources $rtl/top/largs_idwt.v $kit_sources" && {
+    run register_reset PASS "+access=write"
+    run register_reset PASS "+access=read"
+}
+
 # Bank gates: each bench also runs on a copy of the RTL with one fault
 compile merger_places top_merger_places_tb.v "" "$merger_sources" && run merger_places PASS ""
 broken merger_places_strobe top/quad_merger.v 's/(arrive_valid & (write_index == place))/(write_index == place)/' &&
