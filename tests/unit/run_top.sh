@@ -108,12 +108,17 @@ compile register top_register_tb.v "" "$register_sources" && {
     run register FAIL "+slow_partition"
 }
 
-# Register accesses met by core resets, at the top's pins with its partitions
+# Register accesses met by core resets, at the top's pins with its partitions.
+# The fault leaves the port's acknowledge synchronizer out of the core reset.
 compile register_reset top_register_reset_tb.v "-s top_register_reset_tb" \
     "$top_sources $rtl/top/largs_idwt.v $kit_sources" && {
     run register_reset PASS "+access=write"
     run register_reset PASS "+access=read"
 }
+broken register_reset_ack top/largs_idwt.v "/reg_port u_reg_port (/,/);/s/(port_core_rst_n)/(1'b1)/" &&
+compile register_reset_ack top_register_reset_tb.v "-s top_register_reset_tb" \
+    "$top_sources $work/broken/register_reset_ack/largs_idwt.v $kit_sources" &&
+    run register_reset_ack FAIL "+access=write"
 
 # Bank gates: each bench also runs on a copy of the RTL with one fault
 compile merger_places top_merger_places_tb.v "" "$merger_sources" && run merger_places PASS ""
