@@ -29,6 +29,7 @@ module top_register_tb;
 
     wire        core_rst_n;
     wire        port_rst_n;
+    wire        port_core_rst_n;
 
     reset_sync u_core_reset (
         .clk       (clk),
@@ -44,6 +45,13 @@ module top_register_tb;
         .rst_n_out (port_rst_n)
     );
 
+    reset_sync u_port_core_reset (
+        .clk       (reg_clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (port_core_rst_n)
+    );
+
     wire        request;
     wire        request_write;
     wire [15:0] request_address;
@@ -54,6 +62,7 @@ module top_register_tb;
     reg_port u_reg_port (
         .reg_clk         (reg_clk),
         .rst_n           (port_rst_n),
+        .core_rst_n      (port_core_rst_n),
         .reg_req         (reg_req),
         .reg_write       (reg_write),
         .reg_addr        (reg_addr),
