@@ -28,18 +28,25 @@ module quad_merger (
     output reg         frame_done
 );
 
-    localparam DEPTH         = 32;
-    localparam INDEX_BITS    = 5;
+    localparam DEPTH         = 48;
+    localparam INDEX_BITS    = 6;
+    localparam LAST_PLACE    = DEPTH - 1;
     localparam UP_STAGES     = 3;
     localparam DOWN_STAGES   = 2;
     localparam STOP_SAMPLES  = 16;
 
-    // After the cycle that decides to stop, samples still arrive from every
-    // register on the way in and from every cycle that pix_ready needs to
-    // reach the partition pin, then the partition's own 16. One more place
-    // covers the sample written in the deciding cycle.
-    localparam ROUND_TRIP    = UP_STAGES + DOWN_STAGES + 1;
-    localparam STOP_FILL     = DEPTH - STOP_SAMPLES - ROUND_TRIP - 1;
+    // When the merger decides to stop, its input stages hold samples, and
+    // the partition sends one in each cycle until pix_ready is low at its
+    // pin, then its own 16.
+    localparam STOP_TRIP     = UP_STAGES + 1 + DOWN_STAGES;
+    localparam STOP_FILL     = DEPTH - STOP_SAMPLES - STOP_TRIP;
+
+    // pix_ready rises again at a fill of STOP_FILL - 1 = 25. The first new
+    // sample is written in the 14th cycle from that decision: the deciding
+    // cycle, the ready register, the stages down, the partition's restart
+    // (its first sample comes 6 or 7 cycles after pix_ready rises at its
+    // pin) and the stages up. With a quad taken in every cycle, 12 samples
+    // are still queued in that cycle.
 
     // ------------------------------------------------------------------------
     // Plane queues
@@ -101,15 +108,23 @@ module quad_merger (
                     fill        <= {(INDEX_BITS+1){1'b0}};
                     ready_out   <= 1'b0;
                 end else begin
-                    if (arrive_valid)
-                        write_index <= write_index + 1'b1;
-                    if (take)
-                        read_index <= read_index + 1'b1;
+                    if (arrive_valid) begin
+                        if (write_index == LAST_PLACE)
+                            write_index <= {INDEX_BITS{1'b0}};
+                        else
+                            write_index <= write_index + 1'b1;
+                    end
+                    if (take) begin
+                        if (read_index == LAST_PLACE)
+                            read_index <= {INDEX_BITS{1'b0}};
+                        else
+                            read_index <= read_index + 1'b1;
+                    end
                     if (arrive_valid & ~take)
                         fill <= fill + 1'b1;
                     else if (take & ~arrive_valid)
                         fill <= fill - 1'b1;
-                    ready_out <= (fill <= STOP_FILL);
+                    ready_out <= (fill < STOP_FILL);
                 end
             end
 
@@ -124,8 +139,14 @@ module quad_merger (
                 .q      (pix_ready[plane])
             );
 
+            // The head select takes places 0 to 31 and 32 to 47 apart, so
+            // that the upper places add one 2:1 level to the top's worst setup
+            // path rather than a deeper select of all 48.
+            wire [11:0] head_low  = samples[12 * read_index[4:0] +: 12];
+            wire [11:0] head_high = samples[12 * (6'd32 + {2'b00, read_index[3:0]}) +: 12];
+
             assign queue_ready[plane]           = (fill != {(INDEX_BITS+1){1'b0}});
-            assign queue_head[12*plane +: 12]   = samples[12 * read_index +: 12];
+            assign queue_head[12*plane +: 12]   = read_index[5] ? head_high : head_low;
         end
     endgenerate
 

@@ -5,11 +5,12 @@
 
 module top_bank_gates_tb;
 
-    localparam PERIOD       = 40.0;
-    localparam SHIFT_EDGES  = 16;
-    localparam MERGER_GATES = 128;
-    localparam PARSER_GATES = 4;
-    localparam GATES        = MERGER_GATES + PARSER_GATES;
+    localparam PERIOD        = 40.0;
+    localparam SHIFT_EDGES   = 16;
+    localparam MERGER_PLACES = 48;
+    localparam MERGER_GATES  = 4 * MERGER_PLACES;
+    localparam PARSER_GATES  = 4;
+    localparam GATES         = MERGER_GATES + PARSER_GATES;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -88,7 +89,7 @@ module top_bank_gates_tb;
     // Gated clocks and their registers
     // ------------------------------------------------------------------------
 
-    // Gate g < 128 is merger plane g / 32, place g % 32. The last four are
+    // Gate g < 192 is merger plane g / 48, place g % 48. The last four are
     // the parser's queue words.
     wire [GATES-1:0]      gated_clock;
     wire [GATES-1:0]      gate_enable;
@@ -99,8 +100,8 @@ module top_bank_gates_tb;
     genvar place;
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : merger_plane
-            for (place = 0; place < 32; place = place + 1) begin : merger_place
-                localparam integer GATE = 32 * plane + place;
+            for (place = 0; place < MERGER_PLACES; place = place + 1) begin : merger_place
+                localparam integer GATE = MERGER_PLACES * plane + place;
 
                 assign gated_clock[GATE]         = dut.u_quad_merger.plane_queue[plane].g_place[place].place_clk;
                 assign gate_enable[GATE]         = dut.u_quad_merger.plane_queue[plane].g_place[place].u_gate.enable;

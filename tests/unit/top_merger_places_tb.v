@@ -6,7 +6,7 @@
 module top_merger_places_tb;
 
     localparam PERIOD     = 8.417;
-    localparam DEPTH      = 32;
+    localparam DEPTH      = 48;
     localparam STOP_AFTER = 16;
 
     // ------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module top_merger_tb;
 
     localparam PERIOD     = 8.417;
     localparam MAX_FRAMES = 64;
+    localparam DEPTH      = 48;
     localparam STOP_AFTER = 16;
 
     // ------------------------------------------------------------------------
@@ -160,7 +161,7 @@ module top_merger_tb;
         for (queue = 0; queue < 4; queue = queue + 1) begin : overflow_check
             always @(posedge clk) begin
                 if (dut.plane_queue[queue].arrive_valid && !dut.take &&
-                    dut.plane_queue[queue].fill == 32)
+                    dut.plane_queue[queue].fill == DEPTH)
                     fail("plane queue overflow");
             end
         end
