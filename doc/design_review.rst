@@ -82,7 +82,7 @@ Flat timing across both levels has run on the top of run 13.
 |      |          | from 4096 to 3840 skewed levels 3 and 2.   | S2 and S3 complete this fix.             |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
 | R3   | major    | pix_ready fell on the second sample of a   | pix_ready is a stop request with at most | Bench runs +test=phases and        |
-|      |          | B-slot word. About 13 samples were already | 16 more samples. The merger keeps 32     | +test=stalls pass. The partition   |
+|      |          | B-slot word. About 13 samples were already | 16 more samples. The merger keeps 48     | +test=stalls pass. The partition   |
 |      |          | on their way and the merger had no room    | places per plane and stops a plane while | bench run +case=frames +seed=1     |
 |      |          | for them, so samples were lost and the     | fewer than 16 plus its round trip are    | lowers pix_ready at random and     |
 |      |          | planes fell out of step.                   | free.                                    | checks at its ports that at most   |
@@ -373,10 +373,10 @@ Flat timing across both levels has run on the top of run 13.
 |      |          | gates). With an ideal clock at the slow    |                                          |                                    |
 |      |          | corner the worst enable meets by 6.904 ns. |                                          |                                    |
 +------+----------+--------------------------------------------+------------------------------------------+------------------------------------+
-| G3   | minor    | Review of the top's bank gates: section    | Section 6.7 gives the built figures.     | Unit bench top_merger_places_tb:   |
-|      |          | 6.7 planned a round trip of 8 cycles and a | STOP_FILL stays as it is, since a change | every stop fills each plane to     |
-|      |          | stop while fewer than 24 places are free.  | would move pix_ready's cycles at the     | exactly 32, no place is written    |
-|      |          | The RTL counts 6 and lowers pix_ready      | partition ports.                         | while it waits to be read;         |
+| G3   | minor    | Review of the top's bank gates: section    | Section 6.7 gives the built figures and  | Unit bench top_merger_places_tb:   |
+|      |          | 6.7 planned a round trip of 8 cycles and a | derives the depth from both the stop and | every stop fills each plane to     |
+|      |          | stop while fewer than 24 places are free.  | the restart round trip, the latter with  | exactly 48, no place is written    |
+|      |          | The RTL counts 6 and lowers pix_ready      | the partition's restart of 7 cycles.     | while it waits to be read;         |
 |      |          | after a cycle at a fill of 10 (22 free),   |                                          | top_merger_tb +overrun shows the   |
 |      |          | so the worst-case stop fills a plane's     |                                          | 17th sample overflowing.           |
 |      |          | FIFO to exactly 32 of 32 places with no    |                                          |                                    |

@@ -522,9 +522,13 @@ A partition sends its plane's samples on ``pix_*`` in raster order, row 0 column
 
 ``pix_ready`` at 0 is a stop request. From the first cycle in which it is 0 at the
 partition pin, the partition sends at most 16 more samples, and it sends no more
-until ``pix_ready`` is 1 again. The merger lowers ``pix_ready`` while fewer than
-16 places plus its own round trip are free in its FIFO for that plane, so no
-sample is lost.
+until ``pix_ready`` is 1 again. Once ``pix_ready`` is 1 again at the pin, the
+next sample follows within 7 cycles, unless level 1 is between two slots or
+waits for a band sample (Largs-IDWT Specification, section 5.7). The
+merger lowers ``pix_ready`` while fewer than 16 places plus its own round trip
+are free in its FIFO for that plane, so no sample is lost, and raises it again
+while the FIFO still holds enough samples to last until the next one arrives
+(Largs-IDWT Specification, section 6.7).
 
 11. Quads
 =========

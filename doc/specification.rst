@@ -97,7 +97,7 @@ Unit                   Function
                        on that partition's link, round robin over the decoders that
                        hold a credit. One credit counter per decoder.
 ``quad_merger``        Takes one sample from each partition when all four have
-                       one and sends a 64-bit quad. A FIFO of 32 samples per plane.
+                       one and sends a 64-bit quad. A FIFO of 48 samples per plane.
 ``reg_block``          Register port in the ``reg_clk`` domain, a four-phase
                        crossing into ``clk`` and the register map. Steps reach the
                        partitions over ``cfg_*``.
@@ -263,7 +263,7 @@ each link receiver entry  the entry is not written (12 gates)
 each step register set    the set is not written, except in reset (10 shadow
                           sets and the committed set)
 each frame queue entry    the entry is not written, except in reset (4 gates)
-each merger sample place  the place is not written (128 gates, top)
+each merger sample place  the place is not written (192 gates, top)
 each parser queue word    the word is not written (4 gates, top)
 ========================  =====================================================
 
@@ -582,9 +582,9 @@ clock of 8.418 ns.
 Figure                                     Workload run
 =========================================  ==================================
 Quads from the first to the last           196,608
-Cycles from the first quad to the last     204,154 (98 slots are 200,704)
-Cycles a slot beyond its 2048              35, against 195 allowed
-Output rate (``FIGURE msps``)              457.61 Msamples/s, goal 425
+Cycles from the first quad to the last     204,054 (98 slots are 200,704)
+Cycles a slot beyond its 2048              34, against 195 allowed
+Output rate (``FIGURE msps``)              457.83 Msamples/s, goal 425
 =========================================  ==================================
 
 6.3 Stream and memory load
@@ -713,25 +713,60 @@ with input at all three levels exercises it.
 ---------------------
 
 ``pix_ready`` is a stop request. From the first cycle in which it is low at the
-partition pin, at most 16 more samples follow. The merger must also count its
-round trip R_m, the cycles from its decision through its ``pix_ready`` register
-and the strip registers to the partition pin, and back through the strip
-registers and its input register to the FIFO. From the west partitions to the
-merger at the east end of the strip the path is about 2.5 mm, which needs two
-pipeline registers each way (section 9.5). R_m was planned at 8 cycles, and the
-depth at 16 + 2 x R_m = 32 samples per plane.
+partition pin, at most 16 more samples follow (Largs-IDWT Interface, section
+10). From the west partitions to the merger at the east end of the strip the
+path is about 2.5 mm, which needs two pipeline registers each way (section
+9.5). A sample therefore passes three registers on its way in, the last of
+which writes the FIFO, and ``pix_ready`` leaves the merger's ready register
+and passes two registers on its way out, the last at the partition pin.
 
-As built, R_m is 6 cycles (three registers on the way in, two on the way out
-and the ``pix_ready`` register), and one more place covers the sample written
-in the deciding cycle.
+The partition's behaviour at its pin follows from section 5.7. It registers
+``pix_ready`` once, and level 1 takes a step only with that register at 1 and
+only at the edges that its step phase allows. A step sets its two samples on
+``pix_*`` 4 and 5 edges later.
 
-* ``pix_ready`` stays high while the fill is at most 9 and falls after a
-  cycle at a fill of 10 (22 places free).
-* The samples in flight and the partition's 16 then fill a plane's FIFO to
-  exactly 32 places, with none to spare. A 17th sample after the stop would
-  overflow, which the merger's unit bench shows.
-* When ``pix_ready`` rises again, quads follow with no bubble, since the
-  FIFO still holds more than R_m samples.
+* After ``pix_ready`` falls at the pin, the partition sends at most 7 more
+  samples, from the step taken at the first edge and the steps already under
+  way.
+* After ``pix_ready`` rises again at the pin, its first sample follows 6 or 7
+  cycles later, as the step phase allows, while the partition has samples to
+  send.
+
+The merger is sized for the 16 samples of the interface and for a restart of
+7 cycles. Two round trips set the depth, each counted from the cycle in which
+the merger decides from the fill it holds. The next table gives their terms.
+
+=================================  ================  ===================
+Term                               Stop (samples)    Restart (cycles)
+=================================  ================  ===================
+Deciding cycle                                       1
+Ready register                     1                 1
+Two registers on the way out       2                 2
+Partition                          16                7
+Three registers on the way in      3                 3
+Total                              22                14
+=================================  ================  ===================
+
+On a stop, the three input registers hold samples, the partition sends one in
+each cycle until ``pix_ready`` is low at its pin, and then its 16. On a restart,
+the cycles run from the deciding cycle to the cycle that writes the first new
+sample, and with a quad taken in every cycle the FIFO gives up one sample in
+each of them. The restart fill must therefore be at least 14 so that the FIFO
+does not run dry before that sample arrives, and the stop fill plus 22 must not
+exceed the depth.
+
+The merger uses one threshold. ``pix_ready`` falls after a cycle at a fill of
+26 and rises again after a cycle at a fill of 25, and the depth is 26 + 22 = 48
+samples per plane. A separate, lower restart fill would need more depth for the
+same margin, since the stop fill would then sit further above it.
+
+* The worst-case stop fills a plane's FIFO to exactly 48 places, with none to
+  spare. A 17th sample after the stop would overflow, which the merger's unit
+  bench shows. The partition's 7 samples as built leave 9 places free.
+* On a restart the FIFO still holds 25 - 13 = 12 samples in the cycle that
+  writes the first new sample, 11 more than the quad of that cycle needs.
+  Quads therefore follow with no bubble when ``pix_ready`` rises again, and the
+  margin covers a partition restart of up to 18 cycles.
 
 6.8 Substream regions
 ---------------------
@@ -1079,6 +1114,21 @@ With the enable multiplexers gone the partition synthesizes smaller, and its
 starting utilization falls to 54.14% in the frozen outline. The outline and
 pins stay those of the freeze.
 
+The merger's FIFO is sized from both of its round trips (section 6.7), as the
+next table gives. The change keeps every port and the outlines. It changes the
+cycles of ``pix_ready`` at the partition pins and of the quads after a
+restart, which no longer wait on an empty FIFO.
+
+===========================  ===============================================  ==========================================
+Change                       Reason                                           Review and tests
+===========================  ===============================================  ==========================================
+Top: merger FIFO of 48       With 32 places ``pix_ready`` rose again at a     Unit benches of the merger (its overrun
+places per plane, stop at a  fill of 9, short of the restart round trip of    fault overflows at 48), of its places
+fill of 26 and restart at    14 cycles, so quads stopped for 4 or 5 cycles    and of the top's 192 merger gates. The
+25, head select split at     inside a row after a restart, against section    top bench's workload takes 204,054
+place 32                     6.7                                              cycles against 204,154.
+===========================  ===============================================  ==========================================
+
 8. Power
 ========
 
@@ -1274,7 +1324,12 @@ workload and corner, and 40.7 and 197.2 mW with the late change.
 The gated partition of run 30 measures 29.45 mW by the power check, 37.5%
 below release 1.1 and 81% of the estimated saving. Its clock network reads
 11.25 mW and its registers 13.07 mW (record "Partition with bank clock
-gates"). The top has not yet been measured on the gated design.
+gates"). The top has not yet been measured on the gated design. Its merger
+holds 48 places per plane (section 6.7), so it has 192 place gates and 2,304
+place flops against the 128 and 1,536 of the table above. The 64 further gates
+add about 0.4 mW at the 6 uW of each gate's clock pin and tree share, while the
+place flops take no more clock edges than before, since each sample still
+writes one place.
 
 Banks that are left out, with the reason:
 
