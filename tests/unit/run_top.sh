@@ -15,7 +15,7 @@ if [ -z "${PDK_ROOT:-}" ]; then
     echo "run_top: PDK_ROOT is not set"
     exit 1
 fi
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp verilator python3 timeout; do
     if ! command -v "$tool" > /dev/null; then
         echo "run_top: $tool not found"
         exit 1
@@ -126,6 +126,61 @@ compile bank_gates top_bank_gates_tb.v "-s top_bank_gates_tb" "$top_sources $rtl
 broken bank_gates_scan top/largs_idwt.v '/quad_merger u_quad_merger (/,/);/s/(scan_en)/(scan_mode)/' &&
 compile bank_gates_scan top_bank_gates_tb.v "-s top_bank_gates_tb" \
     "$top_sources $work/broken/bank_gates_scan/largs_idwt.v $kit_sources" && run bank_gates_scan FAIL ""
+
+# Whole top with its four partitions, on Verilator, which runs it about a
+# hundred times as fast as Icarus. The case files are written at each run.
+# verilate NAME TESTBENCH SOURCES
+verilate() {
+    if ! timeout 900 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+            -Wno-INITIALDLY -DFUNCTIONAL --top-module "$(basename "$2" .sv)" -Mdir "$work/$1" -o "$1" \
+            "$tests/$2" $3 > "$work/$1.compile.log" 2>&1; then
+        echo "FAIL $1: compile (see $work/$1.compile.log)"
+        failed=1
+        return 1
+    fi
+    return 0
+}
+
+# run_verilated NAME EXPECTED PLUSARGS [ERROR], where a run expected to
+# fail must also print ERROR
+run_verilated() {
+    log="$work/$1_$(echo "$3" | tr -d '+' | tr ' =' '__').log"
+    timeout 120 "$work/$1/$1" +cases="$work/restart" $3 > "$log" 2>&1
+    status=$?
+    verdict=$(grep -E '^TEST (PASS|FAIL)' "$log" | tail -1 | cut -d' ' -f2)
+    if [ $status -eq 124 ]; then
+        echo "FAIL $1 $3: time-out after 120 s"
+        failed=1
+    elif [ "$verdict" != "$2" ]; then
+        echo "FAIL $1 $3: expected TEST $2, got '${verdict:-nothing}' (see $log)"
+        failed=1
+    elif [ -n "${4:-}" ] && ! grep -q "ERROR.*$4" "$log"; then
+        echo "FAIL $1 $3: TEST $verdict without the error '$4' (see $log)"
+        failed=1
+    else
+        echo "ok   $1 $3: TEST $verdict as expected"
+    fi
+}
+
+if ! python3 "$tests/restart_cases.py" > "$work/restart_cases.log" 2>&1; then
+    echo "FAIL quad_restart: case generation (see $work/restart_cases.log)"
+    failed=1
+else
+    verilate quad_restart top_quad_restart_tb.sv "$top_sources $rtl/top/largs_idwt.v $kit_sources" && {
+        run_verilated quad_restart PASS "+test=stops"
+        run_verilated quad_restart PASS "+test=stops +seed=2"
+        run_verilated quad_restart PASS "+test=pause"
+        run_verilated quad_restart PASS "+test=reset"
+        run_verilated quad_restart PASS "+test=starve"
+        run_verilated quad_restart FAIL "+test=reset +corrupt" "mismatch"
+    }
+
+    # Partition 0 stopped whenever partition 1 sends, beyond what the merger asks
+    broken quad_restart_stopped top/largs_idwt.v 's/\.pix_ready  (pix_ready\[0\]),/.pix_ready  (pix_ready[0] \& ~pix_valid[1]),/' &&
+    verilate quad_restart_stopped top_quad_restart_tb.sv \
+        "$top_sources $work/broken/quad_restart_stopped/largs_idwt.v $kit_sources" &&
+        run_verilated quad_restart_stopped FAIL "+test=pause" "restart holes"
+fi
 
 if [ $failed -ne 0 ]; then
     echo "run_top: FAIL"
