@@ -1129,19 +1129,29 @@ With the enable multiplexers gone the partition synthesizes smaller, and its
 starting utilization falls to 54.14% in the frozen outline. The outline and
 pins stay those of the freeze.
 
-The merger's FIFO is sized from both of its round trips (section 6.7), as the
-next table gives. The change keeps every port and the outlines. It changes the
-cycles of ``pix_ready`` at the partition pins and of the quads after a
-restart, which no longer wait on an empty FIFO.
+Two faults found against Largs-IDWT Interface and section 6.7 change the top's
+RTL after release 1.1, as the next table gives. Both keep every port and the
+outlines.
 
 ===========================  ===============================================  ==========================================
 Change                       Reason                                           Review and tests
 ===========================  ===============================================  ==========================================
-Top: merger FIFO of 48       With 32 places ``pix_ready`` rose again at a     Unit benches of the merger (its overrun
-places per plane, stop at a  fill of 9, short of the restart round trip of    fault overflows at 48), of its places
-fill of 26 and restart at    14 cycles, so quads stopped for 4 or 5 cycles    and of the top's 192 merger gates. The
-25, head select split at     inside a row after a restart, against section    top bench's workload takes 204,054
-place 32                     6.7                                              cycles against 204,154.
+Top: the register port's     A request met by a core reset was acknowledged   Unit bench of register accesses met by
+acknowledge synchronizer is  during the reset from the acknowledge already    core resets of 4 and 16 cycles at every
+also cleared by the core     in the synchronizer, and then not performed      offset of the handshake, at the top's
+reset, through a reset       (Largs-IDWT Interface, section 13.1). 3 to 10    pins; the register unit bench's check
+synchronizer in the          of 74 to 88 accesses per reset length were       of a write cut by a core reset
+``reg_clk`` domain, and      lost or read stale data. ``reg_ack`` now takes
+``reg_ack`` takes two        one ``reg_clk`` cycle more.
+samples of it
+Top: merger FIFO of 48       With 32 places ``pix_ready`` rose again at a     Unit bench of quad restarts on the four
+places per plane, stop at a  fill of 9, short of the restart round trip of    partitions (stops of ``quad_ready`` in
+fill of 26 and restart at    14 cycles, so quads stopped for 4 or 5 cycles    mid-row, stream pauses, core resets);
+25, head select split at     inside a row after a restart, 42 to 369 times    unit benches of the merger (its overrun
+place 32                     in each run of that bench                        fault overflows at 48), its places and
+                                                                              the top's 192 merger gates. The top
+                                                                              bench's workload takes 204,054 cycles
+                                                                              against 204,154.
 ===========================  ===============================================  ==========================================
 
 8. Power
