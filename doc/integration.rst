@@ -434,7 +434,12 @@ The partition's abstract and Liberty come from its views stage (``make
 views-partition``), written from its final database with its clock propagated
 through its tree and ``scan_mode`` at 0. The top's are written by
 ``flow/top/views.tcl`` from its final database and the SPEF of the corner, with
-the partition's Liberty of the same corner. Both clocks (``clk`` at 8.417 ns,
+the partition's Liberty of the same corner and the flow platform's cell
+Liberty, which synthesis, both flows, the partition's views and the sign-off
+command read. Release 1.1's top Liberty was written with the kit's later cell
+revision (0.1.4, 2 to 4% slower at the slow corner) under the partition's arcs
+from the platform's 0.1.3, so it matches neither revision, and the views of
+the next top build replace it. Both clocks (``clk`` at 8.417 ns,
 ``reg_clk`` at 20 ns) are propagated through the built trees and ``scan_mode``
 is held at 0, so the top's views time the functional mode and their arcs carry
 the top's insertion delay. No port has a driving cell there, because

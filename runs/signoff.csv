@@ -1,18 +1,18 @@
 name,figure,value
-idwt_plane,bench_cycles,204154
-idwt_plane,bench_msps,457.61
-idwt_plane,cell_area_um2,842257
+idwt_plane,bench_cycles,204054
+idwt_plane,bench_msps,457.83
+idwt_plane,cell_area_um2,811186
 idwt_plane,core_area_um2,2.27112e+06
 idwt_plane,die_area_um2,2.29293e+06
 idwt_plane,excepted_endpoints,0
 idwt_plane,exceptions,4
-idwt_plane,hold_slack_ns,0.025394
+idwt_plane,hold_slack_ns,0.052551
 idwt_plane,period_ns,8.417
-idwt_plane,power_mw,47.1048
-idwt_plane,setup_slack_ns,0.079696
-idwt_plane,synth_cells,34703
+idwt_plane,power_mw,29.4569
+idwt_plane,setup_slack_ns,0.228892
+idwt_plane,synth_cells,29261
 idwt_plane,timed_endpoints,37432
-idwt_plane,wire_length_um,2.339e+06
+idwt_plane,wire_length_um,2.19192e+06
 idwt_plane_eco,bench_cycles,204154
 idwt_plane_eco,bench_msps,457.61
 idwt_plane_eco,cell_area_um2,859028
