@@ -1346,10 +1346,10 @@ The goals are at least 15% below release 1.1: 40.0 mW for the partition and
 194.4 mW for the whole block, by the command's ``power_mw`` on the same
 workload and corner, and 40.7 and 197.2 mW with the late change.
 
-The gated partition of run 30 measures 29.45 mW by the power check, 37.5%
-below release 1.1 and 81% of the estimated saving. Its clock network reads
-11.25 mW and its registers 13.07 mW (record "Partition with bank clock
-gates"). The top has not yet been measured on the gated design. Its merger
+The gated partition measures 29.45 mW by the power check in run 30 and
+29.46 mW in run 32, 37.5% below release 1.1 and 81% of the estimated saving.
+Its clock network reads 11.25 mW and its registers 13.07 mW in run 30
+(record "Partition with bank clock gates"). The top has not yet been measured on the gated design. Its merger
 holds 48 places per plane (section 6.7), so it has 192 place gates and 2,304
 place flops against the 128 and 1,536 of the table above. The 64 further gates
 add about 0.4 mW at the 6 uW of each gate's clock pin and tree share, while the

@@ -6,7 +6,7 @@
 Partition with bank clock gates
 ==================================
 
-Runs 29 and 30 build the partition of release 1.2 from synthesis with the
+Runs 29, 30 and 32 build the partition of release 1.2 from synthesis with the
 clock gates of its register banks (Largs-IDWT Specification, sections 4.3 and
 8.3), in the working build on eight threads with ``make``. Run 29 used the
 clock tree stage of release 1.1 and was stopped in detailed routing; run 30
@@ -173,9 +173,136 @@ to 0.38 mW. The clock buffers fall from 17.10 to 9.92 mW, though they number
 their bank is written. Repair buffers and pin registers rise from 1.79 to 2.64
 mW. The saving of 17.65 mW is 81% of section 8.3's estimate of 21.9 mW.
 
+Run 32: hold round on the routed database
+=========================================
+
+Run 32 builds the partition again from synthesis, in a new working build on
+eight threads, with one change to the flow. The route fix stage now ends with
+a hold round on the extracted parasitics of its routed database (procedure
+``hold_round`` of ``flow/common/reroute.tcl``), which the late change's fix
+stage already ran. The round extracts as sign-off does, lets
+``repair_timing -hold`` put delay buffers at every endpoint within 0.05 ns,
+holds every other cell, and routes only the changed nets again in the same
+session. Up to global route the run repeats run 30's figures (clock tree
+stage: latency 2.286 to 2.770 ns, setup +0.203 ns; global route -0.026 ns).
+
+The round found the path of run 30 again::
+
+    [INFO RSZ-0046] Found 17 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -0.003 |  -0.003 | u_level1_vertical.even_result[15]_reg/SCD
+        final |       0 |      11 |            0 |    +0.0% |   0.053 |   0.000 | u_plane_cfg.shadow_steps[93]_reg/SCD
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+
+The stage's figures on extracted parasitics, before its changes and at its
+end, are given in the next table.
+
+==============================  ==========  ==========
+Figure (route fix stage)        Before      After
+==============================  ==========  ==========
+Setup WNS, slow (ns)            +0.277      +0.229
+Hold WNS, fast (ns)             -0.002      +0.053
+Capacitance misses              2           0
+Antenna nets                    1           0
+Cells added by the hold round   --          20 (11 hold buffers)
+Router markers                  --          0
+==============================  ==========  ==========
+
+The round took about 15 minutes of the stage's 2,595 s. The stage times of run
+32 are given in the next table.
+
+=====================  ========
+Stage                  Time (s)
+=====================  ========
+Global placement       150
+Detailed placement     159
+Clock tree             172
+Route guides           1,176
+Detailed route         1,878
+Route repair           1,566
+Route fix              2,595
+Final and GDS          76
+=====================  ========
+
+The partition's rows of ``runs/signoff.csv`` were written by ``--record``
+runs of the size, placement, routing, power, slack and bench checks, since
+the first whole run failed only its record check against release 1.1's
+rows. The second whole run, on commit a6cba50, passes every check::
+
+    PASS  slack        42 of 42 items passed, 304 s
+    PASS  power        3 of 3 items passed, 807 s
+    PASS  mutants      2 of 2 items passed, 1456 s
+    PASS  drc          3 of 3 items passed, 2777 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS idwt_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are setup +0.229 ns at the slow corner, hold +0.053 ns at the
+fast corner, 29.46 mW on the workload, 811,186 um2 of cells and 29,261
+synthesized cells. The scan shift simulation and the clock report were not
+run on run 32's database.
+
+Run 33: top on run 32's views
+=============================
+
+Run 33 builds the top from synthesis on run 32's views, with the mended
+register port and the merger's 48 places per plane, through ``make
+route-guides-top`` on eight threads. The top places 22,468 cells. The
+partitions' clock pins now arrive about 0.7 ns later than in release 1.1, so
+the latency balance puts 15 delay buffers at the head of the strip's
+register tree and 31 at the register port clock's, beside the channel's
+foot::
+
+    balance round 1  strip 2.844  band 2.948  register port clock 0.821  partitions 1.851 1.846 1.796 1.791  error -1.846
+    balance round 2  strip 4.908  band 4.975  register port clock 3.184  partitions 1.851 1.846 1.796 1.791  error 0.218
+    balance round 3  strip 4.908  band 4.975  register port clock 4.972  partitions 2.157 2.154 2.096 2.093  error -0.089
+
+The clock tree stage's figures, after its repair, are given in the next
+table. Each merger bank and the parser's queue landed within 0.06 ns of
+its neighbours' mean.
+
+=====================================  ===============================
+Figure (clock tree stage)              Run 33
+=====================================  ===============================
+Setup WNS, slow (ns)                   +0.148
+Hold WNS, slow and fast (ns)           +0.123, +0.100
+Core clock register latency, slow      4.906 to 5.587 ns, mean 5.099 ns
+Register port clock latency, slow      5.066 to 5.089 ns
+Slew and capacitance misses            7 and 2
+=====================================  ===============================
+
+The stage's global route gave up the wide rule on ``reg_clock``,
+``clock_band_feed``, the band tree's root net and
+``reg_clock_registers_delay``, each after a set of 50 rounds, as release
+1.1's did on three of them, and was stopped after 240 rounds and about 46
+minutes with its overflow not closed. A side run of the stage on
+the same tree with 10 rounds and congestion allowed ended with 203 edges of
+overflow, nearly all beside the channel's foot::
+
+    [INFO GRT-0096] Final congestion report:
+    Total           984464        275468           27.98%             7 /  1 / 203
+
+=====================================  ==========
+Area (um)                              Overflow
+=====================================  ==========
+x 1400 to 1500, y 0 to 100             92
+x 1500 to 1600, y 0 to 100             88
+x 1200 to 1300, y 0 to 100             11
+elsewhere                              12
+=====================================  ==========
+
+The overflowing gcells lie under the register port's pins, which stand on
+the south edge from x = 1292 to 1522 um (the scan and clock pins follow up
+to 1885 um), in the register port's fence (x = 1256.6 to 1529.0 um) and
+west of the channel's foot (x = 1679 to 1719 um). They carry the port's
+pin nets, the channel's repeated nets, the request fields into the register
+block and the roots of the band and register port clock trees. The 31 delay
+buffers of the register port clock stand at the channel's foot itself
+(x = 1684 to 1719 um, y = 4 to 23 um). The top's timing on those global
+routes reads -0.104 ns of setup on one endpoint and -0.371 ns of hold before
+the stage's repair. The top was not routed further.
+
 Not run
 =======
 
-The top on the new partition's views, the late change and flat timing were
-not run, and nor were the scan shift simulation and the clock report on run
-30's database.
+The top was not routed on run 32's views, so the whole-block power goal, the
+late change on the new partition, the ECO top, flat timing, the scan shift
+simulation and the clock report were not run on release 1.2.

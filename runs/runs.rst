@@ -47,6 +47,8 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 29   idwt_plane, bank gates      detailed route  -0.125 (GR)     -1.014 (GR)     +0.074 slow, +0.016 fast (GR)     0         not run    not read       Partition with bank clock gates
 30   idwt_plane, trunk 200 um    GDS             +0.229          0               -0.003 fast (one scan hop)        0         clean      810,860 um2    Partition with bank clock gates
 31   largs_idwt, bank gate tree  clock tree      +0.307 (tree)   0 (tree)        +0.201 slow, +0.101 fast (tree)   not run   not run    not read       Partition with bank clock gates
+32   idwt_plane, hold round      GDS             +0.229          0               +0.053 fast                       0         clean      811,186 um2    Partition with bank clock gates
+33   largs_idwt, mended RTL      global route    +0.148 (tree)   0 (tree)        +0.100 fast (tree)                203 (10)  not run    not read       Partition with bank clock gates
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -76,10 +78,10 @@ Picture                                 Drawn from
 ======================================  ================================================================
 ``largs_idwt_routed.png``               run 28's GDS, in its clone after the top's GDS, identical to the
                                         file committed from run 27's
-``idwt_plane_routed.png``               run 30's GDS, the gated partition of release 1.2 (release 1.1's,
+``idwt_plane_routed.png``               run 32's GDS, the gated partition of release 1.2 (release 1.1's,
                                         drawn from runs 14 and 24, stands at commit 8466b71)
-``idwt_plane_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the
-                                        committed file
+``idwt_plane_routed_congestion.png``    run 32's final database (release 1.1's, from run 28, stands at
+                                        commit 8466b71)
 ``largs_idwt_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the
                                         file committed from run 27
 ======================================  ================================================================
@@ -87,9 +89,11 @@ Picture                                 Drawn from
 Bench and sign-off command runs are recorded in "Bench from random start
 states", "Bench on the RTL as Yosys reads it" and "Cycle checks at the ports
 and the cost of the clock gates". ``signoff.csv`` is written by ``signoff run
---record``. It holds the figures of run 28's whole runs at all four levels
-(partition, ECO partition, top and ECO top), written in that run's clone and
-copied from it. The releases and what each closed are recorded in "Release
+--record``. Its partition rows are run 32's, written by record runs of the
+size, placement, routing, power, slack and bench checks on run 32's
+databases. Its other rows hold the figures of run 28's whole runs (ECO
+partition, top and ECO top), written in that run's clone and copied from
+it. The releases and what each closed are recorded in "Release
 history", and release 1.1's worst timing paths, the cause of the top's drop
 at its first routed extraction and ECO partition mutant 15 in "Release 1.1
 timing paths and mutant 15".
@@ -168,5 +172,12 @@ detailed routing, and run 30 from its clock tree stage with the trunk
 buffers 200 um apart (commit f6d0b61) to GDS, with the figures of the whole
 sign-off run. Run 31 is a scratch top of the release 1.2 RTL on release
 1.1's partition views, through its clock tree stage on four threads, which
-built the top's tree for its bank gates. Their record is "Partition with
-bank clock gates".
+built the top's tree for its bank gates. Run 32 is the partition again from
+synthesis to GDS in a new working build (``make gds-partition
+views-partition``, eight threads) with the hold round of commit edf7f16,
+with the figures of the whole sign-off run. Run 33 is the top on run 32's
+views with the mended register port and merger (commit 9bac9fe's RTL, with
+``make route-guides-top`` on eight threads), through its clock tree stage;
+its overflow (203 after 10 rounds) is a side run's global route of that
+tree, since the stage's own route was stopped after 240 rounds without
+closing. Their record is "Partition with bank clock gates".

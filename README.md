@@ -45,7 +45,7 @@ command's on extracted parasitics unless the row says otherwise.
 | Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it (run 24, whose ECO database run 28 repeats byte for byte), and `signoff run`, run 28, 8466b71 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS on all four: partition 29 checks (lock among them), top 30, ECO partition 30, ECO top 30 | `signoff run` from `make signoff`, run 28, 8466b71 |
 | Release bars (`signoff run --release`) | nothing open at a release | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks); ECO partition SIGNOFF FAIL on mutants, 83.3% by the top's bench alone (25 of 30, against 85%); ECO top SIGNOFF FAIL on levels alone, which reads the ECO partition's release run | `signoff run --release` in the working build of commit 8466b71, whose final netlists and DEFs carry the SHA-256 of run 28's (Open) |
-| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.45 mW in release 1.2's partition (goal met; that run fails one hold path by 0.003 ns), against 47.10 mW in release 1.1 | `signoff run` power check, run 30 (commit f6d0b61's flow), and run 28, 8466b71 |
+| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.46 mW in release 1.2's partition (goal met), against 47.10 mW in release 1.1 | `signoff run` power check, run 32 (commit a6cba50), and run 28, 8466b71 |
 | Power, whole block | at most 194.4 mW | 228.68 mW (release 1.1), four partitions and the top's own cells; release 1.2's top not yet built | `signoff run` power check, run 28, 8466b71 |
 
 Power is read on the workload at the typical corner (Largs-IDWT
@@ -72,19 +72,29 @@ Release 1.2, for power, is in progress and not declared.
   late change stand in `signoff/pending` with run 28's figures.
 - The RTL has the clock gates of the register banks chosen from release 1.1's
   power breakdown (Largs-IDWT Specification, sections 4.3 and 8.3): 147 in
-  each partition and 132 in the top. Both benches pass on it with the same
-  204,154 cycles and 457.61 Msamples/s, and each level's gates had an
-  independent review (Largs-IDWT Design Review, G1 to G3).
-- The partition of release 1.2 (run 30, commit f6d0b61 and its flow) was
-  built from synthesis to GDS. The sign-off command reads its power at
-  29.45 mW, 37.5% below release 1.1's 47.10 mW, so the partition's goal is
-  met. Its whole run fails on one hold path alone: a scan hop in level 1
-  misses by 0.003 ns at the fast corner in both modes (`signoff/pending`;
-  record "Partition with bank clock gates"). Setup is +0.229 ns at the slow
-  corner, against +0.080 ns in release 1.1.
-- The top's clock tree stage handles the bank gates (run 31, on release
-  1.1's partition views through its tree). The top has not been rebuilt on
-  the new partition, and the late change has not been made on it.
+  each partition and 192 in the top. Each level's gates had an independent
+  review (Largs-IDWT Design Review, G1 to G3).
+- The top's RTL mends two faults of release 1.1 (Largs-IDWT Specification,
+  section 7.7). A register access met by a core reset is now held and
+  performed after it (Largs-IDWT Interface, section 13.1), and the merger's
+  FIFO of 48 places per plane restarts a plane without a hole inside a row
+  (Specification, section 6.7). Unit benches of both run on the top with its
+  partitions, and each was seen to fail on the RTL before the mend. The top
+  bench's workload reads 457.83 Msamples/s (204,054 cycles).
+- The partition of release 1.2 is run 32, built from synthesis to GDS at
+  commit edf7f16's flow (record "Partition with bank clock gates"). Its
+  route fix stage ends with a hold round on the extracted parasitics, which
+  holds run 30's 0.003 ns scan hop. Its whole `signoff run` gives SIGNOFF
+  PASS with 30 checks (lock, DRC, LVS, IR, slack, equivalence, gatesim,
+  mutants 86.7% and 85%, coverage 100%, goals and record among them): setup
+  +0.229 ns at the slow corner, hold +0.053 ns at the fast corner, power
+  29.46 mW.
+- The top has not been built on run 32's views with the mended RTL. Run 33
+  reached the clock tree stage (setup +0.148 ns, hold +0.100 ns), and its
+  global route was stopped after 240 rounds with its overflow not closed
+  (record "Partition with bank clock gates"). The late change has not been
+  made on the new partition.
+
 ## Open
 
 - The release bars fail on the ECO partition's draw by the top's bench alone
@@ -101,19 +111,38 @@ Release 1.2, for power, is in progress and not declared.
 - Hazard H6 (Largs-IDWT Design Review). A stop after a damaged frame's end
   costs the next frame too (Largs-IDWT Interface, section 15).
 - Release 1.1's partition setup margin is +0.080 ns, short of the 0.10 ns
-  aimed for; release 1.2's partition reads +0.229 ns (run 30).
+  aimed for; release 1.2's partition reads +0.229 ns (run 32).
+- Release 1.1 carries both faults that release 1.2's top RTL mends: a
+  register access met by a core reset can be acknowledged and lost, and quads
+  stop for 4 or 5 cycles inside a row after the merger restarts a plane. Its
+  top Liberty was written with the kit's later cell revision (Largs-IDWT
+  Integration Notes, section 10), and the top's views are written with the
+  platform's cells from the next top build on.
+- The top's global route on run 32's views and the mended RTL overflows at
+  the foot of the channel between the lower partitions (x = 1400 to 1600 um,
+  y = 0 to 30 um), where release 1.1's route also needed rounds that gave up
+  the wide rule on the band's clock nets. A side run of 10 rounds left 203
+  edges of overflow there; 31 delay buffers of the register port clock now
+  stand at the channel's foot, since the partition's latency rose by about
+  0.7 ns. The top's tap search now takes 0.19 ns a chain stage, as run 31
+  measured, which no routed top has run yet.
+- The partitions' own output pauses 2 or 4 cycles at a time with `pix_ready`
+  at 1 in the rows where all three levels take input, 50 to 143 times in each
+  run of the restart bench and about 880 to 900 times on the workload. The
+  restart bench lists them and does not count them, since section 6.7 bounds
+  only the restart. The output rate goal holds with them.
+- The locked top bench's capture-mode check (`+test=resets`) counts edges to
+  `cs_ready` after two releases at different clock phases, so its verdict
+  moves with the phase. The merger change alone failed it (5 against 4
+  edges), and so does release 1.1's RTL with the bench clock at 8.410 or
+  8.420 ns. With both mends it passes.
 - Release 1.1's top setup margin is +0.229 ns (+0.500 ns in run 24). Its flow
   set no layer RC, so its estimates took about 0.09 fF/um against 0.16 to
   0.20 in extraction, and route repair's first extraction read -2.815 ns (run
   27). The top flow now takes the platform's layer values with sign-off's
   scaling (commit 3184b4f), which no routed top has run yet.
-- The top's clock tree stage still assumes 0.13 ns for each buffer of a tap
-  chain, where the new wire values give 0.18 to 0.20 ns, so in run 31 the
-  link senders' registers landed 0.09 to 0.13 ns late and the SRAMs 0.50 ns
-  ahead of their registers (0.70 ns planned); the stage also reported 3 slew
-  and 2 capacitance misses on data nets.
 - The partition's clock latency at the slow corner rose from about 1.7 to
-  2.4 ns mean with its 152 gates (run 30), which the top takes from the
+  2.4 ns mean with its 152 gates (runs 30 and 32), which the top takes from the
   partition's views. Its starting utilization is 54.14% in the frozen
   outline, below the 56% target, since the gated banks lost their enable
   multiplexers; the floorplan check reports it and fails only above the
@@ -124,7 +153,9 @@ Release 1.2, for power, is in progress and not declared.
   case generator, the truncation run and the top's layer adjustments waits
   for the next rebuild. The gate benches of release 1.2 repeat the unit
   benches' instantiations and clock and reset blocks beside them (about 20
-  to 30 lines each).
+  to 30 lines each). The restart bench repeats the locked top bench's case
+  file reading (about 30 lines), since that bench cannot change, and the
+  register reset bench repeats the register unit bench's header.
 
 ## Tools
 
