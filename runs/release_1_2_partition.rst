@@ -237,8 +237,10 @@ rows. The second whole run, on commit a6cba50, passes every check::
 
 Its figures are setup +0.229 ns at the slow corner, hold +0.053 ns at the
 fast corner, 29.46 mW on the workload, 811,186 um2 of cells and 29,261
-synthesized cells. The scan shift simulation and the clock report were not
-run on run 32's database.
+synthesized cells. The scan shift simulation (``make scan-shift-partition``)
+passes on run 32's netlist through both chains (3,383 and 3,382 registers,
+6,765 of 6,765 on chains, 53,943 scan_out bits compared). The clock report
+runs across both levels and was not run, since the top was not built.
 
 Run 33: top on run 32's views
 =============================
@@ -304,5 +306,5 @@ Not run
 =======
 
 The top was not routed on run 32's views, so the whole-block power goal, the
-late change on the new partition, the ECO top, flat timing, the scan shift
-simulation and the clock report were not run on release 1.2.
+late change on the new partition, the ECO top, flat timing, the top's scan
+shift simulation and the clock report were not run on release 1.2.
