@@ -13,11 +13,11 @@ quad merger and the register port.
 
 The routed top of release 1.1 (run 28) with its four partitions, drawn from
 its GDS. The routed partition of release 1.2, with its bank clock gates
-(run 30), is in `runs/idwt_plane_routed.png`. The routed congestion maps
-`runs/idwt_plane_routed_congestion.png` and
-`runs/largs_idwt_routed_congestion.png` are release 1.1's (run 28). Run 28's final DEFs repeat run 27's
-(top) and run 24's (partition) byte for byte, and its routed congestion maps
-and the top picture drawn from its GDS are identical to the committed files.
+(run 32), is in `runs/idwt_plane_routed.png`, and its routed congestion map
+in `runs/idwt_plane_routed_congestion.png`. The top's routed congestion map
+`runs/largs_idwt_routed_congestion.png` is release 1.1's (run 28). Run 28's
+final DEFs repeat run 27's (top) and run 24's (partition) byte for byte, and
+its top picture and congestion map are identical to the committed files.
 
 The documents in `doc/` are Largs-IDWT Specification, Interface, Design Review
 and Integration Notes. Run records are in `runs/` under the Run table, and the
@@ -118,10 +118,11 @@ Release 1.2, for power, is in progress and not declared.
   top Liberty was written with the kit's later cell revision (Largs-IDWT
   Integration Notes, section 10), and the top's views are written with the
   platform's cells from the next top build on.
-- The top's global route on run 32's views and the mended RTL overflows at
-  the foot of the channel between the lower partitions (x = 1400 to 1600 um,
-  y = 0 to 30 um), where release 1.1's route also needed rounds that gave up
-  the wide rule on the band's clock nets. A side run of 10 rounds left 203
+- The top's global route on run 32's views and the mended RTL overflows in
+  the south band under the register port's pins, just west of the foot of
+  the channel between the lower partitions (x = 1400 to 1600 um, y = 0 to
+  30 um), where release 1.1's route also needed rounds that gave up the wide
+  rule on the band's clock nets. A side run of 10 rounds left 203
   edges of overflow there; 31 delay buffers of the register port clock now
   stand at the channel's foot, since the partition's latency rose by about
   0.7 ns. The top's tap search now takes 0.19 ns a chain stage, as run 31
