@@ -773,6 +773,20 @@ foreach sink $late_sinks {
     }
     puts $report [format "%-36s registers at %.3f ns against %.3f ns for %d neighbours, %d delay buffers" \
         $name [mean_arrival $registers] $landing [llength $neighbours] $padding]
+
+    # Root clones
+    # The tree builder can clone a bank's root to share out its loads. The
+    # root's input was free while the tree was built, so the clone's is too,
+    # and it joins the net that now feeds the root.
+    set root_name [[$clock_pin getInst] getName]
+    foreach inst [$block getInsts] {
+        if {![string match clone_*_$root_name [$inst getName]]} continue
+        set input [$inst findITerm A]
+        if {[$input getNet] eq "NULL"} {
+            $input connect [$clock_pin getNet]
+            puts "bank root clone: [$inst getName] fed beside $root_name"
+        }
+    }
 }
 
 # ============================================================================
@@ -939,9 +953,11 @@ estimate_parasitics -placement
 report_stage clock_tree_built
 
 # Setup and hold are repaired at both corners with margin, since repair
-# after global routing is slow.
+# after global routing is slow. A hold margin of 0.1 ns gave each register
+# port input a second delay cell at the fast corner, 490 hold buffers in all
+# against 314, and the register port's region could not hold them (run 33).
 set setup_margin 0.3
-set hold_margin  0.1
+set hold_margin  0.05
 repair_setup -placement $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -69,9 +69,10 @@ proc unit_members {block patterns} {
 
 # Band regions
 # A fence in the south band's rows, sized at the region density, holds a
-# unit's cells. It ends at x_east and spans the band's rows up to the
-# partitions' keep-out; the procedure returns its west end.
-proc band_region {name patterns x_east} {
+# unit's cells. It spans the band's rows up to the partitions' keep-out and
+# runs from x_edge to the west or to the east; the procedure returns its
+# other end.
+proc band_region {name patterns x_edge side} {
     global block band_north band_south macro_keepout region_density
     set members {}
     foreach inst [unit_members $block $patterns] {
@@ -91,12 +92,18 @@ proc band_region {name patterns x_east} {
     set rows     0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] < [to_dbu $x_east] && [$box xMax] >= [to_dbu $x_east] && [$box yMax] <= [to_dbu $band_top]} {
+        if {[$box xMin] < [to_dbu $x_edge] && [$box xMax] >= [to_dbu $x_edge] && [$box yMax] <= [to_dbu $band_top]} {
             incr rows [$box dy]
         }
     }
     set width  [to_microns [expr {round($area / $region_density / $rows)}]]
-    set x_west [expr {$x_east - $width}]
+    if {$side eq "west"} {
+        set x_west [expr {$x_edge - $width}]
+        set x_east $x_edge
+    } else {
+        set x_west $x_edge
+        set x_east [expr {$x_edge + $width}]
+    }
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [to_dbu $x_west] [to_dbu $band_south] [to_dbu $x_east] [to_dbu $band_top]
     set group [odb::dbGroup_create $region $name]
@@ -105,7 +112,7 @@ proc band_region {name patterns x_east} {
     }
     puts [format "%s region  %d cells  %.0f um2  x %.1f to %.1f  y %.1f to %.1f" $name \
         [llength $members] [expr {$area / [$block getDbUnitsPerMicron] ** 2}] $x_west $x_east $band_south $band_top]
-    return $x_west
+    return [expr {$side eq "west" ? $x_west : $x_east}]
 }
 
 # Register region
@@ -113,15 +120,18 @@ proc band_region {name patterns x_east} {
 # pins. The fence ends clear of the channel's foot, which it leaves to the
 # clock and reset pins and the nets that climb the channel.
 set x1 [expr {$channel_west - $channel_foot_clearance}]
-set x0 [band_region register_units $register_units $x1]
+band_region register_units $register_units $x1 west
 
 # Read path region
-# The register block's core read path, west of the register port that
-# takes its read data. Left to the placer on the recovery RTL, it moved to
-# the channel's foot (about 220 cells), and 126 band nets crossed the
-# column at the register region's east end, where run 24 had 77; global
-# routing overflowed there.
-band_region register_read $read_units $x0
+# The register block's core read path stands east of the channel's foot,
+# beside the registers that it reads, which the placer keeps near the foot
+# for their configuration nets to the strip. Only its read data then
+# crosses to the register port. West of the register port, in run 33, its
+# inputs crossed the register port's region, 170 nets passed its east end
+# and global routing overflowed there. Left to the placer on the recovery
+# RTL, it moved into the channel's foot (about 220 cells), so it has a
+# fence.
+band_region register_read $read_units [expr {$channel_east + $channel_foot_clearance}] east
 
 # Channels
 # The placer leaves the channels to the nets that climb them. A blockage

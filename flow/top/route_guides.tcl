@@ -200,7 +200,7 @@ repair_and_reroute {
 # Hold repair on global-route parasitics ran for over five minutes here
 # without finishing its first pass over 154 endpoints, so it works on
 # placement estimates, as route repair does.
-set hold_margin 0.1
+set hold_margin 0.05
 estimate_parasitics -placement
 repair_and_reroute {
     repair_timing -hold -hold_margin $hold_margin

@@ -74,7 +74,7 @@ set sram_pattern(east)   {*u_sbuf1*}
 set register_units {u_reg_port.* u_port_reset.* u_port_core_reset.*}
 # The register block's core read path (its read data register, the read
 # multiplexer behind it and the frame counter it reads) keeps to the band
-# beside the register port, which takes its read data.
+# east of the channel's foot, beside the registers that it reads.
 set read_units {u_reg_block.core_read_data* u_reg_block.frames_output*}
 
 # Cells that repair never adds
