@@ -1040,9 +1040,10 @@ channel need. The register port's region in the south band, with its reset
 synchronizers, ends at the same distance west of the channel, and each register
 port pin sits under its register. The register block's core read path (its read
 data register, the read multiplexer and the frame counter that it reads) has a
-region of its own in the band, west of the register port's, since on the
-recovery RTL the placer drew it to the channel's foot. Every output has a buffer
-of its own beside its pin, and the register port's output buffers belong to its
+region of its own in the band, east of the channel's foot at the same
+clearance, beside the registers that it reads, so that only its read data
+runs along the band to the register port (run record "Top on the release
+1.2 partition"). Every output has a buffer of its own beside its pin, and the register port's output buffers belong to its
 region, so that legalization keeps them there (run record "Top rebuilt on the
 recovery RTL"). ``quad_ready``, the one input that reaches logic rather than
 a single port register, drives a buffer beside its pin. With the pins packed at

@@ -72,36 +72,38 @@ plusargs  = ["+case=small +plane=0 +cases=build/eco/source/tests/cases",
 [frozen]
 start  = "build/partition/final.odb"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
-except = ["g_decoder*u_dequant.cell_*", "clkload174", "clkload243", "fanout21880",
-          "fanout21881", "fanout21882", "fanout21883", "fanout21884",
-          "fanout21885", "fanout21886", "fanout21887", "fanout21888",
-          "fanout21889", "fanout21890", "fanout21891", "fanout22174",
-          "fanout22176", "fanout22399", "fanout22400", "fanout23132",
-          "fanout23135", "fanout23137", "fanout23138", "fanout23685",
-          "fanout23854", "fanout23882", "fanout23883", "fanout23912",
-          "fanout24155", "fanout24678", "fanout25286", "fanout25480",
-          "fanout25568", "fanout25569", "fanout25589", "fanout25610",
-          "fanout25617", "fanout25623", "fanout25628", "fanout25633",
-          "fanout25638", "fanout25685", "fanout25756", "fanout25757",
-          "fanout26407", "fanout26446", "fanout26448", "fanout27006",
-          "fanout27019", "fanout27022", "fanout27176", "g_band*1*.u_fifo.cell_156",
-          "g_band*1*.u_fifo.cell_159", "g_band*1*.u_fifo.cell_160", "g_band*1*.u_fifo.cell_232", "g_band*1*.u_fifo.cell_28",
-          "g_band*1*.u_fifo.cell_293", "g_band*1*.u_fifo.cell_327", "g_band*1*.u_fifo.entries*4**1*_reg_29134", "g_band*1*.u_fifo.read_pointer*0*_reg",
-          "g_band*2*.u_fifo.cell_37", "g_band*5*.u_fifo.cell_152", "g_band*5*.u_fifo.cell_156", "g_band*5*.u_fifo.cell_216",
-          "g_band*5*.u_fifo.cell_223", "g_band*5*.u_fifo.cell_235", "g_band*5*.u_fifo.cell_274", "g_band*5*.u_fifo.cell_275",
-          "g_band*5*.u_fifo.cell_295", "g_band*5*.u_fifo.entries*1**1*_reg", "g_band*5*.u_fifo.entries*1**12*_reg", "g_band*5*.u_fifo.entries*2**13*_reg_28541",
-          "g_band*5*.u_fifo.entries*3**13*_reg_28556", "g_band*6*.u_fifo.cell_62", "g_band*7*.u_fifo.cell_101", "g_band*7*.u_fifo.cell_129",
-          "g_band*7*.u_fifo.cell_130", "g_band*7*.u_fifo.cell_543", "g_band*7*.u_fifo.cell_560", "g_band*7*.u_fifo.entries*12**10*_reg",
-          "g_band*9*.u_fifo.cell_74", "g_band*9*.u_fifo.entries*1**4*_reg", "rebuffer30636", "rebuffer31271",
-          "rebuffer31366", "rebuffer31367", "rebuffer31386", "rebuffer31390",
-          "rebuffer31409", "rebuffer31415", "rebuffer31470", "rebuffer31471",
-          "rebuffer31602", "rebuffer31603", "rebuffer31604", "rebuffer31605",
-          "rebuffer31606", "rebuffer31607", "rebuffer31608", "rebuffer31609",
-          "rebuffer31610", "rebuffer31611", "rebuffer31612", "rebuffer31613",
-          "rebuffer31663", "rebuffer31664", "rebuffer31665", "rebuffer31666",
-          "rebuffer31667", "rebuffer32151", "rebuffer32152", "rebuffer32153",
-          "rebuffer32154", "rebuffer32155", "rebuffer32192", "u_level1_vertical.cell_848",
-          "u_level1_vertical.cell_858", "u_level1_vertical.cell_864", "u_link_rx.cell_805", "u_link_rx.fifo*1*.entry0*47*_reg"]
+except = ["g_decoder*u_dequant.cell_*", "ANTENNA_21", "ANTENNA_22", "ANTENNA_24",
+          "fanout18296", "fanout18297", "fanout18298", "fanout18299",
+          "fanout18300", "fanout18301", "fanout18302", "fanout18303",
+          "fanout18304", "fanout18305", "fanout18306", "fanout18307",
+          "fanout18781", "fanout18872", "fanout19567", "fanout19643",
+          "fanout19799", "fanout19815", "fanout20236", "fanout20331",
+          "fanout20332", "fanout20502", "fanout20506", "fanout20764",
+          "fanout20894", "fanout21244", "fanout21251", "fanout21261",
+          "fanout21267", "fanout21273", "fanout21279", "fanout21285",
+          "fanout21291", "fanout21341", "fanout21342", "fanout21362",
+          "fanout21389", "fanout21433", "fanout21434", "fanout21435",
+          "fanout21436", "fanout21510", "fanout21512", "fanout21670",
+          "fanout22161", "fanout22789", "g_band*1*.u_fifo.entry_data*65*_reg", "g_band*1*.u_fifo.entry_data*81*_reg_24613",
+          "g_band*6*.u_fifo.entry_data*49*_reg_23977", "g_band*6*.u_fifo.entry_data*87*_reg", "g_band*6*.u_fifo.entry_data*87*_reg_23948", "g_band*7*.u_fifo.entry_data*34*_reg",
+          "g_band*8*.u_fifo.cell_83", "g_band*8*.u_fifo.entry_data*87*_reg", "g_decoder*1*.u_decoder.cell_2118", "g_decoder*2*.u_decoder.cell_1288",
+          "g_decoder*2*.u_decoder.cell_1289", "g_decoder*2*.u_decoder.cell_1329", "g_decoder*2*.u_decoder.cell_1338", "hold26504",
+          "hold26986", "hold27103", "hold27944", "hold28035",
+          "hold28036", "hold28162", "hold28163", "hold28198",
+          "hold28199", "hold28200", "hold28232", "hold28233",
+          "hold28234", "hold28436", "hold28437", "hold28438",
+          "hold28439", "hold28440", "max_cap28408", "rebuffer25927",
+          "rebuffer26245", "rebuffer27413", "rebuffer27454", "rebuffer27455",
+          "rebuffer27503", "rebuffer27510", "rebuffer27545", "rebuffer27595",
+          "rebuffer27606", "rebuffer27689", "rebuffer27741", "rebuffer27742",
+          "rebuffer27743", "rebuffer27744", "rebuffer27772", "rebuffer27773",
+          "rebuffer27811", "rebuffer27812", "rebuffer27813", "rebuffer27814",
+          "rebuffer27876", "rebuffer27877", "rebuffer27878", "rebuffer27885",
+          "rebuffer27886", "u_level1_vertical.cell_765", "u_level1_vertical.cell_768", "u_level1_vertical.cell_771",
+          "u_level1_vertical.cell_790", "u_level1_vertical.out_sof_reg", "u_plane_cfg.request_data*0*_reg", "u_plane_cfg.step_committed*152*_reg",
+          "u_plane_sched.cell_11", "u_plane_sched.cell_16", "u_plane_sched.cell_18", "u_plane_sched.cell_184",
+          "u_plane_sched.cell_185", "u_plane_sched.cell_19", "u_plane_sched.cell_318", "u_plane_sched.cell_373",
+          "u_plane_sched.cell_419", "u_plane_sched.cell_420", "u_plane_sched.lead_state*2*_reg", "u_plane_sched.level2_clock_enable_reg"]
 reason = "the late change replaces each dequantizer's stage 2 sum and sweeps its old gates and the repair buffers that fed only them (521 cells in run 24). The fix round moves 98 frozen cells by at most 19.2 um, 49 within 20 um of its fanout buffers and 49 beside the diodes of its antenna repair, and routes every net again. Outline, pins, ports, the SRAMs and the other 43,061 cells keep their places and masters."
 
 # ============================================================================
