@@ -119,9 +119,9 @@ reason = "request fields held stable while the request is high, taken by the cor
 
 [[crossing]]
 scheme = "static"
-from   = ["scan_lockup5_1"]
-to     = ["u_plane2.scan_in"]
-reason = "scan path only: the lockup latch after chain 5's reg_clk registers feeds the partition's chain, which takes it only in shift, where the tester drives both clocks in phase; in functional mode scan_en is 0"
+from   = ["scan_lockup*"]
+to     = ["u_plane*.scan_in"]
+reason = "scan path only: a lockup latch after a chain's reg_clk registers feeds a partition's chain, which takes it only in shift, where the tester drives both clocks in phase; in functional mode scan_en is 0. Chains are stitched by location, so the chain that passes the register port's registers follows the placement (chain 5 in release 1.1, chains 4 and 5 in run 35)"
 
 [[crossing]]
 scheme = "qualified"
