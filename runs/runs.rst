@@ -49,6 +49,10 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 31   largs_idwt, bank gate tree  clock tree      +0.307 (tree)   0 (tree)        +0.201 slow, +0.101 fast (tree)   not run   not run    not read       Partition with bank clock gates
 32   idwt_plane, hold round      GDS             +0.229          0               +0.053 fast                       0         clean      811,186 um2    Partition with bank clock gates
 33   largs_idwt, mended RTL      global route    +0.148 (tree)   0 (tree)        +0.100 fast (tree)                203 (10)  not run    not read       Partition with bank clock gates
+34   largs_idwt, band trials     global route    +0.066 (GR)     0 (GR)          -0.193 slow, -0.179 fast (GR)     4 (10)    not run    not read       Top on the release 1.2 partition
+35   largs_idwt, read path east  GDS             +0.238          0               +0.042 fast                       0         clean      562,435 um2    Top on the release 1.2 partition
+36   idwt_plane, late change     GDS (ECO)       +0.201          0               +0.051 fast                       0         clean      828,107 um2    Top on the release 1.2 partition
+37   largs_idwt, ECO views       GDS (ECO)       +0.238          0               +0.042 fast                       0         clean      562,435 um2    Top on the release 1.2 partition
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -76,14 +80,14 @@ in the next table.
 ======================================  ================================================================
 Picture                                 Drawn from
 ======================================  ================================================================
-``largs_idwt_routed.png``               run 28's GDS, in its clone after the top's GDS, identical to the
-                                        file committed from run 27's
+``largs_idwt_routed.png``               run 35's GDS, the top of release 1.2 (release 1.1's, from runs 27
+                                        and 28, stands at commit 8466b71)
 ``idwt_plane_routed.png``               run 32's GDS, the gated partition of release 1.2 (release 1.1's,
                                         drawn from runs 14 and 24, stands at commit 8466b71)
 ``idwt_plane_routed_congestion.png``    run 32's final database (release 1.1's, from run 28, stands at
                                         commit 8466b71)
-``largs_idwt_routed_congestion.png``    run 28's database, as ``make signoff`` draws it, identical to the
-                                        file committed from run 27
+``largs_idwt_routed_congestion.png``    run 35's final database (release 1.1's, from runs 27 and 28, stands
+                                        at commit 8466b71)
 ======================================  ================================================================
 
 Bench and sign-off command runs are recorded in "Bench from random start
@@ -91,9 +95,9 @@ states", "Bench on the RTL as Yosys reads it" and "Cycle checks at the ports
 and the cost of the clock gates". ``signoff.csv`` is written by ``signoff run
 --record``. Its partition rows are run 32's, written by record runs of the
 size, placement, routing, power, slack and bench checks on run 32's
-databases. Its other rows hold the figures of run 28's whole runs (ECO
-partition, top and ECO top), written in that run's clone and copied from
-it. The releases and what each closed are recorded in "Release
+databases. Its top, ECO partition and ECO top rows are those of the whole
+runs 35, 36 and 37, with the ECO top's synthesized cell count from a record
+run of its size check on the patched top's netlist. The releases and what each closed are recorded in "Release
 history", and release 1.1's worst timing paths, the cause of the top's drop
 at its first routed extraction and ECO partition mutant 15 in "Release 1.1
 timing paths and mutant 15".
@@ -181,3 +185,15 @@ views with the mended register port and merger (commit 9bac9fe's RTL, with
 its overflow (203 after 10 rounds) is a side run's global route of that
 tree, since the stage's own route was stopped after 240 rounds without
 closing. Their record is "Partition with bank clock gates".
+
+Run 34 is a set of trials on run 33's placement and tree in side builds on
+four threads, each judged after 10 rounds of global route; its figures are
+the kept trial's (the read path's fence east of the channel, commit
+cb7f04a) at global route. Run 35 is the top with that fix from its
+floorplan to GDS (``make gds-top`` at commit cb7f04a, eight threads), with
+the figures of the whole sign-off run on it. Run 36 is the late change on run 32's partition (``make eco-partition``,
+eight threads, with the flow of commit 06087ff and its list of frozen changes
+written again at commit e71e00c), with the figures of its whole sign-off
+run. Run 37 is the ECO top, run 35's database over run 36's
+abstract (``make eco-top``), with its whole sign-off run. Their record is
+"Top on the release 1.2 partition".

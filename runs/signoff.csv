@@ -13,48 +13,48 @@ idwt_plane,setup_slack_ns,0.228892
 idwt_plane,synth_cells,29261
 idwt_plane,timed_endpoints,37432
 idwt_plane,wire_length_um,2.19192e+06
-idwt_plane_eco,bench_cycles,204154
-idwt_plane_eco,bench_msps,457.61
-idwt_plane_eco,cell_area_um2,859028
+idwt_plane_eco,bench_cycles,204054
+idwt_plane_eco,bench_msps,457.83
+idwt_plane_eco,cell_area_um2,828107
 idwt_plane_eco,core_area_um2,2.27112e+06
 idwt_plane_eco,die_area_um2,2.29293e+06
-idwt_plane_eco,eco_changed_cells_pct,4.4515
+idwt_plane_eco,eco_changed_cells_pct,5.03475
 idwt_plane_eco,excepted_endpoints,0
 idwt_plane_eco,exceptions,4
-idwt_plane_eco,hold_slack_ns,0.050718
+idwt_plane_eco,hold_slack_ns,0.050989
 idwt_plane_eco,period_ns,8.417
-idwt_plane_eco,power_mw,47.9208
-idwt_plane_eco,setup_slack_ns,0.111683
-idwt_plane_eco,synth_cells,45396
-idwt_plane_eco,timed_endpoints,37828
-idwt_plane_eco,wire_length_um,2.43724e+06
-largs_idwt,bench_cycles,204154
-largs_idwt,bench_msps,457.61
-largs_idwt,cell_area_um2,506138
+idwt_plane_eco,power_mw,30.2689
+idwt_plane_eco,setup_slack_ns,0.200742
+idwt_plane_eco,synth_cells,39927
+idwt_plane_eco,timed_endpoints,38122
+idwt_plane_eco,wire_length_um,2.29525e+06
+largs_idwt,bench_cycles,204054
+largs_idwt,bench_msps,457.83
+largs_idwt,cell_area_um2,562435
 largs_idwt,core_area_um2,1.06267e+07
 largs_idwt,die_area_um2,1.06812e+07
-largs_idwt,excepted_endpoints,170
+largs_idwt,excepted_endpoints,178
 largs_idwt,exceptions,13
-largs_idwt,hold_slack_ns,0.068666
+largs_idwt,hold_slack_ns,0.04199
 largs_idwt,max_delays_ns,8.4
 largs_idwt,period_ns,8.417
-largs_idwt,power_mw,228.683
-largs_idwt,setup_slack_ns,0.228826
-largs_idwt,synth_cells,17103
-largs_idwt,timed_endpoints,22568
-largs_idwt,wire_length_um,1.80135e+06
-largs_idwt_eco,bench_cycles,204154
-largs_idwt_eco,bench_msps,457.61
-largs_idwt_eco,cell_area_um2,506138
+largs_idwt,power_mw,153.35
+largs_idwt,setup_slack_ns,0.237954
+largs_idwt,synth_cells,17535
+largs_idwt,timed_endpoints,26094
+largs_idwt,wire_length_um,1.89762e+06
+largs_idwt_eco,bench_cycles,204054
+largs_idwt_eco,bench_msps,457.83
+largs_idwt_eco,cell_area_um2,562435
 largs_idwt_eco,core_area_um2,1.06267e+07
 largs_idwt_eco,die_area_um2,1.06812e+07
-largs_idwt_eco,excepted_endpoints,170
+largs_idwt_eco,excepted_endpoints,178
 largs_idwt_eco,exceptions,13
-largs_idwt_eco,hold_slack_ns,0.068666
+largs_idwt_eco,hold_slack_ns,0.04199
 largs_idwt_eco,max_delays_ns,8.4
 largs_idwt_eco,period_ns,8.417
-largs_idwt_eco,power_mw,231.947
-largs_idwt_eco,setup_slack_ns,0.228825
-largs_idwt_eco,synth_cells,17103
-largs_idwt_eco,timed_endpoints,22568
-largs_idwt_eco,wire_length_um,1.80135e+06
+largs_idwt_eco,power_mw,156.598
+largs_idwt_eco,setup_slack_ns,0.237955
+largs_idwt_eco,synth_cells,17535
+largs_idwt_eco,timed_endpoints,26094
+largs_idwt_eco,wire_length_um,1.89762e+06

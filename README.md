@@ -9,15 +9,14 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 28](runs/largs_idwt_routed.png)
+![Routed top, run 35](runs/largs_idwt_routed.png)
 
-The routed top of release 1.1 (run 28) with its four partitions, drawn from
+The routed top of release 1.2 (run 35) with its four partitions, drawn from
 its GDS. The routed partition of release 1.2, with its bank clock gates
-(run 32), is in `runs/idwt_plane_routed.png`, and its routed congestion map
-in `runs/idwt_plane_routed_congestion.png`. The top's routed congestion map
-`runs/largs_idwt_routed_congestion.png` is release 1.1's (run 28). Run 28's
-final DEFs repeat run 27's (top) and run 24's (partition) byte for byte, and
-its top picture and congestion map are identical to the committed files.
+(run 32), is in `runs/idwt_plane_routed.png`. The routed congestion maps
+`runs/largs_idwt_routed_congestion.png` and
+`runs/idwt_plane_routed_congestion.png` are runs 35's and 32's. Release
+1.1's pictures stand at commit 8466b71.
 
 The documents in `doc/` are Largs-IDWT Specification, Interface, Design Review
 and Integration Notes. Run records are in `runs/` under the Run table, and the
@@ -25,32 +24,36 @@ releases are recorded in "Release history".
 
 ## Targets and results
 
-The table gives each target against its measured figure, with the run of the
-Run table and the commit that made it. Routed figures are the sign-off
-command's on extracted parasitics unless the row says otherwise.
+The table gives each target against release 1.2's measured figure, with the
+run of the Run table and the commit that made it; release 1.1's figures
+(run 28) stand at commit 8466b71. Routed figures are the sign-off command's
+on extracted parasitics unless the row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.080 ns at the slow corner, hold WNS +0.025 ns at the fast corner, both modes | `signoff run`, run 28, 8466b71 |
-| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.229 ns at the slow corner; hold WNS +0.069 ns at the fast corner (shift) and +0.091 ns (functional); both modes met | `signoff run`, run 28, 8466b71 |
-| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.080 ns at the slow corner (the partition's loop, as in its own run), hold +0.025 ns at the fast corner, both modes | `make flat-timing`, run 28, 8466b71 |
-| Flat timing, four ECO partitions | the same | setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner, both modes | `make flat-timing-eco`, run 28, 8466b71 |
-| Output rate | at least 425 Msamples/s | 457.61 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 28 sign-off, 8466b71 |
-| Partition starting utilization | 56%, outline fixed at RTL freeze | 56.29% in the frozen outline (die 1675.68 x 1368.36 um); the RTL changes after the freeze added cells | partition floorplan check of `make signoff`, run 28, 8466b71 |
-| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 28, 8466b71 |
-| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 28, 8466b71 |
-| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 28, 8466b71 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.05%, top 0.09% (each within its share) | `signoff run`, run 28, 8466b71 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (31,862 registers) | `make scan-shift-partition scan-shift-top`, run 28, 8466b71 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.51% of cells added or changed (1,949 added, 22 changed, 521 removed; 4.45% by the command's own count); outline and pins kept, 98 frozen cells moved by at most 19.2 um and every net routed again by the fix round; equivalence with the patched synthesis and RTL and gate simulation pass; setup +0.112 ns at the slow corner, hold +0.051 ns at the fast corner | `scripts/eco_cells.py` as `make eco-count` runs it (run 24, whose ECO database run 28 repeats byte for byte), and `signoff run`, run 28, 8466b71 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS on all four: partition 29 checks (lock among them), top 30, ECO partition 30, ECO top 30 | `signoff run` from `make signoff`, run 28, 8466b71 |
-| Release bars (`signoff run --release`) | nothing open at a release | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks); ECO partition SIGNOFF FAIL on mutants, 83.3% by the top's bench alone (25 of 30, against 85%); ECO top SIGNOFF FAIL on levels alone, which reads the ECO partition's release run | `signoff run --release` in the working build of commit 8466b71, whose final netlists and DEFs carry the SHA-256 of run 28's (Open) |
-| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.46 mW in release 1.2's partition (goal met), against 47.10 mW in release 1.1 | `signoff run` power check, run 32 (commit a6cba50), and run 28, 8466b71 |
-| Power, whole block | at most 194.4 mW | 228.68 mW (release 1.1), four partitions and the top's own cells; release 1.2's top not yet built | `signoff run` power check, run 28, 8466b71 |
+| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.229 ns at the slow corner, hold WNS +0.053 ns at the fast corner, both modes | `signoff run`, run 32, a6cba50 |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.238 ns at the slow corner, hold WNS +0.042 ns at the fast corner, both modes | `signoff run`, run 35, e71e00c |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.228 ns at the slow corner, hold +0.042 ns at the fast corner, both modes | `make flat-timing`, run 35, 6d66ef1 |
+| Flat timing, four ECO partitions | the same | setup +0.200 ns at the slow corner, hold +0.042 ns at the fast corner, both modes | `make flat-timing-eco`, run 37, 6d66ef1 |
+| Clock tree slew | at most 0.40 ns at every clock pin, each corner and mode | missed: 0.556 ns at the slow corner (12 pins, 40 with the ECO partitions), 0.446 ns at the typical corner (4 pins), 0.370 ns at the fast corner | `make clock-report`, runs 35 and 37, 6d66ef1 (Open) |
+| Output rate | at least 425 Msamples/s | 457.83 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 35 sign-off, e71e00c |
+| Partition starting utilization | 56%, outline fixed at RTL freeze | 54.14% in the frozen outline (die 1675.68 x 1368.36 um), below the target, since the gated banks lost their enable multiplexers | partition floorplan check, run 32, a6cba50 |
+| Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 35, 6d66ef1 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 32, a6cba50 |
+| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 35, e71e00c |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.07%, top 0.10% (each within its share) | `signoff run`, runs 32 and 35 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (32,642 registers) | `make scan-shift-partition scan-shift-top`, runs 32 and 35 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | missed: 5.03% of cells added by the command's count (1,956 of 38,760), 5.12% by `scripts/eco_cells.py`; outline and pins kept; setup +0.201 ns, hold +0.051 ns, equivalence and gate simulation pass | `signoff run` and `make eco-count`, run 36, 6d66ef1 (Open) |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS, 30 checks (run 32); top SIGNOFF PASS, 30 checks (run 35); ECO partition SIGNOFF FAIL on one clock pin and the cell count (run 36); ECO top SIGNOFF FAIL on the ECO partition's verdict (run 37) | `signoff run`, runs 32 to 37 |
+| Release bars (`signoff run --release`) | nothing open at a release | not run for release 1.2; release 1.1 passed on the partition and the top and failed on the ECO partition's mutant draw | release 1.1 at commit 8466b71 |
+| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.46 mW, against 47.10 mW in release 1.1 | `signoff run` power check, run 32, a6cba50 |
+| Power, whole block | at most 194.4 mW | 153.35 mW (four partitions and the top's own 35.52 mW), against 228.68 mW in release 1.1 | `signoff run` power check, run 35, e71e00c |
+| Power with the late change | at most 40.7 mW (partition) and 197.2 mW (whole block) | 30.27 mW and 156.60 mW | `signoff run` power check, runs 36 and 37 |
 
 Power is read on the workload at the typical corner (Largs-IDWT
-Specification, section 8.3). The partition synthesizes to 34,703 cells (N_DEC = 3) and places 43,748,
-and the top 17,103 and 21,892, against trial estimates of 17,000 and 11,000.
+Specification, section 8.3). The partition synthesizes to 29,261 cells
+(N_DEC = 3) and places 38,816, and the top 17,535 and 23,391, against trial
+estimates of 17,000 and 11,000 (the command's counts, runs 32 and 35).
 
 ## Status
 
@@ -68,8 +71,8 @@ Release 1.2, for power, is in progress and not declared.
 
 - Its goals are 15% below release 1.1 on the workload (`power_mw` at most
   40.0 mW for the partition, 194.4 mW for the whole block, and 40.7 and
-  197.2 mW with the late change). The three that wait for the top and the
-  late change stand in `signoff/pending` with run 28's figures.
+  197.2 mW with the late change). All four are met: 29.46 mW (run 32),
+  153.35 mW (run 35), 30.27 mW (run 36) and 156.60 mW (run 37).
 - The RTL has the clock gates of the register banks chosen from release 1.1's
   power breakdown (Largs-IDWT Specification, sections 4.3 and 8.3): 147 in
   each partition and 192 in the top. Each level's gates had an independent
@@ -83,20 +86,52 @@ Release 1.2, for power, is in progress and not declared.
   bench's workload reads 457.83 Msamples/s (204,054 cycles).
 - The partition of release 1.2 is run 32, built from synthesis to GDS at
   commit edf7f16's flow (record "Partition with bank clock gates"). Its
-  route fix stage ends with a hold round on the extracted parasitics, which
-  holds run 30's 0.003 ns scan hop. Its whole `signoff run` gives SIGNOFF
-  PASS with 30 checks (lock, DRC, LVS, IR, slack, equivalence, gatesim,
-  mutants 86.7% and 85%, coverage 100%, goals and record among them): setup
-  +0.229 ns at the slow corner, hold +0.053 ns at the fast corner, power
-  29.46 mW.
-- The top has not been built on run 32's views with the mended RTL. Run 33
-  reached the clock tree stage (setup +0.148 ns, hold +0.100 ns), and its
-  global route was stopped after 240 rounds with its overflow not closed
-  (record "Partition with bank clock gates"). The late change has not been
-  made on the new partition.
+  whole `signoff run` gives SIGNOFF PASS with 30 checks: setup +0.229 ns at
+  the slow corner, hold +0.053 ns at the fast corner, power 29.46 mW.
+- The top of release 1.2 is run 35, built from its floorplan to GDS on run
+  32's views at commit cb7f04a's flow, with the register block's read path
+  east of the channel's foot (record "Top on the release 1.2 partition").
+  Global route closed with no overflow. Its whole `signoff run` gives
+  SIGNOFF PASS with 30 checks (DRC, LVS, IR, equivalence, gatesim, mutants
+  86.7% and 95%, coverage, levels and goals among them): setup +0.238 ns at
+  the slow corner, hold +0.042 ns at the fast corner, power 153.35 mW.
+- Flat timing across the four partitions passes in both modes (setup +0.228
+  ns at the slow corner, hold +0.042 ns at the fast corner), and so does the
+  scan shift simulation through all 8 top chains (32,642 registers). The
+  project's clock report fails (Open). The hand-off views of the frozen
+  design were rebuilt from run 35 by `make handoff-frozen HANDOFF_RUN=35`
+  at commit e71e00c, with the top's Liberty on the platform's cells.
+- The late change is run 36, on run 32's partition. Its whole `signoff run`
+  gives SIGNOFF FAIL: one clock pin at 156 ps at the typical corner, and
+  5.03% of the cells added against 5.0% (Open). Its frozen check failed on
+  three diode names, which the list of frozen changes now leaves out. The
+  ECO top is run 37. Its whole `signoff run` gives SIGNOFF FAIL on its
+  levels check, which reads the ECO partition's verdict; its size,
+  equivalence and gatesim checks failed for want of the patched top's
+  netlist, which the run was started without, and pass in a run of their
+  own on it (`signoff run --only size,equiv,gatesim`). Flat timing across
+  the four ECO partitions passes in both modes (setup +0.200 ns, hold
+  +0.042 ns).
 
 ## Open
 
+- The project's clock report fails at the slow and typical corners in both
+  modes (run 35). One top tree net runs from `clkbuf_6_59__f_clock_trunk` at
+  x = 2,490 um to four leaf buffers at x = 1,177 to 1,414 um, whose inputs
+  read 0.556 ns at the slow corner and 0.446 ns at the typical corner
+  against 0.40 ns. Inside each partition `clkbuf_5_31_0_clk_regs` drives
+  `clkload9` and a leaf buffer at 0.500 ns at the slow corner, in the
+  partition's own timing too (run 32). With the ECO partitions 40 pins are
+  over at the slow corner. The sign-off command's clock and electrical
+  checks pass on both levels, so these stand in `signoff/pending` under the
+  script's key.
+- The late change on the gated partition (run 36) adds 5.03% of its cells
+  by the command's count and 5.12% by `scripts/eco_cells.py`, against 5.0%.
+  The partition has about 4,900 cells fewer than release 1.1's, and the
+  same cones take 1,883 cells. One of its clock pins reads 156 ps at the
+  typical corner against 150 ps. Both stand in `signoff/pending`.
+- Release 1.2 has not had its clean-checkout `make signoff` or its
+  `--release` verdicts, and is not declared.
 - The release bars fail on the ECO partition's draw by the top's bench alone
   (83.3%, survivors 3, 10, 15, 18 and 23) and so on the ECO top's levels
   check. Survivors 18 and 10 cannot be caught at the top's ports (Largs-IDWT
@@ -104,10 +139,11 @@ Release 1.2, for power, is in progress and not declared.
 - tool: The sign-off command runs its mutant proofs and set-aside analyses
   under fixed CPU limits (20 s, and 65 and 66 s for the analyses of the two
   tops) that `patience` does not change, although its help says that
-  patience multiplies every tool's time-out. On the ECO partition, mutant 15's
-  analysis stopped at 20 s without a verdict at patience 2 and 8, where the
-  partition's release run proved it in 2.11 s, so 15 stays a survivor at the
-  release (record "Release 1.1 timing paths and mutant 15").
+  patience multiplies every tool's time-out. In release 1.1's ECO runs,
+  mutant 15's analysis stopped at 20 s without a verdict at patience 2 and 8
+  (record "Release 1.1 timing paths and mutant 15"). Tried again in run 36,
+  on release 1.2's ECO partition, it was set aside as equivalent within the
+  limit; the limit itself is unchanged.
 - Hazard H6 (Largs-IDWT Design Review). A stop after a damaged frame's end
   costs the next frame too (Largs-IDWT Interface, section 15).
 - Release 1.1's partition setup margin is +0.080 ns, short of the 0.10 ns
@@ -116,17 +152,13 @@ Release 1.2, for power, is in progress and not declared.
   register access met by a core reset can be acknowledged and lost, and quads
   stop for 4 or 5 cycles inside a row after the merger restarts a plane. Its
   top Liberty was written with the kit's later cell revision (Largs-IDWT
-  Integration Notes, section 10), and the top's views are written with the
-  platform's cells from the next top build on.
-- The top's global route on run 32's views and the mended RTL overflows in
-  the south band under the register port's pins, just west of the foot of
-  the channel between the lower partitions (x = 1400 to 1600 um, y = 0 to
-  30 um), where release 1.1's route also needed rounds that gave up the wide
-  rule on the band's clock nets. A side run of 10 rounds left 203
-  edges of overflow there; 31 delay buffers of the register port clock now
-  stand at the channel's foot, since the partition's latency rose by about
-  0.7 ns. The top's tap search now takes 0.19 ns a chain stage, as run 31
-  measured, which no routed top has run yet.
+  Integration Notes, section 10); release 1.2's hand-off views (run 35) take
+  the platform's cells.
+- The partition's latency rose by about 0.7 ns in release 1.2, so the
+  latency balance puts 31 delay buffers on the register port clock and
+  16 at the head of the strip's tree (run 35). Each register port
+  input then needs a delay cell for hold, since the early and late derates
+  of 5.07 ns of latency are about 0.48 ns apart at the slow corner.
 - The partitions' own output pauses 2 or 4 cycles at a time with `pix_ready`
   at 1 in the rows where all three levels take input, 50 to 143 times in each
   run of the restart bench and about 880 to 900 times on the workload. The
@@ -137,11 +169,10 @@ Release 1.2, for power, is in progress and not declared.
   moves with the phase. The merger change alone failed it (5 against 4
   edges), and so does release 1.1's RTL with the bench clock at 8.410 or
   8.420 ns. With both mends it passes.
-- Release 1.1's top setup margin is +0.229 ns (+0.500 ns in run 24). Its flow
-  set no layer RC, so its estimates took about 0.09 fF/um against 0.16 to
-  0.20 in extraction, and route repair's first extraction read -2.815 ns (run
-  27). The top flow now takes the platform's layer values with sign-off's
-  scaling (commit 3184b4f), which no routed top has run yet.
+- Release 1.1's top flow set no layer RC, so route repair's first
+  extraction read -2.815 ns (run 27). With the platform's layer values and
+  sign-off's scaling (commit 3184b4f), run 35's first extraction read
+  +0.318 ns, within 0.08 ns of its final database.
 - The partition's clock latency at the slow corner rose from about 1.7 to
   2.4 ns mean with its 152 gates (runs 30 and 32), which the top takes from the
   partition's views. Its starting utilization is 54.14% in the frozen
