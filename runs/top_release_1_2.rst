@@ -224,5 +224,6 @@ Not run
 The ECO partition was not run again with its clock pin mended or with fewer
 fanout buffers, and the top's and the partitions' clock nets over the slew
 limit were not mended. Release 1.2 has had no clean-checkout ``make
-signoff`` and no ``--release`` verdicts. The ECO's hand-off views were not
-rebuilt.
+signoff`` and no ``--release`` verdicts. The ECO's hand-off views were
+built by ``make handoff-eco HANDOFF_RUN=37`` at commit b75cfd1, from the
+ECO partition that has not passed sign-off.

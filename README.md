@@ -100,7 +100,9 @@ Release 1.2, for power, is in progress and not declared.
   scan shift simulation through all 8 top chains (32,642 registers). The
   project's clock report fails (Open). The hand-off views of the frozen
   design were rebuilt from run 35 by `make handoff-frozen HANDOFF_RUN=35`
-  at commit e71e00c, with the top's Liberty on the platform's cells.
+  at commit e71e00c, with the top's Liberty on the platform's cells, and
+  those of the ECO from run 37 by `make handoff-eco HANDOFF_RUN=37` at
+  commit b75cfd1, from an ECO partition that has not passed sign-off.
 - The late change is run 36, on run 32's partition. Its whole `signoff run`
   gives SIGNOFF FAIL: one clock pin at 156 ps at the typical corner, and
   5.03% of the cells added against 5.0% (Open). Its frozen check failed on
