@@ -195,8 +195,11 @@ overflow). The project's clock report fails::
 
 Four of the pins are the inputs of leaf buffers at x = 1,177 to 1,414 um in
 the strip, driven by ``clkbuf_6_59__f_clock_trunk`` at x = 2,490 um (0.556 ns
-at the slow corner, 0.446 ns at the typical). The node stands there from
-the clock tree stage on. The other eight are two
+at the slow corner, 0.446 ns at the typical). The node and its parent
+(``clkbuf_5_29_0_clock_trunk``, x = 2,629 um) stand there from the clock
+tree stage on, and the top's implementation constraints carry no
+clock-path slew limit, so neither the tree's repair nor route repair saw
+the net. The other eight are two
 pins in each partition, ``clkload9`` and a leaf buffer driven by
 ``clkbuf_5_31_0_clk_regs`` (0.500 ns), which the partition's own timing of
 run 32 reads the same; the partition's sign-off holds only register clock

@@ -124,9 +124,12 @@ Release 1.2, for power, is in progress and not declared.
   against 0.40 ns. Inside each partition `clkbuf_5_31_0_clk_regs` drives
   `clkload9` and a leaf buffer at 0.500 ns at the slow corner, in the
   partition's own timing too (run 32). With the ECO partitions 40 pins are
-  over at the slow corner. The sign-off command's clock and electrical
-  checks pass on both levels, so these stand in `signoff/pending` under the
-  script's key.
+  over at the slow corner. The top's tree node and its parent stand at
+  x = 2,490 to 2,629 um from the clock tree stage on, and the top's
+  implementation constraints carry no clock-path slew limit, so no repair
+  saw the net; the partition's do, and its net was not repaired either. The
+  sign-off command's clock and electrical checks pass on both levels, so
+  these stand in `signoff/pending` under the script's key.
 - The late change on the gated partition (run 36) adds 5.03% of its cells
   by the command's count and 5.12% by `scripts/eco_cells.py`, against 5.0%.
   The partition has about 4,900 cells fewer than release 1.1's, and the
