@@ -70,8 +70,7 @@ proc unit_members {block patterns} {
 # Band regions
 # A fence in the south band's rows, sized at the region density, holds a
 # unit's cells. It spans the band's rows up to the partitions' keep-out and
-# runs from x_edge to the west or to the east; the procedure returns its
-# other end.
+# runs from x_edge to the west or to the east.
 proc band_region {name patterns x_edge side} {
     global block band_north band_south macro_keepout region_density
     set members {}
@@ -112,7 +111,6 @@ proc band_region {name patterns x_edge side} {
     }
     puts [format "%s region  %d cells  %.0f um2  x %.1f to %.1f  y %.1f to %.1f" $name \
         [llength $members] [expr {$area / [$block getDbUnitsPerMicron] ** 2}] $x_west $x_east $band_south $band_top]
-    return [expr {$side eq "west" ? $x_west : $x_east}]
 }
 
 # Register region
