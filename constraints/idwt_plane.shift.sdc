@@ -14,7 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Clock tree slew
 # The cells' own limit (2.5 ns at the slow corner) would let a clock edge
 # degrade unseen, so every pin of the tree, clock gates included, is held to
-# the top's 0.40 ns.
+# the top's 0.40 ns. OpenSTA's slew checks leave this limit out at clock
+# pins, so the project's clock report measures it at each corner and mode.
 set_max_transition -clock_path 0.40 [all_clocks]
 
 # On-chip variation

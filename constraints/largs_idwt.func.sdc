@@ -19,9 +19,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Clock tree slew
 # The cells' own limit (2.5 ns at the slow corner) would let a clock edge
 # degrade unseen, so every pin of both trees, the partitions' included, is
-# held to 0.40 ns. At the slow corner the partitions' trees reach 0.325 ns
-# and the top's 0.206 ns (run 25), which leaves 0.075 ns of margin. Run 24's
-# tree had two link sender clock gates at 0.456 and 0.450 ns.
+# held to 0.40 ns. OpenSTA's slew checks leave this limit out at clock pins,
+# so the project's clock report measures it at each corner and mode.
 set_max_transition -clock_path 0.40 [all_clocks]
 
 # On-chip variation

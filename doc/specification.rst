@@ -1948,15 +1948,14 @@ Register             Bits   Contents
 ===================  =====  ======================================================
 
 Stage 2 adds the high partial product shifted by 11 bits, the low one shifted
-by 3 bits and the offset in one carry-save row, with the rounding constant 64 in
-a zero bit of the high product and ``offset_negative`` as the carry in. Since
-q x s lies within 2^31 in magnitude, the sum fits in 35 bits. Its bits 19 to 0
-form one carry chain, and bits 34 to 20 are summed for both values of the carry
-out of bit 19 and selected by it, so that no chain is longer than the frozen
-sum's. The ECO's synthesis maps the carries to a parallel-prefix tree and maps
-for least delay, since ABC's stock mapping turned this sum into ripple chains
-0.9 ns deeper than the frozen stage 2 at the slow corner (run record "Partition
-late change as an ECO"). Bits 34 to 7 go to the saturation of the frozen design. Each of the three
+by 3 bits and the offset in one carry-save row, with the rounding constant 64
+in a zero bit of the high product and ``offset_negative`` as the carry in.
+Since q x s lies within 2^31 in magnitude, the sum fits in 35 bits, and one
+adder completes it from the carry-save row. The ECO's synthesis maps the
+carries to a parallel-prefix tree and maps for least delay, since ABC's stock
+mapping turned this sum into ripple chains 0.9 ns deeper than the frozen
+stage 2 at the slow corner (run record "Partition late change as an ECO").
+Bits 34 to 7 go to the saturation of the frozen design. Each of the three
 dequantizers gains 22 registers, and its stage 2 logic is replaced.
 
 The RTL, model and test changes are patches that ``make eco-test`` applies to a

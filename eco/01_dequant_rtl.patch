@@ -48,7 +48,7 @@
          end
      end
  
-@@ -51,13 +65,26 @@
+@@ -51,13 +65,21 @@
      // Stage 2: sum, round, saturate
      // ------------------------------------------------------------------------
  
@@ -61,18 +61,13 @@
 -                                         rounded[15:0];
 +    // The sum is in 1/128 of the level's unit, so the product moves up by
 +    // three bits and the rounding constant 64 fills a zero bit of the high
-+    // product. A carry-save row takes the offset, and the upper 15 bits are
-+    // summed for both carries out of bit 19, so that no carry chain of stage
-+    // 2 is longer than the frozen one.
++    // product. A carry-save row takes the offset ahead of a single sum.
 +    wire        [34:0] term_high      = {product_high, 11'd64};
 +    wire        [34:0] term_low       = {{8{product_low[23]}}, product_low, 3'd0};
 +    wire        [34:0] term_step      = {{17{offset_negative}}, offset};
 +    wire        [34:0] save_sum       = term_high ^ term_low ^ term_step;
 +    wire        [34:0] save_carry     = (term_high & term_low) | (term_high & term_step) | (term_low & term_step);
-+    wire        [20:0] sum_low        = save_sum[19:0] + {save_carry[18:0], offset_negative};
-+    wire        [14:0] sum_high       = save_sum[34:20] + save_carry[33:19];
-+    wire        [14:0] sum_high_carry = save_sum[34:20] + save_carry[33:19] + 15'd1;
-+    wire signed [34:0] sum            = {sum_low[20] ? sum_high_carry : sum_high, sum_low[19:0]};
++    wire signed [34:0] sum            = save_sum + {save_carry[33:0], offset_negative};
 +    wire signed [27:0] rounded        = sum[34:7];
 +    wire               above          = ~rounded[27] & (|rounded[26:15]);
 +    wire               below          = rounded[27] & ~(&rounded[26:15]);

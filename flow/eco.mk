@@ -152,7 +152,10 @@ eco-test: eco-bench eco-frozen-cases eco-selftest
 # stage 2 missed setup by 0.597 ns in the ECO with the stock ripple carry and
 # ABC script, whose &nf mapping meets its own target with ripple chains; the
 # dequantizer alone at the slow corner read 5.94 ns so, 5.13 ns with the
-# Sklansky map and 4.22 ns with both (frozen: 5.02 ns). ABC's buffer command
+# Sklansky map and 4.22 ns with both (frozen: 5.02 ns). With both, one sum
+# after the carry-save row reads 4.05 ns and takes 119 cells fewer than a
+# sum split at bit 20 and selected by its carry (4.36 ns, read the same way
+# with a 10 fF load on each output). ABC's buffer command
 # stops on a dangling node of the plane scheduler, so the script ends with
 # the mapping. The two settings are in this file, so it is an input of the
 # partition's stamp.

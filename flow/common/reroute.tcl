@@ -71,6 +71,141 @@ proc hold_round {margin database spef_base antenna_report fill_cells route_argum
         }
     }
     antenna_rounds 3 sg13g2_antennanp 30 $fill_cells $antenna_report $route_arguments
+    antenna_gates $antenna_report $fill_cells $route_arguments
     write_db $database
     return $added
+}
+
+# Antenna gates
+# A diode protects a layer only where the router joins it at or below that
+# layer. In run 38 one fanout buffer's input kept a Metal2 ratio of 206
+# against 200 through five rounds, each of which added a diode that the
+# router joined above Metal2. Each input still over the ratio after the
+# diode rounds takes the next stronger cell of its kind, whose larger gate
+# area lowers every ratio of that pin, and its nets are routed again.
+# Returns the number of antenna nets left.
+proc antenna_gates {antenna_report fill_cells route_arguments} {
+    if {![check_antennas -report_file $antenna_report]} {
+        return 0
+    }
+    set report [open $antenna_report]
+    set lines [split [read $report] \n]
+    close $report
+    set block [ord::get_db_block]
+    set failing {}
+    set current ""
+    foreach line $lines {
+        if {[regexp {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> name master]} {
+            set current $name
+        } elseif {[string match *VIOLATED* $line] && $current ne ""} {
+            dict set failing $current 1
+        }
+    }
+    set masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] { $master getName }]
+    set sized {}
+    foreach name [dict keys $failing] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "antenna gates: no instance $name"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+        set stronger {}
+        foreach candidate $masters {
+            if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> candidate_size] && $candidate_size > $size
+                    && ($stronger eq "" || $candidate_size < [lindex $stronger 1])} {
+                set stronger [list $candidate $candidate_size]
+            }
+        }
+        if {$stronger ne ""} {
+            lappend sized $inst [lindex $stronger 0]
+        }
+    }
+    if {![llength $sized]} {
+        return [check_antennas -report_file $antenna_report]
+    }
+    reroute_round {
+        foreach {inst master} $sized {
+            puts "antenna gates: [$inst getName] [[$inst getMaster] getName] -> $master"
+            $inst setPlacementStatus PLACED
+            replace_cell [$inst getName] $master
+        }
+        detailed_placement
+    } $fill_cells $route_arguments
+    return [check_antennas -report_file $antenna_report]
+}
+
+# ============================================================================
+# Clock drivers on extracted parasitics
+# ============================================================================
+
+# Placement estimates put a clock net's wire well under its routed
+# capacitance, so a tree net that met the clock-path slew limit at the tree
+# stage can miss it once routed (a partition branch read 0.500 ns at the slow
+# corner against 0.40). Each clock net with a load over its target takes the
+# smallest stronger cell of its driver's kind that meets every target on the
+# same parasitics, or the strongest if none does. Register clock pins have
+# their own target, kept below sign-off's 150 ps at the typical corner (the
+# typical slew there reads about 0.59 of the slow one). Returns the sized
+# instances' names.
+proc size_clock_drivers {tree_target register_target dont_use} {
+    set register_pins [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[string match sg13g2_* [[[$pin instance] cell] name]]} {
+            dict set register_pins [get_full_name $pin] 1
+        }
+    }
+    set masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] { $master getName }]
+    set sized {}
+    foreach net [get_nets *] {
+        if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[$pin is_driver]} {
+                set driver $pin
+            } elseif {[$pin is_load]} {
+                set name [get_full_name $pin]
+                lappend loads $pin [expr {[dict exists $register_pins $name] ? $register_target : $tree_target}]
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        set over [clock_load_overshoot $loads]
+        if {$over <= 0.0} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+        set candidates {}
+        foreach candidate $masters {
+            if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> candidate_size] && $candidate_size > $size
+                    && $candidate ni $dont_use} {
+                lappend candidates [list $candidate $candidate_size]
+            }
+        }
+        if {![llength $candidates]} continue
+        set before $over
+        foreach candidate [lsort -integer -index 1 $candidates] {
+            replace_cell [$driver instance] [lindex $candidate 0]
+            set over [clock_load_overshoot $loads]
+            if {$over <= 0.0} break
+        }
+        puts [format "clock driver %s %s -> %s, worst load %+.3f ns to %+.3f ns against its target" \
+            [$inst getName] $master [lindex $candidate 0] $before $over]
+        lappend sized [$inst getName]
+    }
+    return $sized
+}
+
+# Worst slew over target among a list of pins and their targets
+proc clock_load_overshoot {loads} {
+    set worst -1e9
+    foreach {pin target} $loads {
+        set slew [get_property $pin slew_max]
+        if {$slew - $target > $worst} {
+            set worst [expr {$slew - $target}]
+        }
+    }
+    return $worst
 }

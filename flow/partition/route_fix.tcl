@@ -116,6 +116,16 @@ foreach net [get_nets *] {
 }
 puts "route fix: [dict size $resized] drivers sized up for capacitance"
 
+# Clock drivers over their slew targets on the extracted parasitics. The
+# targets leave 0.04 ns below the clock-path limit of 0.40 ns and keep
+# register clock pins below 0.23 ns at the slow corner, since the reroute
+# below moves every clock wire.
+set clock_sized [size_clock_drivers 0.36 0.23 $dont_use_cells]
+foreach name $clock_sized {
+    dict unset resized [get_cells $name]
+}
+puts "route fix: [llength $clock_sized] clock drivers sized up for slew"
+
 # Every signal wire goes, and all nets are routed afresh on new guides, as
 # in the route repair stage. With the other wires kept, the global router
 # stopped here (GRT-0703), so the changed nets can't be routed alone.
@@ -169,6 +179,7 @@ set route_arguments [list -output_drc $build_dir/route_fix_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/route_fix_antennas.rpt $route_arguments
+antenna_gates $build_dir/route_fix_antennas.rpt $fill_cells $route_arguments
 
 # Hold round
 # The hold repair above works on placement estimates. In run 30 a level-1
@@ -195,6 +206,7 @@ foreach label {"setup WNS slow (ns)" "setup TNS slow (ns)" "hold WNS fast (ns)" 
     puts $report [format "%-28s %10.3f %10.3f" $label $before $after]
 }
 puts $report [format "%-28s %10d" "delay-only buffers removed" [llength $delay_buffers]]
+puts $report [format "%-28s %10d" "clock drivers sized" [llength $clock_sized]]
 puts $report [format "%-28s %10d" "nets changed" [llength $changed_nets]]
 puts $report [format "%-28s %10d" "hold round cells" [llength $hold_buffers]]
 puts $report [format "%-28s %10d" "router markers" $router_markers]

@@ -56,6 +56,14 @@ foreach cell [dict keys $drivers] {
     lappend resized [sta::sta_to_db_inst [get_cells $cell]]
 }
 
+# Clock drivers over their slew targets on the extracted parasitics, with
+# the partition's route fix targets, since the reroute below moves every
+# clock wire. In run 36 a level-1 register's clock pin, on a branch net of
+# the frozen tree, went from 148 to 156 ps at the typical corner so.
+foreach name [size_clock_drivers 0.36 0.23 $dont_use_cells] {
+    lappend resized [$block findInst $name]
+}
+
 # New nets over the fanout limit of 8 (the frozen design has none) drive
 # their loads through buffers, each taking up to 8 loads nearest to each
 # other, placed at their middle. The first sign-off run of the ECO found 29
@@ -157,6 +165,7 @@ detailed_route {*}$route_arguments
 set diode_cell     sg13g2_antennanp
 set antenna_margin 30
 set antennas [antenna_rounds 3 $diode_cell $antenna_margin $fill_cells $build_dir/eco_fix_antennas.rpt $route_arguments]
+set antennas [antenna_gates $build_dir/eco_fix_antennas.rpt $fill_cells $route_arguments]
 
 # Hold round
 # The full reroute above moves the clock and scan wires of frozen cells as

@@ -402,6 +402,62 @@ dict for {plane inst} $partitions {
 }
 
 # ============================================================================
+# Long tree nets
+# ============================================================================
+
+# The tree builder can leave a node far from its loads, and no repair of the
+# flow holds clock pins to the clock-path limit of the constraints. A tree
+# net over that limit on the placement estimates gets a buffer at the middle
+# of its loads and repeaters back to its driver, one every buffer distance,
+# along a path that crosses no macro where there is one.
+set tree_slew_limit 0.40
+set long_nets 0
+estimate_parasitics -placement
+foreach net [get_nets -quiet clknet_*] {
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[$pin is_driver]} {
+            set driver $pin
+        } elseif {[$pin is_load]} {
+            lappend loads $pin
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver eq "" || $worst <= $tree_slew_limit} continue
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set middle_x [expr {round(double($sum_x) / [llength $loads])}]
+    set middle_y [expr {round(double($sum_y) / [llength $loads])}]
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
+    set corner [branch_corner $driver_x $driver_y $middle_x $middle_y]
+    if {![llength $corner]} {
+        set corner [list $middle_x $driver_y]
+    }
+    set length [to_microns [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]]
+    set stages [expr {max(1, int(ceil($length / $buffer_distance)))}]
+    set net_name [get_full_name $net]
+    set load_pins $loads
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        lassign [along $driver_x $driver_y $corner $middle_x $middle_y [expr {double($stage) / $stages}]] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $load_pins \
+            -location [list [to_microns $x] [to_microns $y]] -buffer_name clock_long_driver -net_name clock_long]
+        set load_pins [get_pins [get_full_name $buffer]/A]
+    }
+    puts [format "long tree net %s: %.3f ns at %d loads, %.0f um from its driver, %d buffers" \
+        $net_name $worst [llength $loads] $length $stages]
+    incr long_nets
+}
+estimate_parasitics -placement
+puts "long tree nets: $long_nets"
+
+# ============================================================================
 # Latency balance
 # ============================================================================
 

@@ -57,6 +57,13 @@ dict for {cell names} $electrical_drivers {
     dict set electrical_terms [lindex $names 1] [net_terms [lindex $names 1]]
 }
 
+# Clock drivers over their slew targets on the extracted parasitics, with
+# the partition's targets: 0.04 ns below the clock-path limit, and register
+# clock pins below 0.23 ns at the slow corner, since every wire is routed
+# again below.
+set clock_sized [size_clock_drivers 0.36 0.23 $dont_use_cells]
+puts "clock drivers: [llength $clock_sized] sized up for slew"
+
 # The repair works on the extracted parasitics. On placement estimates it
 # saw 7 hold misses where extraction showed 207 at the fast corner, since
 # the top's long channel and clock wires come out slower than estimated. A
