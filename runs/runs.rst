@@ -53,6 +53,11 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 35   largs_idwt, read path east  GDS             +0.238          0               +0.042 fast                       0         clean      562,435 um2    Top on the release 1.2 partition
 36   idwt_plane, late change     GDS (ECO)       +0.201          0               +0.051 fast                       0         clean      828,107 um2    Top on the release 1.2 partition
 37   largs_idwt, ECO views       GDS (ECO)       +0.238          0               +0.042 fast                       0         clean      562,435 um2    Top on the release 1.2 partition
+38   idwt_plane, clock drivers   GDS             +0.319 (flow)   0               +0.050 fast (flow)                0         1 antenna  not read       Clock slew and the late change's cell count
+39   idwt_plane, antenna gate    GDS             +0.318          0               +0.050 fast                       0         clean      811,171 um2    Clock slew and the late change's cell count
+40   largs_idwt, long tree net   GDS             +0.237          0               +0.016 fast                       0         clean      562,720 um2    Clock slew and the late change's cell count
+41   idwt_plane, one-sum ECO     GDS (ECO)       +0.274 (flow)   0               +0.052 fast (flow)                0         see note   see note       Clock slew and the late change's cell count
+42   largs_idwt, ECO views       GDS (ECO)       not run         not run         not run                           0         not run    not read       Clock slew and the late change's cell count
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -97,7 +102,10 @@ and the cost of the clock gates". ``signoff.csv`` is written by ``signoff run
 size, placement, routing, power, slack and bench checks on run 32's
 databases. Its top, ECO partition and ECO top rows are those of the whole
 runs 35, 36 and 37, with the ECO top's synthesized cell count from a record
-run of its size check on the patched top's netlist. The releases and what each closed are recorded in "Release
+run of its size check on the patched top's netlist. Runs 38 to 42 are recorded in "Clock slew and the late change's cell
+count". Run 39 ran in a side build, and its sign-off and run 40's with
+run 39's partition in a second checkout of commit 450534b; their rows of
+``signoff.csv`` are those runs'. The releases and what each closed are recorded in "Release
 history", and release 1.1's worst timing paths, the cause of the top's drop
 at its first routed extraction and ECO partition mutant 15 in "Release 1.1
 timing paths and mutant 15".

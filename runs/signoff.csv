@@ -1,48 +1,48 @@
 name,figure,value
 idwt_plane,bench_cycles,204054
 idwt_plane,bench_msps,457.83
-idwt_plane,cell_area_um2,811186
+idwt_plane,cell_area_um2,811171
 idwt_plane,core_area_um2,2.27112e+06
 idwt_plane,die_area_um2,2.29293e+06
 idwt_plane,excepted_endpoints,0
 idwt_plane,exceptions,4
-idwt_plane,hold_slack_ns,0.052551
+idwt_plane,hold_slack_ns,0.050385
 idwt_plane,period_ns,8.417
-idwt_plane,power_mw,29.4569
-idwt_plane,setup_slack_ns,0.228892
+idwt_plane,power_mw,29.4814
+idwt_plane,setup_slack_ns,0.317925
 idwt_plane,synth_cells,29261
-idwt_plane,timed_endpoints,37432
-idwt_plane,wire_length_um,2.19192e+06
+idwt_plane,timed_endpoints,37726
+idwt_plane,wire_length_um,2.192e+06
 idwt_plane_eco,bench_cycles,204054
 idwt_plane_eco,bench_msps,457.83
-idwt_plane_eco,cell_area_um2,828107
+idwt_plane_eco,cell_area_um2,826082
 idwt_plane_eco,core_area_um2,2.27112e+06
 idwt_plane_eco,die_area_um2,2.29293e+06
-idwt_plane_eco,eco_changed_cells_pct,5.03475
+idwt_plane_eco,eco_changed_cells_pct,4.52276
 idwt_plane_eco,excepted_endpoints,0
 idwt_plane_eco,exceptions,4
-idwt_plane_eco,hold_slack_ns,0.050989
+idwt_plane_eco,hold_slack_ns,0.051881
 idwt_plane_eco,period_ns,8.417
-idwt_plane_eco,power_mw,30.2689
-idwt_plane_eco,setup_slack_ns,0.200742
-idwt_plane_eco,synth_cells,39927
+idwt_plane_eco,power_mw,30.2379
+idwt_plane_eco,setup_slack_ns,0.273848
+idwt_plane_eco,synth_cells,39601
 idwt_plane_eco,timed_endpoints,38122
-idwt_plane_eco,wire_length_um,2.29525e+06
+idwt_plane_eco,wire_length_um,2.27372e+06
 largs_idwt,bench_cycles,204054
 largs_idwt,bench_msps,457.83
-largs_idwt,cell_area_um2,562435
+largs_idwt,cell_area_um2,562720
 largs_idwt,core_area_um2,1.06267e+07
 largs_idwt,die_area_um2,1.06812e+07
 largs_idwt,excepted_endpoints,178
 largs_idwt,exceptions,13
-largs_idwt,hold_slack_ns,0.04199
+largs_idwt,hold_slack_ns,0.015801
 largs_idwt,max_delays_ns,8.4
 largs_idwt,period_ns,8.417
-largs_idwt,power_mw,153.35
-largs_idwt,setup_slack_ns,0.237954
+largs_idwt,power_mw,153.503
+largs_idwt,setup_slack_ns,0.236597
 largs_idwt,synth_cells,17535
 largs_idwt,timed_endpoints,26094
-largs_idwt,wire_length_um,1.89762e+06
+largs_idwt,wire_length_um,1.90352e+06
 largs_idwt_eco,bench_cycles,204054
 largs_idwt_eco,bench_msps,457.83
 largs_idwt_eco,cell_area_um2,562435

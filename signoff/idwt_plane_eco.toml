@@ -68,43 +68,43 @@ plusargs  = ["+case=small +plane=0 +cases=build/eco/source/tests/cases",
 # receiver and level 1 far from the dequantizers. make eco-partition lists
 # them in frozen_changes.txt, and each must match a change, so the list
 # follows the database. scripts/frozen_except.py writes the list from that
-# file. This one is run 20's, and run 24's changes give the same 120 entries.
+# file. This one is run 41's, from its 642 frozen changes.
 [frozen]
 start  = "build/partition/final.odb"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
 except = ["g_decoder*u_dequant.cell_*", "fanout18296", "fanout18297", "fanout18298",
           "fanout18299", "fanout18300", "fanout18301", "fanout18302",
           "fanout18303", "fanout18304", "fanout18305", "fanout18306",
-          "fanout18307", "fanout18781", "fanout18872", "fanout19567",
-          "fanout19643", "fanout19799", "fanout19815", "fanout20236",
-          "fanout20331", "fanout20332", "fanout20502", "fanout20506",
-          "fanout20764", "fanout20894", "fanout21244", "fanout21251",
-          "fanout21261", "fanout21267", "fanout21273", "fanout21279",
-          "fanout21285", "fanout21291", "fanout21341", "fanout21342",
-          "fanout21362", "fanout21389", "fanout21433", "fanout21434",
-          "fanout21435", "fanout21436", "fanout21510", "fanout21512",
-          "fanout21670", "fanout22161", "fanout22789", "g_band*1*.u_fifo.entry_data*65*_reg",
-          "g_band*1*.u_fifo.entry_data*81*_reg_24613", "g_band*6*.u_fifo.entry_data*49*_reg_23977", "g_band*6*.u_fifo.entry_data*87*_reg", "g_band*6*.u_fifo.entry_data*87*_reg_23948",
-          "g_band*7*.u_fifo.entry_data*34*_reg", "g_band*8*.u_fifo.cell_83", "g_band*8*.u_fifo.entry_data*87*_reg", "g_decoder*1*.u_decoder.cell_2118",
-          "g_decoder*2*.u_decoder.cell_1288", "g_decoder*2*.u_decoder.cell_1289", "g_decoder*2*.u_decoder.cell_1329", "g_decoder*2*.u_decoder.cell_1338",
-          "hold26504", "hold26986", "hold27103", "hold27944",
-          "hold28035", "hold28036", "hold28162", "hold28163",
-          "hold28198", "hold28199", "hold28200", "hold28232",
-          "hold28233", "hold28234", "hold28436", "hold28437",
-          "hold28438", "hold28439", "hold28440", "max_cap28408",
-          "rebuffer25927", "rebuffer26245", "rebuffer27413", "rebuffer27454",
-          "rebuffer27455", "rebuffer27503", "rebuffer27510", "rebuffer27545",
-          "rebuffer27595", "rebuffer27606", "rebuffer27689", "rebuffer27741",
-          "rebuffer27742", "rebuffer27743", "rebuffer27744", "rebuffer27772",
-          "rebuffer27773", "rebuffer27811", "rebuffer27812", "rebuffer27813",
-          "rebuffer27814", "rebuffer27876", "rebuffer27877", "rebuffer27878",
-          "rebuffer27885", "rebuffer27886", "u_level1_vertical.cell_765", "u_level1_vertical.cell_768",
-          "u_level1_vertical.cell_771", "u_level1_vertical.cell_790", "u_level1_vertical.out_sof_reg", "u_plane_cfg.request_data*0*_reg",
-          "u_plane_cfg.step_committed*152*_reg", "u_plane_sched.cell_11", "u_plane_sched.cell_16", "u_plane_sched.cell_18",
-          "u_plane_sched.cell_184", "u_plane_sched.cell_185", "u_plane_sched.cell_19", "u_plane_sched.cell_318",
-          "u_plane_sched.cell_373", "u_plane_sched.cell_419", "u_plane_sched.cell_420", "u_plane_sched.lead_state*2*_reg",
-          "u_plane_sched.level2_clock_enable_reg"]
-reason = "the late change replaces each dequantizer's stage 2 sum and sweeps its old gates and the repair buffers that fed only them (521 cells in run 24). The fix round moves 98 frozen cells by at most 19.2 um, 49 within 20 um of its fanout buffers and 49 beside the diodes of its antenna repair, and routes every net again. Outline, pins, ports, the SRAMs and the other 43,061 cells keep their places and masters."
+          "fanout18307", "fanout18872", "fanout19337", "fanout19427",
+          "fanout19564", "fanout19587", "fanout19615", "fanout19616",
+          "fanout19635", "fanout19643", "fanout19665", "fanout20236",
+          "fanout20328", "fanout20329", "fanout20502", "fanout20506",
+          "fanout20764", "fanout20880", "fanout21243", "fanout21244",
+          "fanout21261", "fanout21267", "fanout21273", "fanout21340",
+          "fanout21341", "fanout21342", "fanout21389", "fanout21433",
+          "fanout21434", "fanout21435", "fanout21436", "fanout22044",
+          "fanout22045", "fanout22618", "g_band*2*.u_fifo.entry_data*126*_reg", "g_band*2*.u_fifo.entry_data*62*_reg",
+          "g_band*5*.u_fifo.cell_32", "g_band*5*.u_fifo.cell_34", "g_band*5*.u_fifo.cell_94", "g_band*5*.u_fifo.entry_data*110*_reg",
+          "g_band*5*.u_fifo.entry_data*110*_reg_24068", "g_band*5*.u_fifo.entry_data*126*_reg_24179", "g_band*5*.u_fifo.entry_data*14*_reg_24163", "g_band*5*.u_fifo.entry_data*31*_reg",
+          "g_band*5*.u_fifo.entry_data*46*_reg", "g_band*5*.u_fifo.entry_data*62*_reg", "g_band*5*.u_fifo.entry_data*79*_reg_24083", "g_band*8*.u_fifo.cell_83",
+          "g_band*8*.u_fifo.entry_data*87*_reg", "g_decoder*1*.u_decoder.cell_2118", "g_decoder*2*.u_decoder.cell_1277", "g_decoder*2*.u_decoder.cell_1286",
+          "g_decoder*2*.u_decoder.cell_1287", "g_decoder*2*.u_decoder.cell_1288", "g_decoder*2*.u_decoder.cell_1321", "g_decoder*2*.u_decoder.cell_1338",
+          "hold26504", "hold26986", "hold27103", "hold28035",
+          "hold28036", "hold28162", "hold28163", "hold28198",
+          "hold28199", "hold28200", "hold28232", "hold28233",
+          "hold28234", "hold28442", "hold28443", "hold28444",
+          "rebuffer26169", "rebuffer26245", "rebuffer27413", "rebuffer27454",
+          "rebuffer27455", "rebuffer27461", "rebuffer27503", "rebuffer27510",
+          "rebuffer27545", "rebuffer27595", "rebuffer27606", "rebuffer27689",
+          "rebuffer27741", "rebuffer27742", "rebuffer27743", "rebuffer27744",
+          "rebuffer27772", "rebuffer27773", "rebuffer27811", "rebuffer27812",
+          "rebuffer27813", "rebuffer27814", "rebuffer27876", "rebuffer27877",
+          "rebuffer27878", "rebuffer27885", "rebuffer27886", "u_l1_e.u_macro_24972",
+          "u_l1_e.u_macro_24973", "u_l1_e.u_macro_24974", "u_l1_e.u_macro_25235", "u_l1_e.u_macro_25236",
+          "u_l1_e.u_macro_25299", "u_l1_e.u_macro_25300", "u_l1_e.u_macro_25301", "u_level1_vertical.cell_534",
+          "u_level1_vertical.cell_768", "u_level1_vertical.cell_790", "u_pix_out.cell_21", "u_pix_out.cell_8",
+          "u_plane_cfg.request_data*0*_reg", "u_plane_cfg.step_committed*152*_reg"]
+reason = "the late change replaces each dequantizer's stage 2 sum and sweeps its old gates and the repair buffers that fed only them (534 cells in run 41). The fix round moves frozen cells beside its fanout buffers, its sized clock driver and the diodes of its antenna repair, and routes every net again. Outline, pins, ports, the SRAMs and the other frozen cells keep their places and masters."
 
 # ============================================================================
 # ECO targets

@@ -9,11 +9,11 @@ and delivers one 2x2 Bayer quad a cycle to the debayer. Four hardened
 SRAMs), which holds the stream parser, the substream buffer, the links, the
 quad merger and the register port.
 
-![Routed top, run 35](runs/largs_idwt_routed.png)
+![Routed top, run 40](runs/largs_idwt_routed.png)
 
-The routed top of release 1.2 (run 35) with its four partitions, drawn from
-its GDS. The routed partition of release 1.2, with its bank clock gates
-(run 32), is in `runs/idwt_plane_routed.png`. The routed congestion maps
+The routed top of release 1.2 (run 40) with its four partitions (run 39),
+drawn from its GDS. The routed partition (run 39) is in
+`runs/idwt_plane_routed.png`. The routed congestion maps
 `runs/largs_idwt_routed_congestion.png` and
 `runs/idwt_plane_routed_congestion.png` are runs 35's and 32's. Release
 1.1's pictures stand at commit 8466b71.
@@ -31,24 +31,24 @@ on extracted parasitics unless the row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.229 ns at the slow corner, hold WNS +0.053 ns at the fast corner, both modes | `signoff run`, run 32, a6cba50 |
-| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.238 ns at the slow corner, hold WNS +0.042 ns at the fast corner, both modes | `signoff run`, run 35, e71e00c |
-| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.228 ns at the slow corner, hold +0.042 ns at the fast corner, both modes | `make flat-timing`, run 35, 6d66ef1 |
-| Flat timing, four ECO partitions | the same | setup +0.200 ns at the slow corner, hold +0.042 ns at the fast corner, both modes | `make flat-timing-eco`, run 37, 6d66ef1 |
-| Clock tree slew | at most 0.40 ns at every clock pin, each corner and mode | missed: 0.556 ns at the slow corner (12 pins, 40 with the ECO partitions), 0.446 ns at the typical corner (4 pins), 0.370 ns at the fast corner | `make clock-report`, runs 35 and 37, 6d66ef1 (Open) |
-| Output rate | at least 425 Msamples/s | 457.83 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 35 sign-off, e71e00c |
+| Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.318 ns at the slow corner, hold WNS +0.050 ns at the fast corner, both modes | `signoff run`, run 39, 450534b |
+| Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.237 ns at the slow corner, hold WNS +0.016 ns at the fast corner, both modes | `signoff run`, run 40, 450534b |
+| Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.237 ns at the slow corner, hold +0.016 ns at the fast corner, both modes | flat timing script, runs 39 and 40, 450534b |
+| Flat timing, four ECO partitions | the same | not run on run 41; run 37's figures (+0.200 ns, +0.042 ns) stand for the old ECO | (Open) |
+| Clock tree slew | at most 0.40 ns at every clock pin, each corner and mode | 0.383 ns at the slow corner (`u_plane*/clkload9/A`), 0.314 ns at the typical corner, all six sessions pass | clock report script, runs 39 and 40, 450534b |
+| Output rate | at least 425 Msamples/s | 457.83 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 40 sign-off, 450534b |
 | Partition starting utilization | 56%, outline fixed at RTL freeze | 54.14% in the frozen outline (die 1675.68 x 1368.36 um), below the target, since the gated banks lost their enable multiplexers | partition floorplan check, run 32, a6cba50 |
 | Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 35, 6d66ef1 |
-| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 32, a6cba50 |
-| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 35, e71e00c |
-| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.07%, top 0.10% (each within its share) | `signoff run`, runs 32 and 35 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains (6,765 registers) and all 8 top chains (32,642 registers) | `make scan-shift-partition scan-shift-top`, runs 32 and 35 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | missed: 5.03% of cells added by the command's count (1,956 of 38,760), 5.12% by `scripts/eco_cells.py`; outline and pins kept; setup +0.201 ns, hold +0.051 ns, equivalence and gate simulation pass | `signoff run` and `make eco-count`, run 36, 6d66ef1 (Open) |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS, 30 checks (run 32); top SIGNOFF PASS, 30 checks (run 35); ECO partition SIGNOFF FAIL on one clock pin and the cell count (run 36); ECO top SIGNOFF FAIL on the ECO partition's verdict (run 37) | `signoff run`, runs 32 to 37 |
+| Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 39, 450534b |
+| Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 40, 450534b |
+| Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.07%, top 0.10% (each within its share) | `signoff run`, runs 39 and 40 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains and all 8 top chains | scan shift script, runs 39 and 40 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.52% of cells by the command's count, 4.58% by `scripts/eco_cells.py`; outline and pins kept; setup +0.274 ns, hold +0.052 ns, equivalence and gate simulation pass; made on run 38, the frozen partition before its antenna gate | `signoff run`, run 41, 450534b |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS, 29 checks (run 39); top SIGNOFF PASS, 30 checks (run 40); ECO partition: every check passes, and the whole run failed only on its three pending rows, which nothing failed under and which are now removed (run 41, no whole run since); ECO top not run (run 42) | `signoff run`, runs 39 to 42 |
 | Release bars (`signoff run --release`) | nothing open at a release | not run for release 1.2; release 1.1 passed on the partition and the top and failed on the ECO partition's mutant draw | release 1.1 at commit 8466b71 |
-| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.46 mW, against 47.10 mW in release 1.1 | `signoff run` power check, run 32, a6cba50 |
-| Power, whole block | at most 194.4 mW | 153.35 mW (four partitions and the top's own 35.52 mW), against 228.68 mW in release 1.1 | `signoff run` power check, run 35, e71e00c |
-| Power with the late change | at most 40.7 mW (partition) and 197.2 mW (whole block) | 30.27 mW and 156.60 mW | `signoff run` power check, runs 36 and 37 |
+| Power, partition | at most 40.0 mW (15% below release 1.1) | 29.48 mW, against 47.10 mW in release 1.1 | `signoff run` power check, run 39, 450534b |
+| Power, whole block | at most 194.4 mW | 153.50 mW, against 228.68 mW in release 1.1 | `signoff run` power check, run 40, 450534b |
+| Power with the late change | at most 40.7 mW (partition) and 197.2 mW (whole block) | 30.24 mW (run 41); whole block 156.60 mW on run 37, not measured on run 42 | `signoff run` power check, runs 41 and 37 |
 
 Power is read on the workload at the typical corner (Largs-IDWT
 Specification, section 8.3). The partition synthesizes to 29,261 cells
@@ -71,8 +71,9 @@ Release 1.2, for power, is in progress and not declared.
 
 - Its goals are 15% below release 1.1 on the workload (`power_mw` at most
   40.0 mW for the partition, 194.4 mW for the whole block, and 40.7 and
-  197.2 mW with the late change). All four are met: 29.46 mW (run 32),
-  153.35 mW (run 35), 30.27 mW (run 36) and 156.60 mW (run 37).
+  197.2 mW with the late change). All four are met: 29.48 mW (run 39),
+  153.50 mW (run 40), 30.24 mW (run 41) and 156.60 mW (run 37, on the
+  earlier late change).
 - The RTL has the clock gates of the register banks chosen from release 1.1's
   power breakdown (Largs-IDWT Specification, sections 4.3 and 8.3): 147 in
   each partition and 192 in the top. Each level's gates had an independent
@@ -84,57 +85,44 @@ Release 1.2, for power, is in progress and not declared.
   (Specification, section 6.7). Unit benches of both run on the top with its
   partitions, and each was seen to fail on the RTL before the mend. The top
   bench's workload reads 457.83 Msamples/s (204,054 cycles).
-- The partition of release 1.2 is run 32, built from synthesis to GDS at
-  commit edf7f16's flow (record "Partition with bank clock gates"). Its
-  whole `signoff run` gives SIGNOFF PASS with 30 checks: setup +0.229 ns at
-  the slow corner, hold +0.053 ns at the fast corner, power 29.46 mW.
-- The top of release 1.2 is run 35, built from its floorplan to GDS on run
-  32's views at commit cb7f04a's flow, with the register block's read path
-  east of the channel's foot (record "Top on the release 1.2 partition").
-  Global route closed with no overflow. Its whole `signoff run` gives
-  SIGNOFF PASS with 30 checks (DRC, LVS, IR, equivalence, gatesim, mutants
-  86.7% and 95%, coverage, levels and goals among them): setup +0.238 ns at
-  the slow corner, hold +0.042 ns at the fast corner, power 153.35 mW.
-- Flat timing across the four partitions passes in both modes (setup +0.228
-  ns at the slow corner, hold +0.042 ns at the fast corner), and so does the
-  scan shift simulation through all 8 top chains (32,642 registers). The
-  project's clock report fails (Open). The hand-off views of the frozen
-  design were rebuilt from run 35 by `make handoff-frozen HANDOFF_RUN=35`
-  at commit e71e00c, with the top's Liberty on the platform's cells, and
-  those of the ECO from run 37 by `make handoff-eco HANDOFF_RUN=37` at
-  commit b75cfd1, from an ECO partition that has not passed sign-off.
-- The late change is run 36, on run 32's partition. Its whole `signoff run`
-  gives SIGNOFF FAIL: one clock pin at 156 ps at the typical corner, and
-  5.03% of the cells added against 5.0% (Open). Its frozen check failed on
-  three diode names, which the list of frozen changes now leaves out. The
-  ECO top is run 37. Its whole `signoff run` gives SIGNOFF FAIL on its
-  levels check, which reads the ECO partition's verdict; its size,
-  equivalence and gatesim checks failed for want of the patched top's
-  netlist, which the run was started without, and pass in a run of their
-  own on it (`signoff run --only size,equiv,gatesim`). Flat timing across
-  the four ECO partitions passes in both modes (setup +0.200 ns, hold
-  +0.042 ns).
+- The partition of release 1.2 is run 39: run 32's database through the
+  route fix stage of commit 450534b, which sizes clock drivers on the
+  extracted parasitics and sizes an input that the diode rounds leave over
+  the antenna ratio (record "Clock slew and the late change's cell count").
+  Its whole `signoff run` gives SIGNOFF PASS with 29 checks: setup +0.318
+  ns, hold +0.050 ns, power 29.48 mW. Run 39 ran in a side build, and its
+  sign-off and the top's in a second checkout of commit 450534b.
+- The top of release 1.2 is run 40, rebuilt from its floorplan at commit
+  450534b's flow, whose clock tree stage repeats a tree net that the tree
+  builder left 1.2 mm from its loads. It was built on the views of run 38,
+  which differ from run 39's only in the cell area line, and its GDS holds
+  run 39's partition. Its whole `signoff run` gives SIGNOFF PASS with 30
+  checks: setup +0.237 ns, hold +0.016 ns at the fast corner, power
+  153.50 mW. Flat timing, the clock report (all six sessions) and the scan
+  shift simulation pass.
+- The late change is run 41, made on run 38's partition (the frozen database
+  before its antenna gate) with the patch's single sum in stage 2. It adds or
+  changes 4.52% of the cells by the command's count and 4.58% by
+  `scripts/eco_cells.py`. Its whole `signoff run` passed every check and
+  failed only because its three pending rows (the cell count and the clock
+  pin at the typical corner, 113 ps now) had nothing under them; the rows
+  were removed, and no whole run has been made since. The ECO top (run 42)
+  was built, and its sign-off and flat timing were not run.
+- The hand-off views in `make handoff` were last built from runs 35 and 37
+  (commits e71e00c and b75cfd1), not from runs 39 to 42.
 
 ## Open
 
-- The project's clock report fails at the slow and typical corners in both
-  modes (run 35). One top tree net runs from `clkbuf_6_59__f_clock_trunk` at
-  x = 2,490 um to four leaf buffers at x = 1,177 to 1,414 um, whose inputs
-  read 0.556 ns at the slow corner and 0.446 ns at the typical corner
-  against 0.40 ns. Inside each partition `clkbuf_5_31_0_clk_regs` drives
-  `clkload9` and a leaf buffer at 0.500 ns at the slow corner, in the
-  partition's own timing too (run 32). With the ECO partitions 40 pins are
-  over at the slow corner. The top's tree node and its parent stand at
-  x = 2,490 to 2,629 um from the clock tree stage on, and the top's
-  implementation constraints carry no clock-path slew limit, so no repair
-  saw the net; the partition's do, and its net was not repaired either. The
-  sign-off command's clock and electrical checks pass on both levels, so
-  these stand in `signoff/pending` under the script's key.
-- The late change on the gated partition (run 36) adds 5.03% of its cells
-  by the command's count and 5.12% by `scripts/eco_cells.py`, against 5.0%.
-  The partition has about 4,900 cells fewer than release 1.1's, and the
-  same cones take 1,883 cells. One of its clock pins reads 156 ps at the
-  typical corner against 150 ps. Both stand in `signoff/pending`.
+- The late change has not been made on the final partition (run 39), and
+  the ECO top has not been signed off or timed flat with it. The
+  clean-checkout `make signoff` makes both.
+- The top's hold margin at the fast corner is +0.016 ns (run 40), against
+  +0.042 ns in run 35; the flow's hold repair keeps 0.03 ns before its last
+  reroute.
+- OpenSTA's slew checks leave `set_max_transition -clock_path` out at clock
+  pins, so neither the flow's repairs nor the sign-off command's electrical
+  check see that limit; the project's clock report measures it, and the
+  flow sizes clock drivers and repeats long tree nets against it.
 - Release 1.2 has not had its clean-checkout `make signoff` or its
   `--release` verdicts, and is not declared.
 - The release bars fail on the ECO partition's draw by the top's bench alone
