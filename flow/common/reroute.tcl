@@ -101,7 +101,7 @@ proc antenna_gates {antenna_report fill_cells route_arguments} {
             dict set failing $current 1
         }
     }
-    set masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] { $master getName }]
+    global dont_use_cells
     set sized {}
     foreach name [dict keys $failing] {
         set inst [$block findInst $name]
@@ -109,16 +109,8 @@ proc antenna_gates {antenna_report fill_cells route_arguments} {
             puts "antenna gates: no instance $name"
             continue
         }
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
-        set stronger {}
-        foreach candidate $masters {
-            if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> candidate_size] && $candidate_size > $size
-                    && ($stronger eq "" || $candidate_size < [lindex $stronger 1])} {
-                set stronger [list $candidate $candidate_size]
-            }
-        }
-        if {$stronger ne ""} {
+        set stronger [stronger_masters [[$inst getMaster] getName] $dont_use_cells]
+        if {[llength $stronger]} {
             lappend sized $inst [lindex $stronger 0]
         }
     }
@@ -156,7 +148,6 @@ proc size_clock_drivers {tree_target register_target dont_use} {
             dict set register_pins [get_full_name $pin] 1
         }
     }
-    set masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] { $master getName }]
     set sized {}
     foreach net [get_nets *] {
         if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
@@ -176,23 +167,16 @@ proc size_clock_drivers {tree_target register_target dont_use} {
         set over [clock_load_overshoot $loads]
         if {$over <= 0.0} continue
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
-        set candidates {}
-        foreach candidate $masters {
-            if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> candidate_size] && $candidate_size > $size
-                    && $candidate ni $dont_use} {
-                lappend candidates [list $candidate $candidate_size]
-            }
-        }
+        set candidates [stronger_masters $master $dont_use]
         if {![llength $candidates]} continue
         set before $over
-        foreach candidate [lsort -integer -index 1 $candidates] {
-            replace_cell [$driver instance] [lindex $candidate 0]
+        foreach candidate $candidates {
+            replace_cell [$driver instance] $candidate
             set over [clock_load_overshoot $loads]
             if {$over <= 0.0} break
         }
         puts [format "clock driver %s %s -> %s, worst load %+.3f ns to %+.3f ns against its target" \
-            [$inst getName] $master [lindex $candidate 0] $before $over]
+            [$inst getName] $master $candidate $before $over]
         lappend sized [$inst getName]
     }
     return $sized
@@ -208,4 +192,21 @@ proc clock_load_overshoot {loads} {
         }
     }
     return $worst
+}
+
+# Stronger cells of a master's kind (the same name up to its drive
+# suffix), weakest first, less those in the list given
+proc stronger_masters {master dont_use} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set stronger {}
+    foreach candidate [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+        set name [$candidate getName]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> candidate_size] && $candidate_size > $size
+                && $name ni $dont_use} {
+            lappend stronger [list $name $candidate_size]
+        }
+    }
+    lmap entry [lsort -integer -index 1 $stronger] { lindex $entry 0 }
 }

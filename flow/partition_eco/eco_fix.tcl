@@ -24,7 +24,6 @@ set figures_before [list [sta::worst_slack -max -corner slow] [sta::worst_slack 
 # slew, and the dequantizer's product missed setup by 0.063 ns. The ECO's
 # repair holds every frozen cell, so here a driver on a failing setup path
 # whose output slew is over 1 ns takes the next stronger cell of its kind.
-set masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] { $master getName }]
 set drivers {}
 foreach path_end [sta::find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
         -group_path_count 1000 -endpoint_path_count 1] {
@@ -42,17 +41,10 @@ global_route -start_incremental
 set resized {}
 foreach cell [dict keys $drivers] {
     set master [get_property [get_cells $cell] ref_name]
-    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
-    set stronger {}
-    foreach candidate $masters {
-        if {[regexp "^${family}_(\[0-9\]+)\$" $candidate -> candidate_size] && $candidate_size > $size
-                && $candidate ni $dont_use_cells && ($stronger eq "" || $candidate_size < [lindex $stronger 1])} {
-            set stronger [list $candidate $candidate_size]
-        }
-    }
+    set stronger [lindex [stronger_masters $master $dont_use_cells] 0]
     if {$stronger eq ""} continue
-    puts "eco fix: $cell $master -> [lindex $stronger 0]"
-    replace_cell $cell [lindex $stronger 0]
+    puts "eco fix: $cell $master -> $stronger"
+    replace_cell $cell $stronger
     lappend resized [sta::sta_to_db_inst [get_cells $cell]]
 }
 

@@ -26,8 +26,11 @@ releases are recorded in "Release history".
 
 The table gives each target against release 1.2's measured figure, with the
 run of the Run table and the commit that made it; release 1.1's figures
-(run 28) stand at commit 8466b71. Routed figures are the sign-off command's
-on extracted parasitics unless the row says otherwise.
+(run 28) stand at commit 8466b71. Runs 39 to 42 used the flow of commit
+450534b. Commit 81a745f after it only gathers the search for a stronger
+cell into one procedure, and no stage was run on it. Routed figures are
+the sign-off command's on extracted parasitics unless the row says
+otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
