@@ -85,13 +85,13 @@ in the next table.
 ======================================  ================================================================
 Picture                                 Drawn from
 ======================================  ================================================================
-``largs_idwt_routed.png``               run 35's GDS, the top of release 1.2 (release 1.1's, from runs 27
-                                        and 28, stands at commit 8466b71)
-``idwt_plane_routed.png``               run 32's GDS, the gated partition of release 1.2 (release 1.1's,
+``largs_idwt_routed.png``               run 40's GDS with run 39's partition, the top of release 1.2
+                                        (release 1.1's, from runs 27 and 28, stands at commit 8466b71)
+``idwt_plane_routed.png``               run 39's GDS, the gated partition of release 1.2 (release 1.1's,
                                         drawn from runs 14 and 24, stands at commit 8466b71)
-``idwt_plane_routed_congestion.png``    run 32's final database (release 1.1's, from run 28, stands at
+``idwt_plane_routed_congestion.png``    run 39's final database (release 1.1's, from run 28, stands at
                                         commit 8466b71)
-``largs_idwt_routed_congestion.png``    run 35's final database (release 1.1's, from runs 27 and 28, stands
+``largs_idwt_routed_congestion.png``    run 40's final database (release 1.1's, from runs 27 and 28, stands
                                         at commit 8466b71)
 ======================================  ================================================================
 
