@@ -500,6 +500,12 @@ final databases and flat timing reports of both had been written, while the
 tops' sign-off runs went on; the manifests give run 28 and commit 8466b71.
 They are the views of release 1.1 (section 1).
 
+The views of release 1.2's design, which is not yet declared, were written by
+``make handoff-frozen HANDOFF_RUN=40`` from partition run 39 and top run 40,
+and by ``make handoff-eco HANDOFF_RUN=44`` from the late change's runs 43 and
+44, in the working build. The top's Liberty of both halves is timed with the
+flow platform's cell library, as sign-off and flat timing are.
+
 10.3 Checks and limits
 ----------------------
 

@@ -1348,17 +1348,18 @@ The goals are at least 15% below release 1.1: 40.0 mW for the partition and
 workload and corner, and 40.7 and 197.2 mW with the late change.
 
 The gated partition measures 29.45 mW by the power check in run 30 and
-29.46 mW in run 32, 37.5% below release 1.1 and 81% of the estimated saving.
+29.48 mW in run 39, the partition of release 1.2, 37.4% below release 1.1 and
+81% of the estimated saving.
 Its clock network reads 11.25 mW and its registers 13.07 mW in run 30
 (record "Partition with bank clock gates"). The top's merger holds 48 places
 per plane (section 6.7), so it has 192 place gates and 2,304 place flops
 against the 128 and 1,536 of the table above. The 64 further gates add about
 0.4 mW at the 6 uW of each gate's clock pin and tree share, while the place
 flops take no more clock edges than before, since each sample still writes
-one place. The whole block measures 153.35 mW in run 35, 32.9% below release
-1.1, with the top's own cells at 35.52 mW, and 156.60 mW with the late change
-(run 37); the ECO partition reads 30.27 mW (run 36, record "Top on the
-release 1.2 partition").
+one place. The whole block measures 153.50 mW in run 40, 32.9% below release
+1.1, with the top's own cells at 35.58 mW, and 156.53 mW with the late change
+(run 44); the ECO partition reads 30.24 mW (run 43, record "Late change on
+the final partition").
 
 Banks that are left out, with the reason:
 

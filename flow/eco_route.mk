@@ -145,3 +145,20 @@ signoff-eco-top: signoff-eco-partition $(ECO_TOP)/final.gds $(ECO)/synth/largs_i
 flat-timing-eco: $(ECO_TOP)/final.odb $(ECO_PARTITION)/final.v
 	$(MAKE) -k flat-timing clock-report FLAT=$(ECO)/flat FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
 	    FLAT_PARTITION_NETLIST=$(ECO_PARTITION)/final.v FLAT_PARTITION_SPEF=$(ECO_PARTITION)/final.spef
+
+# Scan shift through the ECO partition's chains, alone and under the top
+$(STAMPS)/eco-scan-idwt_plane.sha: $(ECO_PARTITION)/final.v $(SCAN_SOURCES)
+$(ECO)/scan/idwt_plane/scan_shift.pass: $(STAMPS)/eco-scan-idwt_plane.sha
+	@rm -f $@
+	python3 scripts/scan_shift.py --top idwt_plane --netlist $(ECO_PARTITION)/final.v --build $(@D)
+	@touch $@
+
+$(STAMPS)/eco-scan-largs_idwt.sha: $(ECO_TOP)/final.v $(ECO_PARTITION)/final.v $(SCAN_SOURCES)
+$(ECO)/scan/largs_idwt/scan_shift.pass: $(STAMPS)/eco-scan-largs_idwt.sha
+	@rm -f $@
+	python3 scripts/scan_shift.py --top largs_idwt --netlist $(ECO_TOP)/final.v --netlist $(ECO_PARTITION)/final.v \
+	    --build $(@D)
+	@touch $@
+
+.PHONY: scan-shift-eco
+scan-shift-eco: $(ECO)/scan/idwt_plane/scan_shift.pass $(ECO)/scan/largs_idwt/scan_shift.pass

@@ -97,7 +97,7 @@ fourstate:
 	bash scripts/fourstate.sh
 
 # The late change follows the frozen design: its sign-off at both levels and
-# flat timing across the four ECO partitions (flow/eco_route.mk).
+# flat timing across the four ECO partitions and scan shift (flow/eco_route.mk).
 signoff: signoff-partition signoff-top scan-shift-partition scan-shift-top flat-timing clock-report \
          fourstate check-partition check-top-floorplan congestion-map-partition congestion-map-top \
-         signoff-eco-top flat-timing-eco
+         signoff-eco-top flat-timing-eco scan-shift-eco

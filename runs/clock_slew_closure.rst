@@ -178,3 +178,7 @@ What was not run
   are the same.
 * The sign-off of run 42, and a congestion map of runs 39 and 40 (the
   committed maps are runs 32's and 35's).
+
+Runs 43 and 44 (record "Late change on the final partition") make the late
+change on run 39 and sign off the ECO top on it, and the congestion maps of
+runs 39 and 40 are committed.

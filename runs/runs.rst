@@ -58,6 +58,8 @@ Run  Level                       Stage reached   Setup WNS (ns)  Setup TNS (ns) 
 40   largs_idwt, long tree net   GDS             +0.237          0               +0.016 fast                       0         clean      562,720 um2    Clock slew and the late change's cell count
 41   idwt_plane, one-sum ECO     GDS (ECO)       +0.274 (flow)   0               +0.052 fast (flow)                0         see note   see note       Clock slew and the late change's cell count
 42   largs_idwt, ECO views       GDS (ECO)       not run         not run         not run                           0         not run    not read       Clock slew and the late change's cell count
+43   idwt_plane, ECO on run 39   GDS (ECO)       +0.295          0               +0.052 fast                       0         clean      826,091 um2    Late change on the final partition
+44   largs_idwt, ECO on run 43   GDS (ECO)       +0.237          0               +0.016 fast                       0         clean      562,720 um2    Late change on the final partition
 ===  ==========================  ==============  ==============  ==============  ================================  ========  =========  =============  =======================================
 
 Commits: run 1 used the RTL of commit 9ae2fcf and run 2 that of commit
@@ -105,7 +107,11 @@ runs 35, 36 and 37, with the ECO top's synthesized cell count from a record
 run of its size check on the patched top's netlist. Runs 38 to 42 are recorded in "Clock slew and the late change's cell
 count". Run 39 ran in a side build, and its sign-off and run 40's with
 run 39's partition in a second checkout of commit 450534b; their rows of
-``signoff.csv`` are those runs'. The releases and what each closed are recorded in "Release
+``signoff.csv`` are those runs'. Runs 43 and 44 are the late change made
+again on run 39 and the ECO top on it (``make eco-partition eco-top
+flat-timing-eco`` in the working build on eight threads at commit 5d83cd4),
+with the figures of their whole sign-off runs, which wrote the ECO rows of
+``signoff.csv``; their record is "Late change on the final partition". The releases and what each closed are recorded in "Release
 history", and release 1.1's worst timing paths, the cause of the top's drop
 at its first routed extraction and ECO partition mutant 15 in "Release 1.1
 timing paths and mutant 15".

@@ -15,19 +15,19 @@ idwt_plane,timed_endpoints,37726
 idwt_plane,wire_length_um,2.192e+06
 idwt_plane_eco,bench_cycles,204054
 idwt_plane_eco,bench_msps,457.83
-idwt_plane_eco,cell_area_um2,826082
+idwt_plane_eco,cell_area_um2,826091
 idwt_plane_eco,core_area_um2,2.27112e+06
 idwt_plane_eco,die_area_um2,2.29293e+06
-idwt_plane_eco,eco_changed_cells_pct,4.52276
+idwt_plane_eco,eco_changed_cells_pct,4.53141
 idwt_plane_eco,excepted_endpoints,0
 idwt_plane_eco,exceptions,4
-idwt_plane_eco,hold_slack_ns,0.051881
+idwt_plane_eco,hold_slack_ns,0.052188
 idwt_plane_eco,period_ns,8.417
-idwt_plane_eco,power_mw,30.2379
-idwt_plane_eco,setup_slack_ns,0.273848
+idwt_plane_eco,power_mw,30.2375
+idwt_plane_eco,setup_slack_ns,0.295196
 idwt_plane_eco,synth_cells,39601
 idwt_plane_eco,timed_endpoints,38122
-idwt_plane_eco,wire_length_um,2.27372e+06
+idwt_plane_eco,wire_length_um,2.27366e+06
 largs_idwt,bench_cycles,204054
 largs_idwt,bench_msps,457.83
 largs_idwt,cell_area_um2,562720
@@ -45,16 +45,16 @@ largs_idwt,timed_endpoints,26094
 largs_idwt,wire_length_um,1.90352e+06
 largs_idwt_eco,bench_cycles,204054
 largs_idwt_eco,bench_msps,457.83
-largs_idwt_eco,cell_area_um2,562435
+largs_idwt_eco,cell_area_um2,562720
 largs_idwt_eco,core_area_um2,1.06267e+07
 largs_idwt_eco,die_area_um2,1.06812e+07
 largs_idwt_eco,excepted_endpoints,178
 largs_idwt_eco,exceptions,13
-largs_idwt_eco,hold_slack_ns,0.04199
+largs_idwt_eco,hold_slack_ns,0.015801
 largs_idwt_eco,max_delays_ns,8.4
 largs_idwt_eco,period_ns,8.417
-largs_idwt_eco,power_mw,156.598
-largs_idwt_eco,setup_slack_ns,0.237955
+largs_idwt_eco,power_mw,156.527
+largs_idwt_eco,setup_slack_ns,0.236597
 largs_idwt_eco,synth_cells,17535
 largs_idwt_eco,timed_endpoints,26094
-largs_idwt_eco,wire_length_um,1.89762e+06
+largs_idwt_eco,wire_length_um,1.90352e+06

@@ -15,8 +15,8 @@ The routed top of release 1.2 (run 40) with its four partitions (run 39),
 drawn from its GDS. The routed partition (run 39) is in
 `runs/idwt_plane_routed.png`. The routed congestion maps
 `runs/largs_idwt_routed_congestion.png` and
-`runs/idwt_plane_routed_congestion.png` are runs 35's and 32's. Release
-1.1's pictures stand at commit 8466b71.
+`runs/idwt_plane_routed_congestion.png` are runs 40's and 39's, with no
+overflow on either level. Release 1.1's pictures stand at commit 8466b71.
 
 The documents in `doc/` are Largs-IDWT Specification, Interface, Design Review
 and Integration Notes. Run records are in `runs/` under the Run table, and the
@@ -26,32 +26,31 @@ releases are recorded in "Release history".
 
 The table gives each target against release 1.2's measured figure, with the
 run of the Run table and the commit that made it; release 1.1's figures
-(run 28) stand at commit 8466b71. Runs 39 to 42 used the flow of commit
-450534b. Commit 81a745f after it only gathers the search for a stronger
-cell into one procedure, and no stage was run on it. Routed figures are
-the sign-off command's on extracted parasitics unless the row says
-otherwise.
+(run 28) stand at commit 8466b71. Runs 39 and 40 used the flow of commit
+450534b, and runs 43 and 44 that of commit 5d83cd4, which only gathers the
+search for a stronger cell into one procedure. Routed figures are the
+sign-off command's on extracted parasitics unless the row says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.318 ns at the slow corner, hold WNS +0.050 ns at the fast corner, both modes | `signoff run`, run 39, 450534b |
 | Core clock, top | 8.417 ns at the slow corner, hold also at the fast corner | setup WNS +0.237 ns at the slow corner, hold WNS +0.016 ns at the fast corner, both modes | `signoff run`, run 40, 450534b |
 | Flat timing, four partitions | no violation, setup slow, hold fast, both modes | setup +0.237 ns at the slow corner, hold +0.016 ns at the fast corner, both modes | flat timing script, runs 39 and 40, 450534b |
-| Flat timing, four ECO partitions | the same | not run on run 41; run 37's figures (+0.200 ns, +0.042 ns) stand for the old ECO | (Open) |
-| Clock tree slew | at most 0.40 ns at every clock pin, each corner and mode | 0.383 ns at the slow corner (`u_plane*/clkload9/A`), 0.314 ns at the typical corner, all six sessions pass | clock report script, runs 39 and 40, 450534b |
+| Flat timing, four ECO partitions | the same | setup +0.237 ns at the slow corner, hold +0.016 ns at the fast corner, both modes | flat timing script, runs 43 and 44, 5d83cd4 |
+| Clock tree slew | at most 0.40 ns at every clock pin, each corner and mode | 0.383 ns at the slow corner (`u_plane*/clkload9/A`), 0.314 ns at the typical corner, all six sessions pass; with the late change 0.386 and 0.315 ns | clock report script, runs 39 and 40 (450534b), 43 and 44 (5d83cd4) |
 | Output rate | at least 425 Msamples/s | 457.83 Msamples/s (three 4096 x 64 frames) | bench `+test=workload`, run 40 sign-off, 450534b |
 | Partition starting utilization | 56%, outline fixed at RTL freeze | 54.14% in the frozen outline (die 1675.68 x 1368.36 um), below the target, since the gated banks lost their enable multiplexers | partition floorplan check, run 32, a6cba50 |
 | Plain channels between partitions | at most 40 um | 39.84 um (die 3397.92 x 3143.44 um) | floorplan check, run 35, 6d66ef1 |
 | Partition routing layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no router violation, DRC and LVS clean | `signoff run`, run 39, 450534b |
 | Top routing layers | up to TopMetal1 | routed on Metal2 to TopMetal1, no global-route overflow, no router violation, DRC and LVS clean | `signoff run`, run 40, 450534b |
 | Static IR drop | 3% per rail (2% partition, 1% top) | partition 0.07%, top 0.10% (each within its share) | `signoff run`, runs 39 and 40 |
-| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains and all 8 top chains | scan shift script, runs 39 and 40 |
-| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.52% of cells by the command's count, 4.58% by `scripts/eco_cells.py`; outline and pins kept; setup +0.274 ns, hold +0.052 ns, equivalence and gate simulation pass; made on run 38, the frozen partition before its antenna gate | `signoff run`, run 41, 450534b |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS, 29 checks (run 39); top SIGNOFF PASS, 30 checks (run 40); ECO partition: every check passes, and the whole run failed only on its three pending rows, which nothing failed under and which are now removed (run 41, no whole run since); ECO top not run (run 42) | `signoff run`, runs 39 to 42 |
+| Scan | full scan, 2 chains a partition, 8 at the top | shift simulation passes through both partition chains and all 8 top chains, with and without the late change | scan shift script, runs 39, 40, 43 and 44 |
+| Late change | ECO on the frozen partition, outline and pins kept, at most 5% of cells | 4.53% of cells by the command's count, 4.60% by `scripts/eco_cells.py`; outline and pins kept; setup +0.295 ns, hold +0.052 ns, equivalence and gate simulation pass | `signoff run`, run 43, 5d83cd4 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS, 29 checks (run 39); top SIGNOFF PASS, 30 checks (run 40); ECO partition SIGNOFF PASS, 30 checks (run 43); ECO top SIGNOFF PASS, 30 checks (run 44) | `signoff run`, runs 39, 40, 43 and 44 |
 | Release bars (`signoff run --release`) | nothing open at a release | not run for release 1.2; release 1.1 passed on the partition and the top and failed on the ECO partition's mutant draw | release 1.1 at commit 8466b71 |
 | Power, partition | at most 40.0 mW (15% below release 1.1) | 29.48 mW, against 47.10 mW in release 1.1 | `signoff run` power check, run 39, 450534b |
 | Power, whole block | at most 194.4 mW | 153.50 mW, against 228.68 mW in release 1.1 | `signoff run` power check, run 40, 450534b |
-| Power with the late change | at most 40.7 mW (partition) and 197.2 mW (whole block) | 30.24 mW (run 41); whole block 156.60 mW on run 37, not measured on run 42 | `signoff run` power check, runs 41 and 37 |
+| Power with the late change | at most 40.7 mW (partition) and 197.2 mW (whole block) | 30.24 mW (run 43); whole block 156.53 mW (run 44) | `signoff run` power check, runs 43 and 44, 5d83cd4 |
 
 Power is read on the workload at the typical corner (Largs-IDWT
 Specification, section 8.3). The partition synthesizes to 29,261 cells
@@ -75,8 +74,7 @@ Release 1.2, for power, is in progress and not declared.
 - Its goals are 15% below release 1.1 on the workload (`power_mw` at most
   40.0 mW for the partition, 194.4 mW for the whole block, and 40.7 and
   197.2 mW with the late change). All four are met: 29.48 mW (run 39),
-  153.50 mW (run 40), 30.24 mW (run 41) and 156.60 mW (run 37, on the
-  earlier late change).
+  153.50 mW (run 40), 30.24 mW (run 43) and 156.53 mW (run 44).
 - The RTL has the clock gates of the register banks chosen from release 1.1's
   power breakdown (Largs-IDWT Specification, sections 4.3 and 8.3): 147 in
   each partition and 192 in the top. Each level's gates had an independent
@@ -103,22 +101,27 @@ Release 1.2, for power, is in progress and not declared.
   checks: setup +0.237 ns, hold +0.016 ns at the fast corner, power
   153.50 mW. Flat timing, the clock report (all six sessions) and the scan
   shift simulation pass.
-- The late change is run 41, made on run 38's partition (the frozen database
-  before its antenna gate) with the patch's single sum in stage 2. It adds or
-  changes 4.52% of the cells by the command's count and 4.58% by
-  `scripts/eco_cells.py`. Its whole `signoff run` passed every check and
-  failed only because its three pending rows (the cell count and the clock
-  pin at the typical corner, 113 ps now) had nothing under them; the rows
-  were removed, and no whole run has been made since. The ECO top (run 42)
-  was built, and its sign-off and flat timing were not run.
-- The hand-off views in `make handoff` were last built from runs 35 and 37
-  (commits e71e00c and b75cfd1), not from runs 39 to 42.
+- The late change is run 43, made on run 39 by `make eco-partition` with the
+  patch's single sum in stage 2. It adds or changes 4.53% of the cells by
+  the command's count and 4.60% by `scripts/eco_cells.py`. Its whole
+  `signoff run` gives SIGNOFF PASS with 30 checks: setup +0.295 ns, hold
+  +0.052 ns, power 30.24 mW, worst register clock pin 113.6 ps at the
+  typical corner (record "Late change on the final partition").
+- The ECO top is run 44, run 40's database over run 43's abstract. Its
+  whole `signoff run` gives SIGNOFF PASS with 30 checks: setup +0.237 ns,
+  hold +0.016 ns at the fast corner, power 156.53 mW.
+  Flat timing with four copies of run 43 and the clock report pass in both
+  modes and all six sessions.
+- The hand-off views were built from these runs: `make handoff-frozen
+  HANDOFF_RUN=40` at commit 5d83cd4 (runs 39 and 40) and `make handoff-eco
+  HANDOFF_RUN=44` at commit d111055 (runs 43 and 44). Each manifest names
+  its run and commit.
+- The two top-level faults of release 1.1 were mended in the RTL and laid
+  out again at both levels, not changed by an ECO or a metal change on
+  release 1.1's databases, so no such script stands in the tree for them.
 
 ## Open
 
-- The late change has not been made on the final partition (run 39), and
-  the ECO top has not been signed off or timed flat with it. The
-  clean-checkout `make signoff` makes both.
 - The top's hold margin at the fast corner is +0.016 ns (run 40), against
   +0.042 ns in run 35; the flow's hold repair keeps 0.03 ns before its last
   reroute.
@@ -127,7 +130,9 @@ Release 1.2, for power, is in progress and not declared.
   check see that limit; the project's clock report measures it, and the
   flow sizes clock drivers and repeats long tree nets against it.
 - Release 1.2 has not had its clean-checkout `make signoff` or its
-  `--release` verdicts, and is not declared.
+  `--release` verdicts, and is not declared. Its runs were made in the
+  working build, stage by stage (runs 39, 40, 43 and 44), and a clean
+  checkout's `make -k -j3 signoff` takes about six and a half hours.
 - The release bars fail on the ECO partition's draw by the top's bench alone
   (83.3%, survivors 3, 10, 15, 18 and 23) and so on the ECO top's levels
   check. Survivors 18 and 10 cannot be caught at the top's ports (Largs-IDWT
@@ -139,7 +144,8 @@ Release 1.2, for power, is in progress and not declared.
   mutant 15's analysis stopped at 20 s without a verdict at patience 2 and 8
   (record "Release 1.1 timing paths and mutant 15"). Tried again in run 36,
   on release 1.2's ECO partition, it was set aside as equivalent within the
-  limit; the limit itself is unchanged.
+  limit, and in run 43 it was set aside by rule and redrawn; the limit
+  itself is unchanged.
 - Hazard H6 (Largs-IDWT Design Review). A stop after a damaged frame's end
   costs the next frame too (Largs-IDWT Interface, section 15).
 - Release 1.1's partition setup margin is +0.080 ns, short of the 0.10 ns
@@ -148,8 +154,8 @@ Release 1.2, for power, is in progress and not declared.
   register access met by a core reset can be acknowledged and lost, and quads
   stop for 4 or 5 cycles inside a row after the merger restarts a plane. Its
   top Liberty was written with the kit's later cell revision (Largs-IDWT
-  Integration Notes, section 10); release 1.2's hand-off views (run 35) take
-  the platform's cells.
+  Integration Notes, section 10); release 1.2's hand-off views (runs 40 and
+  44) take the platform's cells.
 - The partition's latency rose by about 0.7 ns in release 1.2, so the
   latency balance puts 31 delay buffers on the register port clock and
   16 at the head of the strip's tree (run 35). Each register port
@@ -209,7 +215,7 @@ The main make targets are listed by level in the next table.
 |---|---|
 | Partition | `synth-partition`, `place-partition`, `clock-tree-partition`, `route-guides-partition`, `detail-route-partition`, `route-repair-partition`, `route-fix-partition`, `final-partition`, `gds-partition`, `views-partition`, `picture-partition` |
 | Top | `synth-top`, `place-top`, `clock-tree-top`, `route-guides-top`, `detail-route-top`, `route-repair-top`, `final-top`, `gds-top`, `picture-top` |
-| Late change | `eco-partition`, `eco-count`, `eco-top`, `signoff-eco-partition`, `signoff-eco-top`, `flat-timing-eco` |
+| Late change | `eco-partition`, `eco-count`, `eco-top`, `signoff-eco-partition`, `signoff-eco-top`, `flat-timing-eco`, `scan-shift-eco` |
 | Checks and hand-off | `scan-shift-partition`, `scan-shift-top`, `flat-timing`, `clock-report`, `check-partition`, `check-top-floorplan`, `congestion-map-partition`, `congestion-map-top`, `handoff` |
 
 `make signoff` rebuilds both levels to GDS and the late change, and runs the
