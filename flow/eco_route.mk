@@ -149,16 +149,11 @@ flat-timing-eco: $(ECO_TOP)/final.odb $(ECO_PARTITION)/final.v
 # Scan shift through the ECO partition's chains, alone and under the top
 $(STAMPS)/eco-scan-idwt_plane.sha: $(ECO_PARTITION)/final.v $(SCAN_SOURCES)
 $(ECO)/scan/idwt_plane/scan_shift.pass: $(STAMPS)/eco-scan-idwt_plane.sha
-	@rm -f $@
-	python3 scripts/scan_shift.py --top idwt_plane --netlist $(ECO_PARTITION)/final.v --build $(@D)
-	@touch $@
+	$(call scan_shift,idwt_plane,$(ECO_PARTITION)/final.v)
 
 $(STAMPS)/eco-scan-largs_idwt.sha: $(ECO_TOP)/final.v $(ECO_PARTITION)/final.v $(SCAN_SOURCES)
 $(ECO)/scan/largs_idwt/scan_shift.pass: $(STAMPS)/eco-scan-largs_idwt.sha
-	@rm -f $@
-	python3 scripts/scan_shift.py --top largs_idwt --netlist $(ECO_TOP)/final.v --netlist $(ECO_PARTITION)/final.v \
-	    --build $(@D)
-	@touch $@
+	$(call scan_shift,largs_idwt,$(ECO_TOP)/final.v $(ECO_PARTITION)/final.v)
 
 .PHONY: scan-shift-eco
 scan-shift-eco: $(ECO)/scan/idwt_plane/scan_shift.pass $(ECO)/scan/largs_idwt/scan_shift.pass

@@ -12,18 +12,20 @@ SCAN_SOURCES := scripts/scan_shift.py tb/scan/scan_shift_tb.v tb/scan/sg13g2_slg
 
 .PHONY: scan-shift-partition scan-shift-top
 
+# Scan shift of one design. Arguments: top, netlists.
+define scan_shift
+	@rm -f $@
+	python3 scripts/scan_shift.py --top $(1) $(addprefix --netlist ,$(2)) --build $(@D)
+	@touch $@
+endef
+
 $(STAMPS)/scan-idwt_plane.sha: $(PARTITION)/final.v $(SCAN_SOURCES)
 $(SCAN)/idwt_plane/scan_shift.pass: $(STAMPS)/scan-idwt_plane.sha
-	@rm -f $@
-	python3 scripts/scan_shift.py --top idwt_plane --netlist $(PARTITION)/final.v --build $(@D)
-	@touch $@
+	$(call scan_shift,idwt_plane,$(PARTITION)/final.v)
 
 $(STAMPS)/scan-largs_idwt.sha: $(TOP_PNR)/final.v $(PARTITION)/final.v $(SCAN_SOURCES)
 $(SCAN)/largs_idwt/scan_shift.pass: $(STAMPS)/scan-largs_idwt.sha
-	@rm -f $@
-	python3 scripts/scan_shift.py --top largs_idwt --netlist $(TOP_PNR)/final.v --netlist $(PARTITION)/final.v \
-	    --build $(@D)
-	@touch $@
+	$(call scan_shift,largs_idwt,$(TOP_PNR)/final.v $(PARTITION)/final.v)
 
 scan-shift-partition: $(SCAN)/idwt_plane/scan_shift.pass
 scan-shift-top: $(SCAN)/largs_idwt/scan_shift.pass

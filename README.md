@@ -133,10 +133,12 @@ Release 1.2, for power, is in progress and not declared.
   `--release` verdicts, and is not declared. Its runs were made in the
   working build, stage by stage (runs 39, 40, 43 and 44), and a clean
   checkout's `make -k -j3 signoff` takes about six and a half hours.
-- The release bars fail on the ECO partition's draw by the top's bench alone
-  (83.3%, survivors 3, 10, 15, 18 and 23) and so on the ECO top's levels
-  check. Survivors 18 and 10 cannot be caught at the top's ports (Largs-IDWT
-  Design Review, section 2).
+- Release 1.1's release bars fail on the ECO partition's draw by the top's
+  bench alone (83.3%, survivors 3, 10, 15, 18 and 23) and so on the ECO
+  top's levels check. Survivors 18 and 10 cannot be caught at the top's
+  ports (Largs-IDWT Design Review, section 2). Release 1.2's ECO partition
+  draw reads 86.7% by that bench (run 43, survivors 3, 18 and 23); no
+  `--release` run has been made on it.
 - tool: The sign-off command runs its mutant proofs and set-aside analyses
   under fixed CPU limits (20 s, and 65 and 66 s for the analyses of the two
   tops) that `patience` does not change, although its help says that
